@@ -1,0 +1,16 @@
+// Clock mux at a tree root, a kit cell so that synthesis keeps it
+module clk_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (sel),
+    .X  (clk)
+  );
+
+endmodule

@@ -1,0 +1,16 @@
+// Test output mux; the scan stitch connects the chain end to its test input
+module test_mux (
+  input  logic func,
+  input  logic test,
+  input  logic sel,
+  output logic out
+);
+
+  sg13g2_mux2_1 u_cell (
+    .A0 (func),
+    .A1 (test),
+    .S  (sel),
+    .X  (out)
+  );
+
+endmodule
