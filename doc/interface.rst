@@ -1,0 +1,456 @@
+=====================
+Aucuba-SPP interface
+=====================
+
+Aucuba-SPP reads four 8-bit ADC lanes of 128 strips each, removes pedestals
+and common mode, finds hit strips and sends clusters of hits over a shared
+8-bit readout bus. This document gives what is seen at the chip's pins and
+registers, fully enough to build a testbench from. Timing budgets and the
+floorplan are in *Aucuba-SPP design plan*.
+
+All multi-bit fields are sent most significant bit first, and bit ranges are
+written ``[msb:lsb]``.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - core_clk
+     - in
+     -
+     - 120 MHz core clock, 8.333 ns
+   * - sys_clk
+     - in
+     -
+     - 40 MHz system clock, 25 ns, rising edges aligned with every third
+       core_clk rising edge
+   * - core_rst_n
+     - in
+     - async
+     - core domain reset, active low
+   * - sys_rst_n
+     - in
+     - async
+     - system domain reset, active low
+   * - adc0_data .. adc3_data [7:0]
+     - in
+     - sys_clk
+     - ADC lanes 0 to 3, two's complement samples; scan inputs 0 to 3 on bit 0
+       in test mode
+   * - cmd_in
+     - in
+     - sys_clk
+     - serial command line: trigger symbols and configuration packets
+   * - chip_id [3:0]
+     - in
+     - static
+     - module address strap, read only after reset
+   * - tok_in
+     - in
+     - sys_clk
+     - bus grant from the previous chip on the bus
+   * - tok_out
+     - out
+     - sys_clk
+     - bus grant to the next chip on the bus
+   * - busy
+     - out
+     - sys_clk
+     - triggers are refused while high
+   * - out_data [7:0]
+     - out (tri-state)
+     - sys_clk
+     - readout bus bytes; scan outputs 0 to 3 on bits 0 to 3 in test mode
+   * - out_valid
+     - out (tri-state)
+     - sys_clk
+     - high with every byte that this chip drives
+   * - out_sof
+     - out (tri-state)
+     - sys_clk
+     - high with the first byte of each record
+   * - scan_en
+     - in
+     - static
+     - scan shift enable, 0 in functional mode
+   * - test_mode
+     - in
+     - static
+     - test mode, 0 in functional mode
+
+All sys_clk inputs are sampled on the rising edge of sys_clk and all sys_clk
+outputs change after it. In the text below, "edge" means a rising edge of
+sys_clk and a "cycle" is one sys_clk period, unless core cycles are named.
+
+Clocks and phase
+================
+
+core_clk runs at exactly three times sys_clk, and both come from one board
+generator with their rising edges aligned. Core cycles are numbered in phases
+0, 1 and 2, where phase 0 begins at a sys_clk rising edge. The chip finds the
+phase by itself after reset, so the board only has to keep the edges aligned.
+
+Resets
+======
+
+Each reset pad is synchronized to its own clock by two register stages, so
+a reset asserts and releases on that clock's edges. Both clocks must run
+while either reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - rule
+   * - minimum length
+     - 8 sys_clk cycles (200 ns, 24 core cycles) for either pad. This covers
+       the two synchronizer stages, the other domain seeing the reset, and the
+       pipelines and handshakes behind it.
+   * - first cycles after release
+     - cmd_in, tok_in and the ADC lanes are read from the third edge after
+       sys_rst_n rises. Nothing earlier is taken.
+   * - ready
+     - busy is high during either reset and stays high until both domains are
+       out of reset and the core has found the sys_clk phase. busy falls at
+       most 16 cycles after the later of the two pads rises.
+
+While a domain is in reset no port behind it accepts a transfer: cmd_in
+packets are dropped, trigger symbols are refused, and tok_in grants are
+passed on at once.
+
+sys_rst_n alone
+  The command receiver, trigger control, event number, trigger FIFO and the
+  bus serializer are cleared. The bus is released at once and the grant is
+  dropped: tok_out does not pulse, and the bus owner must issue a new grant.
+  The core sees the system reset, abandons any frame in flight and discards
+  every stored event part and queued read-back. Configuration registers and
+  tables keep their contents, except that pedestals of strips processed
+  before the reset may already hold that frame's update. After the reset the
+  event number starts again at 0.
+
+core_rst_n alone
+  Configuration registers return to their reset values, BIST and table fills
+  in progress are abandoned (the tables are then undefined), and every stored
+  event part and queued read-back is discarded. The system side discards its
+  trigger FIFO as well, so that no later header is paired with stale
+  clusters. If the chip is sending an event record, it completes the word in
+  progress, sends the truncation word, releases the bus and pulses tok_out.
+  Trigger symbols during the core reset are refused but still counted, so the
+  event number stays aligned with the other chips on the bus.
+
+Both together
+  As sys_rst_n alone, with the configuration registers also at their reset
+  values.
+
+Command line
+============
+
+cmd_in idles at 0. A symbol starts with a 1 bit, followed by a 2-bit type.
+Symbols may follow one another with no idle bit between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - bits
+     - symbol
+     - content
+   * - ``1 00``
+     - trigger
+     - 3 bits; advances the event number, and starts a frame if accepted
+   * - ``1 01``
+     - packet
+     - 39 bits in all (see below)
+   * - ``1 1x``
+     - reserved
+     - 3 bits, ignored
+
+A packet carries, after its ``1 01`` head:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - field
+     - bits
+     - meaning
+   * - broadcast
+     - 1
+     - 1: every chip on the line acts on the packet (reads excepted)
+   * - id
+     - 4
+     - chip address, compared with chip_id when broadcast is 0
+   * - op
+     - 2
+     - 00 write, 01 read, 10 fill, 11 BIST start
+   * - address
+     - 12
+     - register or table address
+   * - data
+     - 16
+     - write or fill data
+   * - parity
+     - 1
+     - even parity: the XOR of the 35 bits from broadcast to the last data
+       bit
+
+A packet with a parity error is dropped, as is a packet for another chip, a
+broadcast read, and any packet received while busy is high because of a
+reset. A dropped packet has no other effect.
+
+Address map
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 8 14 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - VERSION
+     - R
+     - 0x0A51
+     - design version
+   * - 0x001
+     - LATENCY
+     - RW
+     - 0x0010
+     - [7:0] trigger-to-frame latency in cycles; a written value below 4 is
+       stored as 4
+   * - 0x002
+     - PED_STEP
+     - RW
+     - 0x0000
+     - [7:0] pedestal tracking step limit, in 1/16 ADC counts; 0 stops
+       tracking
+   * - 0x003
+     - BIST_STATUS
+     - R
+     - 0x0000
+     - [7:0] fail flag per macro, [8] done, [9] running
+   * - 0x010 + 8 lane + tap
+     - FIR_COEF
+     - RW
+     - 0x0040 for tap 0, else 0
+     - [7:0] two's complement coefficient of one tap of one lane (lane 0 to
+       3, tap 0 to FIR_TAPS - 1)
+   * - 0x400 + strip
+     - pedestal table
+     - RW
+     - undefined
+     - [15:0] two's complement pedestal in 1/16 ADC counts
+   * - 0x800 + strip
+     - threshold table
+     - RW
+     - undefined
+     - [11:0] two's complement threshold, [15] strip mask, [14:12] stored
+       and otherwise unused
+
+Unused register bits read as 0 and ignore writes. Writes to any other
+address are ignored, and reads of any other address return 0. A strip
+number is ``128 lane + index``, where index counts 0 to 127 in the order in
+which the ADC sends the strips. The BIST_STATUS fail flags are in the order
+ped0, thr0, evt0a, evt0b, ped1, thr1, evt1a, evt1b (bit 0 first).
+
+FIR_TAPS is fixed when the design is built. Coefficient registers for taps
+at or above it read as 0 and ignore writes.
+
+Packet operations
+-----------------
+
+write
+  Stores the data at the address. A table write lands within one cycle of
+  the packet's last bit.
+read
+  Queues a read-back record with the value at the address, read within one
+  cycle of the packet's last bit. Up to four read-back records wait for the
+  bus; a read that finds four waiting is dropped.
+fill
+  Writes the data to all 512 entries of the table that holds the address
+  (pedestals for 0x400 to 0x5FF, thresholds for 0x800 to 0x9FF; other
+  addresses do nothing). A fill takes 260 cycles at most, and busy is high
+  while it runs.
+BIST start
+  Raises busy from the cycle after the packet's last bit. The test starts
+  once no frame is in flight and every stored event has been sent, runs a
+  March test on all eight memories at once, writes BIST_STATUS and then
+  lets busy fall. The tables are undefined afterwards and must be loaded
+  again before the next trigger. A BIST start while BIST is pending or
+  running is ignored.
+
+Table writes, table reads and fills are dropped while a fill or BIST is
+pending or running. Register writes and reads are taken at any time outside
+a reset.
+
+Triggers and frames
+===================
+
+Let E be the edge that samples the last bit of a trigger symbol. The
+trigger takes the current event number, and the event number then advances
+by one (modulo 4096), whether the trigger is accepted or refused. The
+trigger is accepted when busy was low in the cycle before E and at least 128
+cycles have passed since the previous accepted trigger. Otherwise it is
+refused and leaves no record, so it shows as a gap in the event numbers.
+
+For an accepted trigger, every lane delivers strip ``i`` (0 to 127) at edge
+``E + LATENCY + i``. A LATENCY write takes effect once no accepted trigger
+waits for its frame, so a frame never moves after its trigger.
+
+busy is high while any of the following holds: a reset or the phase search
+is in progress, a BIST is pending or running, a fill is running, a
+pipeline is out of room, or the trigger FIFO holds 16 events whose records
+have not been fully sent.
+
+Processing
+==========
+
+The two pipelines are identical. Pipeline 0 takes lanes 0 and 1, and
+pipeline 1 lanes 2 and 3. Each step below works on one strip of one lane,
+in strip order, with all values two's complement.
+
+Link FIR
+  ``y[i] = sat12((sum over k of c[k] x[i-k]) >>> 6)``, where ``x`` is the
+  lane's ADC sample, ``c[k]`` the lane's coefficient for tap k, and
+  ``x[i-k]`` is 0 for ``i-k < 0``, since the history starts empty at each
+  frame. ``>>>`` is an arithmetic shift, so the result rounds toward minus
+  infinity, and ``sat12`` clamps to -2048..2047. A coefficient of 64 is a
+  gain of one, so the reset values pass the samples through.
+Pedestal
+  With ``p`` the strip's pedestal, ``s = sat12(y - (p >>> 4))``. The
+  pedestal then moves toward the sample: ``d = 16 y - p``,
+  ``p' = p + clamp(d, -PED_STEP, +PED_STEP)``, written back before the
+  strip's next frame.
+Common mode
+  Strips form groups of 32 within a lane (index 0 to 31, 32 to 63 and so
+  on). For each group, ``m`` is the lower median of the 32 values ``s``
+  (the 16th smallest). A strip is included when ``s - m < t``, with ``t``
+  its threshold. ``cm`` is the sum of the included ``s`` divided by their
+  number and rounded toward minus infinity, or 0 when no strip is included.
+  Each strip gives ``v = sat12(s - cm)``.
+Hit
+  A strip is hit when its mask bit is 0 and ``v >= t``.
+Clusters
+  Within one lane, each run of adjacent hit strips is cut into clusters of
+  at most 16 strips from its lowest strip upward. A cluster never crosses a
+  lane's end. Each gives one word, below.
+
+A threshold of -2048 makes every unmasked strip a hit, since ``v`` is never
+below it. With values that stay within -1024..1023, every strip of such a
+group is also left out of the common mode, which is then 0.
+
+Event records
+=============
+
+A pipeline's cluster words for one event form its event part. Words within a
+part come in the order of their cluster's last strip, and for clusters that
+end on the same index, lane 0 (or 2) first. An event record is the header,
+pipeline 0's part and then pipeline 1's part.
+
+Each pipeline keeps its parts in its two event banks, used as one ring of
+1,024 words. When the first strip of a frame reaches the cluster encoder,
+the pipeline checks for room: if fewer than 128 words of the ring are free,
+counting words not yet sent, it drops its whole part of that event and sets
+its overflow flag in the header. Which events overflow therefore depends on
+how fast the bus drains the rings. A part is never cut short.
+
+.. list-table:: Words on the bus
+   :header-rows: 1
+   :widths: 18 82
+
+   * - word
+     - fields
+   * - header
+     - [31:30] = 10, [29:18] event number, [17] overflow of pipeline 1, [16]
+       overflow of pipeline 0, [15:8] number of words in pipeline 1's part,
+       [7:0] number of words in pipeline 0's part
+   * - cluster
+     - [31:23] strip number of the cluster's first strip, [22:19] width
+       minus one, [18:0] charge: the sum of ``v`` over the cluster's strips,
+       clamped to 0..524287
+   * - read-back
+     - [31:30] = 01, [29:28] = 00, [27:16] address, [15:0] value
+   * - truncation
+     - 0xFFFFFFFF, sent after the last complete word of an event record cut
+       by a core reset
+
+The counts are 0 to 128, and a part with its overflow flag set has a count
+of 0. No header, cluster or read-back word equals the truncation word.
+
+Readout bus
+===========
+
+A word is sent in four consecutive cycles, most significant byte first.
+out_valid is high with every byte the chip drives, and out_sof with the
+first byte of each header and each read-back record. When the chip does not
+drive the bus its out_data, out_valid and out_sof pads are in high
+impedance; in test mode they are always driven.
+
+The grant is a token passed along the chips on the bus. A chip that samples
+tok_in high while it does not hold a turn takes a turn from the next cycle.
+In its turn it sends all waiting read-back records, then at most one
+complete event record, back to back. In the cycle after the last byte of
+the turn, or in the cycle after the grant if it had nothing to send, it
+drives tok_out high for one cycle and the turn ends. If tok_in is high at
+the edge that ends a turn, the next turn starts at once, so a lone chip with
+tok_in tied high sends record after record with no idle cycle. A tok_in
+pulse that arrives during a turn is ignored.
+
+An event record waits until both pipelines have finished their parts and
+the chip holds a turn.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - pedestal write or fill against an update of the same strip in flight
+     - the update is dropped and the written value stands; a read of that
+       strip issued after the write sees the written value
+   * - threshold write against that strip's threshold read
+     - order free: the frame uses the old or the new value, never a mix
+   * - pedestal or threshold read-back during a frame
+     - the value at the time of the read, which may already hold this
+       frame's update
+   * - read-back while events stream
+     - sent at the start of the chip's next turn, ahead of the next event
+       record, never inside one
+   * - BIST start during a frame or while events wait
+     - busy rises at once; the test waits for the frame and the stored
+       events to be sent
+   * - table access during a fill or BIST
+     - dropped, with no read-back record
+   * - trigger while busy is high or within 128 cycles of the last accepted
+       trigger
+     - refused and counted
+   * - trigger accepted, pipeline without room at its first strip
+     - that pipeline's part is dropped and its overflow flag set
+   * - packet or trigger during a reset
+     - dropped or refused as in Resets
+   * - FIR_COEF or PED_STEP write during a frame
+     - order free: each strip of the frame uses the old or the new value
+   * - LATENCY write while a frame is pending
+     - applied after that frame has started
+
+Test mode
+=========
+
+With test_mode high, both clock trees run from the core_clk pad, both
+resets come straight from their pads, and the readout pads are driven at
+all times. With scan_en also high, the scan chains shift: chain k enters on
+adc{k}_data[0] and leaves on out_data[k].
