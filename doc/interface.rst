@@ -128,13 +128,16 @@ passed on at once.
 
 sys_rst_n alone
   The command receiver, trigger control, event number, trigger FIFO and the
-  bus serializer are cleared. The bus is released at once and the grant is
+  bus serializer are cleared. The bus is released at once, so a record in
+  progress ends early without the truncation word, and the grant is
   dropped: tok_out does not pulse, and the bus owner must issue a new grant.
   The core sees the system reset, abandons any frame in flight and discards
   every stored event part and queued read-back. Configuration registers and
   tables keep their contents, except that pedestals of strips processed
-  before the reset may already hold that frame's update. After the reset the
-  event number starts again at 0.
+  before the reset may already hold that frame's update, and a table fill in
+  progress goes on. After the reset the event number starts again at 0, so
+  the bus owner sends an event number reset to every chip on the line to
+  bring them back into step.
 
 core_rst_n alone
   Configuration registers return to their reset values, BIST and table fills
@@ -169,7 +172,10 @@ Symbols may follow one another with no idle bit between them.
    * - ``1 01``
      - packet
      - 39 bits in all (see below)
-   * - ``1 1x``
+   * - ``1 10``
+     - event number reset
+     - 3 bits; sets the event number to 0
+   * - ``1 11``
      - reserved
      - 3 bits, ignored
 
@@ -334,9 +340,10 @@ Pedestal
   strip's next frame.
 Common mode
   Strips form groups of 32 within a lane (index 0 to 31, 32 to 63 and so
-  on). For each group, ``m`` is the lower median of the 32 values ``s``
-  (the 16th smallest). A strip is included when ``s - m < t``, with ``t``
-  its threshold. ``cm`` is the sum of the included ``s`` divided by their
+  on). For each group, the first estimate ``m`` is the 8th smallest of the
+  32 values ``s``, which stays on the baseline with up to 24 hit strips in
+  the group. A strip is included when its mask bit is 0 and ``s - m < t``,
+  with ``t`` its threshold. ``cm`` is the sum of the included ``s`` divided by their
   number and rounded toward minus infinity, or 0 when no strip is included.
   Each strip gives ``v = sat12(s - cm)``.
 Hit
@@ -359,7 +366,8 @@ end on the same index, lane 0 (or 2) first. An event record is the header,
 pipeline 0's part and then pipeline 1's part.
 
 Each pipeline keeps its parts in its two event banks, used as one ring of
-1,024 words. When the first strip of a frame reaches the cluster encoder,
+1,024 words: words 0 to 511 lie in bank a and 512 to 1,023 in bank b, so
+the ring fills the banks in turn. When the first strip of a frame reaches the cluster encoder,
 the pipeline checks for room: if fewer than 128 words of the ring are free,
 counting words not yet sent, it drops its whole part of that event and sets
 its overflow flag in the header. Which events overflow therefore depends on
@@ -407,6 +415,12 @@ the edge that ends a turn, the next turn starts at once, so a lone chip with
 tok_in tied high sends record after record with no idle cycle. A tok_in
 pulse that arrives during a turn is ignored.
 
+A turn lasts at most 1,049 cycles: four read-back records and the largest
+event record (a header and two parts of 128 words) are 261 words, or 1,044
+cycles, and the grant and the tok_out pulse add a cycle each. A token lost
+to a sys reset can therefore be reissued once the sum of the turns of all
+chips on the bus has passed without it coming back.
+
 An event record waits until both pipelines have finished their parts and
 the chip holds a turn.
 
@@ -446,6 +460,10 @@ Requests that meet
      - order free: each strip of the frame uses the old or the new value
    * - LATENCY write while a frame is pending
      - applied after that frame has started
+   * - core reset during a fill or BIST
+     - abandoned; the tables are undefined
+   * - sys reset during a fill or BIST
+     - the fill or test goes on and completes
 
 Test mode
 =========

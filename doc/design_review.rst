@@ -1,0 +1,248 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work, by reviewers who had only the
+requirements and the plan, and again after each change to the architecture,
+by a reviewer who had only the requirements and the change. Each row gives
+the failing case that was worked through, its severity, the fix taken into
+the specification, and the test or run that covers it. Bench runs are named
+by their plusargs as in *Aucuba-SPP verification plan*.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Power virus with one event per bank chosen at the trigger: 33-word
+       events take 132 bus cycles against a 128-cycle frame, so every third
+       event of pipeline 1 finds no bank and the bus idles 52 of 384 cycles.
+       With alternating hits, header-only events have no bank at all.
+     - critical
+     - Banks take whole events while room remains for a worst-case part;
+       headers live in a trigger FIFO; room is decided at the frame's first
+       strip; one overflow flag per pipeline. Superseded in part by C3 below.
+     - test=virus (out_cycles_per_word), test=overflow (every header and
+       flag)
+   * - R2
+     - A group with a +20 common-mode shift and thresholds of 10: every strip
+       reads 20, all 32 are left out on the raw value, the common mode is
+       taken as 0 and two false 16-strip clusters are sent.
+     - major
+     - Strips are left out on their value minus a first estimate of the
+       group, in a second pass over the held group.
+     - test=cmode (shift alone and with a 3-strip cluster)
+   * - R3
+     - A BIST packet 40 cycles after a trigger accept: BIST_EN rises next to
+       pedestal accesses, stale words go out under a valid header, the event
+       is lost and the tables hold March patterns.
+     - major
+     - busy at once; BIST starts only with no frame in flight and every event
+       sent; functional MEN low one cycle around each BIST_EN change; tables
+       undefined afterwards.
+     - test=bist (mid-frame, mid-event, during a table load, full pass)
+   * - R4
+     - core_rst_n pulses after word 12 of a 33-word event while the chip holds
+       the bus: the system side waits for word 13 forever with the bus driven
+       and the grant held. A sys reset mid-event loses the grant and leaves a
+       bank that is never freed.
+     - major
+     - Each domain sees the other's synchronized reset; a core reset ends the
+       record with the truncation word, releases the bus and passes the
+       token; a sys reset makes the core drop its event data.
+     - test=resets
+   * - R5
+     - core_rst_n asserted asynchronously inside the setup and hold window of
+       a pedestal write changes address or enable while the macro samples
+       them and overwrites another strip's pedestal.
+     - major
+     - The reset pads reach only two-stage synchronizers whose outputs assert
+       and release on the clock.
+     - test=resets (resets in every core phase, tables read back)
+   * - R6
+     - A BIST on one chip refuses about 13 back-to-back triggers that the
+       other chips accept, so its event numbers run 13 behind for good.
+     - minor
+     - Every trigger symbol advances the event number, accepted or refused.
+     - test=refused
+   * - R7
+     - With the platform's 70 um bond pads and 70 um seal ring offset, a
+       1,870 um die leaves 1,230 um between the corners, room for 15 pads a
+       side, not 18.
+     - critical
+     - Die = core + 720 um, about 2,150 um for a 1,430 um core.
+     - floorplan script and the CI floorplan check
+   * - R8
+     - Four 512x32 banks and two 256x16 tables stacked in one 1,430 um column
+       allow 68 um channels at most, and 40 um channels failed global route
+       on this kit.
+     - major
+     - Pipeline 1's tables move to the south side (MX); the four banks stand
+       in a 1,085 um east column with 80 um channels.
+     - global route of the first full pass
+   * - R9
+     - ADC data arrives 2.1 ns after the pad clock edge against about 3.2 ns
+       of insertion, so hold at the pads fails by about 1.1 ns, and by 3.1 to
+       3.6 ns on cmd_in and tok_in.
+     - minor
+     - About 1.7 ns of delay on each ADC bit and 3.7 ns on cmd_in and tok_in,
+       paid from their setup slack; the crossing budget carries the 0.3 ns of
+       derate.
+     - hold slack at both corners in func and shift
+   * - R10
+     - 192 of the 232 VDD! ports of the macros are stubs within 39 um (47 um
+       on the two-port) of the pin edge, where the plan allowed no strap.
+     - minor
+     - A Metal5 VDD/VSS pair over that band of every macro, and no strap over
+       the pin channel outside it.
+     - macros and grid checks, IR run with hot spots
+
+Second review of the plan
+=========================
+
+A second reading of the plan found five more cases. Each held for the plan,
+and each fix is now in *Aucuba-SPP interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Chips A and B share the bus under a level grant and A's tok_in is
+       high. A has nothing to send and raises tok_out, B starts a 132-cycle
+       event, and twenty cycles later A completes an event while still
+       granted, so both drive the bus. A chip with a standing backlog also
+       never passes a level grant on.
+     - critical
+     - The grant is a one-cycle token pulse that buys one turn: waiting
+       read-backs, then at most one event record, then a tok_out pulse. A
+       lone chip with tok_in tied high is granted again at each turn's end.
+     - test=token
+   * - S2
+     - The draining banks hold events 11 and 12 and the filling banks 13 and
+       the open frame 14. A sys reset alone clears the header FIFO but the
+       core frees only the open frame, so the next header goes out with event
+       11's clusters, and every later event is paired wrongly.
+     - major
+     - Either reset discards every stored part, the whole trigger FIFO,
+       queued read-backs and the frame in flight, and busy stays high until
+       both domains are out of reset.
+     - test=resets (headers and parts checked after each reset)
+   * - S3
+     - Whole-event bank swapping under the power virus: a bank that still
+       drains can't be swapped, and the bank being filled can't be read, so
+       the bus idles for 124 cycles at a time; 198 words take 1,036 cycles,
+       5.2 cycles a word against the limit of 4.0.
+     - major
+     - A pipeline's two banks form one ring of 1,024 words. Cluster words are
+       written only in core phases 0 and 1, and the builder reads completed
+       parts in phase 2 from either bank.
+     - test=virus (out_cycles_per_word)
+   * - S4
+     - Other modules hold the bus while empty events arrive every 128
+       cycles. The banks accept 384 count-only parts before busy rises, and
+       the 17th header overflows a 16-entry FIFO with busy low and no flag.
+     - major
+     - An entry of the 16-entry trigger FIFO is reserved at each accept and
+       freed when the record has been sent; busy is high while all are in
+       use.
+     - test=refused (tok_in held low, busy and every header checked)
+   * - S5
+     - Threshold 30, a group with 4 strips at 200, 4 at 40, one at 33 and 23
+       at 0. The plain mean is 31, so only the 200s are left out; the second
+       mean is 6.9, the 40s lose 17% of their charge and the 33 is lost.
+     - major
+     - The first estimate is the group's lower median (0 here), so all nine
+       hits are left out, the common mode is 0 and all nine are found.
+     - test=cmode (this group)
+
+Review of the changes
+=====================
+
+The five changes above (S1 to S5) were reviewed together by a reviewer who
+had only the requirements and the changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - Chain FPGA, A, B, C. C takes a sys reset while B sends; if the bus
+       owner reissues the token at once, A drives while B is still sending.
+       A token dropped by a reset is seen only by a time-out, and the change
+       gave no bound for one.
+     - major
+     - A turn is bounded (1,049 cycles, *Aucuba-SPP interface*, Readout
+       bus); the owner reissues a token only after the sum of all chips'
+       turns has passed.
+     - test=token (turn length and pulse rules)
+   * - C2
+     - Four chips share cmd_in; chip C alone takes a 300-cycle sys reset over
+       two trigger symbols and its event number restarts at 0, so its
+       clusters are filed under the wrong events for good.
+     - major
+     - A new event number reset symbol (``1 10``) sets every chip's number to
+       0; the owner sends it after resetting any chip.
+     - test=refused (numbers after the reset symbol)
+   * - C3
+     - Threshold 30, 17 strips at 100 and 15 at 0: the lower median is 100,
+       every strip is included, the common mode is 53 and the hits lose 53%
+       of their charge.
+     - major
+     - The first estimate is the 8th smallest value, which stays on the
+       baseline with up to 24 hits in a group (24 at 100 and 8 at 0 give a
+       common mode of 0).
+     - test=cmode (17-hit and 24-hit groups)
+   * - C4
+     - A fill that starts right after a trigger accept writes strip s in the
+       idle slot between its read and its write-back, so s ends up as the old
+       pedestal plus one step.
+     - major
+     - A fill write is a table write, and the collision rule drops the
+       write-back in flight, so the written value stands.
+     - test=collide
+   * - C5
+     - The next turn starts at once after tok_in, which could make a path
+       from the tok_in pin to the bus output within one cycle.
+     - minor
+     - No fault in the design as built: tok_in goes to a register at its pad
+       and is held to its 13 ns input budget.
+     - setup slack of tok_in in func
+   * - C6
+     - 31 strips at 0 and one masked noisy strip at -100: the masked strip is
+       included and shifts every good strip by 4.
+     - minor
+     - Masked strips never enter the common-mode mean.
+     - test=cmode (masked strip in a group)
+   * - C7
+     - With thresholds of 0 or more at most 31 strips of a group can be hits,
+       so the power virus needs signed thresholds.
+     - minor
+     - Thresholds are two's complement; the power virus uses -2048.
+     - test=virus
+   * - C8
+     - The truncation word must never equal a real word; the ring must still
+       alternate the banks; a reset during a fill or BIST needs an outcome.
+     - minor
+     - No real word equals 0xFFFFFFFF (a cluster at strip 511 has width 1);
+       the ring fills bank a then bank b; outcomes of resets during a fill
+       or BIST are stated.
+     - test=resets
