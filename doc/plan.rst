@@ -1,0 +1,783 @@
+======================
+Aucuba-SPP design plan
+======================
+
+The design
+==========
+
+Aucuba-SPP reads the four 8-bit ADC lanes of one tracker module, 128 strips
+per lane, cleans the samples in two strip pipelines and sends clusters of
+hit strips to the counting room over an 8-bit readout bus that several
+modules share. What is seen at the pins and registers is specified in
+*Aucuba-SPP interface*. This plan gives the structure behind it, with the
+clocks, memories, floorplan, power grid and budgets.
+
+The chip is built flat, as one level named ``aucuba`` in IHP SG13G2, with its
+pad ring, seal ring and fill. The top module ``aucuba_chip`` holds the pad
+cells, the two clock-root muxes, the reset synchronizers and the scan-out
+muxes, and all logic sits in ``aucuba_core``. We build one level because
+31,000 cells and eight SRAMs lay out in minutes. One level also keeps the
+whole IR budget in one place, gives one tree per clock and needs no timing
+abstracts. Findings of the *Design review* are cited by their number (R1 and
+so on).
+
+Data flow
+---------
+
+Each trigger symbol on cmd_in advances the event number, and an accepted
+trigger starts one frame. After the configured latency each lane delivers
+its 128 samples, one per sys_clk cycle in strip order. A frame therefore
+lasts 128 sys_clk cycles (384 core cycles). adc_capture registers the lanes
+on sys_clk and hands each pair to its pipeline, lanes 0 and 1 to pipeline 0
+and lanes 2 and 3 to pipeline 1. Each pipeline filters, subtracts pedestal
+and common mode, finds hits and writes cluster words into its event ring.
+The event builder reads the rings in the idle core phase, puts a header from
+the trigger FIFO in front of each event and sends the words, one per four
+sys_clk cycles, whenever the chip holds the bus token.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - command receiver
+     - cmd_rx
+     - sys_clk
+     - trigger and event number reset symbols, packet decode, chip_id match
+   * - trigger control
+     - trig_ctrl
+     - sys_clk
+     - trigger accept, frame timing, event number, trigger FIFO, busy
+   * - ADC capture
+     - adc_capture
+     - sys_clk
+     - pad registers, lane pairing, hand-off to core_clk
+   * - phase finder
+     - core_phase
+     - core_clk
+     - finds the sys_clk phase, registers the other domain's reset
+   * - configuration
+     - cfg_regs
+     - core_clk
+     - registers, table writes, reads and fills, BIST start
+   * - strip pipeline (two)
+     - strip_pipe
+     - core_clk
+     - the five stages below and the event ring
+   * - event builder
+     - evt_builder
+     - core_clk, sys_clk
+     - headers, ring reads, read-back words, byte serializer, token
+   * - memory BIST
+     - mbist
+     - core_clk
+     - March test of the eight macros through their BIST ports
+
+The pipelines are ``u_pipe0`` and ``u_pipe1`` and the BIST controller is
+``u_mbist``. These names, and the stage instances below, are fixed because
+the floorplan scripts find the macros by them.
+
+Pipeline stages
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - stage
+     - module (instance)
+     - planned work
+   * - link FIR
+     - link_fir (u_fir)
+     - FIR_TAPS taps per lane (6 planned, 4 to 8 allowed) with 8-bit signed
+       coefficients per lane. One multiplier array serves the two
+       interleaved lanes, and each lane keeps a separate sample history.
+   * - pedestal
+     - ped_sub (u_ped)
+     - reads the strip's pedestal, subtracts it, tracks it with a clamped
+       step and writes it back through port B of the two-port macro
+   * - common mode
+     - cm_sub (u_cm)
+     - a delay line holds each 32-strip group of a lane while its first
+       estimate (the 8th smallest value) is found. A second pass averages
+       the unmasked strips whose value minus that estimate is under their
+       threshold, and the result is subtracted.
+   * - threshold
+     - hit_thr (u_thr)
+     - compares each strip with its threshold unless it is masked, forming
+       the hit mask
+   * - clusters
+     - clus_enc (u_clus)
+     - cuts runs of adjacent hits in one lane into clusters of up to 16
+       strips and writes one 32-bit word each into the ring (u_ring with
+       banks u_evta and u_evtb)
+
+The threshold table is single-port and a sample slot allows one access per
+strip. Each strip's threshold and mask are therefore read once, where the
+sample enters cm_sub, and travel with the sample. The same threshold decides
+whether the strip is left out of the common mode and, after subtraction,
+whether it is a hit. The arithmetic of each stage is in *Aucuba-SPP
+interface*, Processing.
+
+Core phases
+-----------
+
+core_clk runs at three times sys_clk, and each pipeline takes two samples in
+every three core cycles. Core phase 0 begins at a sys_clk edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - phase
+     - sample
+     - memory accesses
+   * - 0
+     - lane A (lane 0 or 2)
+     - pedestal read (port A) and write-back (port B), threshold read and
+       ring writes, all for samples
+   * - 1
+     - lane B (lane 1 or 3)
+     - as phase 0
+   * - 2
+     - none
+     - table writes, reads and fills from cfg_regs (a pedestal write goes
+       through port B), ring reads by the event builder
+
+No sample access falls in phase 2 and no other access falls in phases 0 and
+1. The single-port macros therefore need no arbitration, and a table
+access does not delay a sample.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 20 24 30
+
+   * - clock
+     - pad
+     - period
+     - setup / hold uncertainty
+     - tree root
+   * - core_clk
+     - core_clk
+     - 8.333 ns (120 MHz)
+     - 0.25 / 0.05 ns
+     - u_core_clk_mux
+   * - sys_clk
+     - sys_clk
+     - 25.0 ns (40 MHz)
+     - 0.75 / 0.05 ns
+     - u_sys_clk_mux
+
+Both clocks come from one board generator with their rising edges aligned,
+and each third core_clk edge falls on a sys_clk edge. The clocks are
+therefore synchronous, and the paths between them are timed with no
+exception. The board's 0.3 ns alignment is added as inter-clock uncertainty.
+For setup it comes on top of the capturing clock's figure (0.55 ns into
+core_clk, 1.05 ns into sys_clk), and for hold it gives 0.35 ns.
+
+The core learns the phase from a toggle register in the sys domain that
+flips at each sys_clk edge. core_phase registers it, derives phase 0 from
+its change, keeps a modulo-3 counter and reports the phase as found once it
+has seen the same phase consistently. busy stays high until then.
+
+Each crossing is register to register and fits one core period in either
+direction. A sys register changes at the start of phase 0, and the core
+captures it at the edge that ends phase 0 or phase 1. A core register that a
+sys register reads changes only at the edge that ends phase 0 or phase 1,
+so it is stable for at least one core period before the sys_clk edge. The
+timer checks one core period in both directions, which is the tightest pair
+of edges, and no multicycle path is declared.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 38 30
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+     - use
+   * - func
+     - 0
+     - 0
+     - core_clk 8.333 ns, sys_clk 25 ns, each from its pad
+     - operation
+   * - shift
+     - 1
+     - 1
+     - 50 ns (20 MHz) from the core_clk pad on both trees
+     - scan load and unload
+
+Capture uses the clocks of shift with scan_en at 0. In test_mode the mux at
+the root of the sys_clk tree takes the core_clk pad. A matching mux on the
+core_clk path, with the core_clk pad on both inputs, keeps the two trees
+equal in both modes.
+
+Resets
+------
+
+Each domain has a reset pad, core_rst_n and sys_rst_n. A pad reaches only a
+two-stage synchronizer in its domain (u_core_rst_sync, u_sys_rst_sync),
+whose output both asserts and releases the domain's reset on that clock. The
+synchronizer is bypassed in test_mode, so that the tester drives the resets
+directly. Because both clocks run during reset, an assertion cannot land
+inside a macro's setup and hold window or in the middle of a crossing
+transfer (R5). Each domain also registers the other's synchronized reset as
+a ready flag and takes nothing across the crossing while the other side is
+in reset.
+
+What a reset of one domain alone does, and each reset's minimum length, are
+specified in *Aucuba-SPP interface*, Resets.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 32 20
+
+   * - wrapper instance in u_core
+     - wrapper
+     - macro (LEF size, um)
+     - use
+   * - u_pipe{0,1}.u_ped.u_ram
+     - sram_2p_256x16
+     - RM_IHPSG13_2P_256x16_c2_bm_bist (419.95 x 136.97)
+     - pedestals, read on port A and written on port B
+   * - u_pipe{0,1}.u_thr.u_ram
+     - sram_1p_256x16
+     - RM_IHPSG13_1P_256x16_c2_bm_bist (236.8 x 118.78)
+     - thresholds and masks
+   * - u_pipe{0,1}.u_evta.u_ram, u_pipe{0,1}.u_evtb.u_ram
+     - sram_1p_512x32
+     - RM_IHPSG13_1P_512x32_c2_bm_bist (416.64 x 191.34)
+     - event ring, words 0 to 511 in bank a and 512 to 1,023 in bank b
+
+The macro inside each wrapper is named ``u_ram``. The wrappers tie A_DLY
+(and B_DLY) to 1, set the bit masks and pass the BIST ports to mbist. Read
+data is registered in the wrapper, right at the macro. A read issued with
+MEN and REN high at edge n gives data after edge n+1, usable in the cycle
+after that. Address, enable and write data reach the macro straight from a
+register.
+
+SRAM read budget
+----------------
+
+The access time is read from each macro's slow-corner Liberty (1.08 V,
+125 C, A_DOUT against A_CLK, rising) at 0.1 to 0.2 ns
+of clock slew and 5 fF of load (the read register's pin and a short
+wire).
+The 5% derate is charged against the whole period. The read register is a
+scan flop (sg13g2_sdfrbpq_1, setup about 0.32 ns from the slow Liberty at
+these slews), and its load enable puts a mux (about 0.16 ns) in front of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ns
+     - 1P 512x32
+     - 1P 256x16
+     - 2P 256x16
+   * - period
+     - 8.333
+     - 8.333
+     - 8.333
+   * - 5% derate
+     - -0.417
+     - -0.417
+     - -0.417
+   * - setup uncertainty
+     - -0.25
+     - -0.25
+     - -0.25
+   * - register setup and enable mux
+     - -0.48
+     - -0.48
+     - -0.48
+   * - left for the access
+     - 7.19
+     - 7.19
+     - 7.19
+   * - access time
+     - 6.43 to 6.45
+     - 5.05 to 5.07
+     - 5.13 to 5.15
+   * - margin
+     - 0.74
+     - 2.12
+     - 2.04
+
+At the far corner of the Liberty table (0.6 ns clock slew, 64 fF) the
+512x32 takes 6.69 ns and keeps 0.5 ns. No logic is therefore allowed
+between a macro and its read register, and the macro clock pins need sharp
+edges.
+
+Pedestal loop
+-------------
+
+The loop is fixed, and its write-back lands at most six core cycles after
+the read is issued. We plan it in four steps, counted in core edges from the
+edge that issues the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - step
+   * - 0
+     - port A samples the strip's address in its sample slot
+   * - 1
+     - the read register captures the pedestal ``p``
+   * - 2
+     - ``s`` and the difference ``d = 16 y - p`` are registered
+   * - 3
+     - the clamped step and ``p' = p + step``, formed in one cycle, are
+       written through port B
+
+The write lands three edges after its read and in the same phase, which
+keeps sample writes out of phase 2. One extra register stage would move it
+to six edges, still within the bound. A strip's next read comes a frame
+later, so the loop does not race itself. The only race is a table write or
+fill in phase 2 to a strip whose update is still in flight. At most four
+updates are in flight within the six-cycle bound, and ped_sub compares the
+written address with each of them. A match drops that write-back, so the
+written value stands (see *Aucuba-SPP interface*, Requests that meet).
+
+Event ring and trigger FIFO
+---------------------------
+
+A pipeline's two event banks form one ring of 1,024 words, with bit 9 of the
+ring address selecting the bank. clus_enc writes in phases 0 and 1 and the
+builder reads in phase 2, from either bank, including completed parts in the
+bank that is still being filled. Each pipeline keeps a 16-entry FIFO of its
+completed parts (word count and overflow flag).
+
+Room is decided when the first strip of a frame reaches clus_enc. A part has
+at most 128 words (64 one-strip clusters in each of two lanes). The pipeline
+takes the part only if at least 128 words of the ring are free, counting
+words not yet sent. Otherwise it drops the whole part and sets its overflow
+flag, and busy is high while either pipeline lacks room.
+
+Headers do not live in the rings. trig_ctrl keeps the event number of each
+accepted trigger in a 16-entry trigger FIFO. An entry is reserved at the
+accept and freed when the event's record has been sent, and busy is high
+while all 16 are in use. Without this, empty events would not fill the
+rings and a 17th header could be lost with busy low.
+
+Throughput
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - derivation
+   * - input rate
+     - each pipeline takes 2 samples per 3 core cycles at 120 MHz, 80 MS/s,
+       and both together 160 MS/s (4 lanes x 40 MS/s)
+   * - frame
+     - 128 sys_clk cycles, 3.2 us, for 512 strips (160 strips per us)
+   * - bus rate
+     - one 32-bit word per 4 sys_clk cycles, 10 Mwords/s
+   * - power-virus event
+     - All strips are hits. A lane gives 8 clusters of 16 strips and a
+       pipeline 16 words, so an event is 32 cluster words and a header, 33
+       words or 132 bus cycles.
+   * - alternating-hit event
+     - 64 one-strip clusters per lane, 128 words per part, 257 words or
+       1,028 bus cycles
+
+Under the power virus, triggers come 128 cycles apart and each event needs
+132 cycles of bus time. The bus saturates (4.0 sys_clk cycles per word) and
+the backlog grows by about one word per event. A 16-word part leaves the
+ring room for (1,024 - 128) / 16 + 1 = 57 parts, far more than the 16 events
+that the trigger FIFO allows. The trigger FIFO fills first. Because each 33
+triggers queue about one more event, this takes several hundred back-to-back
+triggers. busy then refuses a trigger now and then while the bus stays full.
+No part overflows.
+
+With alternating hits, the ring takes (1,024 - 128) / 128 + 1 = 8 parts, and
+the bus sends one event in about eight frames. Pipeline 1's ring runs short
+first, because its part is sent after pipeline 0's, and overflow starts at
+about the ninth back-to-back trigger.
+
+The workload run holds tok_in high and prints ``FIGURE strip_msps`` (strips
+that reached the hit mask per microsecond, over whole frames) and ``FIGURE
+out_cycles_per_word`` (sys_clk cycles from the first byte of the run to its
+last, divided by the words sent). Their limits are the specification's.
+
+Floorplan
+=========
+
+Die and core
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - item
+     - size
+     - derivation
+   * - macros
+     - 490,175 um2
+     - 4 x 416.64 x 191.34 + 2 x 419.95 x 136.97 + 2 x 236.8 x 118.78, from
+       the LEF SIZE of each macro
+   * - planned cells
+     - 580,000 um2
+     - about 31,000 placed cells. Nearly all flops are scan flops of 63.5
+       to 68.9 um2 (sg13g2_sdfrbpq_1 and sg13g2_sdfrbp_1, Liberty area).
+   * - core
+     - 1,430 um square
+     - (490,175 + 580,000) / 0.52 = 2,058,000 um2, a side of 1,435 um, set
+       to 1,430 um on the site and track grids (52.4%)
+   * - die
+     - 2,150 um square
+     - core + 2 x 360 um (R7)
+   * - pad row between corners
+     - 1,510 um
+     - die - 2 x 320 um
+   * - one side of pads
+     - 1,480 um at most
+     - 18 pads of 80 um and up to eight 5 um filler gaps at supply pads
+
+Each side adds 360 um to the core: 40 um for the core ring, the 180 um pad
+cells, the 70 um bond pads and the 70 um seal ring offset that the
+platform's pad ring uses. The pad cells are 80 x 180 um and the corner cells
+180 x 180 um in the kit's I/O LEF. The corners therefore take 320 um at each
+end of a side. The kit's supply pads may not abut another pad, and the north
+side, with six supply pads, needs the most filler. Its 1,480 um fit in the
+1,510 um.
+
+The outline is fixed from the real cell area of the first placement, and
+this section will then give it.
+
+Pads
+----
+
+There are 72 pads, 18 on each side, with one core VDD/VSS pair in the middle
+of each side. The ADC lanes 0 and 1 are on the west edge and lanes 2 and 3 on
+the south edge. The readout bus, tok_in and tok_out are on the east edge
+with two I/O supply pairs. Clocks, resets, cmd_in, busy, chip_id and the two
+test pins are on the north edge with the other two I/O supply pairs, and the
+two clock pads sit together in the middle, between the core VDD and VSS
+pads. Signal ports sit on their pad cells' pad pins at Metal5 or below.
+
+Macro placement
+---------------
+
+::
+
+                    north pads: clocks, resets, cmd_in, busy, chip_id, test
+   +-----------------------------------------------------------------------+
+   | thr0 (R0) | ped0 (R0)      | cmd_rx, cfg_regs,      | evt0a (R0)      |
+   +-----------+----------------+ trig_ctrl, clock roots |   channel       |
+   |                                                     | evt0b (R0)      |
+ W |  pipeline 0: FIR, pedestal, CM, threshold, clusters |   channel       | E
+   |                         evt_builder, mbist          |                 |
+   |  pipeline 1: FIR, pedestal, CM, threshold, clusters |   channel       |
+   |                                                     | evt1a (MX)      |
+   +-----------+----------------+                        |   channel       |
+   | thr1 (MX) | ped1 (MX)      |                        | evt1b (MX)      |
+   +-----------------------------------------------------------------------+
+                    south pads: adc2_data, adc3_data
+
+All signal pins of the three macros are on Metal2 along one long edge (the
+bottom edge in R0). The macros keep their long side horizontal, in R0 or MX
+only, so their vertical Metal4 supply pins stay under horizontal Metal5
+straps. The two pipelines mirror each other about the horizontal centre
+line.
+
+* Pipeline 0's tables stand at the west end of the north edge in R0, with
+  their pins facing its logic. The row is 236.8 + 20 + 419.95 = 677 um long.
+* Pipeline 1's tables stand at the west end of the south edge in MX, with
+  their pins facing up, and 40 um is left below them for the lane 2 and 3
+  pad nets.
+* The four event banks form the east column between the pipelines and the
+  readout pads, each pipeline's pair level with it. With an 80 um channel
+  facing each bank, the column needs 4 x 191.34 + 4 x 80 = 1,085 um of the
+  1,390 um above the pad-net strip, and the rest lies between the pairs.
+  Stacked SRAMs with 40 um channels have failed global route on this kit
+  (R8). The readout nets pass through the channels, which carry soft
+  blockages to keep logic out.
+
+A 10 um halo is kept around each macro. The FIR arrays and the cm_sub delay
+lines switch hardest and sit next to their tables, where the macros' grid
+already blocks the lower metals, so IR hot spots and congestion land in the
+same places. Each pipeline's u_fir and u_cm cells are therefore placed in
+regions with a density limit below the core's, and those regions get extra
+straps.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - layer
+     - direction
+     - use
+   * - TopMetal2
+     - horizontal
+     - core ring and core straps
+   * - TopMetal1
+     - vertical
+     - core ring and core straps
+   * - Metal5
+     - horizontal
+     - straps over the macros, crossing their Metal4 supply pins
+   * - Metal1
+     - horizontal
+     - standard-cell rails along the rows
+
+Signals use Metal1 to Metal5, and power uses Metal5, TopMetal1 and TopMetal2.
+The core ring on TopMetal1 and TopMetal2 is fed only from the four VDD and
+four VSS core pads, which are also the only feeds that the IR analysis may
+use.
+
+Over each macro, Metal5 straps cross the vertical Metal4 pins VDD!,
+VDDARRAY! and VSS!. Most VDD! pins are short stubs along the pin edge
+(32 of 36 on the 512x32, 16 of 20 on the 1P 256x16 and 16 of 24 on the 2P
+256x16, per the LEFs). They end 38.8 um from the edge (47.0 um on the
+two-port), and VDDARRAY! starts above them. Each macro therefore gets a
+Metal5 VDD/VSS pair over that band as well as straps over the array (R10).
+No strap runs over the pin channel outside a macro, because the pin nets
+need its Metal5 tracks. For the same reason, the extra straps over the FIR
+and CM regions go on TopMetal1, where they take no signal tracks near the
+macro pin edges.
+
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um
+keep 5 um apart (the kit's TM2.bR). This applies to the straps and to the
+ring.
+
+IR budget
+---------
+
+The limit is 2% static drop per rail, 24 mV of 1.2 V, at 1.25 times the
+power-virus power. Static drop scales with current, so the limit at the
+virus power itself is 24 / 1.25 = 19.2 mV, or 1.6%, which is the value
+locked for sign-off. Because the chip is one level, the whole budget is this
+level's and nothing is shared out. Both rails are analysed with the activity
+of the power-virus run, and the worst hot spots are recorded before and
+after each grid change.
+
+Clock trees
+===========
+
+Both roots start at the same point, next to the clock pads in the middle of
+the north edge. Insertion is at most 3.5 ns from the pad and skew
+at most 0.6 ns in each tree. We plan 3.0 ns, so that buffers moved out of
+the hot spots still fit under the cap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - stage
+     - plan (ns)
+     - check against the slow-corner Liberty
+   * - pad cell (sg13g2_IOPadIn)
+     - 0.4
+     - rising p2c 0.13 to 0.37 ns across its table
+   * - root mux (sg13g2_mux2_2)
+     - 0.3
+     - 0.30 to 0.41 ns at 0.1 to 0.17 ns slew into 47 to 78 fF
+   * - clock gate (sg13g2_slgcp_1)
+     - 0.4
+     - 0.26 to 0.36 ns into 23 to 39 fF
+   * - five buffer levels
+     - 1.9
+     - 0.38 ns a level. One sg13g2_buf_8 into 0.19 pF takes 0.24 to 0.28 ns.
+   * - total
+     - 3.0
+     - against the cap of 3.5 ns
+
+Under the fanout limit of 8, five buffer levels reach 8^5 = 32,768 sinks.
+Four would reach only 4,096, which the core_clk tree is expected to exceed.
+
+The trees must be matched for the 3:1 crossing. Because they start at
+separate pads and share no path, the 5% derate on each adds about 0.15 ns
+that no common path takes back. Hold across the crossing then needs about
+0.65 ns (0.35 ns of uncertainty and 0.3 ns of derate) plus whatever the two
+insertions differ by. The sys_clk tree has far fewer sinks and is built up
+to the same insertion as the core_clk tree, within the skew limit. A tree
+left short would need hold delay on each crossing path and would take the
+difference from the setup of the other direction.
+
+The SRAM clock pins hang on the register tree, not on a separate macro tree,
+so each macro and its read register see the same edge. Clock gates are
+sg13g2_slgcp_1 behind the clk_gate wrapper, with scan_en on the test enable,
+so all gated registers are clocked in shift. They serve register banks that
+idle most of the time, such as the configuration registers and the FIR and
+CM datapaths between frames.
+
+I/O timing
+==========
+
+Port timing is held at the pad, against the pin, because the bus partners
+count from the clock at our pads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 10 44
+
+   * - interface
+     - ports
+     - clock
+     - budget in func
+   * - ADC lanes
+     - adc0_data .. adc3_data
+     - sys_clk
+     - 12 ns input delay, 2 ns hold
+   * - command
+     - cmd_in
+     - sys_clk
+     - 10 ns input delay, 0 ns hold
+   * - bus token
+     - tok_in
+     - sys_clk
+     - 13 ns input delay, 0 ns hold (a neighbour's 12 ns clock-to-out plus
+       the board)
+   * - readout bus
+     - out_data, out_valid, out_sof, tok_out
+     - sys_clk
+     - 13 ns output delay into 10 pF
+   * - busy
+     - busy
+     - sys_clk
+     - 13 ns output delay into 10 pF
+   * - straps
+     - chip_id
+     - none
+     - static, read only after a reset
+   * - test
+     - scan_en, test_mode
+     - none
+     - constant in each mode
+
+In shift the budgets are 10 ns in and out against the 50 ns clock. The board
+edges are given as input transitions, since the limits name no driving
+cell.
+
+Hold at the input pads
+----------------------
+
+New data may reach an input pad soon after a sys_clk edge, while that
+edge still travels about 3 ns down the tree to the input register. We size
+the delay against the 3.5 ns insertion cap at the slow corner, where the
+tree is longest, so that a later clock change does not reopen the hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - ns
+     - ADC bits
+     - cmd_in, tok_in
+   * - clock at the port register (cap)
+     - 3.50
+     - 3.50
+   * - 5% late derate on it
+     - 0.18
+     - 0.18
+   * - hold uncertainty
+     - 0.05
+     - 0.05
+   * - register hold time (sg13g2_sdfrbpq_1)
+     - -0.2
+     - -0.2
+   * - earliest data at the pad
+     - -2.0
+     - 0
+   * - shortfall
+     - 1.53
+     - 3.53
+   * - delay to add, after the 5% early derate on it
+     - 1.6, planned as 1.7
+     - 3.7
+
+The delay is paid from setup slack. With 2.85 ns of early insertion, 0.75 ns
+of uncertainty, 0.32 ns of setup and about 0.9 ns for the input pad's slow
+falling edge, a 25 ns cycle leaves 25.9 ns after the pad edge. That is
+13.9 ns of slack on the ADC bits, 15.9 ns on cmd_in and 12.9 ns on tok_in
+before the delay is added. In shift, adc{k}_data[0] carries scan-in with a
+0 ns hold, so the first flop of each chain needs the 3.7 ns of cmd_in on its
+scan input.
+
+Outputs
+-------
+
+An output must reach its pin 25 - 13 - 0.75 = 11.25 ns after the pad clock
+edge. The path takes about 3.15 ns of late insertion, 0.45 ns in the output
+register, a few tenths of a nanosecond of wire and 4.2 to 4.5 ns through
+sg13g2_IOPadTriOut30mA into 10 pF (slow Liberty), about 8.5 ns in all. This
+is well inside the 12 ns clock-to-out that the other chips assume. The
+output registers of the serializer sit near the east pads to keep it so.
+The readout pads are tri-state, driven only while this chip holds the bus,
+and always in test_mode.
+
+Test
+====
+
+All flops become scan flops, swapped in after the floorplan. After the first
+global placement the flops are stitched by location into four chains of
+equal length. Chain k enters on adc{k}_data[0] and leaves on out_data[k]
+through the test mux in aucuba_chip. Each chain takes a quarter of the
+sys_clk flops and then a quarter of the core_clk flops. Where a chain passes
+from one tree to the other, a lockup latch (sg13g2_dllrq_1, open while the
+launching clock is low) holds the bit for half a cycle. A synchronizer's
+first stage must drive only its second stage. The second stage therefore
+follows it in the chain, and no chain ends on a first stage.
+
+Shift runs at 20 MHz from the core_clk pad with test_mode and scan_en high.
+The clock gates are open while scan_en is high, and the resets come straight
+from their pads. Our scan shift simulation flushes each chain on the final
+netlist.
+
+mbist runs a March test on all eight macros in lockstep through their BIST
+ports. A BIST packet starts it, under the rules of *Aucuba-SPP interface*,
+Packet operations. The functional MEN pins are held low for one cycle before
+BIST_EN rises and one after it falls, since the macro allows no access next
+to a BIST_EN change (R3). The pass and fail bits per macro are read back in
+BIST_STATUS. BIST is shown by simulation on the final netlist.
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - unit
+     - planned cells
+   * - two strip pipelines
+     - 19,800 (FIR 3,500, CM 4,100 and the rest 2,300 each)
+   * - event builder
+     - 1,500
+   * - command, configuration, trigger
+     - 3,100
+   * - memory BIST
+     - 1,200
+   * - ADC capture, clocks, resets
+     - 300
+   * - synthesized total
+     - about 26,000
+   * - placed total
+     - about 31,000, with buffers, clock trees and hold delay
+
+The FIR is the largest unit. The trial synthesis sets FIR_TAPS within 4 to
+8, whichever comes nearest 31,000 placed cells, with no change to
+throughput. The choice and the measured counts are recorded in the runs.
