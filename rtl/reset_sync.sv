@@ -14,7 +14,13 @@ module reset_sync (
     stage2_n <= stage1_n;
   end
 
-  // Scan controls the reset straight from the pad
-  assign rst_n = test_mode ? rst_pad_n : stage2_n;
+  // Scan controls the reset straight from the pad. The bypass is a kept mux
+  // cell, so that in functional mode the raw pad reaches only stage1_n.
+  test_mux u_bypass (
+    .func (stage2_n),
+    .test (rst_pad_n),
+    .sel  (test_mode),
+    .out  (rst_n)
+  );
 
 endmodule

@@ -1,0 +1,58 @@
+// Small single-clock FIFO with registered storage
+module sync_fifo #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       clear,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  input  logic                       pop,
+  output logic [WIDTH-1:0]           head,
+  output logic                       empty,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int PTR_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]    store [DEPTH];
+  logic [PTR_BITS-1:0] write_ptr;
+  logic [PTR_BITS-1:0] read_ptr;
+  logic                do_push;
+  logic                do_pop;
+  logic                full;
+
+  assign empty = (count == 0);
+  assign full = (count == DEPTH[$clog2(DEPTH+1)-1:0]);
+  assign head = store[read_ptr];
+  assign do_push = push & ~full;
+  assign do_pop = pop & ~empty;
+
+  always_ff @(posedge clk) begin
+    if (do_push)
+      store[write_ptr] <= push_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else if (clear) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (do_push)
+        write_ptr <= write_ptr + 1'b1;
+      if (do_pop)
+        read_ptr <= read_ptr + 1'b1;
+      if (do_push && !do_pop)
+        count <= count + 1'b1;
+      else if (do_pop && !do_push)
+        count <= count - 1'b1;
+    end
+  end
+
+endmodule
