@@ -1,0 +1,160 @@
+Constraints
+===========
+
+The chip is timed in two modes, each with an SDC file of its own:
+``constraints/func.sdc`` for operation and ``constraints/shift.sdc`` for scan
+shift. Synthesis, floorplan, placement and the clock tree read the func file,
+and sign-off reads both on the flat layout with propagated clocks. Each file
+is laid out by clock and then by interface, and uses only OpenSTA commands.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 18 18 22
+
+   * - mode
+     - clock
+     - source
+     - period (ns)
+     - setup / hold uncertainty (ns)
+     - case analysis
+   * - func
+     - core_clk
+     - core_clk port
+     - 8.333
+     - 0.25 / 0.05
+     - test_mode = 0, scan_en = 0
+   * - func
+     - sys_clk
+     - sys_clk port
+     - 24.999
+     - 0.75 / 0.05
+     - test_mode = 0, scan_en = 0
+   * - shift
+     - scan_clk
+     - core_clk port
+     - 50.0
+     - 0.25 / 0.05
+     - test_mode = 1, scan_en = 1
+
+Both clocks are created on their ports, so the pad cell and the root mux
+count in the insertion. sys_clk is declared as exactly three core periods,
+24.999 ns rather than 25 ns. With 25 ns the timer puts a core edge 1 ps ahead
+of every third sys edge, and a core to sys path is then checked against 1 ps
+instead of a core period. The 1 ps is far inside the board's 0.3 ns
+alignment, so nothing real is lost.
+
+Between core_clk and sys_clk the board's 0.3 ns alignment is added to the
+capturing clock's setup figure, which gives 0.55 ns from sys_clk to core_clk
+and 1.05 ns from core_clk to sys_clk. Hold between them is 0.35 ns in both
+directions. No exception is placed between the clocks, so every crossing is
+a register to register path of one core period. In shift the muxes at both
+tree roots take the core_clk pad, and the one 50 ns clock reaches every
+register.
+
+Both modes derate cells and nets by 5%, early and late. Once the clock tree
+is built (``::clock_tree_built`` set to 1 before the file is read) the
+clocks are propagated.
+
+Port budgets
+------------
+
+Port delays are given against the clock at the pad, as the bus partners
+count them, so they need no correction for the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - ports
+     - clock
+     - func (min / max, ns)
+     - shift (min / max, ns)
+   * - adc0_data .. adc3_data
+     - sys_clk
+     - 2.0 / 12.0 in
+     - 0 / 10.0 in
+   * - cmd_in
+     - sys_clk
+     - 0 / 10.0 in
+     - 0 / 10.0 in
+   * - tok_in
+     - sys_clk
+     - 0 / 13.0 in
+     - 0 / 10.0 in
+   * - core_rst_n, sys_rst_n, chip_id
+     - none in func
+     - bounded, see below
+     - 0 / 10.0 in
+   * - out_data, out_valid, out_sof, tok_out, busy
+     - sys_clk
+     - 0 / 13.0 out, 10 pF
+     - 0 / 10.0 out, 10 pF
+
+In shift every delay is taken against scan_clk. The board edges are given as
+an input transition of 1.0 ns on every input and 0.5 ns on the clock pads,
+since the specification names no driving cell.
+
+The 10 pF board load is far above the output pads' own Liberty limits, which
+are 0.7 pF for sg13g2_IOPadTriOut30mA (readout bus) and 2.6 pF for
+sg13g2_IOPadOut30mA (tok_out, busy), with a 1.2 ns slew limit on both. The
+sign-off configuration lists these pad pins as macro pins, so that their
+load is held to the range of their delay tables instead. The tables of
+sg13g2_IOPadOut30mA reach 30 pF. Those of the tri-state pad end at 10 pF, and
+the pad's own 0.33 to 0.35 pF of pin capacitance puts the total load about
+3.5% past that, so the timer extrapolates there. At the slow corner the
+readout pads then take about 4.2 ns with a 4 ns edge.
+
+Hold at the pads
+----------------
+
+An input register sees the pad clock edge about 3 ns late, after the tree,
+while new data may reach its pad 2 ns after that edge on the ADC lanes and
+at once on cmd_in and tok_in. The input paths therefore need delay for hold:
+about 1.7 ns on each ADC bit and 3.7 ns on cmd_in and tok_in, sized against
+the 3.5 ns insertion cap in *I/O timing*. It is paid from setup slack,
+which is 12.9 ns or more on these pins before the delay is added. In shift
+the scan inputs on adc{k}_data[0] have a 0 ns hold against the 50 ns clock,
+so they need about 3.7 ns as well. The reset pads in shift reach the clear
+pins of every register through the bypass mux, and their removal checks may
+need some delay too. The constraints keep every pad's hold check and leave
+the delay to hold repair in the flow. Hold across the crossing is covered by
+the 0.35 ns of uncertainty and by matching the two trees (*Clock trees*).
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - mode
+     - exception
+     - reason
+   * - func
+     - case analysis test_mode = 0, scan_en = 0
+     - operation: the clock roots take their own pads, the synchronizers are
+       in the reset path, and scan flops and clock gates work as in use
+   * - func
+     - set_max_delay 5 ns -ignore_clock_latency and a false hold path from
+       core_rst_n and sys_rst_n to the first stage of their synchronizers
+     - The resets are asynchronous and reach nothing else. The bound keeps
+       the pad to first stage wire short, so an assertion is seen at the
+       next edge of the faster clock.
+   * - func
+     - set_max_delay 20 ns -ignore_clock_latency and a false hold path from
+       chip_id
+     - The strap is fixed on the board and read only after a reset of at
+       least 8 sys_clk cycles, so it has no clock. The bound stays under one
+       sys_clk period.
+   * - shift
+     - case analysis test_mode = 1, scan_en = 1
+     - both trees on the core_clk pad, resets straight from their pads,
+       readout pads driven, scan flops on their scan inputs and clock gates
+       open
+
+There is no false path, multicycle path or clock group between the clocks,
+and none inside either clock. In shift the reset pads are timed against the
+scan clock like any other input, because the tester drives them directly.
