@@ -223,8 +223,9 @@ had only the requirements and the changes.
      - The next turn starts at once after tok_in, which could make a path
        from the tok_in pin to the bus output within one cycle.
      - minor
-     - No fault in the design as built: tok_in goes to a register at its pad
-       and is held to its 13 ns input budget.
+     - No fault in the design as built: tok_in reaches the turn logic, not
+       the bus pads, and the path into the registers is held to its 13 ns
+       input budget, which leaves about 11 ns of the 25 ns cycle.
      - setup slack of tok_in in func
    * - C6
      - 31 strips at 0 and one masked noisy strip at -100: the masked strip is

@@ -128,8 +128,9 @@ passed on at once.
 
 sys_rst_n alone
   The command receiver, trigger control, event number, trigger FIFO and the
-  bus serializer are cleared. The bus is released at once, so a record in
-  progress ends early without the truncation word, and the grant is
+  bus serializer are cleared. The bus is released within two cycles of
+  sys_rst_n falling, so a record in progress ends early without the
+  truncation word, and the grant is
   dropped: tok_out does not pulse, and the bus owner must issue a new grant.
   The core sees the system reset, abandons any frame in flight and discards
   every stored event part and queued read-back. Configuration registers and
@@ -290,7 +291,8 @@ fill
   while it runs.
 BIST start
   Raises busy from the cycle after the packet's last bit. The test starts
-  once no frame is in flight and every stored event has been sent, runs a
+  once no frame is in flight and every stored event and waiting read-back
+  has been sent, runs a
   March test on all eight memories at once, writes BIST_STATUS and then
   lets busy fall. The tables are undefined afterwards and must be loaded
   again before the next trigger. A BIST start while BIST is pending or

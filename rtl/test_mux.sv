@@ -1,4 +1,4 @@
-// Test output mux; the scan stitch connects the chain end to its test input
+// Test-mode mux, a kit cell so that synthesis keeps it
 module test_mux (
   input  logic func,
   input  logic test,
