@@ -32,6 +32,7 @@ module aucuba_core #(
 
   // Command receiver
   logic        trig_now;
+  logic        count_reset_now;
   logic        packet_now;
   logic        packet_busy;
   logic [1:0]  packet_op;
@@ -140,6 +141,7 @@ module aucuba_core #(
     .chip_id  (chip_id),
     .core_up  (core_up),
     .trig_now (trig_now),
+    .count_reset_now (count_reset_now),
     .packet_now  (packet_now),
     .packet_busy (packet_busy),
     .packet_op   (packet_op),
@@ -152,6 +154,7 @@ module aucuba_core #(
     .rst_n         (sys_rst_n),
     .core_up       (core_up),
     .trig_now      (trig_now),
+    .count_reset_now (count_reset_now),
     .packet_busy      (packet_busy),
     .core_hold     (core_hold),
     .latency_cfg   (latency),

@@ -1,8 +1,8 @@
 // Command line receiver on sys_clk. cmd_in goes through a pad register into a bit
-// counter that splits the line into trigger, packet and reserved symbols. A packet
-// is shifted in whole and its parity is accumulated on the way, so the packet is
-// decided in the cycle that holds its parity bit, and the core takes the fields
-// straight from the shift register in that cycle.
+// counter that splits the line into trigger, event number reset, packet and
+// reserved symbols. A packet is shifted in whole and its parity is accumulated on
+// the way, so the packet is decided in the cycle that holds its parity bit, and the
+// core takes the fields straight from the shift register in that cycle.
 module cmd_rx (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,6 +10,7 @@ module cmd_rx (
   input  logic [3:0]  chip_id,
   input  logic        core_up,
   output logic        trig_now,
+  output logic        count_reset_now,
   output logic        packet_now,
   output logic        packet_busy,
   output logic [1:0]  packet_op,
@@ -101,6 +102,7 @@ module cmd_rx (
   assign table_target = (packet_addr[11:9] == 3'b010) || (packet_addr[11:9] == 3'b100);
 
   assign trig_now = (position == POS_TYPE_LOW) && !type_high && !cmd_q;
+  assign count_reset_now = (position == POS_TYPE_LOW) && type_high && !cmd_q;
   assign packet_now = (position == POS_PARITY) && (parity == cmd_q) && addressed && core_up;
 
   // BIST and fill packets raise busy before the core has seen them

@@ -8,6 +8,7 @@ module trig_ctrl (
   input  logic        rst_n,
   input  logic        core_up,
   input  logic        trig_now,
+  input  logic        count_reset_now,
   input  logic        packet_busy,
   input  logic        core_hold,
   input  logic [7:0]  latency_cfg,
@@ -50,7 +51,9 @@ module trig_ctrl (
       since_accept <= SPACING;
     end else begin
       busy_before <= busy;
-      if (trig_now)
+      if (count_reset_now)
+        event_number <= 12'd0;
+      else if (trig_now)
         event_number <= event_number + 12'd1;
       if (accept)
         since_accept <= 8'd1;
