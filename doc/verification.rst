@@ -1,0 +1,334 @@
+============================
+Aucuba-SPP verification plan
+============================
+
+The testbench
+=============
+
+Aucuba-SPP is verified at its pins by one self-checking testbench,
+``aucuba_tb`` in ``tb/aucuba_tb.sv``, written from *Aucuba-SPP interface*
+alone. It instantiates ``aucuba_chip`` once and reaches nothing inside it.
+The expected words come from the reference model ``model/aucuba_model.py``,
+which knows the processing arithmetic, the registers and tables, and the
+record formats, but no timing.
+
+Each run of the bench executes a case program. ``model/make_cases.py``
+builds every program together with its stimulus data, runs the model over
+it, and writes the result to ``tests/cases/NAME.hex``, which the bench loads
+with ``$readmemh`` for ``+test=NAME``. The programs say what is sent and
+when (trigger symbols, packets, token grants, resets, waits), and the model
+fills in what must come back. Whatever depends on timing that the
+specification leaves open is decided by the bench while it runs, from what
+it sees at the pins:
+
+- A trigger is accepted when busy was low in the cycle before its last bit
+  and 128 cycles have passed since the last accepted trigger. The bench
+  applies this rule itself, keeps the event number from the symbols it
+  sent, and expects a record for exactly the triggers that the rule accepts.
+  A program can also state that a trigger must be accepted or refused.
+- Read-back records and event records are checked in two separate queues,
+  because their interleaving depends on the turns.
+- An event part flagged overflow is accepted with a count of 0, and any
+  other part must equal the model (check mode). The bench also keeps the
+  ring of each pipeline from the words it saw leave, and fails a flag that
+  is set while the ring certainly had room, or missing while it certainly
+  had none.
+
+The model is also a command: ``python3 model/aucuba_model.py CASE.json``
+prints the records of a JSON case description (configuration, tables,
+triggers with their frames, packets), and ``check_event`` in it applies the
+check mode to one record.
+
+Clocks and stimulus
+-------------------
+
+core_clk runs at ``+period_ns`` (8.333 ns by default) and sys_clk at three
+times that period, with every third core_clk rising edge aligned to a
+sys_clk rising edge. All sys_clk inputs change at the falling edge of
+sys_clk, half a cycle away from the sampling edge, so the bench has no race
+with a netlist's clock tree. The ADC lanes carry random codes outside
+frames, and strip ``i`` of an accepted frame at edge ``E + LATENCY + i``.
+Reset pads change on a core_clk falling edge in a chosen core phase.
+The readout pads have pull-downs, and in ring runs a second chip on the
+bus takes its own turns and drives random bytes, so a chip that fails to
+release its pads shows up as contention (as unknown values in the
+four-state simulator).
+
+Regenerating the cases
+----------------------
+
+The cases assume FIR_TAPS = 6. After a change of FIR_TAPS run::
+
+    python3 model/make_cases.py --fir-taps N
+
+Each case file starts with a comment line that names its generator, and
+``+cases=DIR`` makes the bench read its cases from another folder.
+``+verbose`` prints every packet, header, cluster word and read-back.
+
+Case files
+----------
+
+A case file holds 64-bit words in five sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - first word
+     - content
+   * - 0x00000
+     - the program, one operation a word, ending with END
+   * - 0x08000
+     - read-back expectations: [63] dropped, [62] a second value is allowed,
+       [59:48] address, [47:32] value, [31:16] second value, [15:0] bits
+       compared
+   * - 0x0C000
+     - event parts: [55:32] offset of the cluster words, [15:8] words of
+       pipeline 1, [7:0] words of pipeline 0
+   * - 0x10000
+     - ADC frames of 128 words, lane ``k`` in bits [8k+7:8k]
+   * - 0x20000
+     - cluster words of the parts, pipeline 0 first
+
+An operation has its code in bits [63:56].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - code
+     - operation
+     - fields
+   * - 0x00
+     - END
+     - the run ends once every expected record is in
+   * - 0x01
+     - WAIT
+     - [31:0] cycles with cmd_in idle
+   * - 0x03
+     - QUIET
+     - [31:0] limit; waits until every expected record is in and busy is low
+   * - 0x04, 0x0E
+     - BUSY, CHECK_BUSY
+     - [32] level, [31:0] limit; waits for busy at that level
+   * - 0x05
+     - TRIGGER
+     - [55:54] refused, accepted or by rule, [53] parts not compared, [52]
+       no frame, [51:44] LATENCY, [43:28] parts, [27:16] symbols back to
+       back, [15:0] frame
+   * - 0x06
+     - PACKET
+     - [55] parity inverted, [54] broadcast, [53:50] id, [49:48] op,
+       [47:36] address, [35:20] data, [19:0] read-back expectation
+   * - 0x07
+     - TOKEN
+     - [3:0] low, high, ring or one grant, [15:8] and [23:16] ring delay
+       range, [24] second chip, [25] stray grants during turns
+   * - 0x08
+     - RESET
+     - [1:0] core, sys or both, [9:8] core phase (3 for random), [31:16]
+       core cycles low, [32] wait for the release, [33] random extra length,
+       [34] busy may stay high after it
+   * - 0x09
+     - RESET_WAIT
+     - waits until the reset is over and, after a sys reset, until the
+       next bit is sampled by the third edge after the release
+   * - 0x0A
+     - BYTE
+     - [1:0] byte, [31:8] limit; waits until that byte of an event record
+       word comes next
+   * - 0x0B
+     - RANDOM_WAIT
+     - [31:0] largest number of cycles
+   * - 0x0C
+     - MEASURE
+     - [0] opens or closes the throughput window
+   * - 0x0F
+     - LABEL
+     - [31:0] printed with ``+verbose``
+   * - 0x10
+     - SYMBOL
+     - [55:48] bit count, then the bits, last bit in bit 0
+   * - 0x11
+     - EVENT_RESET
+     - the event number reset symbol
+
+Checks
+======
+
+Every run checks the following at every sys_clk cycle once the power-on
+reset has acted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - rule
+   * - records
+     - headers (type, event number, flags, counts), cluster words in order,
+       read-back address and value, no record that was not expected, and
+       every expected record by the end of the run
+   * - bytes
+     - four consecutive bytes per word, out_valid without a gap inside a
+       record, out_sof on the first byte of each header and read-back only
+   * - turns
+     - nothing driven outside a turn; in the cycle after a grant either the
+       first byte or tok_out; tok_out in the cycle after the last byte of a
+       turn; read-backs before the event record and at most one event record
+       per turn; a turn lasts at most 1,049 cycles; a grant during a turn is
+       ignored
+   * - read-backs
+     - a read-back waiting at a grant goes out in that turn, ahead of any
+       event record
+   * - trigger FIFO
+     - busy is high while 16 accepted events have not been fully sent
+   * - resets
+     - busy high while a pad is low, and low again at most 16 cycles after
+       the release; after a core reset the record in progress ends with the
+       truncation word and tok_out; after a sys reset the bus is released and
+       tok_out stays low; every stored event and read-back is discarded
+   * - unknown values
+     - busy, tok_out and out_valid are never unknown, nor out_data and
+       out_sof while out_valid is high
+   * - watchdog
+     - every wait in a program has its own limit, and a run ends with
+       BENCH FAIL after 600,000 cycles
+
+The specification leaves a few latencies open. The bench allows for them
+with the fixed margins below, which are part of its rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - margin
+     - value
+     - use
+   * - reset seen
+     - 4 cycles
+     - from a reset pad's fall until busy must be high and the bus quiet
+   * - truncation
+     - 20 cycles
+     - from a core reset pad's fall until the truncation word has started
+   * - first strip
+     - 128 cycles
+     - window after ``E + LATENCY`` in which the first strip reaches the
+       cluster encoder, for the ring check
+   * - ring words
+     - 16 words
+     - words the builder may read ahead of the bus, for the ring check
+   * - read-back
+     - 6 cycles
+     - from a read packet's last bit until its record must be waiting
+
+A mismatch prints a line that starts with ERROR and the cycle. The last
+line of a run is BENCH PASS, or BENCH FAIL after a ``$error`` that gives
+the number of mismatches.
+
+Runs
+====
+
+The bench has twelve runs. All of them together take about two seconds in
+Verilator. Findings are those of *Design review*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - run
+     - covers
+     - findings
+   * - test=frames
+     - ten frames with clusters of every width from 1 to 16, at both lane
+       ends, across group edges, cut at 16 strips and split by masked
+       strips and a strip threshold; ties between lanes; FIR coefficients
+       on every tap with three gains; pedestals from single writes tracking
+       over the frames; saturation of ``s`` and ``v``; negative thresholds
+       with charges clamped at 0; pedestals read back at the end; token ring
+       with a second chip
+     -
+   * - test=cmode
+     - common-mode shifts of 20 to 40 over threshold alone and under a
+       3-strip cluster; the group with 4 strips at 200, 4 at 40, one at 33
+       and 23 at 0 (threshold 30); groups with 17, 24 and 25 hits; a masked
+       strip far below its group; a mean of -1.5 rounded down; a group of
+       hits only (threshold -2048); a group with no strip in the mean;
+       saturated strips over a negative common mode
+     - R2, S5, C3, C6
+   * - test=config
+     - every register and every FIR_COEF read and written, reset values,
+       LATENCY below 4, unused bits, read-only registers, unused addresses;
+       fills and single writes of both tables read back on every address
+       bit; a fill at an address outside the tables; table access during a
+       fill; broadcast, other chip_id and parity errors; the read-back queue
+       of four with the fifth read dropped; reserved symbols between
+       packets; a core reset keeping the tables
+     -
+   * - test=virus
+     - the workload: 48 back-to-back frames of +100/-100 codes alternating
+       by strip, lane and frame, every strip over threshold (-2048), pedestal
+       tracking on, tok_in held high; prints ``FIGURE strip_msps``,
+       ``FIGURE out_cycles_per_word``, and the window of the frames as
+       ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``
+     - R1, S3, C7
+   * - test=overflow
+     - 32 frames of hits on every other strip (128 words per part) with
+       LATENCY 255, so that parts overflow; every header, flag and count
+       checked, and the ring check on every part; a stretch with tok_in
+       held low
+     - R1
+   * - test=refused
+     - triggers refused by spacing (125 and 128 cycles), by a fill and
+       during a core reset, with the event numbers checked; reserved symbols
+       and the event number reset; 4,100 symbols back to back, across the
+       wrap of the event number; the trigger FIFO filled with tok_in low,
+       busy high and no header lost
+     - R6, S4, C2
+   * - test=token
+     - grants with nothing to send passed on at once; a token ring with
+       random delays, a second chip and stray grants during turns;
+       read-backs between records; a lone chip with tok_in held high; single
+       grants after tok_in held low
+     - S1, C1
+   * - test=collide
+     - every case of *Aucuba-SPP interface*, Requests that meet, that needs
+       no reset or BIST: a pedestal write swept across the update of its
+       strip, a fill during a frame, a threshold write swept across its read,
+       table read-backs during a frame, read-backs while events stream,
+       FIR_COEF and PED_STEP writes during a frame, and a LATENCY write while
+       a frame waits
+     - C4
+   * - test=bist
+     - BIST from idle with table access dropped and a second start ignored,
+       during a frame, while events wait and while one is on the bus, and
+       during a fill; BIST_STATUS read during and after each pass; the
+       tables loaded again and used
+     - R3
+   * - test=resets +seed=1, test=resets +seed=2
+     - core, sys and both resets at their minimum length (24 core cycles),
+       asserted in each of the three core phases and in each of the four
+       bytes of a word, while the chip holds the bus and frames are in
+       flight; after each, a read or a run of trigger symbols from the first
+       edge that may take it; resets of random length and time after random
+       traffic; a fill and a BIST through a sys reset; a fill and a BIST
+       abandoned by a core reset
+     - R4, R5, S2, C8
+   * - test=token +seed=2
+     - the token run again with other delays and other neighbour turns
+     - S1
+
+Runs in the four-state simulator
+--------------------------------
+
+The bench keeps to what both simulators accept. In the four-state
+simulator an unknown value on a control output fails the run, and its
+random start state (with the kit's SRAM models) must make no difference
+once the power-on reset has acted. The command that runs it stands with the
+other tool commands in ``tools/``.
+
+Known misses
+============
+
+Runs that fail on the current RTL are listed in ``tb/pending`` with the
+cause and the figure.
