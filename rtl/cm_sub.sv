@@ -1,0 +1,239 @@
+// Common-mode removal for the two lanes of one strip pipeline.
+// Each lane has two 32-entry delay lines, one for the even and one for the odd
+// groups of 32 strips. A line stands still while the other fills, which gives
+// the engine about 99 cycles to find the group's common mode, and the next
+// group's samples then push the held one out at the input rate, where
+// v = sat12(s - cm) is formed. After a frame's last strip, idle slots keep
+// pushing until both lines are empty, so the last two groups come out too.
+module cm_sub (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        flush,
+  input  logic [1:0]  phase,
+  input  logic        in_valid,
+  input  logic        in_lane,
+  input  logic [6:0]  in_index,
+  input  logic [11:0] in_data,
+  input  logic [11:0] in_threshold,
+  input  logic        in_mask,
+  output logic        out_valid,
+  output logic        out_lane,
+  output logic [6:0]  out_index,
+  output logic [11:0] out_value,
+  output logic [11:0] out_threshold,
+  output logic        out_mask,
+  output logic        busy
+);
+
+  // Samples of lane A reach this stage eleven cycles after the pipeline
+  // input, so lane A owns phase 2 here and lane B phase 0.
+  localparam logic [1:0] LANE_A_PHASE = 2'd2;
+  localparam logic [1:0] LANE_B_PHASE = 2'd0;
+
+  logic [12:0] in_excess;
+  logic        lane_slot [2];
+  logic        lane_sample [2];
+  logic        lane_drain [2];
+  logic        push [2][2];
+  logic        complete [2][2];
+  logic        engine_start;
+  logic        engine_busy;
+
+  logic [5:0]  virtual_index [2];
+  logic [5:0]  remaining [2][2];
+  logic        group_half [2][2];
+  logic        group_open [2];
+
+  logic        line_clk [2][2];
+  logic [11:0] tail_line_value [2][2];
+  logic [12:0] tail_line_excess [2][2];
+  logic        tail_line_mask [2][2];
+
+  logic [1:0][1:0][31:0][11:0] group_value;
+  logic [1:0][1:0][31:0][12:0] group_excess;
+  logic [1:0][1:0][31:0]       group_mask;
+  logic [1:0][1:0][11:0]       common_mode;
+
+  logic        exit_lane;
+  logic        exit_parity;
+  logic        exit_valid;
+
+  logic        tail_valid;
+  logic        tail_lane;
+  logic [6:0]  tail_index;
+  logic [11:0] tail_value;
+  logic [12:0] tail_excess;
+  logic        tail_mask;
+  logic [11:0] tail_common_mode;
+
+  logic signed [12:0] corrected;
+
+  // Slots and pushes
+  assign in_excess = 13'($signed(in_data)) - 13'($signed(in_threshold));
+
+  assign lane_slot[0] = (phase == LANE_A_PHASE);
+  assign lane_slot[1] = (phase == LANE_B_PHASE);
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    assign lane_sample[lane] = in_valid & (in_lane == 1'(lane));
+    assign lane_drain[lane] = lane_slot[lane] & ~lane_sample[lane] & ((remaining[lane][0] != 6'd0) | (remaining[lane][1] != 6'd0));
+
+    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+      assign push[lane][parity] = (lane_sample[lane] & (in_index[5] == 1'(parity))) | (lane_drain[lane] & (virtual_index[lane][5] == 1'(parity)));
+      assign complete[lane][parity] = lane_sample[lane] & (in_index[5] == 1'(parity)) & (in_index[4:0] == 5'd31);
+    end
+  end
+
+  // Slot count that carries on past the frame end, to time the drain
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      virtual_index[0] <= '0;
+      virtual_index[1] <= '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_sample[lane]) begin
+          virtual_index[lane] <= in_index[5:0] + 6'd1;
+        end else if (lane_drain[lane]) begin
+          virtual_index[lane] <= virtual_index[lane] + 6'd1;
+        end
+      end
+    end
+  end
+
+  // Strips still to leave each line, and the frame half of its group
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        group_open[lane] <= 1'b0;
+        for (int parity = 0; parity < 2; parity++) begin
+          remaining[lane][parity] <= '0;
+          group_half[lane][parity] <= 1'b0;
+        end
+      end
+    end else if (flush) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        group_open[lane] <= 1'b0;
+        for (int parity = 0; parity < 2; parity++) begin
+          remaining[lane][parity] <= '0;
+        end
+      end
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_sample[lane]) begin
+          group_open[lane] <= (in_index[4:0] != 5'd31);
+        end
+        for (int parity = 0; parity < 2; parity++) begin
+          if (complete[lane][parity]) begin
+            remaining[lane][parity] <= 6'd32;
+            group_half[lane][parity] <= in_index[6];
+          end else if (push[lane][parity] && remaining[lane][parity] != 6'd0) begin
+            remaining[lane][parity] <= remaining[lane][parity] - 6'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Delay lines, clocked only when they move
+  for (genvar lane = 0; lane < 2; lane++) begin : g_line_lane
+    for (genvar parity = 0; parity < 2; parity++) begin : g_line_parity
+      clk_gate u_gate (
+        .clk     (clk),
+        .enable  (push[lane][parity]),
+        .scan_en (scan_en),
+        .gclk    (line_clk[lane][parity])
+      );
+
+      logic [11:0] value [32];
+      logic [12:0] excess [32];
+      logic        mask [32];
+
+      always_ff @(posedge line_clk[lane][parity]) begin
+        value[0] <= in_data;
+        excess[0] <= in_excess;
+        mask[0] <= in_mask;
+        for (int j = 1; j < 32; j++) begin
+          value[j] <= value[j-1];
+          excess[j] <= excess[j-1];
+          mask[j] <= mask[j-1];
+        end
+      end
+
+      for (genvar j = 0; j < 32; j++) begin : g_entry
+        assign group_value[lane][parity][j] = value[j];
+        assign group_excess[lane][parity][j] = excess[j];
+        assign group_mask[lane][parity][j] = mask[j];
+      end
+
+      assign tail_line_value[lane][parity] = value[31];
+      assign tail_line_excess[lane][parity] = excess[31];
+      assign tail_line_mask[lane][parity] = mask[31];
+    end
+  end
+
+  // Engine, started by lane A, whose group completes a cycle before lane B's
+  assign engine_start = complete[0][0] | complete[0][1];
+
+  cm_engine u_engine (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .flush        (flush),
+    .start        (engine_start),
+    .start_parity (in_index[5]),
+    .group_value  (group_value),
+    .group_excess (group_excess),
+    .group_mask   (group_mask),
+    .common_mode  (common_mode),
+    .busy         (engine_busy)
+  );
+
+  // Line exit. The lanes push in different phases, so only one line moves in a cycle.
+  assign exit_lane = push[1][0] | push[1][1];
+  assign exit_parity = exit_lane ? push[1][1] : push[0][1];
+  assign exit_valid = push[exit_lane][exit_parity] & (remaining[exit_lane][exit_parity] != 6'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else if (flush) begin
+      tail_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      tail_valid <= exit_valid;
+      out_valid <= tail_valid;
+    end
+  end
+
+  // Strips leave in index order, so the count still to leave gives the index
+  always_ff @(posedge clk) begin
+    tail_lane <= exit_lane;
+    tail_index <= {group_half[exit_lane][exit_parity], exit_parity, 5'(6'd32 - remaining[exit_lane][exit_parity])};
+    tail_value <= tail_line_value[exit_lane][exit_parity];
+    tail_excess <= tail_line_excess[exit_lane][exit_parity];
+    tail_mask <= tail_line_mask[exit_lane][exit_parity];
+    tail_common_mode <= common_mode[exit_lane][exit_parity];
+  end
+
+  // Subtract and saturate, and recover the threshold as s minus the excess
+  assign corrected = 13'($signed(tail_value)) - 13'($signed(tail_common_mode));
+
+  always_ff @(posedge clk) begin
+    out_lane <= tail_lane;
+    out_index <= tail_index;
+    out_mask <= tail_mask;
+    out_threshold <= 12'(13'(tail_value) - tail_excess);
+    if (corrected[12] != corrected[11]) begin
+      out_value <= corrected[12] ? 12'h800 : 12'h7ff;
+    end else begin
+      out_value <= corrected[11:0];
+    end
+  end
+
+  assign busy = group_open[0] | group_open[1] | engine_busy | tail_valid | out_valid
+              | (remaining[0][0] != 6'd0) | (remaining[0][1] != 6'd0)
+              | (remaining[1][0] != 6'd0) | (remaining[1][1] != 6'd0);
+
+endmodule
