@@ -42,6 +42,7 @@ module cm_engine (
   logic [6:0]  next_cycle;
   logic        next_lane;
   logic [4:0]  next_step;
+  logic        next_busy;
   logic        next_stepping;
   logic [4:0]  step;
   logic        search_step;
@@ -138,7 +139,8 @@ module cm_engine (
   assign next_cycle = start ? 7'd0 : cycle + 7'd1;
   assign next_lane = (next_cycle >= LANE_B_FIRST);
   assign next_step = next_lane ? 5'(next_cycle - LANE_B_FIRST) : 5'(next_cycle - 7'd1);
-  assign next_stepping = (start | (busy & (cycle != DIVIDE_WRITE_B))) & ~flush & (next_cycle != 7'd0) & (next_cycle <= LANE_B_FIRST + 7'(SUM_LAST));
+  assign next_busy = (start | (busy & (cycle != DIVIDE_WRITE_B))) & ~flush;
+  assign next_stepping = next_busy & (next_cycle != 7'd0) & (next_cycle <= LANE_B_FIRST + 7'(SUM_LAST));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -34,7 +34,10 @@ module cm_sub (
   logic [12:0] in_excess;
   logic        lane_slot [2];
   logic        lane_sample [2];
+  logic        lane_held [2];
   logic        lane_drain [2];
+  logic        sample_push [2][2];
+  logic        drain_push [2][2];
   logic        push [2][2];
   logic        complete [2][2];
   logic        engine_start;
@@ -77,11 +80,14 @@ module cm_sub (
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     assign lane_sample[lane] = in_valid & (in_lane == 1'(lane));
-    assign lane_drain[lane] = lane_slot[lane] & ~lane_sample[lane] & ((remaining[lane][0] != 6'd0) | (remaining[lane][1] != 6'd0));
+    assign lane_held[lane] = (remaining[lane][0] != 6'd0) | (remaining[lane][1] != 6'd0);
+    assign lane_drain[lane] = lane_slot[lane] & ~lane_sample[lane] & lane_held[lane];
 
     for (genvar parity = 0; parity < 2; parity++) begin : g_parity
-      assign push[lane][parity] = (lane_sample[lane] & (in_index[5] == 1'(parity))) | (lane_drain[lane] & (virtual_index[lane][5] == 1'(parity)));
-      assign complete[lane][parity] = lane_sample[lane] & (in_index[5] == 1'(parity)) & (in_index[4:0] == 5'd31);
+      assign sample_push[lane][parity] = lane_sample[lane] & (in_index[5] == 1'(parity));
+      assign drain_push[lane][parity] = lane_drain[lane] & (virtual_index[lane][5] == 1'(parity));
+      assign push[lane][parity] = sample_push[lane][parity] | drain_push[lane][parity];
+      assign complete[lane][parity] = sample_push[lane][parity] & (in_index[4:0] == 5'd31);
     end
   end
 
@@ -232,8 +238,6 @@ module cm_sub (
     end
   end
 
-  assign busy = group_open[0] | group_open[1] | engine_busy | tail_valid | out_valid
-              | (remaining[0][0] != 6'd0) | (remaining[0][1] != 6'd0)
-              | (remaining[1][0] != 6'd0) | (remaining[1][1] != 6'd0);
+  assign busy = group_open[0] | group_open[1] | lane_held[0] | lane_held[1] | engine_busy | tail_valid | out_valid;
 
 endmodule
