@@ -1,0 +1,151 @@
+# Tool command lines: gatesyn for synthesis, laypnr under ORFS for layout,
+# eqcheck for equivalence. Included by the top Makefile.
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+THREADS ?= 8
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+SYNTH_DIR = build/synth
+FLOW_DIR = build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC ?= constraints/func.sdc
+
+# Synthesis
+SYNTH_NETLIST = $(SYNTH_DIR)/aucuba_chip.v
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
+	mkdir -p $(SYNTH_DIR)/reports
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
+	mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_STAGES=$(SYNTH_DIR)/stages \
+	SYNTH_REPORTS=$(SYNTH_DIR)/reports SYNTH_NETLIST=$@ \
+	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# Layout through ORFS, with laypnr in place of openroad. The netlist and
+# SDC go in as the flow's synthesis results, and -o keeps make from
+# running its own synthesis again.
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/aucuba/$(FLOW_VARIANT)
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=$(FLOW_VARIANT) \
+	OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS) \
+	SDC_FILE=$(abspath $(FUNC_SDC)) \
+	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+# Each stage starts from the database that the one before it saved
+.PHONY: floorplan place
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan
+	$(call write_def,2_floorplan)
+
+place:
+	$(FLOW_MAKE) do-place
+	$(call write_def,3_place)
+
+# One stage again from the database before it, as in make flow-3_3_place_gp
+flow-%:
+	$(FLOW_MAKE) do-$*
+
+# DEF copies for the open tools and sign-off, which cannot read laypnr's .odb
+write_def = STAGE_ODB=$(FLOW_RESULTS)/$(1).odb STAGE_DEF=$(FLOW_RESULTS)/$(1).def \
+	$(LAYPNR) -exit -no_init flow/write_def.tcl > $(FLOW_RESULTS)/$(1)_def.log 2>&1
+
+# Placement picture, drawn by OpenROAD from the DEF
+.PHONY: placement-image
+placement-image:
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) STAGE_DEF=$(FLOW_RESULTS)/3_place.def \
+	IMAGE_FILE=$(abspath runs/placement.png) QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init flow/save_image.tcl > $(FLOW_RESULTS)/image.log 2>&1
+	klayout -zz -rd image_file=$(abspath runs/placement.png) -r flow/palette_image.py
+
+# Equivalence of the placed, scan-stitched netlist with the RTL, in two
+# proofs: the RTL against the synthesized netlist, guided by synthesis'
+# stages, and that netlist against the placed one. eqcheck refuses paths
+# through the build link and inputs in its own folder, so it runs in the
+# real folder with its inputs one level down. It reads the kit's input pad
+# as a box, which stops scan_en and test_mode at the pads. The first proof
+# holds for any value behind them; for the second, where the scan flops
+# need scan_en at 0, a run-time copy of the pad library leaves the input
+# pad out and tools/eqcheck_pads.v gives it as a buffer.
+EQ_DIR = $(shell readlink -f $(FLOW_DIR))/eqcheck
+IO_LIB = $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS = $(foreach sram,RM_IHPSG13_2P_256x16 RM_IHPSG13_1P_256x16 RM_IHPSG13_1P_512x32,\
+              $(SRAM_DIR)/lib/$(sram)_c2_bm_bist_slow_1p08V_125C.lib)
+eq_job = sed -e 's|@LIBS@|$(foreach lib,$(2),"$(lib)",)|; s|,]|]|; s|@THREADS@|$(THREADS)|' \
+	  tools/eqcheck_$(1).yaml > $(EQ_DIR)/$(1).yaml
+eq_run = cd $(EQ_DIR) && $(EQCHECK) --config $(1).yaml > $(1).log 2>&1; \
+	  status=$$?; tail -1 $(1).log; exit $$status
+
+.PHONY: equivalence
+equivalence:
+	test -f $(FLOW_RESULTS)/3_place.odb
+	for file in $(RTL_FILES); do \
+	  cmp -s $$file $(SYNTH_DIR)/rtl/$$(basename $$file) \
+	    || { echo "$$file changed since synthesis"; exit 1; }; \
+	done
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top aucuba_chip $(addprefix --lib ,$(STDCELL_LIB) $(IO_LIB) $(SRAM_LIBS)) \
+	  --threads $(THREADS) --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQ_DIR)/ref.log 2>&1
+	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/synth.v
+	STAGE_ODB=$(FLOW_RESULTS)/3_place.odb STAGE_NETLIST=$(EQ_DIR)/in/placed.v \
+	  $(LAYPNR) -exit -no_init flow/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	awk '/^ *cell *\( *"?sg13g2_IOPadIn"? *\)/ { skip = 1; depth = 0 } \
+	  skip { opened = gsub(/\{/, "{"); closed = gsub(/\}/, "}"); depth += opened - closed; \
+	         if (depth <= 0 && opened + closed > 0) skip = 0; next } { print }' \
+	  $(IO_LIB) > $(EQ_DIR)/in/io_pads.lib
+	cp tools/eqcheck_pads.v $(EQ_DIR)/in/pads.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(call eq_job,synth,$(STDCELL_LIB) $(IO_LIB) $(SRAM_LIBS))
+	$(call eq_job,place,$(STDCELL_LIB) in/io_pads.lib $(SRAM_LIBS))
+	$(call eq_run,synth)
+	$(call eq_run,place)
+
+# Slow-corner timing of the placed design, with placement parasitics
+SLOW_LIBS = $(STDCELL_LIB) $(IO_LIB) $(SRAM_LIBS)
+SHIFT_SDC ?= constraints/shift.sdc
+PLACE_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/aucuba/$(FLOW_VARIANT)/timing
+
+.PHONY: place-timing
+place-timing:
+	mkdir -p $(PLACE_REPORTS)/func $(PLACE_REPORTS)/shift
+	SLOW_LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) STAGE_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  STAGE_SDC=$(FUNC_SDC) REPORT_DIR=$(PLACE_REPORTS)/func \
+	  $(LAYPNR) -exit -no_init flow/report_timing.tcl > $(PLACE_REPORTS)/func/timing.log 2>&1
+	SLOW_LIB_FILES="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) STAGE_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  STAGE_SDC=$(SHIFT_SDC) REPORT_DIR=$(PLACE_REPORTS)/shift \
+	  $(LAYPNR) -exit -no_init flow/report_timing.tcl > $(PLACE_REPORTS)/shift/timing.log 2>&1
+	grep -hE 'slack|^worst|^tns' $(PLACE_REPORTS)/func/timing.log $(PLACE_REPORTS)/shift/timing.log
+
+# Global routing of the placement, for overflow at the macro channels
+.PHONY: place-groute
+place-groute:
+	mkdir -p $(PLACE_REPORTS)
+	STAGE_ODB=$(FLOW_RESULTS)/3_place.odb FASTROUTE_TCL=flow/fastroute.tcl \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 REPORT_DIR=$(PLACE_REPORTS) \
+	  $(LAYPNR) -exit -threads $(THREADS) flow/global_route_check.tcl > $(PLACE_REPORTS)/groute.log 2>&1
+	grep -iE 'overflow|total wire' $(PLACE_REPORTS)/groute.log | tail -12
