@@ -1,0 +1,49 @@
+# Aucuba-SPP build: RTL checks, synthesis, layout and sign-off
+# Tool command lines live in tools/tools.mk.
+
+SHELL := /bin/bash
+CONFIG = signoff/aucuba.toml
+PLACED_DEF = build/flow/results/ihp-sg13g2/aucuba/base/3_place.def
+
+.DEFAULT_GOAL := all
+include tools/tools.mk
+
+SRAMS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+FLOW_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+            $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+            $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+
+.PHONY: all bench mutants early flow-checks check-floorplan ci
+
+all: place
+
+# Testbench runs on the RTL, through the sign-off command's simulator set-up
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
+
+# Constraints and taps on the placed layout
+early:
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+
+# Unconstrained endpoints, unmatched constraints, illegal macros and open
+# supplies on the placed layout, in each mode
+flow-checks:
+	for mode in func shift; do \
+	  PLACED_DEF=$(PLACED_DEF) LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(SLOW_LIBS)" \
+	  SDC_FILE=constraints/$$mode.sdc openroad -exit -no_init scripts/flow_checks.tcl || exit 1; \
+	done
+
+# Floorplan and scan targets on the placed layout
+check-floorplan:
+	PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk \
+	LEF_FILES="$(FLOW_LEFS)" \
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+ci:
+	scripts/ci.sh

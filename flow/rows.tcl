@@ -1,0 +1,3 @@
+# Rows cut around the SRAMs with a 10 um halo; IHP needs no tap cells
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Checks run on every landing; each step counts as one test
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (log: build/ci/$name.log)"
+    tail -30 "build/ci/$name.log"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+step bench make bench
+step synth make synth
+step floorplan make floorplan
+step place make place
+step flow-checks make flow-checks
+step equivalence make equivalence
+step early make early
+step check-floorplan make check-floorplan
+
+if ((failed > 0)); then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
