@@ -52,7 +52,10 @@ Reset pads change on a core_clk falling edge in a chosen core phase.
 The readout pads have pull-downs, and in ring runs a second chip on the
 bus takes its own turns and drives random bytes, so a chip that fails to
 release its pads shows up as contention (as unknown values in the
-four-state simulator).
+four-state simulator). The chip_id pins carry 5 unless a program moves
+them, and scan_en is always low. For the test-mode section the bench holds
+the sys_clk pad low, so that only the core_clk pad can clock the chip, and
+restarts it in step with core_clk afterwards.
 
 Regenerating the cases
 ----------------------
@@ -128,7 +131,7 @@ An operation has its code in bits [63:56].
      - RESET
      - [1:0] core, sys or both, [9:8] core phase (3 for random), [31:16]
        core cycles low, [32] wait for the release, [33] random extra length,
-       [34] busy may stay high after it
+       [34] busy may stay high after it, [47:40] cycles before the pad falls
    * - 0x09
      - RESET_WAIT
      - waits until the reset is over and, after a sys reset, until the
@@ -143,6 +146,10 @@ An operation has its code in bits [63:56].
    * - 0x0C
      - MEASURE
      - [0] opens or closes the throughput window
+   * - 0x0D
+     - STEADY
+     - [32] level, [31:0] cycles; busy must stay at that level in each of
+       them
    * - 0x0F
      - LABEL
      - [31:0] printed with ``+verbose``
@@ -152,6 +159,12 @@ An operation has its code in bits [63:56].
    * - 0x11
      - EVENT_RESET
      - the event number reset symbol
+   * - 0x12
+     - TEST_MODE
+     - the test-mode section, left through a reset of both domains
+   * - 0x13
+     - CHIP_ID
+     - [3:0] value driven on the chip_id pins
 
 Checks
 ======
@@ -184,10 +197,15 @@ reset has acted.
    * - trigger FIFO
      - busy is high while 16 accepted events have not been fully sent
    * - resets
-     - busy high while a pad is low, and low again at most 16 cycles after
-       the release; after a core reset the record in progress ends with the
-       truncation word and tok_out; after a sys reset the bus is released and
-       tok_out stays low; every stored event and read-back is discarded
+     - busy high from the second cycle after a pad falls until it rises, and
+       low again at most 16 cycles after the release; after a core reset the
+       record in progress ends with the truncation word and tok_out; after a
+       sys reset the bus is released and tok_out stays low; every stored
+       event and read-back is discarded
+   * - test mode
+     - with the sys_clk pad held low, a grant is passed on in the next
+       core_clk cycle, grants held high keep tok_out high, and the sys reset
+       pad clears tok_out before the next core_clk edge
    * - unknown values
      - busy, tok_out and out_valid are never unknown, nor out_data and
        out_sof while out_valid is high
@@ -205,9 +223,14 @@ with the fixed margins below, which are part of its rules.
    * - margin
      - value
      - use
+   * - busy after a reset
+     - 2 cycles
+     - from a reset pad's fall until busy must be high, which covers the two
+       synchronizer stages and the busy register
    * - reset seen
      - 4 cycles
-     - from a reset pad's fall until busy must be high and the bus quiet
+     - from a reset pad's fall until the bus must be quiet and the stored
+       records count as discarded
    * - truncation
      - 20 cycles
      - from a core reset pad's fall until the truncation word has started
@@ -217,10 +240,16 @@ with the fixed margins below, which are part of its rules.
        cluster encoder, for the ring check
    * - ring words
      - 16 words
-     - words the builder may read ahead of the bus, for the ring check
+     - words the builder may read ahead of the bus, for the ring check and
+       the room edge in test=overflow
    * - read-back
      - 6 cycles
      - from a read packet's last bit until its record must be waiting
+
+A trigger whose last bit is sampled at the first or second edge after a
+core reset pad falls can meet the reset before busy shows it. The
+specification refuses triggers during a reset but accepts any trigger with
+busy low, so the bench sends none at those two edges.
 
 A mismatch prints a line that starts with ERROR and the cycle. The last
 line of a run is BENCH PASS, or BENCH FAIL after a ``$error`` that gives
@@ -229,7 +258,7 @@ the number of mismatches.
 Runs
 ====
 
-The bench has twelve runs. All of them together take about two seconds in
+The bench has twelve runs. All of them together take about four seconds in
 Verilator. Findings are those of *Design review*.
 
 .. list-table::
@@ -254,7 +283,9 @@ Verilator. Findings are those of *Design review*.
        and 23 at 0 (threshold 30); groups with 17, 24 and 25 hits; a masked
        strip far below its group; a mean of -1.5 rounded down; a group of
        hits only (threshold -2048); a group with no strip in the mean;
-       saturated strips over a negative common mode
+       saturated strips over a negative common mode; the inclusion test
+       ``s - m < t`` at its edge (m = 1, t = 100, s = 100 and 101) on every
+       position of every group
      - R2, S5, C3, C6
    * - test=config
      - every register and every FIR_COEF read and written, reset values,
@@ -263,7 +294,8 @@ Verilator. Findings are those of *Design review*.
        bit; a fill at an address outside the tables; table access during a
        fill; broadcast, other chip_id and parity errors; the read-back queue
        of four with the fifth read dropped; reserved symbols between
-       packets; a core reset keeping the tables
+       packets; chip_id pins moved after reset and ignored until a reset of
+       both domains reads them; a core reset keeping the tables
      -
    * - test=virus
      - the workload: 48 back-to-back frames of +100/-100 codes alternating
@@ -276,14 +308,17 @@ Verilator. Findings are those of *Design review*.
      - 32 frames of hits on every other strip (128 words per part) with
        LATENCY 255, so that parts overflow; every header, flag and count
        checked, and the ring check on every part; a stretch with tok_in
-       held low
+       held low; the room edge with the bus held, where busy stays low with
+       896 words waiting in a pipeline and high with 900 in pipeline 1 or 916
+       in pipeline 0
      - R1
    * - test=refused
      - triggers refused by spacing (125 and 128 cycles), by a fill and
        during a core reset, with the event numbers checked; reserved symbols
        and the event number reset; 4,100 symbols back to back, across the
-       wrap of the event number; the trigger FIFO filled with tok_in low,
-       busy high and no header lost
+       wrap of the event number; triggers just before a core reset pad falls,
+       which still open the spacing window, and three edges after it; the
+       trigger FIFO filled with tok_in low, busy high and no header lost
      - R6, S4, C2
    * - test=token
      - grants with nothing to send passed on at once; a token ring with
@@ -312,7 +347,9 @@ Verilator. Findings are those of *Design review*.
        flight; after each, a read or a run of trigger symbols from the first
        edge that may take it; resets of random length and time after random
        traffic; a fill and a BIST through a sys reset; a fill and a BIST
-       abandoned by a core reset
+       abandoned by a core reset; test mode with scan_en low, where tok_out
+       follows tok_in on core_clk alone and the sys reset pad acts at once,
+       left through a reset of both domains
      - R4, R5, S2, C8
    * - test=token +seed=2
      - the token run again with other delays and other neighbour turns

@@ -33,10 +33,13 @@ OP_RESET_WAIT = 0x09
 OP_BYTE = 0x0A
 OP_RANDOM_WAIT = 0x0B
 OP_MEASURE = 0x0C
+OP_STEADY = 0x0D
 OP_CHECK_BUSY = 0x0E
 OP_LABEL = 0x0F
 OP_SYMBOL = 0x10
 OP_EVENT_RESET = 0x11
+OP_TEST_MODE = 0x12
+OP_CHIP_ID = 0x13
 
 ACCEPT_REFUSED = 0
 ACCEPT_EXPECTED = 1
@@ -80,6 +83,8 @@ class Case:
         self.reads_waiting = 0
         self.holding_reads = False
         self.in_reset = False
+        self.chip_id = CHIP_ID
+        self.chip_id_pins = CHIP_ID
 
     # Program words
 
@@ -102,6 +107,9 @@ class Case:
 
     def check_busy(self, level, within):
         self.emit(OP_CHECK_BUSY, (level << 32) | within)
+
+    def steady(self, level, cycles):
+        self.emit(OP_STEADY, (level << 32) | cycles)
 
     def label(self, number):
         self.emit(OP_LABEL, number)
@@ -127,15 +135,21 @@ class Case:
         self.emit(OP_EVENT_RESET)
 
     def reset(self, kind, phase=PHASE_RANDOM, length=24, blocking=True, extra=False,
-              fill_abandoned=False, still_busy=False):
+              fill_abandoned=False, still_busy=False, delay=0):
         self.emit(OP_RESET, kind | (phase << 8) | (length << 16) | (int(blocking) << 32) |
-                  (int(extra) << 33) | (int(still_busy) << 34))
+                  (int(extra) << 33) | (int(still_busy) << 34) | (delay << 40))
         if kind == RESET_CORE:
+            if self.chip_id_pins != self.chip_id:
+                raise ValueError("a core reset with the chip_id pins changed is not specified")
             self.chip.reset_core(fill_abandoned)
         elif kind == RESET_SYS:
             self.chip.reset_sys()
         else:
             self.chip.reset_both()
+        if kind == RESET_BOTH:
+            self.chip_id = self.chip_id_pins
+        elif kind == RESET_SYS and self.chip_id_pins != self.chip_id:
+            raise ValueError("only a reset of both domains is taken to read the chip_id pins")
         if kind != RESET_SYS:
             self.table_locked = False
         self.reads_waiting = 0
@@ -147,6 +161,20 @@ class Case:
 
     def wait_byte(self, position, timeout=4000):
         self.emit(OP_BYTE, position | (timeout << 8))
+
+    def set_chip_id_pins(self, value):
+        self.emit(OP_CHIP_ID, value & 0xF)
+        self.chip_id_pins = value & 0xF
+
+    def test_mode(self):
+        """Test-mode section of the bench, left through a reset of both
+        domains. The tables are taken as undefined afterwards."""
+        self.emit(OP_TEST_MODE)
+        self.chip.reset_both()
+        self.chip.tables_undefined()
+        self.chip_id = self.chip_id_pins
+        self.table_locked = False
+        self.reads_waiting = 0
 
     def end(self):
         self.emit(OP_END)
@@ -214,12 +242,14 @@ class Case:
 
     # Packets
 
-    def packet(self, op, address, data=0, broadcast=0, chip_id=CHIP_ID, bad_parity=False,
+    def packet(self, op, address, data=0, broadcast=0, chip_id=None, bad_parity=False,
                alt=None, mask=0xFFFF, expect_drop=None, any_value=False):
+        if chip_id is None:
+            chip_id = self.chip_id
         if self.in_reset:
             result = ('drop',) if op == model.OP_READ else None
         else:
-            result = self.chip.packet(op, address, data, broadcast, chip_id, CHIP_ID, bad_parity,
+            result = self.chip.packet(op, address, data, broadcast, chip_id, self.chip_id, bad_parity,
                                       self.table_locked,
                                       self.reads_waiting if self.holding_reads else 0)
         read_index = NO_READ
@@ -241,7 +271,7 @@ class Case:
                               (((alt or 0) & 0xFFFF) << 16) | (mask & 0xFFFF))
             if not dropped and self.holding_reads:
                 self.reads_waiting += 1
-        taken = not bad_parity and (broadcast or chip_id == CHIP_ID) and not self.in_reset
+        taken = not bad_parity and (broadcast or chip_id == self.chip_id) and not self.in_reset
         if taken and op == model.OP_FILL and model.is_table_address(address):
             self.table_locked = True
         elif taken and op == model.OP_BIST:
@@ -545,6 +575,27 @@ def case_cmode(fir_taps, seed):
         case.trigger(frame)
         case.wait(130)
     case.quiet()
+
+    # The inclusion test s - m < t at its edge, with m = 1 and t = 100. The
+    # strips at s = 100 are in the mean and those at 101 are not, so one strip
+    # on the wrong side moves the common mode and with it the hit's charge (or
+    # every hit of the group). Over the two layouts each position of each group
+    # lies on the edge once for each value.
+    case.fill(model.ADDR_THRESHOLD, 100)
+    case.fill(model.ADDR_PEDESTAL, -1600)
+    for number, value in enumerate((100, 101)):
+        for turn in (0, 16):
+            wanted = []
+            for lane in range(4):
+                values = []
+                for index in range(128):
+                    position = (index - turn) % 32
+                    values.append(1 if position < 8 else 227 if position == 8 else value)
+                wanted.append(values)
+            case.label(10 + 2 * number + turn // 16)
+            case.trigger(frame_for(chip, wanted, exact_lanes=(0, 1, 2, 3)))
+            case.wait(130)
+    case.quiet()
     case.end()
     return case
 
@@ -671,6 +722,34 @@ def case_config(fir_taps, seed):
     case.read(model.ADDR_PED_STEP)
     case.quiet()
 
+    # The chip_id pins are read after a reset only. Moved later, they change
+    # nothing until both domains have been reset.
+    other = CHIP_ID ^ 0xC
+    case.set_chip_id_pins(other)
+    case.wait(8)
+    case.write(model.ADDR_LATENCY, 0x0066)
+    case.write(model.ADDR_LATENCY, 0x0077, chip_id=other)
+    case.read(model.ADDR_LATENCY)
+    case.read(model.ADDR_VERSION, chip_id=other, expect_drop=True)
+    case.write(model.ADDR_PED_STEP, 0x0019, chip_id=other)
+    case.read(model.ADDR_PED_STEP)
+    case.quiet()
+    case.reset(RESET_BOTH, length=30)
+    case.read(model.ADDR_LATENCY)
+    case.read(model.ADDR_VERSION, chip_id=CHIP_ID, expect_drop=True)
+    case.write(model.ADDR_LATENCY, 0x0021)
+    case.write(model.ADDR_LATENCY, 0x0031, chip_id=CHIP_ID)
+    case.read(model.ADDR_LATENCY)
+    case.quiet()
+    case.set_chip_id_pins(CHIP_ID)
+    case.wait(8)
+    case.read(model.ADDR_LATENCY)
+    case.read(model.ADDR_LATENCY, chip_id=CHIP_ID, expect_drop=True)
+    case.quiet()
+    case.reset(RESET_BOTH, length=30)
+    case.read(model.ADDR_LATENCY)
+    case.quiet()
+
     # A core reset restores the registers and keeps the tables
     case.reset(RESET_CORE, length=30)
     for address in (model.ADDR_VERSION, model.ADDR_LATENCY, model.ADDR_PED_STEP,
@@ -729,6 +808,44 @@ def case_overflow(fir_taps, seed):
         case.wait(125 + 40 * (number % 2))
     case.token(TOKEN_HIGH)
     case.quiet(60000)
+
+    # Room at its edge. With the bus held, one pipeline is filled with seven
+    # parts of 128 words, so that 896 words wait and busy stays low, and then
+    # one more part takes it past the edge, where busy stays high until the
+    # bus drains it. The other pipeline keeps room with parts of 64 words.
+    # Pipeline 1's words go out behind 64 of pipeline 0 in every record, out
+    # of reach of the 16 words that the builder may read ahead of the bus, so
+    # it is taken to 900 words (124 free). Pipeline 0 is taken to 916, past
+    # the edge by more than that allowance.
+    case.write(model.ADDR_LATENCY, 16)
+    case.quiet()
+    for full, hits in ((1, (10, 50)), (0, tuple(range(5, 100, 10)))):
+        lanes = []
+        for lane in range(4):
+            if lane // 2 == full or lane % 2 == 0:
+                lanes.append([rng.randint(60, 120) if index % 2 == 0 else 0
+                              for index in range(128)])
+            else:
+                lanes.append([0] * 128)
+        big = [[v & 0xFF for v in values] for values in lanes]
+        small = [[100 if index in hits else 0 for index in range(128)] for _ in range(4)]
+        counts = [len(part) for part in copy.deepcopy(case.chip).process_frame(big)]
+        expected = [128 if p == full else 64 for p in range(2)]
+        if counts != expected:
+            raise ValueError("room frame gives %s words, not %s" % (counts, expected))
+        counts = [len(part) for part in copy.deepcopy(case.chip).process_frame(small)]
+        if counts != [2 * len(hits)] * 2:
+            raise ValueError("small room frame gives %s words" % counts)
+        case.token(TOKEN_LOW)
+        for number in range(7):
+            case.trigger(big)
+            case.wait(300)
+        case.steady(0, 200)
+        case.trigger(small)
+        case.wait(300)
+        case.steady(1, 300)
+        case.token(TOKEN_HIGH)
+        case.quiet(20000)
     case.end()
     return case
 
@@ -785,6 +902,21 @@ def case_refused(fir_taps, seed):
     case.quiet()
     case.trigger(other)
     case.quiet()
+
+    # Triggers just before a core reset pad falls, and three edges after it.
+    # The first is accepted and lost with the reset but still opens the
+    # 128-cycle window, which the stream after the reset runs into. The
+    # second meets busy. The edges in between are left out, because there a
+    # trigger may meet the reset before busy can show it.
+    for phase in range(3):
+        for delay in (0, 3):
+            case.label(200 + 10 * phase + delay)
+            case.reset(RESET_CORE, phase=phase, length=24, blocking=False, delay=delay)
+            case.trigger(frame, accept=ACCEPT_BY_RULE)
+            case.reset_wait()
+            case.busy(0, 40)
+            case.stream(45, frame)
+            case.quiet()
 
     # Refused during a core reset, still counted
     case.reset(RESET_CORE, length=60, blocking=False)
@@ -1189,6 +1321,15 @@ def case_resets(fir_taps, seed):
     configure(case, threshold=30, pedestal=0)
     case.trigger(small)
     case.quiet()
+
+    # Test mode, then back through a reset of both domains
+    case.token(TOKEN_LOW)
+    case.test_mode()
+    case.token(TOKEN_HIGH)
+    configure(case, threshold=30, pedestal=0)
+    case.read(model.ADDR_VERSION)
+    case.trigger(small)
+    case.quiet()
     case.end()
     return case
 
@@ -1209,7 +1350,7 @@ CASES = {
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--fir-taps", type=int, default=6, help="FIR_TAPS of the design")
+    parser.add_argument("--fir-taps", type=int, default=4, help="FIR_TAPS of the design")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")

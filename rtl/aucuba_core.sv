@@ -1,7 +1,7 @@
 // Aucuba-SPP core: command, configuration, trigger, capture, the two strip
 // pipelines, the event builder and the memory BIST
 module aucuba_core #(
-  parameter int FIR_TAPS = 6
+  parameter int FIR_TAPS = 4
 ) (
   input  logic       core_clk,
   input  logic       sys_clk,

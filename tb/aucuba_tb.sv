@@ -24,10 +24,13 @@ module aucuba_tb;
   localparam logic [7:0] OP_BYTE = 8'h0A;
   localparam logic [7:0] OP_RANDOM_WAIT = 8'h0B;
   localparam logic [7:0] OP_MEASURE = 8'h0C;
+  localparam logic [7:0] OP_STEADY = 8'h0D;
   localparam logic [7:0] OP_CHECK_BUSY = 8'h0E;
   localparam logic [7:0] OP_LABEL = 8'h0F;
   localparam logic [7:0] OP_SYMBOL = 8'h10;
   localparam logic [7:0] OP_EVENT_RESET = 8'h11;
+  localparam logic [7:0] OP_TEST_MODE = 8'h12;
+  localparam logic [7:0] OP_CHIP_ID = 8'h13;
 
   localparam int ACCEPT_REFUSED = 0;
   localparam int ACCEPT_EXPECTED = 1;
@@ -51,7 +54,10 @@ module aucuba_tb;
   // Allowances of the bench: cycles for a pad edge to pass its synchronizer
   // and reach an output, words the builder may read ahead of the bus, and
   // the longest plausible delay from a frame's first strip to the encoder.
+  // busy has to follow a reset pad within two cycles, which covers the two
+  // synchronizer stages and its own register.
   localparam int RESET_SEEN = 4;
+  localparam int BUSY_SEEN = 2;
   localparam int CUT_CYCLES = 20;
   localparam int ROOM_MARGIN = 16;
   localparam int FIRST_STRIP_WINDOW = 128;
@@ -59,10 +65,13 @@ module aucuba_tb;
   localparam int WATCHDOG_CYCLES = 600000;
   localparam int MAX_ERRORS = 30;
 
-  // Clocks
+  // Clocks. The sys_clk pad can be held low for the test-mode section, and
+  // sys_level keeps counting so that the pad restarts in step with core_clk.
   real core_period_ns;
   logic core_clk;
   logic sys_clk;
+  logic sys_level;
+  bit sys_stopped;
 
   initial begin
     int half;
@@ -70,13 +79,16 @@ module aucuba_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     core_clk = 1'b0;
     sys_clk = 1'b0;
+    sys_level = 1'b0;
+    sys_stopped = 1'b0;
     half = 0;
     forever begin
       #(core_period_ns / 2.0);
       half = half + 1;
       core_clk = ~core_clk;
       if (half % 3 == 1)
-        sys_clk = ~sys_clk;
+        sys_level = ~sys_level;
+      sys_clk = sys_level & ~sys_stopped;
     end
   end
 
@@ -86,6 +98,8 @@ module aucuba_tb;
   logic tok_in;
   logic core_rst_n;
   logic sys_rst_n;
+  logic [3:0] chip_id_pins;
+  logic test_mode_pin;
   wire busy;
   wire tok_out;
   wire [7:0] out_data;
@@ -107,9 +121,9 @@ module aucuba_tb;
     .sys_rst_n (sys_rst_n),
     .cmd_in    (cmd_in),
     .tok_in    (tok_in),
-    .chip_id   (CHIP_ID),
+    .chip_id   (chip_id_pins),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode_pin),
     .busy      (busy),
     .tok_out   (tok_out),
     .out_data  (out_data),
@@ -758,8 +772,9 @@ module aucuba_tb;
 
   // Resets, asserted in a chosen core phase
 
-  task automatic reset_pads(input int kind, input int phase, input int length);
+  task automatic reset_pads(input int kind, input int phase, input int length, input int delay);
     @(posedge sys_clk);
+    repeat (delay) @(posedge sys_clk);
     repeat (phase) @(posedge core_clk);
     @(negedge core_clk);
     if ($test$plusargs("verbose"))
@@ -790,10 +805,11 @@ module aucuba_tb;
     end
   endtask
 
-  task automatic run_reset(input int kind, input int phase, input int length, input bit still_busy);
+  task automatic run_reset(input int kind, input int phase, input int length, input int delay,
+                           input bit still_busy);
     int release_edge;
     reset_running = 1'b1;
-    reset_pads(kind, phase, length);
+    reset_pads(kind, phase, length, delay);
     release_edge = cycle + 1;
     reset_running = 1'b0;
     while (cycle < release_edge + READY_CYCLES && !still_busy) begin
@@ -805,10 +821,10 @@ module aucuba_tb;
 
   // Busy must stay high through a reset once the pad has been seen
   always @(negedge sys_clk) begin
-    if (judging && !core_rst_n && core_fall_cycle >= 0 && cycle >= core_fall_cycle + RESET_SEEN &&
+    if (judging && !core_rst_n && core_fall_cycle >= 0 && cycle >= core_fall_cycle + BUSY_SEEN &&
         busy !== 1'b1)
       fail("busy low during a core reset");
-    if (judging && !sys_rst_n && sys_fall_cycle >= 0 && cycle >= sys_fall_cycle + RESET_SEEN &&
+    if (judging && !sys_rst_n && sys_fall_cycle >= 0 && cycle >= sys_fall_cycle + BUSY_SEEN &&
         busy !== 1'b1)
       fail("busy low during a system reset");
   end
@@ -818,6 +834,95 @@ module aucuba_tb;
       tick();
     while (cycle < sys_ready_edge - 2 && sys_ready_edge < 32'h7FFF_FFFF)
       tick();
+  endtask
+
+  // Test mode with scan_en low. Both trees run from the core_clk pad and the
+  // resets act straight from their pads, so a grant is passed on at the next
+  // core_clk edge and a sys reset pad clears tok_out with no edge at all. The
+  // sys_clk pad is held low meanwhile, so only core_clk can move the token.
+  task automatic expect_token(input logic level, input string step);
+    if (tok_out !== level)
+      fail($sformatf("test mode, %s: tok_out %b, expected %b", step, tok_out, level));
+  endtask
+
+  task automatic run_test_mode();
+    int release_edge;
+    judging = 1'b0;
+    tok_in = 1'b0;
+
+    // Enter with both resets low, then stop the sys_clk pad
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    sys_rst_n = 1'b0;
+    repeat (30) @(negedge core_clk);
+    test_mode_pin = 1'b1;
+    @(negedge sys_clk);
+    sys_stopped = 1'b1;
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    sys_rst_n = 1'b1;
+    repeat (6) @(negedge core_clk);
+
+    // One grant, passed on in the next core_clk cycle
+    expect_token(1'b0, "before a grant");
+    tok_in = 1'b1;
+    @(negedge core_clk);
+    tok_in = 1'b0;
+    expect_token(1'b1, "cycle after a grant");
+    repeat (3) begin
+      @(negedge core_clk);
+      expect_token(1'b0, "after the grant");
+    end
+
+    // Grants held high, cut by the sys reset pad between edges
+    tok_in = 1'b1;
+    repeat (3) begin
+      @(negedge core_clk);
+      expect_token(1'b1, "grants held high");
+    end
+    sys_rst_n = 1'b0;
+    #(core_period_ns / 4.0);
+    expect_token(1'b0, "sys reset pad low, before any edge");
+    if (busy !== 1'b1)
+      fail($sformatf("test mode: busy %b with the sys reset pad low", busy));
+    repeat (3) begin
+      @(negedge core_clk);
+      expect_token(1'b0, "sys reset pad low");
+    end
+    sys_rst_n = 1'b1;
+    repeat (2) @(negedge core_clk);
+    expect_token(1'b1, "grants held high after the sys reset");
+    tok_in = 1'b0;
+
+    // Back to functional mode through a reset of both domains, as at power-on
+    core_rst_n = 1'b0;
+    sys_rst_n = 1'b0;
+    repeat (2) @(negedge core_clk);
+    test_mode_pin = 1'b0;
+    @(negedge sys_level);
+    sys_stopped = 1'b0;
+    core_fall_cycle = cycle;
+    sys_fall_cycle = cycle;
+    sys_ready_edge = 32'h7FFF_FFFF;
+    core_flush_pending = 1'b0;
+    regrant_pending = 1'b0;
+    flush_expected(1'b1);
+    byte_position = 0;
+    record_open = 1'b0;
+    byte_last = 1'b0;
+    turn_had_event = 1'b0;
+    repeat (RESET_SEEN) @(negedge sys_clk);
+    judging = 1'b1;
+    repeat (10) @(negedge sys_clk);
+    core_rst_n = 1'b1;
+    sys_rst_n = 1'b1;
+    sys_ready_edge = cycle + 3;
+    release_edge = cycle + 1;
+    while (cycle < release_edge + READY_CYCLES) begin
+      tick();
+      if (cycle == release_edge + READY_CYCLES && busy !== 1'b0)
+        fail($sformatf("busy still high %0d cycles after leaving test mode", READY_CYCLES));
+    end
   endtask
 
   // Program
@@ -850,6 +955,19 @@ module aucuba_tb;
         break;
       end
       tick();
+    end
+  endtask
+
+  task automatic hold_busy(input bit level, input int cycles);
+    int start;
+    start = cycle;
+    while (cycle - start < cycles) begin
+      tick();
+      if (busy !== level) begin
+        fail($sformatf("busy %b after %0d of %0d cycles that it should hold at %b", busy,
+                       cycle - start, cycles, level));
+        break;
+      end
     end
   endtask
 
@@ -908,6 +1026,7 @@ module aucuba_tb;
         OP_QUIET: wait_quiet(int'(op[31:0]));
         OP_BUSY: wait_busy(op[32], int'(op[31:0]));
         OP_CHECK_BUSY: wait_busy(op[32], int'(op[31:0]));
+        OP_STEADY: hold_busy(op[32], int'(op[31:0]));
         OP_TRIGGER: begin
           count = int'(op[27:16]);
           if (count == 0)
@@ -925,6 +1044,8 @@ module aucuba_tb;
           event_number = 0;
         end
         OP_TOKEN: set_token(op);
+        OP_CHIP_ID: chip_id_pins = op[3:0];
+        OP_TEST_MODE: run_test_mode();
         OP_RESET: begin
           int kind;
           int phase;
@@ -937,7 +1058,7 @@ module aucuba_tb;
           if (op[33])
             length = length + $urandom_range(90, 0);
           fork
-            run_reset(kind, phase, length, op[34]);
+            run_reset(kind, phase, length, int'(op[47:40]), op[34]);
           join_none
           #0.1;
           if (op[32])
@@ -1051,6 +1172,8 @@ module aucuba_tb;
       adc_data[lane] = 8'h00;
     core_rst_n = 1'b0;
     sys_rst_n = 1'b0;
+    chip_id_pins = CHIP_ID;
+    test_mode_pin = 1'b0;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
