@@ -271,7 +271,7 @@ number is ``128 lane + index``, where index counts 0 to 127 in the order in
 which the ADC sends the strips. The BIST_STATUS fail flags are in the order
 ped0, thr0, evt0a, evt0b, ped1, thr1, evt1a, evt1b (bit 0 first).
 
-FIR_TAPS is fixed when the design is built. Coefficient registers for taps
+FIR_TAPS is fixed when the design is built, at 4. Coefficient registers for taps
 at or above it read as 0 and ignore writes.
 
 Packet operations

@@ -92,7 +92,7 @@ Pipeline stages
      - planned work
    * - link FIR
      - link_fir (u_fir)
-     - FIR_TAPS taps per lane (6 planned, 4 to 8 allowed) with 8-bit signed
+     - FIR_TAPS taps per lane (4 as built; 4 to 8 allowed) with 8-bit signed
        coefficients per lane. One multiplier array serves the two
        interleaved lanes, and each lane keeps a separate sample history.
    * - pedestal
@@ -435,19 +435,20 @@ Die and core
      - 490,175 um2
      - 4 x 416.64 x 191.34 + 2 x 419.95 x 136.97 + 2 x 236.8 x 118.78, from
        the LEF SIZE of each macro
-   * - planned cells
-     - 580,000 um2
-     - about 31,000 placed cells. Nearly all flops are scan flops of 63.5
-       to 68.9 um2 (sg13g2_sdfrbpq_1 and sg13g2_sdfrbp_1, Liberty area).
+   * - placed cells
+     - 962,084 um2
+     - measured in run place_core52 (6 taps, scan flops and placement
+       repair); the plan had assumed 580,000 um2 for about 31,000 cells.
+       Nearly all flops are scan flops of 63.5 to 68.9 um2.
    * - core
-     - 1,430 um square
-     - (490,175 + 580,000) / 0.52 = 2,058,000 um2, a side of 1,435 um, set
-       to 1,430 um on the site and track grids (52.4%)
+     - 1,671 um square
+     - (490,175 + 962,084) / 0.52 = 2,792,800 um2, a side of 1,671 um, set
+       to 442 rows of 3.78 um (52.4%)
    * - die
-     - 2,150 um square
-     - core + 2 x 360 um (R7)
+     - 2,396 um square
+     - core + 2 x 360 um (R7), rounded up for the grid
    * - pad row between corners
-     - 1,510 um
+     - 1,756 um
      - die - 2 x 320 um
    * - one side of pads
      - 1,480 um at most
@@ -461,8 +462,12 @@ end of a side. The kit's supply pads may not abut another pad, and the north
 side, with six supply pads, needs the most filler. Its 1,480 um fit in the
 1,510 um.
 
-The outline is fixed from the real cell area of the first placement, and
-this section will then give it.
+The outline is fixed from the real cell area of the first placement (run
+place_core52). The plan's own figure of 580,000 um2 for the cells would
+have given a 1,430 um core and a 2,150 um die, which the placed design
+filled to 72%. With FIR_TAPS at 4 (run fir_taps) the cells shrink by
+about 5%, and the outline is kept, with utilization a few points under
+52%.
 
 Pads
 ----
@@ -778,6 +783,9 @@ Sizes
    * - placed total
      - about 31,000, with buffers, clock trees and hold delay
 
-The FIR is the largest unit. The trial synthesis sets FIR_TAPS within 4 to
-8, whichever comes nearest 31,000 placed cells, with no change to
-throughput. The choice and the measured counts are recorded in the runs.
+The trial synthesis set FIR_TAPS to 4, the value in 4 to 8 that comes
+nearest 31,000 placed cells, with no change to throughput (run fir_taps:
+31,777 synthesized cells at 4 taps, 34,208 at 6, 36,743 at 8). The common
+mode stage is the largest unit as built, since its delay lines hold 3,328
+flops in each pipeline, and the design lands above the plan's estimate at
+every tap count.
