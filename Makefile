@@ -6,6 +6,7 @@ CONFIG = signoff/aucuba.toml
 PLACED_DEF = build/flow/results/ihp-sg13g2/aucuba/base/3_place.def
 
 .DEFAULT_GOAL := all
+$(shell mkdir -p build)
 include tools/tools.mk
 
 SRAMS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -16,7 +17,7 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
             $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 
-.PHONY: all bench mutants early flow-checks check-floorplan ci
+.PHONY: all bench mutants early flow-checks check-floorplan checks-refuse ci
 
 all: place
 
@@ -25,7 +26,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff_mutants
 
 # Constraints and taps on the placed layout
 early:
@@ -44,6 +45,16 @@ check-floorplan:
 	PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk \
 	LEF_FILES="$(FLOW_LEFS)" \
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The project's own checks, each on an input it must refuse: exit 1 with
+# the expected finding, not a crash
+checks-refuse:
+	PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=tests/cases/flow/wrong_layers.mk LEF_FILES="$(FLOW_LEFS)" \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > build/refuse_floorplan.log 2>&1; \
+	  test $$? -eq 1 && grep -q "FAIL signal routing does not stop at Metal5" build/refuse_floorplan.log
+	PLACED_DEF=$(PLACED_DEF) LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(SLOW_LIBS)" \
+	  SDC_FILE=tests/cases/flow/unmatched.sdc openroad -exit -no_init scripts/flow_checks.tcl > build/refuse_flow.log 2>&1; \
+	  test $$? -eq 1 && grep -q "FAIL tests/cases/flow/unmatched.sdc: .*adc4_data.* not found" build/refuse_flow.log
 
 ci:
 	scripts/ci.sh

@@ -23,7 +23,7 @@ step() {
   fi
 }
 
-step bench make bench
+step bench-and-mutants make mutants
 step synth make synth
 step floorplan make floorplan
 step place make place
@@ -31,6 +31,7 @@ step flow-checks make flow-checks
 step equivalence make equivalence
 step early make early
 step check-floorplan make check-floorplan
+step checks-refuse make checks-refuse
 
 if ((failed > 0)); then
   echo "failed: ${failures[*]}"
