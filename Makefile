@@ -16,8 +16,13 @@ FLOW_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
             $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+            $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+            $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+FINAL = build/flow/results/ihp-sg13g2/aucuba/base/6_final
 
-.PHONY: all bench mutants early flow-checks check-floorplan checks-refuse ci
+.PHONY: all bench mutants early flow-checks check-floorplan checks-refuse ci \
+        clock-tree tm2-spacing scan-shift own-checks
 
 all: place
 
@@ -46,6 +51,24 @@ check-floorplan:
 	LEF_FILES="$(FLOW_LEFS)" \
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
+# Insertion delay and skew of each clock tree, both corners and modes
+CLOCK_DEF ?= $(FINAL).def
+clock-tree:
+	DEF=$(CLOCK_DEF) LEF_FILES="$(FLOW_LEFS)" LIB_FILES_SLOW="$(SLOW_LIBS)" LIB_FILES_FAST="$(FAST_LIBS)" \
+	  $(if $(wildcard build/signoff/aucuba/parasitics/*.spef),SPEF_SLOW=$(wildcard build/signoff/aucuba/parasitics/slow*.spef) SPEF_FAST=$(wildcard build/signoff/aucuba/parasitics/fast*.spef)) \
+	  SDC_FUNC=constraints/func.sdc SDC_SHIFT=constraints/shift.sdc REPORT_DIR=build/checks/clock_tree \
+	  openroad -exit -no_init -threads 1 scripts/clock_tree.tcl
+
+# TopMetal2 spacing of wide lines (the kit's TM2.bR) on the chip's GDS
+tm2-spacing:
+	klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(FINAL).gds -rd top=aucuba_chip
+
+# Every scan chain flushed on the final netlist
+scan-shift: scan-netlist
+	THREADS=4 scripts/scan_shift.sh build/scan_shift/aucuba_chip.v build/scan_shift
+
+own-checks: clock-tree tm2-spacing scan-shift
+
 # The project's own checks, each on an input it must refuse: exit 1 with
 # the expected finding, not a crash
 checks-refuse:
@@ -55,6 +78,10 @@ checks-refuse:
 	PLACED_DEF=$(PLACED_DEF) LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(SLOW_LIBS)" \
 	  SDC_FILE=tests/cases/flow/unmatched.sdc openroad -exit -no_init scripts/flow_checks.tcl > build/refuse_flow.log 2>&1; \
 	  test $$? -eq 1 && grep -q "FAIL tests/cases/flow/unmatched.sdc: .*adc4_data.* not found" build/refuse_flow.log
+	python3 tests/cases/tm2/make_cases.py build/checks/tm2
+	klayout -b -r scripts/check_tm2_spacing.py -rd gds=build/checks/tm2/legal.gds -rd top=aucuba_chip
+	klayout -b -r scripts/check_tm2_spacing.py -rd gds=build/checks/tm2/close_lines.gds -rd top=aucuba_chip \
+	  | grep -q '^TM2.bR: 1 violations$$'
 
 ci:
 	scripts/ci.sh

@@ -12,13 +12,13 @@ cd "$(dirname "$0")/.."
 work=${2:-build/scan_shift}
 threads=${THREADS:-4}
 seed=${SEED:-1}
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$work"
 
 # Cell models from the kit's Liberty
 yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v"
 
-# Flip-flops in the netlist, by the cells that the Liberty gives an edge
+# Flip-flops in the netlist, by the cells whose models have a clock edge
 flop_cells=$(awk '/^module / { name = $2; sub(/\(.*/, "", name) } /always @\(posedge/ { print name }' "$work/cells.v" | sort -u | paste -sd '|')
 flops=$(grep -cE "^ *($flop_cells) " "$netlist" || true)
 if ((flops == 0)); then
@@ -53,7 +53,7 @@ verilator --binary --timing -j "$threads" --build-jobs "$threads" \
 status=0
 "$work/obj/scan_shift_tb" +verilator+quiet +verilator+rand+reset+2 +verilator+seed+"$seed" \
   +flops="$flops" +seed="$seed" > "$work/sim.log" 2>&1 || status=$?
-grep -v 'SCAN SHIFT' "$work/sim.log" || true
+grep -vE 'SCAN SHIFT|Verilog \$finish' "$work/sim.log" || true
 verdict=$(grep -oE 'SCAN SHIFT (PASS|FAIL).*' "$work/sim.log" | tail -1 || true)
 if ((status != 0)) || [[ $verdict != "SCAN SHIFT PASS"* ]]; then
   echo "${verdict:-SCAN SHIFT FAIL: the simulation stopped without a verdict (exit $status)}"

@@ -54,7 +54,8 @@ module scan_shift_tb;
 
   // One shift cycle: read the scan outputs that the last edge gave, then
   // put the next scan inputs and fresh noise on every other input. sys_clk
-  // is noise too, since in test mode no register may follow its pad.
+  // is noise too, since in test mode no register may be clocked from its
+  // pad.
   task automatic shift(input bit scan_in [CHAINS], output bit scan_out [CHAINS]);
     @(negedge core_clk);
     for (int k = 0; k < CHAINS; k++) begin
@@ -198,8 +199,8 @@ endmodule
 module sg13g2_IOPadIOVss;
 endmodule
 
-// Integrated clock gate, which the Liberty reader leaves out: the enable
-// is latched while CLK is low
+// Integrated clock gate, which the Liberty reader leaves out. Its enable
+// is latched while CLK is low.
 module sg13g2_slgcp_1 (
   input  wire GATE,
   input  wire SCE,
