@@ -119,7 +119,9 @@ while either reset is low.
        sys_rst_n rises. Nothing earlier is taken.
    * - ready
      - busy is high during either reset and stays high until both domains are
-       out of reset and the core has found the sys_clk phase. busy falls at
+       out of reset and the core has found the sys_clk phase. busy rises at
+       the pin two cycles after either pad falls, and a trigger in those
+       two cycles is refused although busy was still low. busy falls at
        most 16 cycles after the later of the two pads rises.
 
 While a domain is in reset no port behind it accepts a transfer: cmd_in
@@ -371,9 +373,12 @@ Each pipeline keeps its parts in its two event banks, used as one ring of
 1,024 words: words 0 to 511 lie in bank a and 512 to 1,023 in bank b, so
 the ring fills the banks in turn. When the first strip of a frame reaches the cluster encoder,
 the pipeline checks for room: if fewer than 128 words of the ring are free,
-counting words not yet sent, it drops its whole part of that event and sets
+counting words that the event builder has not yet read out of the ring, it
+drops its whole part of that event and sets
 its overflow flag in the header. Which events overflow therefore depends on
-how fast the bus drains the rings. A part is never cut short.
+how fast the bus drains the rings. The builder reads at most four words
+ahead of the bus, and those words already count as free. A part is never
+cut short.
 
 .. list-table:: Words on the bus
    :header-rows: 1

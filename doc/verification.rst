@@ -60,7 +60,7 @@ restarts it in step with core_clk afterwards.
 Regenerating the cases
 ----------------------
 
-The cases assume FIR_TAPS = 6. After a change of FIR_TAPS run::
+The cases assume FIR_TAPS = 4, as built. After a change of FIR_TAPS run::
 
     python3 model/make_cases.py --fir-taps N
 
@@ -258,7 +258,7 @@ the number of mismatches.
 Runs
 ====
 
-The bench has twelve runs. All of them together take about four seconds in
+The bench has twelve runs. All of them together take about two seconds in
 Verilator. Findings are those of *Design review*.
 
 .. list-table::
@@ -363,6 +363,42 @@ simulator an unknown value on a control output fails the run, and its
 random start state (with the kit's SRAM models) must make no difference
 once the power-on reset has acted. The command that runs it stands with the
 other tool commands in ``tools/``.
+
+Mutants out of reach
+--------------------
+
+The sign-off mutant check catches 27 of the 30 mutants drawn over all
+modules and 17 of the 20 drawn in control logic. The six survivors change
+nothing that *Aucuba-SPP interface* lets the pins show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - why no run can see it
+   * - event bank read register loads in every cycle (sram_1p_512x32,
+       ``men & ren`` stuck at 1)
+     - The macro keeps its output between reads, so the extra loads copy
+       the value already held.
+   * - mbist ``operation`` stuck at 1
+     - The March test only writes and ends sooner. No memory fails in
+       simulation, and the interface gives no BIST length.
+   * - mbist ``op_write`` stuck at 1
+     - Reads become writes, so nothing is compared. The fail flags stay 0,
+       as they do for good memories.
+   * - core_phase ``sys_toggle`` without reset
+     - The phase is found while sys_rst_n is still low, so busy falls a
+       cycle earlier after a reset of both domains. The interface bounds
+       that fall only from above.
+   * - cm_sub drain of lane 1 (``virtual_index`` bit 5 stuck at 0 for the
+       even line)
+     - After a frame the emptied even line shifts along with the odd one.
+       All 32 entries are written again before its next group is used.
+   * - trig_ctrl ``events_idle`` without the latency slots
+     - An accepted trigger holds its trigger FIFO entry from the accept
+       until its record is sent, which covers the latency, so BIST waits
+       just as long.
 
 Known misses
 ============

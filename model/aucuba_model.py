@@ -111,7 +111,7 @@ def masked(entry):
 class Chip:
     """Configuration state and frame processing of one chip."""
 
-    def __init__(self, fir_taps=6):
+    def __init__(self, fir_taps=4):
         self.fir_taps = fir_taps
         self.pedestal = [None] * STRIPS
         self.threshold = [None] * STRIPS
@@ -311,7 +311,7 @@ def check_event(expected_event, expected_parts, words):
 def run_case(case):
     """Expected output of a case description: the event records in trigger
     order and the read-back records in packet order."""
-    chip = Chip(case.get("fir_taps", 6))
+    chip = Chip(case.get("fir_taps", 4))
     config = case.get("config", {})
     chip.latency = max(config.get("latency", LATENCY_RESET), LATENCY_MIN)
     chip.ped_step = config.get("ped_step", 0)
