@@ -31,7 +31,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff_mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_mutants
 
 # Constraints and taps on the placed layout
 early:

@@ -789,3 +789,15 @@ nearest 31,000 placed cells, with no change to throughput (run fir_taps:
 mode stage is the largest unit as built, since its delay lines hold 3,328
 flops in each pipeline, and the design lands above the plan's estimate at
 every tap count.
+
+RTL freeze
+==========
+
+The RTL is frozen. Every bench run passes on the RTL, in Verilator and in
+the four-state simulator; the runs reach 99.8% of the RTL's lines and 99.3%
+of its branches; and the mutant check catches 27 of 30 mutants drawn over
+all modules and 17 of 20 in control logic (sign-off coverage and mutants on
+the RTL with FIR_TAPS at 4). The outline that the placed cell area gives is
+a core of 1,671 um square at 52% (50.3% once FIR_TAPS went to 4) and a die
+of 2,396 um square, from run place_core52 and the CI placement. From here on
+an RTL change needs a reason from a report, a review or a failing test.
