@@ -43,8 +43,13 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS) \
-	SDC_FILE=$(abspath $(FUNC_SDC)) \
+	SDC_FILE=$(abspath $(FUNC_SDC)) CTS_ARGS="$(CTS_ARGS)" \
 	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds
+# it. CTS_ARGS replaces the flow's own tree options, so the cluster size
+# is given again.
+CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -no_inverters -no_gate_clones
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(FLOW_RESULTS)
@@ -55,7 +60,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
 	cp $< $@
 
 # Each stage starts from the database that the one before it saved
-.PHONY: floorplan place
+.PHONY: floorplan place cts route finish
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) do-1_synth do-floorplan
 	$(call write_def,2_floorplan)
@@ -63,6 +68,41 @@ floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 place:
 	$(FLOW_MAKE) do-place
 	$(call write_def,3_place)
+
+cts:
+	$(FLOW_MAKE) do-cts
+	$(call write_def,4_cts)
+
+# Global and detailed route, then fill cells
+route:
+	$(FLOW_MAKE) do-route
+	$(call write_def,5_route)
+
+# Final database and GDS. The kit's seal ring script draws the ring for
+# the die of the routed DEF, and the flow merges it into the GDS with the
+# cells and the SRAMs. Fill comes last, on the GDS alone: the kit's
+# script for TopMetal1 and TopMetal2, and flow/fill.py for the rest,
+# because the kit's own Metal1 to Metal5 fill leaves the core's 800 um
+# windows under 25% and its Activ fill takes too long on this die.
+FLOW_OBJECTS = $(FLOW_DIR)/objects/ihp-sg13g2/aucuba/$(FLOW_VARIANT)
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	klayout -n sg13g2 -zz
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+die_size = $(shell awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit; exit }' $(1))
+
+finish:
+	mkdir -p $(FLOW_OBJECTS)
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py \
+	  -rd width=$(call die_size,$(FLOW_RESULTS)/5_route.def) \
+	  -rd height=$(call die_size,$(FLOW_RESULTS)/5_route.def) \
+	  -rd output=$(abspath $(FLOW_OBJECTS))/sealring.gds > $(FLOW_OBJECTS)/sealring.log 2>&1
+	$(FLOW_MAKE) do-finish do-gds
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
+	  -rd output_file=$(abspath $(FLOW_OBJECTS))/6_1_topmetal_fill.gds \
+	  $(abspath $(FLOW_RESULTS))/6_1_merged.gds > $(FLOW_OBJECTS)/topmetal_fill.log 2>&1
+	python3 flow/fill.py $(FLOW_OBJECTS)/6_1_topmetal_fill.gds $(FLOW_RESULTS)/6_final.gds aucuba_chip \
+	  > $(FLOW_OBJECTS)/fill.log 2>&1 || { tail -20 $(FLOW_OBJECTS)/fill.log; exit 1; }
+	cat $(FLOW_OBJECTS)/fill.log
 
 # One stage again from the database before it, as in make flow-3_3_place_gp
 flow-%:
@@ -149,3 +189,16 @@ place-groute:
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 REPORT_DIR=$(PLACE_REPORTS) \
 	  $(LAYPNR) -exit -threads $(THREADS) flow/global_route_check.tcl > $(PLACE_REPORTS)/groute.log 2>&1
 	grep -iE 'overflow|total wire' $(PLACE_REPORTS)/groute.log | tail -12
+
+# Gate netlist of a stage for the scan shift simulation
+SCAN_STAGE ?= 6_final
+.PHONY: scan-netlist
+scan-netlist:
+	mkdir -p build/scan_shift
+	STAGE_ODB=$(FLOW_RESULTS)/$(SCAN_STAGE).odb STAGE_NETLIST=$(abspath build/scan_shift/aucuba_chip.v) \
+	  $(LAYPNR) -exit -no_init flow/write_netlist.tcl > build/scan_shift/netlist.log 2>&1
+
+# Bench runs in the four-state simulator
+.PHONY: bench-4state
+bench-4state:
+	tools/bench_4state.sh
