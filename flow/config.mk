@@ -74,3 +74,29 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# Both trees start at their root muxes, and the SRAM clock pins stay on
+# the register tree. Liberty's fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+# From the tree on, repairs see both modes at both corners (modes.tcl).
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
+export REPAIR_FUNC_SDC_FILE = $(PROJECT_DIR)/flow/repair_func.sdc
+export REPAIR_SHIFT_SDC_FILE = $(PROJECT_DIR)/flow/repair_shift.sdc
+export MODES_TCL = $(PROJECT_DIR)/flow/modes.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_roots.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export CTS_MATCH_BUFFER = sg13g2_buf_4
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(MODES_TCL)
+
+# Detailed route and fill cells
+# Decap cells next to some cells break the kit's rule M1.b, so the rows
+# are filled with plain fill cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Seal ring, merged into the GDS with the kit's cells and the SRAMs
+export SEAL_GDS = $(OBJECTS_DIR)/sealring.gds

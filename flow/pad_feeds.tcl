@@ -93,14 +93,47 @@ proc tie_position { inst width pieces other_net } {
   return $best
 }
 
+# Cut areas of the grid's own TopVia2 arrays, where the ring meets its
+# straps. A tie over such a crossing leaves out the cuts that would come
+# closer to them than the cut spacing.
+set ::grid_cuts {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if { ![$shape isVia] } {
+        continue
+      }
+      set via [$shape getTechVia]
+      if { $via eq "NULL" } {
+        set via [$shape getBlockVia]
+      }
+      if { [[$via getTopLayer] getName] eq "TopMetal2" } {
+        set enclosure [um 0.5]
+        lappend ::grid_cuts [list [expr {[$shape xMin] + $enclosure}] [expr {[$shape yMin] + $enclosure}] \
+          [expr {[$shape xMax] - $enclosure}] [expr {[$shape yMax] - $enclosure}]]
+      }
+    }
+  }
+}
+
 proc add_vias { swire rect } {
   global tie_cut
   lassign $rect x0 y0 x1 y1
   set pitch [um 1.96]
   set margin [um 1.2]
+  set reach [um [expr {0.45 + 1.06}]]
   for { set x [expr {$x0 + $margin}] } { $x <= $x1 - $margin } { incr x $pitch } {
     for { set y [expr {$y0 + $margin}] } { $y <= $y1 - $margin } { incr y $pitch } {
-      odb::dbSBox_create $swire $tie_cut $x $y STRIPE
+      set clear 1
+      foreach cut $::grid_cuts {
+        if { [overlaps $cut [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]] } {
+          set clear 0
+          break
+        }
+      }
+      if { $clear } {
+        odb::dbSBox_create $swire $tie_cut $x $y STRIPE
+      }
     }
   }
 }

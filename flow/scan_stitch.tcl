@@ -240,7 +240,7 @@ for { set k 0 } { $k < $chain_count } { incr k } {
     if { $previous_domain ne "" && $domain ne $previous_domain } {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_$k"]
       set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$k"]
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_$k"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_hi_$k"]
       set latch_net [odb::dbNet_create $block "scan_lockup_q_$k"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
@@ -305,7 +305,7 @@ proc enable_tree { source_net buffer_master band } {
       set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
       set name "scan_en_tree_${level}_[expr {$first / $fanout}]"
       set buffer [odb::dbInst_create $block $buffer_master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block "${name}_out"]
       [$buffer findITerm X] connect $net
       set x 0
       set y 0

@@ -2,3 +2,6 @@ run,stage,core_clk_wns_ns,sys_clk_wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_ar
 place_first,detailed placement,0.355,3.019,0.000,-0.438,not routed,not routed,967750,72.3
 place_plan_outline,detailed placement,0.681,3.007,0.000,-0.369,0,not routed,960340,71.9
 place_core52,detailed placement,0.142,3.112,0.000,-0.361,0,not routed,962084,52.4
+route_first,detailed route,0.761,0.949,0.000,0.100,0,104,1006910,54
+route_feeds,final,not read,not read,0.000,0.002,0,0,not read,52
+route_core52,final,0.676,0.712,0.000,0.099,0,0,964148,52
