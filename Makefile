@@ -21,10 +21,22 @@ FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
             $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 FINAL = build/flow/results/ihp-sg13g2/aucuba/base/6_final
 
-.PHONY: all bench mutants early flow-checks check-floorplan checks-refuse ci \
+.PHONY: all signoff layout-image bench mutants early flow-checks check-floorplan checks-refuse ci \
         clock-tree tm2-spacing scan-shift own-checks
 
-all: place
+all: finish
+
+# The whole sign-off of the final layout and the project's own checks
+signoff: finish
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/aucuba; \
+	  verdict=$$?; $(MAKE) own-checks bench-4state; own=$$?; test $$verdict -eq 0 -a $$own -eq 0
+
+# Layout picture of the final database
+layout-image:
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) STAGE_DEF=$(FINAL).def \
+	  IMAGE_FILE=$(abspath runs/layout.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/save_image.tcl > build/layout_image.log 2>&1
+	klayout -zz -rd image_file=$(abspath runs/layout.png) -r flow/palette_image.py
 
 # Testbench runs on the RTL, through the sign-off command's simulator set-up
 bench:
