@@ -89,3 +89,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "test=virus"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the sys_clk tree to the core_clk tree; they hold the last sys_clk flop's bit for half a cycle in shift, and in function they feed only a scan input that scan_en leaves unused"
