@@ -1,0 +1,18 @@
+name,figure,value
+aucuba,bench_out_cycles_per_word,4
+aucuba,bench_strip_msps,160
+aucuba,bench_window_end_ns,202370
+aucuba,bench_window_start_ns,48758
+aucuba,cell_area_um2,964149
+aucuba,core_area_um2,2.79164e+06
+aucuba,die_area_um2,5.74082e+06
+aucuba,excepted_endpoints,24
+aucuba,exceptions,10
+aucuba,hold_slack_ns,0.098855
+aucuba,max_delays_ns,25
+aucuba,period_ns,8.333
+aucuba,power_mw,62.5665
+aucuba,setup_slack_ns,0.104813
+aucuba,synth_cells,31753
+aucuba,timed_endpoints,45120
+aucuba,wire_length_um,2.42206e+06
