@@ -5,3 +5,5 @@ place_core52,detailed placement,0.142,3.112,0.000,-0.361,0,not routed,962084,52.
 route_first,detailed route,0.761,0.949,0.000,0.100,0,104,1006910,54
 route_feeds,final,not read,not read,0.000,0.002,0,0,not read,52
 route_core52,final,0.676,0.712,0.000,0.099,0,0,964148,52
+signoff_first,sign-off (fill missing),0.105 (worst of all paths),not read,0.000,0.099,0,39,964149,52.1
+signoff_second,sign-off,0.105 (worst of all paths),not read,0.000,0.099,0,0,964149,52.1
