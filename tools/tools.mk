@@ -59,22 +59,31 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
 	mkdir -p $(FLOW_RESULTS)
 	cp $< $@
 
-# Each stage starts from the database that the one before it saved
+# Each stage starts from the database that the one before it saved, and
+# runs again when that database or the layout settings are newer
 .PHONY: floorplan place cts route finish
-floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+place: $(FLOW_RESULTS)/3_place.def
+cts: $(FLOW_RESULTS)/4_cts.def
+route: $(FLOW_RESULTS)/5_route.def
+finish: $(FLOW_RESULTS)/6_final.gds
+
+FLOW_INPUTS = flow/config.mk $(wildcard flow/*.tcl flow/*.sdc flow/*.py constraints/*.sdc)
+
+$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_INPUTS)
 	$(FLOW_MAKE) do-1_synth do-floorplan
 	$(call write_def,2_floorplan)
 
-place:
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.def
 	$(FLOW_MAKE) do-place
 	$(call write_def,3_place)
 
-cts:
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/3_place.def
 	$(FLOW_MAKE) do-cts
 	$(call write_def,4_cts)
 
 # Global and detailed route, then fill cells
-route:
+$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/4_cts.def
 	$(FLOW_MAKE) do-route
 	$(call write_def,5_route)
 
@@ -90,7 +99,7 @@ KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayo
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 die_size = $(shell awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit; exit }' $(1))
 
-finish:
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.def
 	mkdir -p $(FLOW_OBJECTS)
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py \
 	  -rd width=$(call die_size,$(FLOW_RESULTS)/5_route.def) \
