@@ -21,7 +21,7 @@ FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
             $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 FINAL = build/flow/results/ihp-sg13g2/aucuba/base/6_final
 
-.PHONY: all signoff layout-image bench mutants early flow-checks check-floorplan checks-refuse ci \
+.PHONY: all signoff views layout-image bench mutants early flow-checks check-floorplan checks-refuse ci \
         clock-tree tm2-spacing scan-shift own-checks
 
 all: finish
@@ -30,6 +30,30 @@ all: finish
 signoff: finish
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/aucuba; \
 	  verdict=$$?; $(MAKE) own-checks bench-4state; own=$$?; test $$verdict -eq 0 -a $$own -eq 0
+
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC,
+# pinout, and the power-virus IR maps with their activity
+VIEWS = build/views
+TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+           $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+           $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+SPEF_DIR = build/signoff/aucuba/parasitics
+views: finish
+	mkdir -p $(VIEWS)
+	cp $(FINAL).gds $(FINAL).v $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	test -f $(SPEF_DIR)/slow_1p08V_125C.spef || { echo "run make signoff first for the extracted SPEF"; exit 1; }
+	cp $(SPEF_DIR)/*.spef $(VIEWS)/
+	mkdir -p $(VIEWS)/ir
+	cp build/signoff/aucuba/ir/*.voltage.csv build/signoff/aucuba/ir/*.current.csv $(VIEWS)/ir/
+	cp build/signoff/aucuba/activity/activity.tcl $(VIEWS)/ir/virus_activity.tcl
+	$(call write_view,slow_1p08V_125C,$(SLOW_LIBS))
+	$(call write_view,typ_1p20V_25C,$(TYP_LIBS))
+	$(call write_view,fast_1p32V_m40C,$(FAST_LIBS))
+
+write_view = DEF=$(FINAL).def LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(2)" SPEF=$(SPEF_DIR)/$(1).spef \
+	SDC=constraints/func.sdc CORNER=$(1) VIEW_DIR=$(VIEWS) \
+	openroad -exit -no_init flow/write_views.tcl > $(VIEWS)/$(1).log 2>&1
 
 # Layout picture of the final database
 layout-image:
