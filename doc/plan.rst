@@ -513,7 +513,7 @@ line.
 * The four event banks form the east column between the pipelines and the
   readout pads, each pipeline's pair level with it. With an 80 um channel
   facing each bank, the column needs 4 x 191.34 + 4 x 80 = 1,085 um of the
-  1,390 um above the pad-net strip, and the rest lies between the pairs.
+  1,631 um above the pad-net strip, and the rest lies between the pairs.
   Stacked SRAMs with 40 um channels have failed global route on this kit
   (R8). The readout nets pass through the channels, which carry soft
   blockages to keep logic out.
@@ -521,9 +521,11 @@ line.
 A 10 um halo is kept around each macro. The FIR arrays and the cm_sub delay
 lines switch hardest and sit next to their tables, where the macros' grid
 already blocks the lower metals, so IR hot spots and congestion land in the
-same places. Each pipeline's u_fir and u_cm cells are therefore placed in
-regions with a density limit below the core's, and those regions get extra
-straps.
+same places. The plan kept a density limit and extra straps in reserve for
+those regions. The first IR run put both rails at a quarter of their limit
+with the hot spots in the FIR arrays (run signoff_second), and global route
+had no overflow, so the layout uses neither: the FIR and cm_sub cells are
+placed at the core's density, and the grid is uniform over the core.
 
 Power grid
 ==========
