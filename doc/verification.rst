@@ -403,5 +403,6 @@ nothing that *Aucuba-SPP interface* lets the pins show.
 Known misses
 ============
 
-Runs that fail on the current RTL are listed in ``tb/pending`` with the
-cause and the figure.
+Every run passes on the current RTL, so no bench item is open. A run that
+fails is kept and listed in ``signoff/pending``, the project's one list of
+open items, with its cause and figure.
