@@ -102,3 +102,8 @@ min = 159.5
 [[goal]]
 figure = "bench_out_cycles_per_word"
 max = 4.0
+
+# Outline at RTL freeze: a 1,671 um square core at 52% utilization, and a 2,396 um square die (core + 2 x 360 um, rounded up to the grid)
+[[goal]]
+figure = "die_area_um2"
+max = 5741000
