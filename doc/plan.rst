@@ -803,3 +803,22 @@ the RTL with FIR_TAPS at 4). The outline that the placed cell area gives is
 a core of 1,671 um square at 52% (50.3% once FIR_TAPS went to 4) and a die
 of 2,396 um square, from run place_core52 and the CI placement. From here on
 an RTL change needs a reason from a report, a review or a failing test.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - unit
+     - change
+     - reason
+   * - cm_engine
+     - The search step writes its bit of the first estimate through a
+       decode of the step count, so that no write index can leave the
+       12-bit word.
+     - The reference for the equivalence proof gave the old write, whose
+       index ran to 15 on steps where the write is disabled, as x, and
+       the proof needed x in the RTL to be taken as any value. Simulation
+       and synthesis can disagree on such an index. Run equivalence_proof.

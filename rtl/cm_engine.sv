@@ -211,7 +211,11 @@ module cm_engine (
       less <= '0;
       equal <= '1;
     end else if (search_step) begin
-      estimate_code[4'(SEARCH_LAST - step)] <= take_one;
+      for (int b = 0; b < 12; b++) begin
+        if (step == SEARCH_LAST - 5'(b)) begin
+          estimate_code[b] <= take_one;
+        end
+      end
       if (take_one) begin
         less <= below;
         equal <= equal & code_bits;
