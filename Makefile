@@ -118,6 +118,10 @@ checks-refuse:
 	klayout -b -r scripts/check_tm2_spacing.py -rd gds=build/checks/tm2/legal.gds -rd top=aucuba_chip
 	klayout -b -r scripts/check_tm2_spacing.py -rd gds=build/checks/tm2/close_lines.gds -rd top=aucuba_chip \
 	  | grep -q '^TM2.bR: 1 violations$$'
+	python3 tests/cases/timing_table/make_case.py drop tests/fixtures/timing_table/signoff_second slack build/checks/timing_table_no_slack
+	python3 scripts/timing_table.py build/checks/timing_table_no_slack --clock-tree build/checks/timing_table_no_slack/clock_tree \
+	  > build/refuse_timing_table.log; \
+	  test $$? -eq 1 && grep -q "^FAIL figure setup_slack_func_slow_1p08V_125C_ns is missing" build/refuse_timing_table.log
 
 ci:
 	scripts/ci.sh
