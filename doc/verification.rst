@@ -165,6 +165,11 @@ An operation has its code in bits [63:56].
    * - 0x13
      - CHIP_ID
      - [3:0] value driven on the chip_id pins
+   * - 0x14
+     - FAULT
+     - [2:0] macro, in the order of the BIST_STATUS flags, [7:4] none,
+       stuck at 0, stuck at 1, address or coupling, [12:8] bit, [24:16]
+       address, [40:32] other address
 
 Checks
 ======
@@ -338,7 +343,9 @@ Verilator. Findings are those of *Design review*.
      - BIST from idle with table access dropped and a second start ignored,
        during a frame, while events wait and while one is on the bus, and
        during a fill; BIST_STATUS read during and after each pass; the
-       tables loaded again and used
+       tables loaded again and used; one fault in each of the eight macros,
+       each pass after a core reset with BIST_STATUS checked for that
+       macro's flag alone, and a last pass on good memories
      - R3
    * - test=resets +seed=1, test=resets +seed=2
      - core, sys and both resets at their minimum length (24 core cycles),
@@ -360,9 +367,95 @@ Runs in the four-state simulator
 
 The bench keeps to what both simulators accept. In the four-state
 simulator an unknown value on a control output fails the run, and its
-random start state (with the kit's SRAM models) must make no difference
+random start state (with the testbench's SRAM models) must make no difference
 once the power-on reset has acted. The command that runs it stands with the
 other tool commands in ``tools/``.
+
+Memory faults
+-------------
+
+In simulation the SRAM macros are the testbench's own models in
+``tb/models/``, which the sign-off configuration names as the ``model`` of
+each macro. The RTL runs and both gate simulations therefore use the same
+models. Without a fault they behave as the kit's functional models, with
+the BIST multiplexers at the pins, the bit mask on writes and a read
+registered at the clock edge. Every run gives the same results and figures
+as with the kit's models.
+
+A model can carry one fault, which the bench sets through the package
+``sram_faults`` with the FAULT operation, so the bench still reaches nothing
+inside the chip. A model takes the fault when its instance path contains
+the place of the macro (``u_pipe1.u_thr``, for example). Backslashes and
+spaces are dropped from the path first, because a netlist names a flattened
+macro with one escaped identifier. The same setting then selects the macro
+in the RTL and in both netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - fault
+     - behaviour in the model
+   * - stuck-at 0 or 1
+     - one bit of one word keeps that value whatever is written
+   * - address
+     - every access of one address reaches another word instead
+   * - coupling
+     - a write that raises one bit of one word also sets that bit of
+       another word
+
+After its passes on good memories, test=bist gives each of the eight
+macros one fault in turn. Each pass starts from a core reset, after which
+BIST_STATUS must read 0x0000. After the pass BIST_STATUS must read done
+with the flag of the faulty macro alone. A last pass on good memories
+must read 0x0100 again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 50 20
+
+   * - macro
+     - type
+     - fault
+     - BIST_STATUS
+   * - ped0
+     - 2P 256x16
+     - bit 3 of word 0x017 stuck at 1
+     - 0x0101
+   * - thr0
+     - 1P 256x16
+     - address 0x080 reaches word 0x081
+     - 0x0102
+   * - evt0a
+     - 1P 512x32
+     - bit 17 rising in word 0x005 sets it in word 0x1F0
+     - 0x0104
+   * - evt0b
+     - 1P 512x32
+     - bit 31 of word 0x1A5 stuck at 0
+     - 0x0108
+   * - ped1
+     - 2P 256x16
+     - bit 15 rising in word 0x040 sets it in word 0x03F
+     - 0x0110
+   * - thr1
+     - 1P 256x16
+     - bit 0 of word 0x0FF stuck at 0
+     - 0x0120
+   * - evt1a
+     - 1P 512x32
+     - address 0x100 reaches word 0x0FF
+     - 0x0140
+   * - evt1b
+     - 1P 512x32
+     - bit 8 of word 0x000 stuck at 1
+     - 0x0180
+
+Every pass gives its expected value on the RTL and, from the three random
+starts and from all ones, on the synthesized and the final netlist (sign-off
+gate simulation). The sequence lengthens test=bist from 341 to 757 us of
+simulated time, and the twelve runs together take about 2.4 s in the
+simulator instead of 1.8 s.
 
 Mutants out of reach
 --------------------

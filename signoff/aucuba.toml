@@ -32,14 +32,18 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.li
 name = "fast_1p32V_m40C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# Own simulation models of the SRAMs, which take the testbench's memory faults
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/models/sram_faults.sv", "tb/models/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/models/sram_faults.sv", "tb/models/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/sram_faults.sv", "tb/models/sram_models.sv"]
 
 # Modes
 [[mode]]

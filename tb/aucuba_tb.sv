@@ -31,6 +31,7 @@ module aucuba_tb;
   localparam logic [7:0] OP_EVENT_RESET = 8'h11;
   localparam logic [7:0] OP_TEST_MODE = 8'h12;
   localparam logic [7:0] OP_CHIP_ID = 8'h13;
+  localparam logic [7:0] OP_FAULT = 8'h14;
 
   localparam int ACCEPT_REFUSED = 0;
   localparam int ACCEPT_EXPECTED = 1;
@@ -1008,6 +1009,20 @@ module aucuba_tb;
     stray_pulses = op[25];
   endtask
 
+  // Memory fault in one macro, named in the order of the BIST_STATUS flags
+  function automatic void set_fault(input logic [63:0] op);
+    string places [8] = '{"u_pipe0.u_ped", "u_pipe0.u_thr", "u_pipe0.u_evta", "u_pipe0.u_evtb",
+                          "u_pipe1.u_ped", "u_pipe1.u_thr", "u_pipe1.u_evta", "u_pipe1.u_evtb"};
+    sram_faults::place = places[op[2:0]];
+    sram_faults::kind = sram_faults::kind_t'(op[7:4]);
+    sram_faults::bit_index = int'(op[12:8]);
+    sram_faults::address = int'(op[24:16]);
+    sram_faults::other = int'(op[40:32]);
+    if ($test$plusargs("verbose"))
+      $display("cycle %0d: fault %0d in %s at %03h, other %03h, bit %0d", cycle, op[7:4],
+               sram_faults::place, op[24:16], op[40:32], op[12:8]);
+  endfunction
+
   task automatic run_program();
     int pc;
     logic [63:0] op;
@@ -1045,6 +1060,7 @@ module aucuba_tb;
         end
         OP_TOKEN: set_token(op);
         OP_CHIP_ID: chip_id_pins = op[3:0];
+        OP_FAULT: set_fault(op);
         OP_TEST_MODE: run_test_mode();
         OP_RESET: begin
           int kind;
