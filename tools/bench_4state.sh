@@ -5,17 +5,14 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/bench_4state
 mkdir -p "$out"
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 {
   echo "-DFUNCTIONAL"
   echo "-v $cells/sg13g2_stdcell.v"
   echo "-v $cells/sg13g2_udp.v"
-  for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
-               RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist; do
-    echo "$sram/$model.v"
-  done
+  echo "tb/models/sram_faults.sv"
+  echo "tb/models/sram_models.sv"
   echo "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"
   python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"]))'
   ls tb/*.sv
