@@ -103,7 +103,12 @@ tm2-spacing:
 scan-shift: scan-netlist
 	THREADS=4 scripts/scan_shift.sh build/scan_shift/aucuba_chip.v build/scan_shift
 
-own-checks: clock-tree tm2-spacing scan-shift
+# Own SRAM simulation models against the kit's functional models
+.PHONY: sram-models
+sram-models:
+	scripts/sram_model_check.sh
+
+own-checks: clock-tree tm2-spacing scan-shift sram-models
 
 # The project's own checks, each on an input it must refuse: exit 1 with
 # the expected finding, not a crash
@@ -122,6 +127,8 @@ checks-refuse:
 	python3 scripts/timing_table.py build/checks/timing_table_no_slack --clock-tree build/checks/timing_table_no_slack/clock_tree \
 	  > build/refuse_timing_table.log; \
 	  test $$? -eq 1 && grep -q "^FAIL figure setup_slack_func_slow_1p08V_125C_ns is missing" build/refuse_timing_table.log
+	scripts/sram_model_check.sh tests/cases/sram_models/mask_ignored.patch > build/refuse_sram_models.log 2>&1; \
+	  test $$? -eq 1 && grep -q "^FAIL RM_IHPSG13_1P_256x16_c2_bm_bist: 50000 cycles, [1-9][0-9]* mismatches" build/refuse_sram_models.log
 
 ci:
 	scripts/ci.sh

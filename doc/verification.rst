@@ -380,7 +380,17 @@ each macro. The RTL runs and both gate simulations therefore use the same
 models. Without a fault they behave as the kit's functional models, with
 the BIST multiplexers at the pins, the bit mask on writes and a read
 registered at the clock edge. Every run gives the same results and figures
-as with the kit's models.
+as with the kit's models. ``make sram-models`` holds that on record: it
+drives each macro type's own model and a run-time copy of the kit's model,
+renamed, with the same random stimulus for 50,000 cycles (functional and
+BIST ports, masks, both ports of the two-port macro with reads meeting
+writes) and compares every output in every cycle. All three types give no
+mismatch, and a copy of the own model that ignores the bit mask is refused
+(``make checks-refuse``). In the four-state simulator the kit's model gives
+x where a word or masked bit was never written and the own model gives the
+same x. The design cannot reach those cases as a difference, because the
+wrappers take the output only after a read, the masks are tied high and the
+two-port macro's A port never writes.
 
 A model can carry one fault, which the bench sets through the package
 ``sram_faults`` with the FAULT operation, so the bench still reaches nothing
