@@ -211,3 +211,8 @@ scan-netlist:
 .PHONY: bench-4state
 bench-4state:
 	tools/bench_4state.sh
+
+# SRAM model comparison in the four-state simulator
+.PHONY: sram-models-4state
+sram-models-4state:
+	tools/sram_model_check_4state.sh
