@@ -25,6 +25,7 @@ step() {
 
 step bench-and-mutants make mutants
 step bench-4state make bench-4state
+step sram-models make sram-models
 step synth make synth
 step floorplan make floorplan
 step place make place
