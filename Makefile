@@ -7,6 +7,26 @@ PLACED_DEF = build/flow/results/ihp-sg13g2/aucuba/base/3_place.def
 
 .DEFAULT_GOAL := all
 $(shell mkdir -p build)
+
+# Content stamps
+# Each stage result has a stamp beside it (RESULT.inputs) that lists the
+# hashes of the files the stage reads and the settings it is given. The
+# stamp rule runs every time, but writes the stamp only when that list
+# changes, and then removes the result, so the stage runs again. When the
+# list is unchanged the stamp takes the result's date, so that touched
+# sources and a build folder copied with new dates rebuild nothing.
+FORCE:
+.DELETE_ON_ERROR:
+
+write_stamp = @mkdir -p $(@D) && sha256sum $(1) > $@.new $(if $(2),&& echo '$(2)' >> $@.new) && \
+	if cmp -s $@.new $@; then \
+	  rm $@.new; test ! -e $(basename $@) || touch -r $(basename $@) $@; \
+	else \
+	  echo "$(basename $@) out of date:" \
+	    $$(test -e $@ && diff $@ $@.new | sed -n 's/^> [0-9a-f]\{64\}  //p; s/^> //p' || echo no stamp); \
+	  rm -f $(basename $@); mv $@.new $@; \
+	fi
+
 include tools/tools.mk
 
 SRAMS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
