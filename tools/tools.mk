@@ -15,11 +15,15 @@ SYNTH_DIR = build/synth
 FLOW_DIR = build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 
 # Synthesis
 SYNTH_NETLIST = $(SYNTH_DIR)/aucuba_chip.v
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
+$(SYNTH_NETLIST).inputs: FORCE
+	$(call write_stamp,tools/synth.tcl $(RTL_FILES) $(FUNC_SDC))
+
+$(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
 	mkdir -p $(SYNTH_DIR)/reports
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
@@ -51,16 +55,11 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # is given again.
 CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -no_inverters -no_gate_clones
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
-	mkdir -p $(FLOW_RESULTS)
-	cp $< $@
-
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
-	mkdir -p $(FLOW_RESULTS)
-	cp $< $@
-
-# Each stage starts from the database that the one before it saved, and
-# runs again when that database or the layout settings are newer
+# Each stage starts from the database that the one before it saved. Its
+# stamp holds that database, the layout settings and the hooks that
+# flow/config.mk gives the stage, so a hook added there must be listed
+# with its stage here too. Tool and kit updates are not in the stamps, so
+# after one the stamp of the first stage concerned must be removed.
 .PHONY: floorplan place cts route finish
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
@@ -68,22 +67,43 @@ cts: $(FLOW_RESULTS)/4_cts.def
 route: $(FLOW_RESULTS)/5_route.def
 finish: $(FLOW_RESULTS)/6_final.gds
 
-FLOW_INPUTS = flow/config.mk $(wildcard flow/*.tcl flow/*.sdc flow/*.py constraints/*.sdc)
+stage_db = $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1).sdc
+MODE_INPUTS = flow/modes.tcl flow/repair_func.sdc flow/repair_shift.sdc constraints/func.sdc constraints/shift.sdc
 
-$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_INPUTS)
+# Floorplan
+$(FLOW_RESULTS)/2_floorplan.def.inputs: $(SYNTH_NETLIST) FORCE
+	$(call write_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk \
+	  $(addprefix flow/,floorplan.tcl make_tracks.tcl fastroute.tcl scan_replace.tcl \
+	                    macro_place.tcl rows.tcl pdn.tcl pad_feeds.tcl write_def.tcl),CORE_ROWS=$(CORE_ROWS))
+
+$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.def.inputs
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) do-1_synth do-floorplan
 	$(call write_def,2_floorplan)
 
-$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.def
+# Placement
+$(FLOW_RESULTS)/3_place.def.inputs: $(FLOW_RESULTS)/2_floorplan.def FORCE
+	$(call write_stamp,$(call stage_db,2_floorplan) flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl)
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.def.inputs
 	$(FLOW_MAKE) do-place
 	$(call write_def,3_place)
 
-$(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/3_place.def
+# Clock trees
+$(FLOW_RESULTS)/4_cts.def.inputs: $(FLOW_RESULTS)/3_place.def FORCE
+	$(call write_stamp,$(call stage_db,3_place) flow/config.mk flow/cts_roots.tcl flow/cts_repair.tcl \
+	  $(MODE_INPUTS) flow/write_def.tcl,CTS_ARGS=$(CTS_ARGS))
+
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/4_cts.def.inputs
 	$(FLOW_MAKE) do-cts
 	$(call write_def,4_cts)
 
 # Global and detailed route, then fill cells
-$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/4_cts.def
+$(FLOW_RESULTS)/5_route.def.inputs: $(FLOW_RESULTS)/4_cts.def FORCE
+	$(call write_stamp,$(call stage_db,4_cts) flow/config.mk $(MODE_INPUTS) flow/write_def.tcl)
+
+$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_route.def.inputs
 	$(FLOW_MAKE) do-route
 	$(call write_def,5_route)
 
@@ -99,7 +119,10 @@ KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayo
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 die_size = $(shell awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit; exit }' $(1))
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.def
+$(FLOW_RESULTS)/6_final.gds.inputs: $(FLOW_RESULTS)/5_route.def FORCE
+	$(call write_stamp,$(call stage_db,5_route) $(FLOW_RESULTS)/5_route.def flow/config.mk flow/fill.py)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds.inputs
 	mkdir -p $(FLOW_OBJECTS)
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py \
 	  -rd width=$(call die_size,$(FLOW_RESULTS)/5_route.def) \
@@ -176,7 +199,6 @@ equivalence:
 
 # Slow-corner timing of the placed design, with placement parasitics
 SLOW_LIBS = $(STDCELL_LIB) $(IO_LIB) $(SRAM_LIBS)
-SHIFT_SDC ?= constraints/shift.sdc
 PLACE_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/aucuba/$(FLOW_VARIANT)/timing
 
 .PHONY: place-timing
