@@ -818,7 +818,8 @@ Changes after the freeze
      - The search step writes its bit of the first estimate through a
        decode of the step count, so that no write index can leave the
        12-bit word.
-     - The reference for the equivalence proof gave the old write, whose
-       index ran to 15 on steps where the write is disabled, as x, and
-       the proof needed x in the RTL to be taken as any value. Simulation
-       and synthesis can disagree on such an index. Run equivalence_proof.
+     - The old index expression ran to 15 on steps where the write is
+       disabled. No run reached it, and the proof passes with the
+       reference's x left free before and after the change, but
+       simulation and synthesis can disagree on an index past the end of
+       a word. Run equivalence_proof.
