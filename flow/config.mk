@@ -89,6 +89,7 @@ export MODES_TCL = $(PROJECT_DIR)/flow/modes.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_roots.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
 export CTS_MATCH_BUFFER = sg13g2_buf_4
+export CTS_MATCH_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(MODES_TCL)

@@ -6,12 +6,20 @@
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc mean_clock_arrival { clock } {
+# Mean arrival over a tree's own registers. The sys_clk registers also see
+# core_clk through the test input, so they are left out of core_clk.
+proc mean_clock_arrival { clock { other "" } } {
+  set skip {}
+  if { $other ne "" } {
+    foreach pin [all_registers -clock $other -edge_triggered -clock_pins] {
+      dict set skip [get_full_name $pin] 1
+    }
+  }
   set total 0.0
   set count 0
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    if { [string is double -strict $arrival] } {
+    if { ![dict exists $skip [get_full_name $pin]] && [string is double -strict $arrival] } {
       set total [expr {$total + $arrival}]
       incr count
     }
@@ -24,17 +32,33 @@ proc mean_clock_arrival { clock } {
 # shorter than the core_clk tree with its clock gates. The 3:1 crossing
 # needs both to arrive together, so buffers go in at the sys_clk root
 # until its mean arrival is within half a buffer of core_clk's.
+# We read the gap on a global route. The placement estimate prices the
+# long core_clk trunks about 0.1 ns above extraction at the slow corner,
+# and the sys_clk tree only half that, which left sys_clk 0.1 to 0.2 ns
+# late once routed. The buffers stand at the mux with next to no wire,
+# so the placement estimate gives each one's share.
+# The tree stage does not get the routing layers, so they come under a
+# name of their own.
 set block [ord::get_db_block]
+lassign $::env(CTS_MATCH_LAYERS) ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER)
+source $::env(FASTROUTE_TCL)
+global_route
+estimate_parasitics -global_routing
+set core_arrival [mean_clock_arrival core_clk sys_clk]
+set sys_arrival [mean_clock_arrival sys_clk]
+set gap [expr {$core_arrival - $sys_arrival}]
+utl::info FLW 952 [format "Mean clock arrival on the global route: core_clk %.3f ns, sys_clk %.3f ns." \
+  $core_arrival $sys_arrival]
+
+estimate_parasitics -placement
 set match_master [[ord::get_db] findMaster $::env(CTS_MATCH_BUFFER)]
 set mux_output [$::sys_root_mux findITerm X]
 set mux_location [$::sys_root_mux getLocation]
 set step 0.1
 set added 0
-set core_arrival [mean_clock_arrival core_clk]
-set sys_arrival [mean_clock_arrival sys_clk]
-utl::info FLW 952 [format "Mean clock arrival before matching: core_clk %.3f ns, sys_clk %.3f ns." \
-  $core_arrival $sys_arrival]
-while { $core_arrival - $sys_arrival > $step / 2 && $added < 40 } {
+set start [mean_clock_arrival sys_clk]
+set sys_arrival $start
+while { $gap - ($sys_arrival - $start) > $step / 2 && $added < 40 } {
   set name "clkbuf_sys_match_$added"
   set buffer [odb::dbInst_create $block $match_master $name]
   set net [odb::dbNet_create $block "${name}_out"]
@@ -52,12 +76,11 @@ while { $core_arrival - $sys_arrival > $step / 2 && $added < 40 } {
   estimate_parasitics -placement
   set before $sys_arrival
   set sys_arrival [mean_clock_arrival sys_clk]
-  set core_arrival [mean_clock_arrival core_clk]
   set step [expr {max($sys_arrival - $before, 0.02)}]
 }
 global_connect
-utl::info FLW 953 [format "Mean clock arrival after %d buffers: core_clk %.3f ns, sys_clk %.3f ns." \
-  $added $core_arrival $sys_arrival]
+utl::info FLW 953 [format "%d buffers at the sys_clk root: %.3f ns of the %.3f ns gap." \
+  $added [expr {$sys_arrival - $start}] $gap]
 
 source $::env(MODES_TCL)
 estimate_parasitics -placement

@@ -29,8 +29,8 @@ foreach name {DEF LEF_FILES LIB_FILES_SLOW LIB_FILES_FAST SDC_FUNC SDC_SHIFT} {
 if {![info exists ::env(CLOCK_TREE_CORNER)]} {
   set script [file normalize [info script]]
   set runs {}
-  foreach corner $corners {
-    foreach mode $modes {
+  foreach mode $modes {
+    foreach corner $corners {
       set ::env(CLOCK_TREE_CORNER) $corner
       set ::env(CLOCK_TREE_MODE) $mode
       set channel [open "|[list [info nameofexecutable] -exit -no_init -threads 1 $script] 2>@1" r]
@@ -97,6 +97,48 @@ if {![info exists ::env(CLOCK_TREE_CORNER)]} {
             $mode $corner $tree $clock $sinks $buffers $minimum $mean $maximum $skew $result]
   }
   puts "Figures in ns from the clock pad pin, against $insertion_limit ns of insertion and $skew_limit ns of skew"
+  puts ""
+
+  # Between the trees
+  # The offset is the sys_clk mean less the core_clk mean. The spread runs
+  # over every pin of one clock, both trees in shift, and takes a latch at
+  # its opening edge, as the sign-off's clock skew figure does. The lockup
+  # latches open on the falling edge, which leaves the pad later than the
+  # rising one, so they set the latest pin. Neither figure has a limit.
+  set spreads {}
+  set means {}
+  foreach row $rows {
+    lassign $row mode corner tree clock built sinks buffers minimum mean maximum \
+      early early_pin late late_pin
+    dict set means $mode $corner $tree $mean
+    set key [list $mode $corner $clock]
+    if {[dict exists $spreads $key]} {
+      lassign [dict get $spreads $key] first first_pin last last_pin
+      if {$early < $first} {
+        set first $early
+        set first_pin $early_pin
+      }
+      if {$late > $last} {
+        set last $late
+        set last_pin $late_pin
+      }
+      dict set spreads $key [list $first $first_pin $last $last_pin]
+    } else {
+      dict set spreads $key [list $early $early_pin $late $late_pin]
+    }
+  }
+  puts [format "%-6s %-6s %-9s %7s %7s %7s %7s  %s" mode corner clock offset first last spread "first and last pin"]
+  dict for {key spread} $spreads {
+    lassign $key mode corner clock
+    lassign $spread first first_pin last last_pin
+    set offset "      -"
+    if {[dict size [dict get $means $mode $corner]] == [llength $trees]} {
+      set offset [format %+7.3f [expr {[dict get $means $mode $corner sys_clk] - [dict get $means $mode $corner core_clk]}]]
+    }
+    puts [format "%-6s %-6s %-9s %7s %7.3f %7.3f %7.3f  %s, %s" $mode $corner $clock $offset \
+            $first $last [expr {$last - $first}] $first_pin $last_pin]
+  }
+  puts "Offset: sys_clk mean less core_clk mean; spread: every pin of the clock, latches at their opening edge"
   puts ""
   if {$fails > 0} {
     puts "clock tree: $fails failures"
@@ -242,6 +284,16 @@ if {[llength $stray] > 0} {
   puts "FAIL [llength $stray] clock pins hang on neither tree, such as [lindex $stray 0]"
 }
 
+# Latches open on the edge that starts their enable-to-output arc
+set latch_edge {}
+foreach pin [all_registers -level_sensitive -clock_pins] {
+  foreach edge [get_timing_edges -from $pin] {
+    if {[$edge role] eq "Latch En to Q"} {
+      dict set latch_edge [get_full_name $pin] [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+  }
+}
+
 # Insertion from the pad pin
 # A tree of no buffers, or with a net that still drives more clock pins
 # than any built tree would, is a placed design with ideal clocks: the
@@ -251,6 +303,8 @@ foreach tree $trees {
   set arrivals {}
   set clock_names {}
   set missing 0
+  set early_pin ""
+  set late_pin ""
   dict for {name owner} $tree_of {
     if {$owner ne $tree} {
       continue
@@ -265,8 +319,22 @@ foreach tree $trees {
       incr missing
       continue
     }
-    if {[dict get $parity_of $name]} {
-      set arrival [expr {$arrival - 1e9 * [lindex [[lindex $clocks 0] waveform] 1]}]
+    set fall_time [expr {1e9 * [lindex [[lindex $clocks 0] waveform] 1]}]
+    set parity [dict get $parity_of $name]
+    if {$parity} {
+      set arrival [expr {$arrival - $fall_time}]
+    }
+    set active $arrival
+    if {[dict exists $latch_edge $name] && [dict get $latch_edge $name] eq "fall"} {
+      set active [expr {[get_property $pin arrival_max_fall] - ($parity ? 0 : $fall_time)}]
+    }
+    if {$early_pin eq "" || $active < $early} {
+      set early $active
+      set early_pin $name
+    }
+    if {$late_pin eq "" || $active > $late} {
+      set late $active
+      set late_pin $name
     }
     lappend arrivals $arrival
     foreach clock $clocks {
@@ -292,5 +360,6 @@ foreach tree $trees {
     set total [expr {$total + $arrival}]
   }
   puts [list ROW $mode $corner $tree [join $clock_names ,] $built [llength $arrivals] $buffers($tree) \
-          [lindex $sorted 0] [expr {$total / [llength $arrivals]}] [lindex $sorted end]]
+          [lindex $sorted 0] [expr {$total / [llength $arrivals]}] [lindex $sorted end] \
+          $early $early_pin $late $late_pin]
 }
