@@ -92,7 +92,7 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.def.inputs
 
 # Clock trees
 $(FLOW_RESULTS)/4_cts.def.inputs: $(FLOW_RESULTS)/3_place.def FORCE
-	$(call write_stamp,$(call stage_db,3_place) flow/config.mk flow/cts_roots.tcl flow/cts_repair.tcl \
+	$(call write_stamp,$(call stage_db,3_place) flow/config.mk flow/cts_roots.tcl flow/cts_repair.tcl flow/fastroute.tcl \
 	  $(MODE_INPUTS) flow/write_def.tcl,CTS_ARGS=$(CTS_ARGS))
 
 $(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/4_cts.def.inputs
