@@ -41,7 +41,7 @@ FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
             $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 FINAL = build/flow/results/ihp-sg13g2/aucuba/base/6_final
 
-.PHONY: all signoff views layout-image bench mutants early flow-checks check-floorplan checks-refuse ci \
+.PHONY: all signoff views layout-image power-virus bench mutants early flow-checks check-floorplan checks-refuse ci \
         clock-tree tm2-spacing scan-shift own-checks
 
 all: finish
@@ -51,36 +51,65 @@ signoff: finish
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/aucuba; \
 	  verdict=$$?; $(MAKE) own-checks bench-4state; own=$$?; test $$verdict -eq 0 -a $$own -eq 0
 
-# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC,
-# pinout, and the power-virus IR maps with their activity
+# Hand-off views of the final layout, read back by the tools that use them.
+# SPEF, IR maps and activity come from the sign-off run of that layout.
 VIEWS = build/views
+SIGNOFF_RUN ?= build/signoff/aucuba
+STITCH_LOG = build/flow/logs/ihp-sg13g2/aucuba/base/3_3_place_gp.log
 TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
            $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
            $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
-SPEF_DIR = build/signoff/aucuba/parasitics
+IR_MAPS = scripts/ir_maps.py
 views: finish
-	mkdir -p $(VIEWS)
-	cp $(FINAL).gds $(FINAL).v $(VIEWS)/
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	test -f $(SPEF_DIR)/slow_1p08V_125C.spef || { echo "run make signoff first for the extracted SPEF"; exit 1; }
-	cp $(SPEF_DIR)/*.spef $(VIEWS)/
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/ir
-	cp build/signoff/aucuba/ir/*.voltage.csv build/signoff/aucuba/ir/*.current.csv $(VIEWS)/ir/
-	cp build/signoff/aucuba/activity/activity.tcl $(VIEWS)/ir/virus_activity.tcl
-	$(call write_view,slow_1p08V_125C,$(SLOW_LIBS))
-	$(call write_view,typ_1p20V_25C,$(TYP_LIBS))
-	$(call write_view,fast_1p32V_m40C,$(FAST_LIBS))
+	cp $(FINAL).gds $(VIEWS)/aucuba_chip.gds
+	cp $(FINAL).v $(VIEWS)/aucuba_chip.v
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	set -o pipefail; python3 scripts/scan_chains.py $(FINAL).v $(VIEWS) --lef $(FLOW_LEFS) \
+	  $(if $(SCAN_LENGTHS),--expect $(SCAN_LENGTHS),--stitch-log $(STITCH_LOG)) | tee $(VIEWS)/scan_chains.log
+	python3 scripts/pinout.py $(FINAL).def doc/pinout.rst $(VIEWS)/pinout.csv --lef $(FLOW_LEFS) \
+	  --chains $(VIEWS)/scan_chains_summary.csv --shift-sdc constraints/shift.sdc
+	cp $(SIGNOFF_RUN)/report.json $(VIEWS)/signoff_report.json
+	cp $(SIGNOFF_RUN)/parasitics/*.spef $(VIEWS)/
+	cp $(SIGNOFF_RUN)/ir/*.voltage.csv $(SIGNOFF_RUN)/ir/*.current.csv $(VIEWS)/ir/
+	cp $(SIGNOFF_RUN)/activity/activity.tcl $(VIEWS)/ir/virus_activity.tcl
+	python3 $(IR_MAPS) $(SIGNOFF_RUN) $(VIEWS)/ir
+	$(call write_view,slow_1p08V_125C,$(SLOW_LIBS),1)
+	$(call write_view,typ_1p20V_25C,$(TYP_LIBS),0)
+	$(call write_view,fast_1p32V_m40C,$(FAST_LIBS),0)
+	scripts/read_views.sh $(VIEWS) $(FINAL).def
 
-write_view = DEF=$(FINAL).def LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(2)" SPEF=$(SPEF_DIR)/$(1).spef \
-	SDC=constraints/func.sdc CORNER=$(1) VIEW_DIR=$(VIEWS) \
-	openroad -exit -no_init flow/write_views.tcl > $(VIEWS)/$(1).log 2>&1
+write_view = DEF=$(FINAL).def LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(2)" SPEF=$(VIEWS)/$(1).spef \
+	SDC=constraints/func.sdc CORNER=$(1) VIEW_DIR=$(VIEWS) WRITE_LEF=$(3) \
+	openroad -exit -no_init -threads 1 flow/write_views.tcl > $(VIEWS)/$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS)/$(1).log; exit 1; }
 
-# Layout picture of the final database
+# Layout picture of the final database, with the main units in colour
 layout-image:
-	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) STAGE_DEF=$(FINAL).def \
-	  IMAGE_FILE=$(abspath runs/layout.png) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init flow/save_image.tcl > build/layout_image.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_picture.py -rd scripts=$(abspath scripts) \
+	  -rd def_file=$(FINAL).def -rd netlist_file=$(FINAL).v -rd lefs="$(FLOW_LEFS)" \
+	  -rd image_file=$(abspath runs/layout.png) > build/layout_image.log 2>&1 \
+	  || { tail -20 build/layout_image.log; exit 1; }
 	klayout -zz -rd image_file=$(abspath runs/layout.png) -r flow/palette_image.py
+	grep '^LAYOUT PICTURE' build/layout_image.log
+
+# Power-virus evidence, power by unit, IR hot spots and maps, and the
+# three corners, from a sign-off run's folder
+POWER_RUN ?= build/signoff/aucuba
+POWER_DIR ?= build/power_virus
+.PHONY: power-virus
+power-virus:
+	rm -rf $(POWER_DIR)
+	mkdir -p $(POWER_DIR)
+	python3 scripts/virus_activity.py $(POWER_RUN) --out $(POWER_DIR)/virus_activity.tsv > $(POWER_DIR)/virus_activity.txt
+	python3 scripts/power_by_unit.py $(POWER_RUN) --out $(POWER_DIR)/units > $(POWER_DIR)/units.txt
+	python3 scripts/ir_hotspots.py $(POWER_RUN) --units $(POWER_DIR)/units/instance_units.tsv \
+	  --out $(POWER_DIR)/hotspots.tsv > $(POWER_DIR)/hotspots.txt
+	python3 scripts/ir_maps.py $(POWER_RUN) $(POWER_DIR)/maps --title typ
+	scripts/corner_power_ir.sh $(POWER_RUN) $(POWER_DIR)/corners > $(POWER_DIR)/corners.txt
+	python3 scripts/ir_maps.py $(POWER_RUN) $(POWER_DIR)/maps_x1.25 --ir $(POWER_DIR)/corners/typ_x1.25 --title x1.25
+	cat $(POWER_DIR)/virus_activity.txt $(POWER_DIR)/units.txt $(POWER_DIR)/hotspots.txt $(POWER_DIR)/corners.txt
 
 # Testbench runs on the RTL, through the sign-off command's simulator set-up
 bench:

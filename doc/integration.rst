@@ -49,6 +49,15 @@ Every output (out_data, out_valid, out_sof, tok_out and busy) is timed into
 10 pF. On a shared net this covers the trace, the FPGA input and the pads of
 all other chips on it.
 
+The readout pads are the kit's tri-state 30 mA pads, whose Liberty tables
+end at 10 pF, so with their own 0.35 pF the timing at 10 pF rests on a
+short extrapolation. At the slow corner the readout bus is valid 8.15 ns
+after the sys_clk edge at the pads (run signoff_second), 3.85 ns inside
+the 12 ns that the other chips count on. A readout net loaded beyond
+10 pF takes the pads further outside their characterized range, so the
+trace, the FPGA input and the other chips' pads on the net must stay
+within it.
+
 Clocks
 ======
 
@@ -184,3 +193,63 @@ busy, and the test starts once the chip has no frame in flight and has sent
 its stored events, so the FPGA must keep passing the token. When busy falls,
 a read of BIST_STATUS returns the result as a read-back record in the chip's
 next turn. The tables must then be loaded again before the next trigger.
+
+Views
+=====
+
+The chip is handed over as a set of views of the final layout. ``make
+views`` builds them into ``build/views`` from the final database and from
+the sign-off run of the same layout, and then reads each one back with the
+open tool that would use it. A view whose reading fails, or that comes from
+a sign-off run of another layout, fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - view
+     - files
+     - use
+   * - layout with seal ring and fill
+     - aucuba_chip.gds
+     - mask data, and the reference for DRC and LVS
+   * - abstract
+     - aucuba_chip.lef
+     - outline and pin shapes, for a package or module layout that
+       places the die
+   * - timing model at each corner
+     - aucuba_chip_slow_1p08V_125C.lib, aucuba_chip_typ_1p20V_25C.lib,
+       aucuba_chip_fast_1p32V_m40C.lib
+     - timing at the pins in operation, for the module's and the FPGA's
+       timing budgets
+   * - gate netlist with the scan chains
+     - aucuba_chip.v
+     - gate-level simulation, equivalence checks and test patterns
+   * - scan chains
+     - scan_chains.csv, scan_chains_summary.csv
+     - each chain's scan-in and scan-out pad, its length and the order of
+       its flops, for the tester's patterns
+   * - parasitics at each corner
+     - slow_1p08V_125C.spef, typ_1p20V_25C.spef, fast_1p32V_m40C.spef
+     - timing and power of the netlist with its extracted wires
+   * - constraints of each mode
+     - func.sdc, shift.sdc
+     - operation, and scan shift at 20 MHz from the core_clk pad
+   * - pinout
+     - pinout.csv, and the document *Aucuba-SPP pinout*
+     - bonding diagram and board layout
+   * - IR maps and their workload
+     - ir/VDD.voltage.csv, ir/VSS.voltage.csv, ir/VDD.png, ir/VSS.png,
+       ir/virus_activity.tcl
+     - static drop of each rail under the power-virus workload, for the
+       supply and decoupling design
+
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+(1.32 V, -40 C). Each corner's timing model is written in a session of its
+own, because with several corners loaded the fast model takes the slow
+corner's clock-to-output and would hide hold misses at the next level. The
+reading check therefore also requires the clock-to-output of out_data[0] to
+fall from the slow model to the fast one.
+
+The timing models cover operation only. Scan shift is timed on the netlist
+with shift.sdc and the SPEF, not through a model.
