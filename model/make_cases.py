@@ -783,9 +783,10 @@ def case_virus(fir_taps, seed, frames=48):
            [58, -25, 12, -6, 3, -2, 1, 0],
            [66, 15, -9, 5, -3, 2, -1, 1]]
     configure(case, fir, ped_step=16, threshold=-2048, pedestal=0, latency=8)
+    # Codes 0x55 and 0xAA (+85 and -86) change every ADC bit on every sample
     patterns = []
     for parity in range(2):
-        patterns.append([[(100 if (index + lane + parity) % 2 == 0 else -100) & 0xFF
+        patterns.append([[(85 if (index + lane + parity) % 2 == 0 else -86) & 0xFF
                           for index in range(128)] for lane in range(4)])
     case.measure(True)
     for number in range(frames):

@@ -1109,6 +1109,8 @@ module aucuba_tb;
                real'(measure_last_byte - measure_first_byte + 1) / measure_words);
     $display("FIGURE window_start_ns %0.0f", measure_first_ns);
     $display("FIGURE window_end_ns %0.0f", measure_last_ns + 128.0 * sys_period_ns);
+    $display("FIGURE triggers_accepted %0d", triggers_accepted);
+    $display("FIGURE triggers_refused %0d", triggers_sent - triggers_accepted);
   endtask
 
   // Run
