@@ -303,11 +303,13 @@ Verilator. Findings are those of *Design review*.
        both domains reads them; a core reset keeping the tables
      -
    * - test=virus
-     - the workload: 48 back-to-back frames of +100/-100 codes alternating
-       by strip, lane and frame, every strip over threshold (-2048), pedestal
-       tracking on, tok_in held high; prints ``FIGURE strip_msps``,
-       ``FIGURE out_cycles_per_word``, and the window of the frames as
-       ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``
+     - the workload: 48 back-to-back frames of codes 0x55 and 0xAA (+85
+       and -86), alternating by strip, lane and frame so that every ADC bit
+       changes on every sample, every strip over threshold (-2048),
+       pedestal tracking on, tok_in held high; prints ``FIGURE
+       strip_msps``, ``FIGURE out_cycles_per_word``, the window of the
+       frames as ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``,
+       and ``FIGURE triggers_accepted`` and ``FIGURE triggers_refused``
      - R1, S3, C7
    * - test=overflow
      - 32 frames of hits on every other strip (128 words per part) with
