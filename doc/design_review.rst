@@ -48,7 +48,8 @@ Review of the plan
      - busy at once; BIST starts only with no frame in flight and every event
        sent; functional MEN low one cycle around each BIST_EN change; tables
        undefined afterwards.
-     - test=bist (mid-frame, mid-event, during a table load, full pass)
+     - test=bist (mid-frame, mid-event, during a table load, full pass,
+       and a stuck-at, address or coupling fault in each macro)
    * - R4
      - core_rst_n pulses after word 12 of a 33-word event while the chip holds
        the bus: the system side waits for word 13 forever with the bus driven
@@ -79,7 +80,8 @@ Review of the plan
        side, not 18.
      - critical
      - Die = core + 720 um, about 2,150 um for a 1,430 um core.
-     - floorplan script and the CI floorplan check
+     - floorplan script, ``make check-floorplan`` in CI, and the sign-off
+       goal on die area (run release_1_0)
    * - R8
      - Four 512x32 banks and two 256x16 tables stacked in one 1,430 um column
        allow 68 um channels at most, and 40 um channels failed global route
@@ -87,7 +89,8 @@ Review of the plan
      - major
      - Pipeline 1's tables move to the south side (MX); the four banks stand
        in a 1,085 um east column with 80 um channels.
-     - global route of the first full pass
+     - routing check of the sign-off (run release_1_0), no overflow on
+       every global route since the first full pass
    * - R9
      - ADC data arrives 2.1 ns after the pad clock edge against about 3.2 ns
        of insertion, so hold at the pads fails by about 1.1 ns, and by 3.1 to
@@ -96,14 +99,15 @@ Review of the plan
      - About 1.7 ns of delay on each ADC bit and 3.7 ns on cmd_in and tok_in,
        paid from their setup slack; the crossing budget carries the 0.3 ns of
        derate.
-     - hold slack at both corners in func and shift
+     - hold slack at both corners in func and shift (run release_1_0)
    * - R10
      - 192 of the 232 VDD! ports of the macros are stubs within 39 um (47 um
        on the two-port) of the pin edge, where the plan allowed no strap.
      - minor
      - A Metal5 VDD/VSS pair over that band of every macro, and no strap over
        the pin channel outside it.
-     - macros and grid checks, IR run with hot spots
+     - macros and grid checks of the sign-off, IR hot spots in the record
+       *Power virus* (run release_1_0)
 
 Second review of the plan
 =========================
@@ -226,7 +230,7 @@ had only the requirements and the changes.
      - No fault in the design as built: tok_in reaches the turn logic, not
        the bus pads, and the path into the registers is held to its 13 ns
        input budget, which leaves about 11 ns of the 25 ns cycle.
-     - setup slack of tok_in in func
+     - slack check of the sign-off, func, both corners (run release_1_0)
    * - C6
      - 31 strips at 0 and one masked noisy strip at -100: the masked strip is
        included and shifts every good strip by 4.
