@@ -823,3 +823,11 @@ Changes after the freeze
        reference's x left free before and after the change, but
        simulation and synthesis can disagree on an index past the end of
        a word. Run equivalence_proof.
+   * - cm_engine
+     - The popcount of the count-below steps is written as a carry-save
+       tree of full adders in logic, ending in a ripple adder, and the
+       compare with 8 is taken from the count's upper bits.
+     - Synthesis rebuilt the adder tree of the sum in its own form, and
+       the sign-off RTL check left 198 compare points of the engine to
+       random simulation. With the tree written out it proves them all.
+       Run equivalence_proof.

@@ -89,24 +89,46 @@ module cm_engine (
   logic [12:0]        mean_magnitude;
   logic [11:0]        mean;
 
+  // Full adders written out as logic, not with +. From + synthesis builds
+  // its own carry-save tree, which the equivalence check cannot prove equal
+  // to the RTL's adders. Each level takes rows 3i to 3i+2 into sum row 2i
+  // and carry row 2i+1, and eight levels bring 32 rows down to two.
   function automatic logic [5:0] popcount32(input logic [31:0] bits);
-    logic [1:0] level1 [16];
-    logic [2:0] level2 [8];
-    logic [3:0] level3 [4];
-    logic [4:0] level4 [2];
-    for (int i = 0; i < 16; i++) begin
-      level1[i] = 2'(bits[2*i]) + 2'(bits[2*i+1]);
+    logic [31:0][5:0] rows;
+    logic [31:0][5:0] next_rows;
+    logic [5:0] a;
+    logic [5:0] b;
+    logic [5:0] c;
+    logic [5:0] count;
+    logic carry;
+
+    rows = '0;
+    for (int i = 0; i < 32; i++) begin
+      rows[i][0] = bits[i];
     end
-    for (int i = 0; i < 8; i++) begin
-      level2[i] = 3'(level1[2*i]) + 3'(level1[2*i+1]);
+
+    // Carry-save levels
+    for (int level = 0; level < 8; level++) begin
+      next_rows = '0;
+      for (int i = 0; i < 10; i++) begin
+        a = rows[3*i];
+        b = rows[3*i+1];
+        c = rows[3*i+2];
+        next_rows[2*i] = a ^ b ^ c;
+        next_rows[2*i+1] = {(a[4:0] & b[4:0]) | (a[4:0] & c[4:0]) | (b[4:0] & c[4:0]), 1'b0};
+      end
+      next_rows[20] = rows[30];
+      next_rows[21] = rows[31];
+      rows = next_rows;
     end
-    for (int i = 0; i < 4; i++) begin
-      level3[i] = 4'(level2[2*i]) + 4'(level2[2*i+1]);
+
+    // Ripple adder of the last two rows
+    carry = 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      count[k] = rows[0][k] ^ rows[1][k] ^ carry;
+      carry = (rows[0][k] & rows[1][k]) | (carry & (rows[0][k] ^ rows[1][k]));
     end
-    for (int i = 0; i < 2; i++) begin
-      level4[i] = 5'(level3[2*i]) + 5'(level3[2*i+1]);
-    end
-    return 6'(level4[0]) + 6'(level4[1]);
+    return count;
   endfunction
 
   // Sequencer
@@ -202,7 +224,7 @@ module cm_engine (
   end
 
   assign total = popcount32(counted);
-  assign take_one = (total < 6'd8);
+  assign take_one = ~|total[5:3];
 
   // Search for the 8th smallest value
   always_ff @(posedge engine_clk) begin

@@ -129,6 +129,33 @@ current script, current RTL         32,053  10,473     2,240,926     0.32 ns    
 hardest rewrites left out           31,737  10,473     2,236,928     0.02 ns             -1.61 ns
 ==================================  ======  =========  ============  ==================  ============
 
+Popcount written as full adders
+-------------------------------
+
+The common-mode engine's popcount is now written as a carry-save tree of
+full adders (sum a ^ b ^ c, carry the majority) in eight levels, ending in
+a ripple adder, with no ``+`` operator. The compare ``total < 8`` is taken
+from the count's upper bits. Synthesis keeps this tree, and so does the
+check's reading of the RTL, so the proof finds their inner signals in
+common. On a trial netlist (the RTL copy with the new popcount, compared
+against its floorplan) the sign-off rtl check proved all 10,469 registers
+and left no point to the random runs, in 121 s. 2,000,000 random vectors
+in Verilator gave the same count and compare as ``$countones`` for every
+count from 0 to 32. Synthesis gives 31,798 cells against 32,053, and the
+worst slack with ideal clocks is -1.42 ns against -1.33 ns. All 12 bench
+runs pass with unchanged figures, and the first step of the project's
+proof is equivalent.
+
+========================================  ============================  ======  =======
+run                                       registers proved              open    time
+========================================  ============================  ======  =======
+sign-off rtl check, adder popcount        10,271 of 10,469              198     278 s
+sign-off rtl check, full-adder popcount   10,469 of 10,469              0       121 s
+========================================  ============================  ======  =======
+
+The routed layout of this RTL is checked by the whole sign-off run of
+the release (run release_1_0).
+
 What rests on simulation
 ------------------------
 
