@@ -263,8 +263,13 @@ for { set k 0 } { $k < $chain_count } { incr k } {
     set previous_domain $domain
   }
 
-  # The chain end replaces the tie on the test input of the output mux
-  set mux [[driver_of [[[port_pad out_data\[$k\]] findITerm c2p] getNet]] getInst]
+  # The chain end replaces the tie on the test input of the output mux.
+  # The mux is found by name, because timing-driven placement may have
+  # put a buffer between it and the pad.
+  set mux [$block findInst "g_scan_out\[$k\].u_mux.u_cell"]
+  if { $mux eq "NULL" } {
+    utl::error FLW 936 "No scan output mux for out_data\[$k\]."
+  }
   set test_input [$mux findITerm A1]
   set old_net [$test_input getNet]
   $test_input disconnect
