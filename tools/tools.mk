@@ -238,3 +238,8 @@ bench-4state:
 .PHONY: sram-models-4state
 sram-models-4state:
 	tools/sram_model_check_4state.sh
+
+# Equivalence proofs of mutants that the bench cannot reach
+.PHONY: mutant-proofs
+mutant-proofs:
+	THREADS=$(THREADS) tools/mutant_proofs.sh
