@@ -472,38 +472,54 @@ simulator instead of 1.8 s.
 Mutants out of reach
 --------------------
 
-The sign-off mutant check catches 27 of the 30 mutants drawn over all
-modules and 17 of the 20 drawn in control logic. The six survivors change
-nothing that *Aucuba-SPP interface* lets the pins show.
+The sign-off mutant check catches 28 of the 30 mutants drawn over all
+modules and 18 of the 20 drawn in control logic, and its own proof finds
+two more in each draw equivalent (run release_1_0). The two mbist
+mutants of earlier draws (``operation`` and ``op_write`` stuck at 1) are
+caught by test=bist, since a pass with a faulty memory then reads no fail
+flag. Four mutants survive. For each of them we ran an equivalence proof
+of the mutated RTL, synthesized, against the RTL. It compares the chip's
+outputs in every cycle after a reset of both domains (``make
+mutant-proofs``, 900 s for each proof). None of the four proofs gave a
+pass, so all four stay survivors.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 40 30
 
    * - mutant
-     - why no run can see it
-   * - event bank read register loads in every cycle (sram_1p_512x32,
+     - effect
+     - result
+   * - event bank read register loads in every cycle (pipeline 1, bank a,
        ``men & ren`` stuck at 1)
-     - The macro keeps its output between reads, so the extra loads copy
-       the value already held.
-   * - mbist ``operation`` stuck at 1
-     - The March test only writes and ends sooner. No memory fails in
-       simulation, and the interface gives no BIST length.
-   * - mbist ``op_write`` stuck at 1
-     - Reads become writes, so nothing is compared. The fail flags stay 0,
-       as they do for good memories.
+     - The register also loads in cycles without a read, but the ring
+       takes its word only in the cycle after a read.
+     - survivor: no answer after 900 s, no difference found
    * - core_phase ``sys_toggle`` without reset
-     - The phase is found while sys_rst_n is still low, so busy falls a
-       cycle earlier after a reset of both domains. The interface bounds
-       that fall only from above.
-   * - cm_sub drain of lane 1 (``virtual_index`` bit 5 stuck at 0 for the
-       even line)
+     - The toggle runs on through a system reset, so after a reset of both
+       domains the phase can be found before sys_rst_n rises and busy
+       falls earlier.
+     - survivor: the proof shows a difference at busy (the refusal case of
+       the proof script)
+   * - cm_sub drain of lane 1 (pipeline 0, ``virtual_index`` bit 5 stuck
+       at 0 for the even line)
      - After a frame the emptied even line shifts along with the odd one.
        All 32 entries are written again before its next group is used.
+     - survivor: no answer after 900 s, no difference found
    * - trig_ctrl ``events_idle`` without the latency slots
      - An accepted trigger holds its trigger FIFO entry from the accept
-       until its record is sent, which covers the latency, so BIST waits
-       just as long.
+       until its record is sent, which covers the latency.
+     - survivor: no answer after 900 s, no difference found. Without
+       hints the checker proved 43,183 of 43,184 goals under a pairing of
+       registers by name; the last needs the invariant that a busy
+       latency slot implies a held entry.
+
+The FPGA does not need the exact cycle at which busy falls after a reset.
+The bus owner reads busy and sends nothing that needs it low until it sees
+it low, the bound of *Aucuba-SPP interface*, Resets, is all that a fixed
+wait needs, and refused triggers are still counted, so every chip keeps the
+same event numbers. No run therefore checks that cycle, and the
+``sys_toggle`` mutant stays a survivor.
 
 Known misses
 ============
