@@ -1,18 +1,20 @@
 name,figure,value
 aucuba,bench_out_cycles_per_word,4
 aucuba,bench_strip_msps,160
+aucuba,bench_triggers_accepted,48
+aucuba,bench_triggers_refused,0
 aucuba,bench_window_end_ns,202370
 aucuba,bench_window_start_ns,48758
-aucuba,cell_area_um2,964149
+aucuba,cell_area_um2,962487
 aucuba,core_area_um2,2.79164e+06
 aucuba,die_area_um2,5.74082e+06
 aucuba,excepted_endpoints,24
 aucuba,exceptions,10
-aucuba,hold_slack_ns,0.098855
+aucuba,hold_slack_ns,0.089789
 aucuba,max_delays_ns,25
 aucuba,period_ns,8.333
-aucuba,power_mw,62.5665
-aucuba,setup_slack_ns,0.104813
-aucuba,synth_cells,31753
+aucuba,power_mw,62.393
+aucuba,setup_slack_ns,0.11461
+aucuba,synth_cells,31774
 aucuba,timed_endpoints,45120
-aucuba,wire_length_um,2.42206e+06
+aucuba,wire_length_um,2.38735e+06
