@@ -166,8 +166,8 @@ def tree_rows(folder):
             path = os.path.join(folder, f"clock_tree_{mode}_{corner}.log")
             for line in Corner.read_lines(path):
                 fields = line.split()
-                if len(fields) == 11 and fields[0] == "ROW":
-                    _, row_mode, row_corner, tree, _, built, sinks, _, low, _, high = fields
+                if len(fields) >= 11 and fields[0] == "ROW":
+                    _, row_mode, row_corner, tree, _, built, sinks, _, low, _, high = fields[:11]
                     rows[(row_mode, row_corner, tree)] = (built == "1", int(sinks), float(low), float(high))
             for tree in TREES:
                 if (mode, corner, tree) not in rows:
