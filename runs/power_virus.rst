@@ -1,12 +1,13 @@
 Power virus: power by unit and static IR
 ========================================
 
-All figures here come from the folder of run signoff_second (the layout
-before the change to the common-mode engine), copied to ``build/h_pwr/base``
-before a later run could overwrite it. Power was computed by the sign-off
-command from the activity of bench run test=virus at the typical corner.
-The scripts below read only such a run folder, so they can be run again on
-the final layout's run.
+Power is computed by the sign-off command from the activity of bench run
+test=virus at the typical corner, and the IR drop of each rail from the
+four core supply pads of that rail. The scripts below read only a sign-off
+run's folder (``make power-virus POWER_RUN=folder``). The first part gives
+the release layout (run release_1_0, commit 3cab700), the part after it the
+first analysis, on the layout of run signoff_second, before the clock tree
+matching, the full-adder popcount and the new virus codes.
 
 ==================================  ===========================================
 script                              result
@@ -28,8 +29,90 @@ script                              result
                                     ``power_virus_vss.png`` in this folder
 ==================================  ===========================================
 
+Release layout (run release_1_0)
+--------------------------------
+
+The virus now drives codes 0x55 and 0xAA, so all 32 ADC pins change on
+every sample (0.99 transitions per sample). Every pin had an activity from
+the simulation (156,339 of 156,339). All 48 triggers were accepted and none
+refused (``FIGURE triggers_accepted 48``, ``FIGURE triggers_refused 0``),
+with strip_msps 160.0 and out_cycles_per_word 4.000.
+
+=================================  =====  ======  ============  ===========
+pin group                          pins   active  mean (1/s)    per edge
+=================================  =====  ======  ============  ===========
+ADC pins                           32     32      39.7 M        0.99
+FIR multiplier outputs             320    292     54.6 M        0.46
+common-mode delay lines (Q)        6,656  5,760   15.8 M        0.79
+common-mode delay lines (clock)    6,656  6,656   40 M          1/3 of cycles
+readout data pads                  8      5       11.2 M        0.28
+=================================  =====  ======  ============  ===========
+
+The power is 62.39 mW (47.48 internal, 14.90 switching, 0.01 leakage),
+7.31 mW of it in the pads. By unit, with the same rules and estimate as
+below: common-mode stages 9.40 and 9.31 mW (ratio 0.95 and 0.94), clock
+trees 9.52 mW, SRAMs 8.96 mW (1.08), pads 7.31 mW (0.84), link_fir 4.20
+and 4.29 mW (0.88 and 0.89), pedestal and threshold stages 0.62 to 0.67 mW
+(0.65 to 0.73). No unit is far below its estimate.
+
+=========================  =======  ========  =========  =======  =========
+case                       supply   power     rail       drop     of supply
+=========================  =======  ========  =========  =======  =========
+typical (the run)          1.20 V   55.1 mW   VDD        4.00 mV  0.33%
+typical (the run)          1.20 V   55.1 mW   VSS        4.65 mV  0.39%
+typical, 1.25 times        1.20 V   68.8 mW   VDD        5.00 mV  0.42%
+typical, 1.25 times        1.20 V   68.8 mW   VSS        5.81 mV  0.48%
+slow_1p08V_125C            1.08 V   46.2 mW   VDD        3.73 mV  0.35%
+slow_1p08V_125C            1.08 V   46.2 mW   VSS        4.34 mV  0.40%
+fast_1p32V_m40C            1.32 V   67.8 mW   VDD        4.46 mV  0.34%
+fast_1p32V_m40C            1.32 V   67.8 mW   VSS        5.19 mV  0.39%
+=========================  =======  ========  =========  =======  =========
+
+The requirement is 24 mV (2%) per rail at 1.25 times the virus power. The
+worst case, VSS at 1.25 times, is 5.81 mV, 0.48%. With the pads, the
+corners draw 52.14 mW (slow), 62.39 mW (typical) and 76.74 mW (fast). The
+Liberty copy with limited unconditional groups gives 51.80 mW at the
+typical corner, as below.
+
+Hot spots, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No grid change was made, because the worst drop uses a quarter of the
+limit. Between the two layouts the clock trees were matched on the global
+route and the RTL changed in the common-mode engine. The hot spots stay on
+the two FIR arrays and the pedestal stages beside them, and none lies
+within 100 um of a macro.
+
+====  ====================================  ====================================
+rail  signoff_second (before)               release_1_0 (after)
+====  ====================================  ====================================
+VDD   3.78 mV at (686, 1084), pipe1 FIR     4.00 mV at (933, 1145), pipe1 FIR
+VDD   3.76 mV at (840, 1085)                3.97 mV at (759, 1145), pipe1 FIR
+VDD   3.76 mV at (512, 1403)                3.87 mV at (1149, 1229), pipe0 FIR
+VDD   3.72 mV at (1006, 1062)               3.81 mV at (611, 1123), pipe1 FIR
+VDD   3.70 mV at (701, 1379)                3.80 mV at (1052, 1048), pipe1 FIR
+VSS   4.69 mV at (429, 1406), pipe0 FIR     4.65 mV at (639, 1338), pipe0 FIR
+VSS   4.68 mV at (582, 1414)                4.63 mV at (807, 1126), pipe1 FIR
+VSS   4.54 mV at (742, 1376)                4.61 mV at (964, 1149), pipe1 FIR
+VSS   4.42 mV at (896, 1384)                4.56 mV at (489, 1338), pipe0 FIR
+VSS   4.39 mV at (783, 1104)                4.56 mV at (806, 1338), pipe0 ped
+====  ====================================  ====================================
+
+.. image:: power_virus_vdd.png
+
+.. image:: power_virus_vss.png
+
+The maps are those of run release_1_0. They show the worst drop in each
+5 um pixel, over the standard cells' range (first percentile to worst),
+with the macros outlined in white and the rail's four core pads in
+magenta, drawn by ``scripts/ir_maps.py`` from the run's voltage files and
+DEF.
+
+Layout signoff_second
+---------------------
+
 Workload
---------
+~~~~~~~~
 
 The virus is described in *Aucuba-SPP verification plan* (test=virus) and
 its throughput in *Aucuba-SPP design plan*, Throughput. The bench log of the
@@ -79,7 +162,7 @@ not change the drop, but the pads' own figure is about 1.5 mW below that of
 a random bus.
 
 Power by unit
--------------
+~~~~~~~~~~~~~
 
 The run's power is 62.57 mW in all, 47.70 mW internal, 14.85 mW switching
 and 0.01 mW leakage. Of this, 7.26 mW is in the pads, so the core rails
@@ -173,7 +256,7 @@ them out. The two together come to about what the estimate expects once the
 macros' idle clock energy (0.54 pJ per cycle) is added.
 
 Static IR
----------
+~~~~~~~~~
 
 The grid is fed only from the four VDD and four VSS core pads, one on each
 side. The 1.25 times case is a real run of the sign-off's own IR deck,
@@ -207,7 +290,7 @@ times the virus power, and 19.2 mV (1.6%) at the virus power itself. The
 worst case, VSS at 1.25 times, uses a quarter of it.
 
 Hot spots
----------
+~~~~~~~~~
 
 Five worst places of each rail, at least 150 um apart, with the power of the
 cells within 25 um. No macro lies within 100 um of any of them. The nearest
@@ -232,14 +315,6 @@ The hot spots follow the two FIR arrays and the pedestal stages beside them,
 left of the core's middle. The slow, fast and 1.25 times runs put them in
 about the same places, within 30 um.
 
-.. image:: power_virus_vdd.png
-
-.. image:: power_virus_vss.png
-
-The maps show the worst drop in each 5 um pixel, over the standard cells'
-range (first percentile to worst), with the macros outlined in white and
-the rail's four core pads in magenta. They were drawn by
-``scripts/ir_maps.py`` from the run's voltage files and DEF.
 
 Not checked
 -----------
@@ -254,5 +329,5 @@ refuses one, so the virus run never reaches that state. The bench prints no
 refused count of its own, so refused triggers are taken as sent less
 accepted.
 
-The final layout's run has not been analysed yet. The scripts take its
-folder once it exists.
+The slow and fast IR runs keep the deck's layer resistances, and the fast
+corner uses the SRAMs' -55 C Liberty, since the kit has none at -40 C.
