@@ -1,27 +1,18 @@
-Hand-off views of the rebuilt layout
-====================================
+Hand-off views of release 1.0
+=============================
 
-``make views`` built the hand-off views from the final database of the
-layout rebuilt after the common-mode engine change and the levelled clock
-trees (6_final written at 19:50 UTC), and read each of them back with the
-tool that would use it. Parasitics, power and IR came from a sign-off run
-of this same layout, limited to those checks::
+``make views`` built the hand-off views in a clean checkout of commit
+3cab700, right after ``make signoff`` there (run release_1_0), from the
+final database and that sign-off run's folder, and read each of them back
+with the tool that would use it. It ended with ``READ VIEWS: 0 failed``.
 
-  signoff run signoff/aucuba.toml --only parasitics,power,ir -j 2 --out <own folder>
-  PASS  parasitics   3 of 3 items passed, 157 s
-  PASS  power        4 of 4 items passed, 184 s
-  PASS  ir           2 of 2 items passed, 328 s
-  figures: power_mw=62.882
-
-  make views SIGNOFF_RUN=<that folder>
-
-The whole sign-off folder still holds the layout of run signoff_second,
-and a first build of the views on the 19:00 database took its SPEF. The
-reading check caught it. The old SPEF left 293,325 names unfound and 4,942
-drivers without parasitics on the new netlist, and every SPEF, timing
-model and IR map failed as coming from a sign-off run of another layout.
 A sign-off run counts as the layout's own only if it read the same DEF or
-GDS, which its report gives by SHA-256.
+GDS, which its report gives by SHA-256. An earlier build of the views, on
+an intermediate layout whose sign-off folder still held the layout of run
+signoff_second, took the old SPEF. The reading check caught it: the old
+SPEF left 293,325 names unfound and 4,942 drivers without parasitics, and
+every SPEF, timing model and IR map failed as coming from a sign-off run of
+another layout.
 
 Views
 -----
@@ -34,22 +25,22 @@ Views
      - size
      - contents
    * - aucuba_chip.gds
-     - 112.1 MB
+     - 111.7 MB
      - layout with seal ring and fill (6_final.gds)
    * - aucuba_chip.lef
-     - 0.94 MB
+     - 0.92 MB
      - abstract, 2,396 um square, 60 pins
    * - aucuba_chip_{slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C}.lib
      - 37 kB each
      - timing model of each corner, each written in a session of its own
    * - aucuba_chip.v
-     - 8.2 MB
+     - 8.1 MB
      - gate netlist with the four scan chains
    * - scan_chains.csv, scan_chains_summary.csv
      - 970 kB, 1 kB
      - every chain's flops in order from scan-in, and one line per chain
    * - {slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C}.spef
-     - 46.8 MB each
+     - 46.5 MB each
      - sign-off extraction of each corner
    * - func.sdc, shift.sdc
      - 3.5 kB, 1.5 kB
@@ -58,10 +49,10 @@ Views
      - 8 kB
      - the 72 pads, also in *Aucuba-SPP pinout*
    * - ir/VDD.voltage.csv, ir/VSS.voltage.csv, ir/VDD.png, ir/VSS.png
-     - 8.7 MB each, 84 kB and 82 kB
+     - 8.6 MB each, 81 kB and 80 kB
      - static IR maps under the power-virus workload
    * - ir/VDD.current.csv, ir/VSS.current.csv, ir/virus_activity.tcl
-     - 20.1 MB, 19.6 MB, 12.0 MB
+     - 20.0 MB, 19.6 MB, 12.0 MB
      - wire currents, and the workload's activity at every port and net
 
 Reading
@@ -88,13 +79,13 @@ OpenSTA, and each timing model in OpenSTA as the one cell of a wrapper.
        four supplies
    * - netlist, SDC, slow
      - pass
-     - func setup +0.112 ns, hold +0.322 ns; shift setup +22.655 ns
+     - func setup +0.115 ns, hold +0.300 ns; shift setup +22.760 ns
    * - netlist, SDC, typical
      - pass
-     - func setup +1.653 ns, hold +0.175 ns; shift setup +23.329 ns
+     - func setup +1.654 ns, hold +0.174 ns; shift setup +23.367 ns
    * - netlist, SDC, fast
      - pass
-     - func setup +2.550 ns, hold +0.089 ns; shift setup +23.732 ns
+     - func setup +2.550 ns, hold +0.090 ns; shift setup +23.722 ns
    * - SPEF, each corner
      - pass
      - 88 drivers without parasitics, all on nets without wires (the 44
@@ -102,18 +93,18 @@ OpenSTA, and each timing model in OpenSTA as the one cell of a wrapper.
        outputs of the two pedestal tables)
    * - Liberty, each corner
      - pass
-     - sys_clk to out_data[0] 4.843 ns slow, 2.814 ns typical, 1.859 ns
+     - sys_clk to out_data[0] 4.474 ns slow, 2.588 ns typical, 1.725 ns
        fast, so each corner kept its own clock-to-output
    * - IR maps
      - pass
-     - VDD 4.02 mV drop, VSS 4.58 mV rise (0.38%), about 148,750 nodes
+     - VDD 4.00 mV drop, VSS 4.65 mV rise (0.39%), about 148,090 nodes
        each
 
 The slack figures are the reader's own, with the SPEF and the kit's
-Liberty at each corner. On the previous layout and its sign-off files the
-same reading gave +0.105 ns of setup (func, slow) and +0.099 ns of hold
-(fast), the figures of run signoff_second, so the reader agrees with
-sign-off.
+Liberty at each corner. The sign-off run gave +0.115 ns of setup (func,
+slow) and +0.090 ns of hold (fast), so the reader agrees with it. On the
+layout of run signoff_second the same reading gave that run's +0.105 and
++0.099 ns.
 
 Scan chains
 -----------
@@ -135,35 +126,35 @@ stitching reported for this placement.
      - flops before
      - flops now
      - lockup latch
-     - inverters
+     - inversions
    * - 0
      - adc0_data[0]
      - out_data[0]
      - 2,617
      - 2,617
      - after flop 109
-     - 0
+     - 14
    * - 1
      - adc1_data[0]
      - out_data[1]
      - 2,618
      - 2,619
      - after flop 110
-     - 4
+     - 16
    * - 2
      - adc2_data[0]
      - out_data[2]
      - 2,618
      - 2,618
      - after flop 110
-     - 2
+     - 12
    * - 3
      - adc3_data[0]
      - out_data[3]
      - 2,618
      - 2,619
      - after flop 110
-     - 0
+     - 10
    * - all
      -
      -
@@ -172,8 +163,8 @@ stitching reported for this placement.
      -
      -
 
-Every scan flop of the netlist is on a chain, and every chain passes an
-even number of inverters. The stitching of this placement left chains of
+Every scan flop of the netlist is on a chain, and every chain has an
+even number of inverters on its scan path. The stitching of this placement left chains of
 2,617 to 2,619 flops, so a shift now takes 2,619 cycles, one more than
 before.
 
@@ -195,5 +186,4 @@ Not checked
 The timing models were read and compared across corners, but not against
 flat timing at a top. The LEF's pin shapes were not compared with the GDS,
 and the pinout's coordinates come from the DEF alone. The IR maps are
-static. The full sign-off run of the new layout has not been made, so its
-DRC, LVS and timing checks stand for the previous layout only.
+static.
