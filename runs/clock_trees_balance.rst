@@ -184,11 +184,42 @@ FIRM through the tree stage. The core_clk tree also came out with 76
 fewer buffers, and we did not find out why. For these reasons we left
 the trial out of the flow.
 
+On the release layout
+---------------------
+
+The release layout (run release_1_0, commit 3cab700) has the full-adder
+popcount in the common-mode engine, so its placement differs from the one
+above. There the matching loop read a gap of 1.188 ns on the global route
+and put in 10 buffers, which gave 1.247 ns, and so left sys_clk 0.059 ns
+late by its own estimate. One sg13g2_buf_4 moves the mean by about
+0.12 ns at the slow corner, so the loop can land up to half of that
+either side. Extraction put sys_clk another 0.06 ns later. The project's
+clock tree script on the sign-off run's SPEF gives:
+
+======  ======  =========  ========  ===========  =========  =========
+mode    corner  core_clk   sys_clk   difference   insertion  skew
+                mean       mean                   (max)      (max)
+======  ======  =========  ========  ===========  =========  =========
+func    slow    2.224      2.344     +0.120       2.412      0.172
+func    fast    0.931      0.987     +0.056       1.008      0.081
+shift   slow    2.225      2.344     +0.119       2.412      0.172
+shift   fast    0.932      0.978     +0.046       0.999      0.081
+======  ======  =========  ========  ===========  =========  =========
+
+So the matching brought the two trees to within 0.02 ns on the layout
+above, but to within 0.12 ns on the release layout, which is a little
+worse than the 0.09 ns of the "before" layout. The step of one buffer
+and the estimate's error on the route both count. A finer last step (a
+smaller buffer or a delay cell for the remainder) would bring the mean
+within about 0.03 ns, but it was not tried. The crossing between the
+trees is timed with the arrivals as built, and sign-off's slack and
+clocks checks pass in both modes at every corner. The sign-off figure
+clock_skew_ns is 0.781 ns, from u_core.u_pipe1.u_evta.u_ram.u_ram/A_CLK
+(2.134 ns) to the falling edge at scan_lockup_3/GATE_N (2.924 ns) in
+shift mode at the slow corner, for the reasons given above.
+
 Not checked
 -----------
 
-Every layout here went to the routed database (5_route.def) and no
-further. We did not run make finish, the whole sign-off, the bench,
-equivalence or the scan shift simulation on the new layout. The layouts
-of earlier runs, where sys_clk was 0.16 and 0.23 ns late, were not
-rebuilt, so we have checked the fix on one layout only.
+The trial layouts above went to the routed database (5_route.def) and no
+further. The release layout went through the whole sign-off.
