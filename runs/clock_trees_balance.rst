@@ -214,9 +214,10 @@ smaller buffer or a delay cell for the remainder) would bring the mean
 within about 0.03 ns, but it was not tried. The crossing between the
 trees is timed with the arrivals as built, and sign-off's slack and
 clocks checks pass in both modes at every corner. The sign-off figure
-clock_skew_ns is 0.781 ns, from u_core.u_pipe1.u_evta.u_ram.u_ram/A_CLK
-(2.134 ns) to the falling edge at scan_lockup_3/GATE_N (2.924 ns) in
-shift mode at the slow corner, for the reasons given above.
+clock_skew_ns is 0.781 ns. The project's script finds its widest spread,
+0.791 ns, in shift mode at the slow corner, from
+u_core.u_pipe1.u_evta.u_ram.u_ram/A_CLK (2.134 ns) to the falling edge at
+scan_lockup_3/GATE_N (2.924 ns), for the reasons given above.
 
 Not checked
 -----------
