@@ -153,15 +153,18 @@ sign-off rtl check, adder popcount        10,271 of 10,469              198     
 sign-off rtl check, full-adder popcount   10,469 of 10,469              0       121 s
 ========================================  ============================  ======  =======
 
-The routed layout of this RTL is checked by the whole sign-off run of
-the release (run release_1_0).
+On the routed layout of this RTL the whole sign-off run of the release
+(run release_1_0) gave ``PASS rtl 6 of 6 items passed``: every register
+and output proved, and no item of random runs, so nothing rests on
+simulation. ``make equivalence`` proved both steps EQUIVALENT with the
+reference's x left free.
 
 What rests on simulation
 ------------------------
 
-In the sign-off check, the 198 common-mode engine points rest on the
-64 random runs of 20,000 cycles, which found no difference. The project's
-proof covers the same registers formally, as the checker follows
-synthesis' own stages from the RTL's tree to the carry-save tree. The
-half products are proved when the check's second pass finishes in time.
-Scan shift (scan_en at 1) and test_mode are outside both proofs.
+Since the full-adder popcount, nothing in the RTL check of the release.
+Before it, the 198 common-mode engine points rested on the 64
+random runs of 20,000 cycles, which found no difference, while the
+project's proof covered the same registers formally. Scan shift (scan_en
+at 1) and test_mode are outside both proofs. The scan shift simulation
+and the bench's test-mode section cover them in part.
