@@ -51,9 +51,9 @@ all other chips on it.
 
 The readout pads are the kit's tri-state 30 mA pads, whose Liberty tables
 end at 10 pF, so with their own 0.35 pF the timing at 10 pF rests on a
-short extrapolation. At the slow corner the readout bus is valid 8.15 ns
-after the sys_clk edge at the pads (run signoff_second), 3.85 ns inside
-the 12 ns that the other chips count on. A readout net loaded beyond
+short extrapolation. At the slow corner the readout bus is valid 7.94 ns
+after the sys_clk edge at the pads (run release_1_0), 4.06 ns inside the
+12 ns that the other chips count on. A readout net loaded beyond
 10 pF takes the pads further outside their characterized range, so the
 trace, the FPGA input and the other chips' pads on the net must stay
 within it.
