@@ -46,10 +46,30 @@ FINAL = build/flow/results/ihp-sg13g2/aucuba/base/6_final
 
 all: finish
 
-# The whole sign-off of the final layout and the project's own checks
+# The whole sign-off of both levels, the readout pad views and the chip's
+# final layout, and the project's own checks
+IO_CONFIG = signoff/aucuba_io.toml
 signoff: finish
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/aucuba; \
-	  verdict=$$?; $(MAKE) own-checks bench-4state; own=$$?; test $$verdict -eq 0 -a $$own -eq 0
+	signoff run $(IO_CONFIG) -j 3 --out build/signoff/aucuba_io > build/signoff_aucuba_io.log 2>&1 & io_run=$$!; \
+	  signoff run $(CONFIG) -j $(THREADS) --out build/signoff/aucuba; verdict=$$?; \
+	  wait $$io_run; io=$$?; cat build/signoff_aucuba_io.log; \
+	  $(MAKE) own-checks bench-4state; own=$$?; test $$io -eq 0 -a $$verdict -eq 0 -a $$own -eq 0
+
+# Readout pad views: sg13g2_IOPadTriOut30mA characterized at the chip's
+# corners into pad/lib, and the same grid with the diode models' breakdown
+# emission coefficient removed, which only shows that the characterizer
+# runs end to end (record Readout pad views)
+.PHONY: pad-views pad-diagnostic pad-diode-step
+pad-views:
+	python3 pad/characterize.py --corner all -j $(THREADS) --out pad/lib --work build/pad_char
+pad-diagnostic:
+	python3 pad/characterize.py --corner all -j $(THREADS) --diagnostic-diodes \
+	  --out build/pad_char/diagnostic --work build/pad_char
+
+# The step in the kit's antenna diode model that stops the characterization:
+# exits 0 while the step and the time-step failure are still there
+pad-diode-step:
+	pad/diode_step.sh build/pad_char/diode_step
 
 # Hand-off views of the final layout, read back by the tools that use them.
 # SPEF, IR maps and activity come from the sign-off run of that layout.
@@ -178,6 +198,26 @@ checks-refuse:
 	  test $$? -eq 1 && grep -q "^FAIL figure setup_slack_func_slow_1p08V_125C_ns is missing" build/refuse_timing_table.log
 	scripts/sram_model_check.sh tests/cases/sram_models/mask_ignored.patch > build/refuse_sram_models.log 2>&1; \
 	  test $$? -eq 1 && grep -q "^FAIL RM_IHPSG13_1P_256x16_c2_bm_bist: 50000 cycles, [1-9][0-9]* mismatches" build/refuse_sram_models.log
+	$(MAKE) pad-compare-refuse
+
+# The comparison of a pad view with the kit's: the kit's own view passes,
+# a pad pin of 0.1 pF and disable arcs 30% fast fail
+PAD_KIT_SLOW = $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+PAD_CASES = build/checks/pad_views
+.PHONY: pad-compare-refuse
+pad-compare-refuse:
+	mkdir -p $(PAD_CASES)
+	python3 pad/liberty_cell.py $(PAD_KIT_SLOW) sg13g2_IOPadTriOut30mA $(PAD_CASES)/kit_cell.lib
+	python3 tests/cases/pad_views/make_cases.py $(PAD_CASES)/kit_cell.lib $(PAD_CASES)
+	python3 pad/compare_views.py $(PAD_CASES)/kit_cell.lib $(PAD_KIT_SLOW) --late 1.05 --early 0.95 \
+	  > build/refuse_pad_kit.log
+	python3 pad/compare_views.py $(PAD_CASES)/pad_pin_small.lib $(PAD_KIT_SLOW) --late 1.05 --early 0.95 \
+	  > build/refuse_pad_pin.log; \
+	  test $$? -eq 1 && grep -q "^FAIL pad pin capacitance 0.1000 pF lies below the kit's 0.3449 pF" build/refuse_pad_pin.log
+	python3 pad/compare_views.py $(PAD_CASES)/disable_fast.lib $(PAD_KIT_SLOW) --late 1.05 --early 0.95 \
+	  > build/refuse_pad_disable.log; \
+	  test $$? -eq 1 && grep -q "^FAIL c2p_en/three_state_disable/cell_fall at (0.02, 1.0): characterized times 1.05 lies below" \
+	  build/refuse_pad_disable.log
 
 ci:
 	scripts/ci.sh
