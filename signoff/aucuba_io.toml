@@ -21,7 +21,7 @@ options = "method=gear reltol=1e-3"
 name = "one_point"
 deck = "pad/benches/one_point.sp"
 cell = "sg13g2_IOPadTriOut30mA"
-minutes = 10
+minutes = 5
 
 # Printed only: the bench is there to time a point with the sign-off
 # command's own simulation set-up
