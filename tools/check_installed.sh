@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The installed tools that the build and the checks call
 missing=0
-for tool in signoff gatesyn laypnr eqcheck poppy openroad verilator yosys klayout; do
+for tool in signoff gatesyn laypnr eqcheck poppy openroad verilator yosys klayout ngspice; do
   if ! command -v "$tool" > /dev/null; then
     echo "missing tool: $tool"
     missing=1
