@@ -3,7 +3,7 @@
 # (DC sweep), and a transient whose node settles at 0 V stops there.
 set -u
 work=${1:-build/pad_char/diode_step}
-models=$PDK_ROOT/ihp-sg13g2/libs.tech/ngspice/models
+models=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/ngspice/models
 mkdir -p $work
 echo "setcs sourcepath = ( \$sourcepath $models )" > $work/.spiceinit
 cp tests/cases/pad_views/diode_dc.sp tests/cases/pad_views/diode_tran.sp $work/

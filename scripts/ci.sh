@@ -34,6 +34,8 @@ step equivalence make equivalence
 step early make early
 step check-floorplan make check-floorplan
 step checks-refuse make checks-refuse
+step pad-level signoff run signoff/aucuba_io.toml --only lock --out build/signoff_io_ci
+step pad-diode-step make pad-diode-step
 
 if ((failed > 0)); then
   echo "failed: ${failures[*]}"
