@@ -251,3 +251,83 @@ had only the requirements and the changes.
        the ring fills bank a then bank b; outcomes of resets during a fill
        or BIST are stated.
      - test=resets
+
+Review of the readout pad views
+===============================
+
+Release 1.1 was planned to carry a second level, ``aucuba_io``, with the
+readout pad sg13g2_IOPadTriOut30mA characterized past 10 pF (*Aucuba-SPP
+design plan*, Readout pad views). The plan of that level was reviewed in
+the same way, and five cases were found. The characterization could not be
+run (record *Readout pad views*), so no view was made and the chip still
+reads the kit's pad library. The last column says for each row what that
+leaves covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - The chip's corners read the kit's pad library, which defines
+       sg13g2_IOPadTriOut30mA, and the characterized library beside it. The
+       cell is then defined twice, the corners check fails at all three
+       corners, and an integrator's timer takes one view by read order.
+     - major
+     - make builds, at each corner, the kit's pad library without that cell,
+       and the chip reads it with the characterized one.
+     - Not built, since there is no characterized view. The chip reads the
+       kit's library alone, and the corners check of run release_1_1 passes
+       on it.
+   * - R12
+     - A pad derate of 1.03 meant to cover a characterization 3% faster
+       than the kit replaces the design's 1.05 instead of multiplying it.
+       c2p to pad is then timed at the kit's bare 4.336 ns and not at
+       4.553 ns, and an early derate above 1 weakens hold at the fast corner.
+     - major
+     - Late derate 1.05 times the largest ratio of the kit's delay to the
+       characterized one (at least 1.05), early derate 0.95 times the
+       smallest (at most 0.95).
+     - Not needed yet, since the chip is timed on the kit's tables with the
+       design's 1.05 and 0.95 on every instance (sdc and slack checks of run
+       release_1_1).
+   * - R13
+     - Once the chip reads tables that reach 15 pF its capacitance items
+       pass, and the pending row of the readout pad load then fails the run,
+       so a rule of keeping the row until a whole run passes can never be
+       met.
+     - major
+     - Remove the row in the change that points the chip at the new view.
+       The chip is signed off only when both levels pass.
+     - The row stays, because the chip was not pointed at a new view. Whole
+       runs of both levels, run release_1_1.
+   * - R14
+     - One grid point of the pad (slow models, 125 C, 3.0 V I/O, 10 pF) ran
+       only 5.4 ns in 300 s of CPU, stepping 0.5 ps through the output edge.
+       About 750 points at that rate can't run in CI or in a session, and a
+       chip whose corner names a missing library stops CI's early check.
+     - major
+     - Time one point with the sign-off command's simulation first, set the
+       solver options, state the run time, and commit the characterized
+       Liberty with a rebuilt check.
+     - The point was timed and does not end under any solver setting that
+       was tried (record *Readout pad views*). No Liberty is committed, so
+       no corner names a missing file and CI reads only the kit's views.
+   * - R15
+     - The command's reference check compares only with the kit's
+       standard-cell libraries, its arcs check does not simulate the
+       three-state disable arcs, and it measures capacitance on input pins
+       only. A view with a pad pin of 0.1 pF or a disable arc 30% fast would
+       pass. With no schematic named, logic and arcs stop on a missing
+       subcircuit.
+     - major
+     - Name the kit's pad netlist as the schematic, and add a project check
+       to make signoff that holds every shared delay, times its late derate,
+       to at least the kit's times 1.05, and the pad pin's capacitance to at
+       least the kit's. It must be seen to fail once on a bad input.
+     - The schematic is named in the configuration of ``aucuba_io``. The
+       comparison check was not written, since there is no view to compare.

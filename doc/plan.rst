@@ -792,6 +792,41 @@ mode stage is the largest unit as built, since its delay lines hold 3,328
 flops in each pipeline, and the design lands above the plan's estimate at
 every tap count.
 
+Readout pad views
+=================
+
+Each readout pad (sg13g2_IOPadTriOut30mA) drives the specification's 10 pF
+board load plus its own pin of 0.32 to 0.35 pF, and the kit's view of the
+pad ends its delay tables at 10 pF. Release 1.1 therefore plans a second
+level, ``aucuba_io``, of kind models. It holds that one cell, characterized
+with ngspice from the kit's SPICE netlist of the pad and the kit's device
+models, on the kit's input slews and a load index of 1, 2, 3, 4, 7, 10,
+12.5 and 15 pF, with every arc of the kit's view. Its configuration names
+the kit's netlist as the schematic and the solver options under
+``[spice]``, which the characterizer reads too, and its corners are the
+chip's three, with the I/O supply at 3.0, 3.3 and 3.6 V.
+
+With such a view the chip would read, at each corner, the kit's pad
+library without that cell and the characterized one, so that no cell is
+defined twice. The readout pad instances would get their own derates in
+both modes: late at 1.05 times the largest ratio of the kit's delay to the
+characterized one over the grid points both views share, never below
+1.05, and early at 0.95 times the smallest, never above 0.95, since an
+instance derate replaces the design's 5% instead of adding to it. A
+project check (``pad/compare_views.py``) holds every shared delay, times
+its late derate, to at least the kit's times 1.05, and the pad pin's
+capacitance to at least the kit's. The readout load, the 13 ns output
+budget and the 12 ns clock-to-out stay as they are.
+
+The characterization could not be run. In every output edge of the pad,
+ngspice stops on a step in the kit's antenna diode model at a bias of
+-3 n Vt, at all three corners and under every solver setting that was
+tried (record *Readout pad views*). No view was made, the chip still reads
+the kit's pad library, the pending row of the readout pad load stays, and
+the level ``aucuba_io`` carries its checks as pending rows. This is the
+third attempt at that item, after the kit's other tri-state and
+bidirectional pads and the push-pull pad (record *Readout pad load*).
+
 RTL freeze
 ==========
 
