@@ -58,6 +58,13 @@ after the sys_clk edge at the pads (run release_1_0), 4.06 ns inside the
 trace, the FPGA input and the other chips' pads on the net must stay
 within it.
 
+No view of the pad beyond 10 pF comes with the chip. The kit's pad could
+not be characterized further in ngspice, and a characterization of its
+SPICE netlist alone, made with a scratch copy of the diode models, came
+out about 10% faster than the kit's view (record *Readout pad views*). An
+integrator who times the bus should therefore use the kit's view, as the
+chip's own sign-off does.
+
 Clocks
 ======
 
