@@ -164,6 +164,13 @@ clock-tree:
 	  SDC_FUNC=constraints/func.sdc SDC_SHIFT=constraints/shift.sdc REPORT_DIR=build/checks/clock_tree \
 	  openroad -exit -no_init -threads 1 scripts/clock_tree.tcl
 
+# Hold from the reset pads to their synchronizers' first stage in scan
+# shift at the fast corner, on the final layout with the sign-off SPEF
+reset-hold:
+	LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(FAST_LIBS)" DEF=$(FINAL).def \
+	  SPEF=build/signoff/aucuba/parasitics/fast_1p32V_m40C.spef \
+	  openroad -exit -no_init -threads 2 scripts/reset_hold.tcl
+
 # TopMetal2 spacing of wide lines (the kit's TM2.bR) on the chip's GDS
 tm2-spacing:
 	klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(FINAL).gds -rd top=aucuba_chip
