@@ -9,3 +9,4 @@ signoff_first,sign-off (fill missing),0.105 (worst of all paths),not read,0.000,
 signoff_second,sign-off,0.105 (worst of all paths),not read,0.000,0.099,0,0,964149,52.1
 release_first,sign-off from a clean checkout,0.105 (worst of all paths),not read,0.000,0.099,0,0,964149,52.1
 release_1_0,sign-off from a clean checkout,0.115 (worst of all paths),not read,0.000,0.090,0,0,962487,52.0
+release_1_1,sign-off of both levels from a clean checkout,0.115 (worst of all paths),not read,0.000,0.090,0,0,962487,52.0
