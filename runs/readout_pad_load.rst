@@ -130,3 +130,7 @@ Not checked: the pad's own behaviour past 10 pF, which only a
 transistor-level simulation of the pad could show, and the layout that is
 being rebuilt after the change to the common-mode engine, which was not
 timed here.
+
+A transistor-level characterization of the pad past 10 pF was the third
+attempt, in release 1.1. It could not be run, and the record *Readout pad
+views* gives the cause.
