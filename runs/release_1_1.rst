@@ -299,6 +299,8 @@ and the views carry the kit's pad library as before.
 Not run
 -------
 
+The chip was not timed on a characterized pad view (``--only
+electrical,corners,sdc,slack`` with the new libraries), since none exists.
 The pad comparison check has no view to judge, so ``make signoff`` does
 not run it. It runs in ``make checks-refuse`` on the kit's own view and on
 two bad copies. The timing models of the views were not compared with
