@@ -133,8 +133,12 @@ pad pin capacitance (pF)                0.228 (0.345)    0.216 (0.332)    0.206 
 late derate that would follow           1.229            1.260            1.296
 ======================================  ===============  ===============  ===============
 
-The netlist gives every arc about 10% faster than the kit's view, and a
-pad pin about a third smaller. The kit's view was evidently made from the
+Into the readout load of 10.35 pF at the slow corner, at the input slew
+(0.42 ns) at which the kit's tables extrapolate to the 4.336 ns of record
+*Readout pad load*, the diagnostic view gives c2p to pad 3.982 ns rising
+and 3.824 ns falling, inside its tables, against the kit's extrapolated
+4.336 and 4.189 ns. The netlist gives every arc about 10% faster than the
+kit's view, and a pad pin about a third smaller. The kit's view was evidently made from the
 extracted layout, which the SPICE netlist lacks. A view from this netlist
 would need a late derate of about 1.3 on the readout pads, and it would
 fail the plan's capacitance rule (at least the kit's pin) outright. A
