@@ -69,7 +69,7 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/pad_feeds.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.1
@@ -93,6 +93,8 @@ export CTS_MATCH_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(MODES_TCL)
+# Area recovery after the route's repair, for the routed utilization
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/recover_area.tcl
 
 # Detailed route and fill cells
 # Decap cells next to some cells break the kit's rule M1.b, so the rows
