@@ -41,8 +41,8 @@ FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
             $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 FINAL = build/flow/results/ihp-sg13g2/aucuba/base/6_final
 
-.PHONY: all signoff views layout-image power-virus bench mutants early flow-checks check-floorplan checks-refuse ci \
-        clock-tree tm2-spacing scan-shift own-checks
+.PHONY: all signoff views layout-image power-virus bench mutants early flow-checks check-floorplan check-routed \
+        checks-refuse ci clock-tree tm2-spacing scan-shift own-checks
 
 all: finish
 
@@ -150,18 +150,30 @@ flow-checks:
 	  SDC_FILE=constraints/$$mode.sdc openroad -exit -no_init scripts/flow_checks.tcl || exit 1; \
 	done
 
-# Floorplan and scan targets on the placed layout
+# Floorplan, scan and spare cell targets on the placed and on the final
+# layout. The clock trees and repair come after placement and add about
+# 1.8 points of utilization, which move with their settings, so the placed
+# figure is held to 2 points only. The final layout is held to the
+# specification's 52%.
+check_floorplan = DEF=$(1) FLOW_CONFIG=$(2) LEF_FILES="$(FLOW_LEFS)" $(3) \
+	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+PLACED_UTILIZATION = UTILIZATION_TARGET=50.7 UTILIZATION_TOLERANCE=2.0
+ROUTED_UTILIZATION = UTILIZATION_TARGET=52.0 UTILIZATION_TOLERANCE=0.5
+
 check-floorplan:
-	PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk \
-	LEF_FILES="$(FLOW_LEFS)" \
-	openroad -exit -no_init scripts/check_floorplan.tcl
+	$(call check_floorplan,$(PLACED_DEF),flow/config.mk,$(PLACED_UTILIZATION))
+
+check-routed:
+	$(call check_floorplan,$(FINAL).def,flow/config.mk,$(ROUTED_UTILIZATION))
 
 # Insertion delay and skew of each clock tree, both corners and modes
 CLOCK_DEF ?= $(FINAL).def
+CLOCK_SPEF_DIR ?= build/signoff/aucuba/parasitics
+CLOCK_REPORT_DIR ?= build/checks/clock_tree
 clock-tree:
 	DEF=$(CLOCK_DEF) LEF_FILES="$(FLOW_LEFS)" LIB_FILES_SLOW="$(SLOW_LIBS)" LIB_FILES_FAST="$(FAST_LIBS)" \
-	  $(if $(wildcard build/signoff/aucuba/parasitics/*.spef),SPEF_SLOW=$(wildcard build/signoff/aucuba/parasitics/slow*.spef) SPEF_FAST=$(wildcard build/signoff/aucuba/parasitics/fast*.spef)) \
-	  SDC_FUNC=constraints/func.sdc SDC_SHIFT=constraints/shift.sdc REPORT_DIR=build/checks/clock_tree \
+	  $(if $(wildcard $(CLOCK_SPEF_DIR)/*.spef),SPEF_SLOW=$(wildcard $(CLOCK_SPEF_DIR)/slow*.spef) SPEF_FAST=$(wildcard $(CLOCK_SPEF_DIR)/fast*.spef)) \
+	  SDC_FUNC=constraints/func.sdc SDC_SHIFT=constraints/shift.sdc REPORT_DIR=$(CLOCK_REPORT_DIR) \
 	  openroad -exit -no_init -threads 1 scripts/clock_tree.tcl
 
 # Hold from the reset pads to their synchronizers' first stage in scan
@@ -184,14 +196,26 @@ scan-shift: scan-netlist
 sram-models:
 	scripts/sram_model_check.sh
 
-own-checks: clock-tree tm2-spacing scan-shift sram-models
+own-checks: clock-tree tm2-spacing scan-shift sram-models check-routed
 
 # The project's own checks, each on an input it must refuse: exit 1 with
 # the expected finding, not a crash
+SPARE_CASES = build/checks/spares/cases
 checks-refuse:
-	PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=tests/cases/flow/wrong_layers.mk LEF_FILES="$(FLOW_LEFS)" \
-	  openroad -exit -no_init scripts/check_floorplan.tcl > build/refuse_floorplan.log 2>&1; \
+	$(call check_floorplan,$(PLACED_DEF),tests/cases/flow/wrong_layers.mk,$(PLACED_UTILIZATION)) \
+	  > build/refuse_floorplan.log 2>&1; \
 	  test $$? -eq 1 && grep -q "FAIL signal routing does not stop at Metal5" build/refuse_floorplan.log
+	python3 tests/cases/spares/make_cases.py $(PLACED_DEF) $(SPARE_CASES)
+	$(call check_floorplan,$(SPARE_CASES)/off_chain.def,flow/config.mk,$(PLACED_UTILIZATION)) \
+	  > $(SPARE_CASES)/off_chain.log 2>&1; \
+	  test $$? -eq 1 && grep -qxF -f $(SPARE_CASES)/off_chain.expect $(SPARE_CASES)/off_chain.log
+	$(call check_floorplan,$(SPARE_CASES)/crowded.def,flow/config.mk,$(ROUTED_UTILIZATION)) \
+	  > $(SPARE_CASES)/crowded.log 2>&1; \
+	  test $$? -eq 1 && grep -qE '^FAIL utilization [0-9.]+% with spares \([0-9.]+% without\) against 52.0% \+- 0.5$$' \
+	  $(SPARE_CASES)/crowded.log
+	$(call check_floorplan,$(SPARE_CASES)/clocked_spare.def,flow/config.mk,$(PLACED_UTILIZATION)) \
+	  > $(SPARE_CASES)/clocked_spare.log 2>&1; \
+	  test $$? -eq 1 && grep -qxF -f $(SPARE_CASES)/clocked_spare.expect $(SPARE_CASES)/clocked_spare.log
 	PLACED_DEF=$(PLACED_DEF) LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(SLOW_LIBS)" \
 	  SDC_FILE=tests/cases/flow/unmatched.sdc openroad -exit -no_init scripts/flow_checks.tcl > build/refuse_flow.log 2>&1; \
 	  test $$? -eq 1 && grep -q "FAIL tests/cases/flow/unmatched.sdc: .*adc4_data.* not found" build/refuse_flow.log

@@ -1,6 +1,7 @@
-# Floorplan and scan targets held against a placed layout
+# Floorplan, scan and spare cell targets held against a placed or routed layout
 #   openroad -exit -no_init scripts/check_floorplan.tcl
-# Inputs from the environment: PLACED_DEF, FLOW_CONFIG, LEF_FILES (technology LEF first)
+# Inputs from the environment: DEF, FLOW_CONFIG, LEF_FILES (technology LEF first),
+# UTILIZATION_TARGET and UTILIZATION_TOLERANCE (percent and points)
 
 set fails 0
 proc fail {msg} {
@@ -12,16 +13,22 @@ proc pass {msg} {
   puts "ok   $msg"
 }
 
-foreach name {PLACED_DEF FLOW_CONFIG LEF_FILES} {
+foreach name {DEF FLOW_CONFIG LEF_FILES UTILIZATION_TARGET UTILIZATION_TOLERANCE} {
   if {![info exists ::env($name)]} {
     puts "FAIL environment variable $name is not set"
+    exit 1
+  }
+}
+foreach name {UTILIZATION_TARGET UTILIZATION_TOLERANCE} {
+  if {![string is double -strict $::env($name)]} {
+    puts "FAIL $name is not a number: '$::env($name)'"
     exit 1
   }
 }
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-read_def $::env(PLACED_DEF)
+read_def $::env(DEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -48,10 +55,13 @@ if {abs($margin - 360.0) > 3.0} {
 }
 
 set cell_area 0.0
+set cell_count 0
 set macro_area 0.0
 set macros {}
 set pads {}
 set flops {}
+set spares {}
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -63,18 +73,24 @@ foreach inst [$block getInsts] {
     lappend pads $inst
   } elseif {[string match "CORE*" $class] && ![string match "*fill*" [$master getName]] && ![string match "*decap*" [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
-    if {[string match "sg13g2_*df*" [$master getName]]} {
+    incr cell_count
+    if {[string match "spare_*" [$inst getName]]} {
+      lappend spares $inst
+      set spare_area [expr {$spare_area + $area}]
+    } elseif {[string match "sg13g2_*df*" [$master getName]]} {
       lappend flops $inst
     }
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
-set target 52.0
-set tolerance 6.0
+set without_spares [expr {100.0 * ($cell_area - $spare_area + $macro_area) / ($core_w * $core_h)}]
+set target $::env(UTILIZATION_TARGET)
+set tolerance $::env(UTILIZATION_TOLERANCE)
+set figure "utilization [format %.2f $utilization]% with spares ([format %.2f $without_spares]% without)"
 if {abs($utilization - $target) > $tolerance} {
-  fail "utilization [format %.1f $utilization]% against $target% +- $tolerance"
+  fail "$figure against $target% +- $tolerance"
 } else {
-  pass "utilization [format %.1f $utilization]%"
+  pass "$figure, target $target% +- $tolerance"
 }
 
 # Pads on their sides
@@ -221,11 +237,11 @@ foreach inst $flops {
 if {$plain > 0} {
   fail "$plain flops are not scan flops"
 } else {
-  pass "[llength $flops] flops, all scan flops"
+  pass "[llength $flops] flops besides the spares, all scan flops"
 }
 
 # The next element of a chain on a net: a scan input, a lockup latch, the
-# output mux, or a buffer that repair put on the way
+# output mux, or a buffer or inverter that repair put on the way
 proc scan_sink {net} {
   set buffers {}
   foreach iterm [$net getITerms] {
@@ -245,11 +261,12 @@ proc scan_sink {net} {
       return $iterm
     }
     if {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]} {
-      lappend buffers $inst
+      lappend buffers [$inst findITerm X]
+    } elseif {[string match "sg13g2_inv_*" $master]} {
+      lappend buffers [$inst findITerm Y]
     }
   }
-  foreach inst $buffers {
-    set out [$inst findITerm X]
+  foreach out $buffers {
     if {$out eq "NULL" || [$out getNet] eq "NULL"} {
       continue
     }
@@ -261,6 +278,7 @@ proc scan_sink {net} {
   return ""
 }
 set lengths {}
+array set on_chain {}
 for {set k 0} {$k < 4} {incr k} {
   set start ""
   foreach inst $pads {
@@ -287,8 +305,11 @@ for {set k 0} {$k < 4} {incr k} {
       set ended 1
       break
     }
-    if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+    if {[string match "spare_*" [$inst getName]]} {
+      fail "spare flop [$inst getName] sits on chain $k"
+    } elseif {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
       incr length
+      set on_chain([$inst getName]) 1
     }
     set out [$inst findITerm Q]
     set net [$out getNet]
@@ -307,7 +328,259 @@ if {[llength $lengths] == 4} {
     fail "chains unbalanced: $lengths"
   }
   if {[tcl::mathop::+ {*}$lengths] != [llength $flops]} {
-    fail "chains hold [tcl::mathop::+ {*}$lengths] of [llength $flops] flops"
+    set off ""
+    foreach inst $flops {
+      if {![info exists on_chain([$inst getName])]} {
+        set off ", [$inst getName] is on none"
+        break
+      }
+    }
+    fail "chains hold [tcl::mathop::+ {*}$lengths] of [llength $flops] flops$off"
+  }
+}
+
+# Spare cells
+# Groups of the grid and of the control units, and the master of each
+# label. Tie labels end in an index (tielo0, tielo1). A control unit may
+# have more groups, numbered from 2 (cfg2). The flop stands in the grid
+# groups of a checkerboard and in every control group. The table repeats
+# the plan's mix on purpose: a change to the spare stage alone must fail.
+set spare_groups {}
+set flop_groups {}
+for {set row 0} {$row < 6} {incr row} {
+  for {set column 0} {$column < 6} {incr column} {
+    lappend spare_groups "r${row}c${column}"
+    if {($row + $column) % 2 == 0} {
+      lappend flop_groups "r${row}c${column}"
+    }
+  }
+}
+set control_groups {cmd cfg trig evt mbist clk rstcore rstsys}
+lappend spare_groups {*}$control_groups
+lappend flop_groups {*}$control_groups
+set spare_plan {
+  inv0 sg13g2_inv_1
+  inv1 sg13g2_inv_1
+  buf sg13g2_buf_4
+  nand sg13g2_nand2_1
+  nor sg13g2_nor2_1
+  aoi sg13g2_a21oi_1
+  oai sg13g2_o21ai_1
+  mux sg13g2_mux2_1
+  xor sg13g2_xor2_1
+  flop sg13g2_sdfrbpq_1
+}
+set tie_fanout 8
+
+# Names and masters
+array set group_cells {}
+array set per_master {}
+set ties {}
+set gates {}
+foreach inst $spares {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  incr per_master($master)
+  if {[regexp {^spare_(cmd|cfg|trig|evt|mbist)([2-5])_[^_]+$} $name -> unit extra]
+      && "$unit$extra" ni $spare_groups} {
+    lappend spare_groups "$unit$extra"
+    lappend flop_groups "$unit$extra"
+  }
+  if {![regexp {^spare_([^_]+)_([^_]+)$} $name -> group label] || $group ni $spare_groups} {
+    fail "spare $name is in no planned group"
+    continue
+  }
+  lappend group_cells($group) $inst
+  if {[regexp {^tie(lo|hi)[0-9]+$} $label -> level]} {
+    set want "sg13g2_tie$level"
+    lappend ties $inst
+  } elseif {[dict exists $spare_plan $label]} {
+    set want [dict get $spare_plan $label]
+    lappend gates [list $inst $label]
+  } else {
+    fail "spare $name has no planned label"
+    continue
+  }
+  if {$master ne $want} {
+    fail "spare $name is $master, planned $want"
+  }
+}
+foreach group $spare_groups {
+  if {![info exists group_cells($group)]} {
+    fail "spare group $group is missing"
+    continue
+  }
+  set names [lmap inst $group_cells($group) {$inst getName}]
+  foreach {label master} $spare_plan {
+    set found [expr {"spare_${group}_$label" in $names}]
+    if {$label eq "flop" && $group ni $flop_groups} {
+      if {$found} {
+        fail "spare group $group has a flop, planned none"
+      }
+    } elseif {!$found} {
+      fail "spare group $group lacks its $label"
+    }
+  }
+}
+set masters {}
+foreach master [lsort [array names per_master]] {
+  lappend masters "$master $per_master($master)"
+}
+puts [format "     spares: %d groups, %d cells, %.0f um2, %.2f%% of the %d placed cells (%.2f%% of their area)" \
+  [array size group_cells] [llength $spares] $spare_area [expr {100.0 * [llength $spares] / max($cell_count, 1)}] \
+  $cell_count [expr {100.0 * $spare_area / max($cell_area, 1.0)}]]
+puts "     spare masters: [expr {[llength $masters] > 0 ? [join $masters {, }] : "none"}]"
+
+# Tie nets and their loads
+array set tie_level {}
+set most_loads 0
+foreach inst $ties {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set tie_level([$net getName]) [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? "high" : "low"}]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set most_loads [expr {max($most_loads, $loads)}]
+    if {$loads > $tie_fanout} {
+      fail "spare tie net [$net getName] has $loads loads, at most $tie_fanout"
+    }
+  }
+}
+if {$most_loads <= $tie_fanout} {
+  pass "[array size tie_level] spare tie nets, at most $most_loads loads each"
+}
+
+# Inputs of unused spares
+# A used spare has its inputs on logic after the change that used it, so
+# only the spares with an open output must sit on their ties.
+proc clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match "spare_*" [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set used {}
+foreach gate $gates {
+  lassign $gate inst label
+  set name [$inst getName]
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        set loaded 1
+      }
+    }
+  }
+  if {$loaded} {
+    lappend used $name
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fail "spare $name pin $pin is open"
+    } elseif {![info exists tie_level([$net getName])]} {
+      if {$pin eq "CLK" && [clock_net $net]} {
+        fail "spare flop $name has its CLK on clock net [$net getName]"
+      } else {
+        fail "spare $name pin $pin is on [$net getName], not on a spare tie"
+      }
+    } elseif {$label eq "flop" && $tie_level([$net getName]) ne "low"} {
+      fail "spare flop $name pin $pin is tied high, planned low"
+    }
+  }
+}
+if {[llength $used] > 0} {
+  puts "     spares used: [llength $used] ([join $used {, }])"
+} else {
+  puts "     spares used: none"
+}
+
+# Reach of the groups
+# Every logic cell has a group centre within 300 um Manhattan distance,
+# and every cell of a control unit one within 200 um.
+set centres {}
+foreach group [array names group_cells] {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $group_cells($group) {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $group_cells($group)]
+  lappend centres [list $group [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set reach {"logic cells" {300.0 0 0 -1.0 {} {}}}
+foreach unit {cmd cfg trig evt mbist} {
+  dict set reach "cells of u_core.u_$unit" {200.0 0 0 -1.0 {} {}}
+}
+if {[llength $centres] == 0} {
+  fail "no spare groups to measure their reach"
+} else {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match "spare_*" $name] || [string match "*fill*" [$master getName]]
+        || [string match "*decap*" [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+      continue
+    }
+    set nearest {}
+    foreach centre $centres {
+      lassign $centre group centre_x centre_y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $group]
+      }
+    }
+    lassign $nearest distance group
+    set distance [um $distance]
+    set kinds [list "logic cells"]
+    if {[regexp {^u_core\.u_(cmd|cfg|trig|evt|mbist)\.} $name -> unit]} {
+      lappend kinds "cells of u_core.u_$unit"
+    }
+    foreach kind $kinds {
+      lassign [dict get $reach $kind] bound count beyond worst worst_cell worst_group
+      incr count
+      if {$distance > $bound} {
+        incr beyond
+      }
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_cell $name
+        set worst_group $group
+      }
+      dict set reach $kind [list $bound $count $beyond $worst $worst_cell $worst_group]
+    }
+  }
+  dict for {kind figures} $reach {
+    lassign $figures bound count beyond worst worst_cell worst_group
+    set figure "worst [format %.1f $worst] um from $worst_cell to spare group $worst_group"
+    if {$worst_cell eq ""} {
+      fail "no $kind to measure the reach of the spare groups"
+    } elseif {$beyond > 0} {
+      fail "$beyond of $count $kind lie beyond [format %.0f $bound] um of a spare group, $figure"
+    } else {
+      pass "$count $kind within [format %.0f $bound] um of a spare group, $figure"
+    }
   }
 }
 

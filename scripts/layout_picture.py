@@ -27,6 +27,7 @@ UNITS = [
     ("u_core.u_evt", "event builder, u_evt", (235, 70, 200)),
 ]
 OTHER_LOGIC = (120, 120, 125)
+SPARE = (0, 255, 240)
 TABLES = {
     "u_ped": ("pedestal table (SRAM)", (200, 60, 60)),
     "u_thr": ("threshold table (SRAM)", (150, 80, 210)),
@@ -107,6 +108,7 @@ for index, (paths, _, _) in enumerate(UNITS):
 area = numpy.zeros((len(UNITS) + 1, SIZE, SIZE))
 pads = []
 tables = []
+spares = {}
 for name, component in layout.components.items():
     master = component["master"]
     kind = macros.get(master, {}).get("class", "")
@@ -118,6 +120,9 @@ for name, component in layout.components.items():
         continue
     if kind.startswith("BLOCK"):
         tables.append((name, box))
+        continue
+    if name.startswith("spare_"):
+        spares.setdefault(name.split("_")[1], []).append(box)
         continue
     x, y = pixel((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
     plane = unit_index.get(labels.get(name), len(UNITS))
@@ -185,9 +190,20 @@ for net, layer, width, points in layout.wires:
         end = pixel(x1 / layout.units, y1 / layout.units)
         painter.drawLine(pya.QPointF(*start), pya.QPointF(*end))
 
+# Spare groups, each ringed, over the logic
+painter.setPen(pen(pya.QColor(*SPARE), 1.5))
+for boxes in spares.values():
+    for box in boxes:
+        painter.fillRect(rectangle(box), pya.QColor(*SPARE))
+    x, y = pixel(sum(box[0] + box[2] for box in boxes) / 2 / len(boxes),
+                 sum(box[1] + box[3] for box in boxes) / 2 / len(boxes))
+    painter.setBrush(pya.QBrush())
+    painter.drawEllipse(pya.QPointF(x, y), 7, 7)
+
 # Legend
 entries = [(label, colour) for _, label, colour in UNITS]
 entries += [("other logic", OTHER_LOGIC)]
+entries += [(f"spare cells, {len(spares)} groups", SPARE)]
 entries += sorted({(label, colour) for label, colour in TABLES.values()}, reverse=True)
 entries += [(f"{net} grid, TopMetal1, TopMetal2, Metal5", colour[:3]) for net, colour in RAILS.items()]
 painter.setFont(pya.QFont("DejaVu Sans", 9))
@@ -206,4 +222,5 @@ painter.end()
 
 image.save(image_file)  # noqa: F821
 print(f"LAYOUT PICTURE: {image.width()} x {image.height()} px, "
-      f"{sum(1 for label in labels.values() if label)} of {len(labels)} cells in a block")
+      f"{sum(1 for label in labels.values() if label)} of {len(labels)} cells in a block, "
+      f"{sum(len(boxes) for boxes in spares.values())} spare cells in {len(spares)} groups")

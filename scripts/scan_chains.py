@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Scan chains of the final netlist, walked back from each scan-out pad
+# Scan chains of the final netlist, walked back from each scan-out pad, and the spare flops beside them
 #   scripts/scan_chains.py NETLIST OUT_DIR --lef FILE... (--expect N N N N | --stitch-log LOG)
 import argparse
 import csv
@@ -12,6 +12,7 @@ from layout_db import Netlist, read_lef  # noqa: E402
 
 CHAINS = 4
 BUFFER = re.compile(r"sg13g2_(buf|dlygate|dlyb|inv)")
+SPARE = "spare_"
 
 
 def fail(message):
@@ -68,6 +69,8 @@ def walk(netlist, chain):
                 fail(f"chain {chain} starts at {port}, not {scan_in}")
             break
         if "SCD" in netlist.connections[inst] and pin == "Q":
+            if inst.startswith(SPARE):
+                fail(f"chain {chain} holds spare flop {inst}")
             members.append((inst, cell, "flop"))
             net = netlist.connections[inst]["SCD"]
         elif cell.startswith("sg13g2_dllrq") and pin == "Q":
@@ -99,7 +102,9 @@ def main():
 
     macros = read_lef(args.lef)
     netlist = Netlist(args.netlist, macros)
-    scan_flops = {inst for inst, cell in netlist.cells.items() if "SCD" in macros.get(cell, {"pins": {}})["pins"]}
+    all_scan_flops = {inst for inst, cell in netlist.cells.items() if "SCD" in macros.get(cell, {"pins": {}})["pins"]}
+    spare_flops = sorted(inst for inst in all_scan_flops if inst.startswith(SPARE))
+    scan_flops = all_scan_flops - set(spare_flops)
     if not scan_flops:
         fail(f"no scan flops in {args.netlist}")
 
@@ -128,6 +133,20 @@ def main():
         table.writerow(["chain", "scan_in", "scan_out", "flops", "first", "last", "lockup_latch", "inversions"])
         table.writerows(summary)
 
+    # Spare flops, with their clock and the use of their output
+    used = []
+    with open(os.path.join(args.out_dir, "scan_spares.csv"), "w", newline="") as spares_file:
+        table = csv.writer(spares_file)
+        table.writerow(["instance", "cell", "CLK", "RESET_B", "D", "SCD", "SCE", "Q", "Q_loads"])
+        for inst in spare_flops:
+            pins = netlist.connections[inst]
+            output = pins.get("Q", "")
+            loads = len(netlist.loads.get(output, [])) if output else 0
+            if loads:
+                used.append(inst)
+            inputs = [pins.get(pin, "") for pin in ("CLK", "RESET_B", "D", "SCD", "SCE")]
+            table.writerow([inst, netlist.cells[inst]] + inputs + [output or "open", loads])
+
     for row in summary:
         print(f"chain {row[0]}: {row[1]} -> {row[2]}, {row[3]} flops, first {row[4]}, last {row[5]}, "
               f"lockup {row[6] or 'none'}, {row[7]} inversions")
@@ -136,6 +155,8 @@ def main():
     missing = scan_flops - on_chains
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, e.g. {sorted(missing)[0]}")
+    print(f"spare flops: {len(spare_flops)} off the chains, {len(used) or 'none'} used"
+          + (f" ({', '.join(used)})" if used else ""))
     if max(lengths) - min(lengths) > 1:
         print(f"note: the chains differ by {max(lengths) - min(lengths)} flops")
     expected = args.expect or (stitched_lengths(args.stitch_log) if args.stitch_log else None)
@@ -145,7 +166,8 @@ def main():
         problems.append(f"lengths {lengths}, expected {expected}")
     if problems:
         fail(", ".join(problems))
-    print(f"SCAN CHAINS PASS: lengths {' '.join(map(str, lengths))}, {len(scan_flops)} scan flops, all on a chain")
+    print(f"SCAN CHAINS PASS: lengths {' '.join(map(str, lengths))}, {len(scan_flops)} scan flops, all on a chain, "
+          f"and {len(spare_flops)} spare flops")
 
 
 if __name__ == "__main__":

@@ -18,9 +18,11 @@ mkdir -p "$work"
 # Cell models from the kit's Liberty
 yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v"
 
-# Flip-flops in the netlist, by the cells whose models have a clock edge
+# Flip-flops in the netlist, by the cells whose models have a clock edge.
+# Spare flops are held in reset off the chains, so they are counted apart.
 flop_cells=$(awk '/^module / { name = $2; sub(/\(.*/, "", name) } /always @\(posedge/ { print name }' "$work/cells.v" | sort -u | paste -sd '|')
-flops=$(grep -cE "^ *($flop_cells) " "$netlist" || true)
+flops=$(grep -E "^ *($flop_cells) " "$netlist" | grep -cvE "^ *[A-Za-z0-9_]+ +spare_" || true)
+spares=$(grep -cE "^ *($flop_cells) +spare_" "$netlist" || true)
 if ((flops == 0)); then
   echo "SCAN SHIFT FAIL: no flip-flops in $netlist"
   exit 1
@@ -52,7 +54,7 @@ verilator --binary --timing -j "$threads" --build-jobs "$threads" \
 
 status=0
 "$work/obj/scan_shift_tb" +verilator+quiet +verilator+rand+reset+2 +verilator+seed+"$seed" \
-  +flops="$flops" +seed="$seed" > "$work/sim.log" 2>&1 || status=$?
+  +flops="$flops" +spares="$spares" +seed="$seed" > "$work/sim.log" 2>&1 || status=$?
 grep -vE 'SCAN SHIFT|Verilog \$finish' "$work/sim.log" || true
 verdict=$(grep -oE 'SCAN SHIFT (PASS|FAIL).*' "$work/sim.log" | tail -1 || true)
 if ((status != 0)) || [[ $verdict != "SCAN SHIFT PASS"* ]]; then

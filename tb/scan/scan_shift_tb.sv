@@ -47,6 +47,7 @@ module scan_shift_tb;
   always #(HALF_PERIOD) core_clk = ~core_clk;
 
   int flops;
+  int spares;
   int seed;
   int length [CHAINS];
   int errors;
@@ -76,7 +77,10 @@ module scan_shift_tb;
     int longest;
 
     if (!$value$plusargs("flops=%d", flops)) begin
-      $fatal(1, "SCAN SHIFT FAIL: no +flops=N, the number of flip-flops in the netlist");
+      $fatal(1, "SCAN SHIFT FAIL: no +flops=N, the number of flip-flops in the netlist besides the spares");
+    end
+    if (!$value$plusargs("spares=%d", spares)) begin
+      spares = 0;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -125,10 +129,10 @@ module scan_shift_tb;
       total += length[k];
       longest = length[k] > longest ? length[k] : longest;
     end
-    $display("chain lengths %0d %0d %0d %0d, %0d in all, %0d flip-flops in the netlist",
-             length[0], length[1], length[2], length[3], total, flops);
+    $display("chain lengths %0d %0d %0d %0d, %0d in all, %0d flip-flops in the netlist and %0d spares besides",
+             length[0], length[1], length[2], length[3], total, flops, spares);
     if (errors == 0 && total != flops) begin
-      $display("the chains hold %0d flip-flops but the netlist has %0d", total, flops);
+      $display("the chains hold %0d flip-flops but the netlist has %0d besides the spares", total, flops);
       errors++;
     end
 
