@@ -5,10 +5,14 @@ design = "design.json"
 # One board generator, edges aligned at 3:1
 related_clocks = [["core_clk", "sys_clk"]]
 
+# The layout's flow variant: base, or a metal-only ECO's
+[vars]
+variant = "base"
+
 [files]
 synth = "build/synth/aucuba_chip.v"
-def = "build/flow/results/ihp-sg13g2/aucuba/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/aucuba/base/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/aucuba/$variant/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/aucuba/$variant/6_final.gds"
 
 # The kit's views, with the pad ring's cells
 [platform]
