@@ -84,7 +84,8 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.def.inputs
 
 # Placement
 $(FLOW_RESULTS)/3_place.def.inputs: $(FLOW_RESULTS)/2_floorplan.def FORCE
-	$(call write_stamp,$(call stage_db,2_floorplan) flow/config.mk flow/scan_stitch.tcl flow/write_def.tcl)
+	$(call write_stamp,$(call stage_db,2_floorplan) flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl \
+	  flow/spares.tcl flow/write_def.tcl)
 
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.def.inputs
 	$(FLOW_MAKE) do-place
@@ -101,7 +102,7 @@ $(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/4_cts.def.inputs
 
 # Global and detailed route, then fill cells
 $(FLOW_RESULTS)/5_route.def.inputs: $(FLOW_RESULTS)/4_cts.def FORCE
-	$(call write_stamp,$(call stage_db,4_cts) flow/config.mk $(MODE_INPUTS) flow/write_def.tcl)
+	$(call write_stamp,$(call stage_db,4_cts) flow/config.mk $(MODE_INPUTS) flow/recover_area.tcl flow/write_def.tcl)
 
 $(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_route.def.inputs
 	$(FLOW_MAKE) do-route
@@ -243,3 +244,101 @@ sram-models-4state:
 .PHONY: mutant-proofs
 mutant-proofs:
 	THREADS=$(THREADS) tools/mutant_proofs.sh
+
+# Metal-only ECO
+# A patch in tests/cases/eco rewires spare cells on the release's routed
+# DEF, and names the release by the hash of its components. Only the
+# patched nets are routed, in a scratch session that holds every other net
+# as special wiring, and their wires are spliced into the release DEF as
+# the variant's 6_final.def. The GDS takes the release's seal ring, merge
+# and fill steps. build/eco/VARIANT keeps each step's log, the step times
+# (times.txt) and the nets whose wiring changed (rerouted.tsv).
+#   make eco FLOW_VARIANT=eco_NAME ECO_PATCH=tests/cases/eco/NAME.eco
+ECO_START ?= $(FLOW_DIR)/results/ihp-sg13g2/aucuba/base/6_final.def
+ECO_THREADS = 4
+ECO_WORK = build/eco/$(FLOW_VARIANT)
+ECO_LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/aucuba/$(FLOW_VARIANT)
+# laypnr's detailed_route may cure an antenna with a diode, or with a
+# repeater where it times, so it is held to metal bridges.
+ECO_ROUTE_ARGS = -bridge_antennas -no_timing
+
+eco_step = start=$$(date +%s.%N); { $(2); } > $(ECO_WORK)/$(1).log 2>&1; status=$$?; \
+	awk -v start=$$start -v end=$$(date +%s.%N) -v status=$$status \
+	  'BEGIN { printf "%-8s %7.1f s  exit %d\n", "$(1)", end - start, status }' >> $(ECO_WORK)/times.txt; \
+	grep -h '^eco: ' $(ECO_WORK)/$(1).log; \
+	test $$status -eq 0 || { grep -v '^eco: ' $(ECO_WORK)/$(1).log | tail -20; exit 1; }
+
+.PHONY: eco eco-trial eco-move eco-refuse eco-slack eco-clock-tree
+eco:
+	test -n "$(ECO_PATCH)" -a "$(FLOW_VARIANT)" != base
+	test -f $(ECO_START) || { echo "eco: no start DEF $(ECO_START), make finish first"; exit 1; }
+	rm -rf $(ECO_WORK) $(FLOW_RESULTS) $(FLOW_OBJECTS) $(ECO_LOGS)
+	mkdir -p $(ECO_WORK)
+	@$(call eco_step,apply,python3 flow/eco.py apply $(ECO_START) $(ECO_PATCH) $(ECO_WORK) --lef $(FLOW_LEFS))
+	@$(call eco_step,route,LEF_FILES="$(FLOW_LEFS)" ECO_SCRATCH_DEF=$(ECO_WORK)/scratch.def \
+	  ECO_ROUTED_DEF=$(ECO_WORK)/routed.def ECO_WORK=$(ECO_WORK) ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
+	  FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) flow/eco_route.tcl)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_OBJECTS) $(ECO_LOGS)
+	@$(call eco_step,splice,python3 flow/eco.py splice $(ECO_WORK) $(ECO_WORK)/routed.def $(FLOW_RESULTS)/6_final.def)
+	@$(call eco_step,compare,python3 flow/eco.py compare $(ECO_START) $(FLOW_RESULTS)/6_final.def \
+	  --touched $(ECO_WORK)/touched.txt --out $(ECO_WORK)/rerouted.tsv --hold)
+	@$(call eco_step,netlist,LEF_FILES="$(FLOW_LEFS)" STAGE_DEF=$(FLOW_RESULTS)/6_final.def \
+	  STAGE_NETLIST=$(FLOW_RESULTS)/6_final.v $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) flow/eco_netlist.tcl)
+	@$(call eco_step,sealring,$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py \
+	  -rd width=$(call die_size,$(ECO_START)) -rd height=$(call die_size,$(ECO_START)) \
+	  -rd output=$(abspath $(FLOW_OBJECTS))/sealring.gds)
+	@$(call eco_step,merge,$(FLOW_MAKE) do-gds)
+	@$(call eco_step,fill,$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
+	  -rd output_file=$(abspath $(FLOW_OBJECTS))/6_1_topmetal_fill.gds $(abspath $(FLOW_RESULTS))/6_1_merged.gds \
+	  && python3 flow/fill.py $(FLOW_OBJECTS)/6_1_topmetal_fill.gds $(FLOW_RESULTS)/6_final.gds aucuba_chip)
+	cat $(ECO_WORK)/times.txt
+
+# The trial: a spare inverter pair put into _03532_, beside spare group trig
+eco-trial:
+	$(MAKE) --no-print-directory eco FLOW_VARIANT=eco_trial ECO_PATCH=tests/cases/eco/inv_pair.eco THREADS=$(ECO_THREADS)
+
+# One logic cell a site over, for the frozen check to fail on
+eco-move:
+	$(MAKE) --no-print-directory eco FLOW_VARIANT=eco_move ECO_PATCH=tests/cases/eco/move_cell.eco THREADS=$(ECO_THREADS)
+
+# The start check must refuse a release DEF with one inverter moved a site, at
+# the stage's first step and with exit status 1.
+ECO_REFUSE_START = build/eco/refuse_start.def
+eco-refuse:
+	mkdir -p build/eco
+	awk '!moved && $$1 == "-" && $$3 == "sg13g2_inv_1" && $$5 == "PLACED" { $$7 += 480; $$0 = "    " $$0; moved = 1 } \
+	  { print }' $(ECO_START) > $(ECO_REFUSE_START)
+	! cmp -s $(ECO_START) $(ECO_REFUSE_START)
+	! $(MAKE) --no-print-directory eco FLOW_VARIANT=eco_refuse ECO_PATCH=tests/cases/eco/inv_pair.eco \
+	  ECO_START=$(ECO_REFUSE_START) THREADS=$(ECO_THREADS)
+	grep -q '^apply .* exit 1$$' build/eco/eco_refuse/times.txt
+	grep -q '^eco: refused: $(ECO_REFUSE_START) is not release base: its components hash to ' build/eco/eco_refuse/apply.log
+	test ! -e build/eco/eco_refuse/routed.def
+	@echo "eco: the start check refused $(ECO_REFUSE_START)"
+
+# Setup and hold slack of the two-pin nets beside each spare group, in
+# each mode, from a sign-off run's SPEF, to choose where a patch goes
+ECO_SPEF_DIR ?= build/signoff/aucuba/parasitics
+ECO_RADIUS ?= 25
+ECO_SLACK_DIR ?= build/eco/slack
+eco-slack:
+	mkdir -p $(ECO_SLACK_DIR)
+	pids=""; for mode in func shift; do for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  DEF=$(ECO_START) LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$$libs" SDC=constraints/$$mode.sdc \
+	    SPEF=$$(ls $(ECO_SPEF_DIR)/$$corner*.spef) ECO_RADIUS=$(ECO_RADIUS) \
+	    OUT=$(ECO_SLACK_DIR)/slack_$${mode}_$$corner.tsv \
+	    openroad -exit -no_init -threads 1 flow/eco_slack.tcl > $(ECO_SLACK_DIR)/$${mode}_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; done; for pid in $$pids; do wait $$pid || exit 1; done
+	python3 flow/eco.py slack $(ECO_SLACK_DIR) $(ECO_SLACK_ARGS)
+
+# The project's clock tree check on a variant, with the variant's own
+# sign-off SPEF
+ECO_SIGNOFF ?= build/signoff_$(FLOW_VARIANT)
+eco-clock-tree:
+	test -f $(FLOW_RESULTS)/6_final.def
+	ls $(ECO_SIGNOFF)/parasitics/slow*.spef $(ECO_SIGNOFF)/parasitics/fast*.spef
+	$(MAKE) --no-print-directory clock-tree CLOCK_DEF=$(FLOW_RESULTS)/6_final.def \
+	  CLOCK_SPEF_DIR=$(ECO_SIGNOFF)/parasitics CLOCK_REPORT_DIR=$(ECO_WORK)/clock_tree
