@@ -5,16 +5,16 @@ aucuba,bench_triggers_accepted,48
 aucuba,bench_triggers_refused,0
 aucuba,bench_window_end_ns,202370
 aucuba,bench_window_start_ns,48758
-aucuba,cell_area_um2,962487
+aucuba,cell_area_um2,969078
 aucuba,core_area_um2,2.79164e+06
 aucuba,die_area_um2,5.74082e+06
-aucuba,excepted_endpoints,24
+aucuba,excepted_endpoints,26
 aucuba,exceptions,10
-aucuba,hold_slack_ns,0.089789
+aucuba,hold_slack_ns,0.082938
 aucuba,max_delays_ns,25
 aucuba,period_ns,8.333
-aucuba,power_mw,62.393
-aucuba,setup_slack_ns,0.11461
+aucuba,power_mw,62.3363
+aucuba,setup_slack_ns,0.10833
 aucuba,synth_cells,31774
-aucuba,timed_endpoints,45120
-aucuba,wire_length_um,2.38735e+06
+aucuba,timed_endpoints,45133
+aucuba,wire_length_um,2.40638e+06
