@@ -330,4 +330,87 @@ leaves covered.
        to at least the kit's times 1.05, and the pad pin's capacitance to at
        least the kit's. It must be seen to fail once on a bad input.
      - The schematic is named in the configuration of ``aucuba_io``. The
-       comparison check was not written, since there is no view to compare.
+       comparison check (``pad/compare_views.py``) is in ``make
+       checks-refuse``, where it passes the kit's own view and fails a
+       0.1 pF pad pin and disable arcs 30% fast. It is not in ``make
+       signoff``, since there is no view to compare.
+
+Review of the spare cells
+=========================
+
+Release 1.2 adds spare cells to the base layers and a metal-only ECO stage
+(*Aucuba-SPP design plan*, Spare cells). The plan of both was reviewed
+before the layout, and five failing cases were found (R16 to R20). Row S1
+is the case that the spare plan itself answers. Each row gives the test or
+run that covers it on the layout of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A fix after the masks finds no cell of the kind it needs within
+       reach, or repair has resized, buffered or clocked the spare it
+       meant to use.
+     - major
+     - Spare groups of inverters, a buffer, NAND2, NOR2, AOI21, OAI21,
+       MUX2, XOR2, the design's scan flop and tie cells on a 6 x 6 grid,
+       with more groups at the control logic. Every logic cell within
+       300 um of a group, every control cell within 200 um. Gates and ties
+       dont_touch, flops free with every pin tied.
+     - The floorplan check on the placed and the routed layout (groups,
+       masters, ties, reach, no spare flop clocked), in CI and in ``make
+       signoff``. Run spare_cells.
+   * - R16
+     - A dont_touch spare flop stops the tree builder (ODB-0370).
+     - major
+     - Only the spare gates and ties are dont_touch. The spare flops are
+       left free with all pins tied, and the floorplan check confirms
+       after the trees and repair that none was resized, moved into a
+       tree or clocked.
+     - The tree stage runs with the spares in (run spare_cells). The
+       floorplan check on the routed layout passes, and its refusal case
+       with a spare flop on a clock net fails as it should.
+   * - R17
+     - Spare flops outside the chains fail the floorplan check's scan
+       count and the scan shift bench's total, and spares made before
+       stitching stop the stitcher on a tied clock.
+     - major
+     - Spares are made after stitching. Both checks count spares apart
+       and report them as their own figure.
+     - Both checks pass with the spares counted apart (run spare_cells),
+       and the refusal case with a real flop left off a chain fails.
+   * - R18
+     - A tightened utilization bound on the placed DEF fails CI, since
+       that DEF comes before the clock trees and repair.
+     - minor
+     - The placed DEF keeps its own target (50.7% within 2 points). The
+       specification's 52% within half a point is held on the routed DEF
+       by a project check in ``make signoff``.
+     - ``make check-routed`` in ``make signoff``. Its refusal case, a
+       layout at 52.86% with every AOI22 twinned, fails as it should.
+   * - R19
+     - Sign-off cannot read the router's database, and a start rebuilt
+       from the same files may differ from the release.
+     - major
+     - The ECO stage starts from the release's routed DEF and refuses a
+       start whose component hash differs from the one that the patch
+       names.
+     - ``make eco-refuse``: a copy of the release DEF with one inverter
+       moved a site is refused at the stage's first step.
+   * - R20
+     - An incremental route moves neighbours and clock trunks, so "only
+       the touched nets" would be an untrue claim, and the clocks targets
+       could move unseen.
+     - major
+     - The stage routes the patched nets alone in a scratch view that
+       holds every other net as special wiring, and compares every net's
+       wiring with the start afterwards.
+     - Run eco_trial: the stage's comparison, the frozen figure
+       nets_rerouted, the sign-off clocks check and the project's clock
+       tree check on the variant.

@@ -827,6 +827,182 @@ the level ``aucuba_io`` carries its checks as pending rows. This is the
 third attempt at that item, after the kit's other tri-state and
 bidirectional pads and the push-pull pad (record *Readout pad load*).
 
+Spare cells
+===========
+
+A fix found after the masks are made must be done in metal alone, so the
+base layers carry spare cells that such a fix can wire up. They come in
+groups, each a small set of the gates that a late fix in this design is
+most likely to need, with its own tie cells. The groups are made by
+``flow/spares.tcl`` in the placement stage, right after scan stitching,
+and the detailed placer legalizes them with the rest of the cells.
+
+.. list-table:: One group
+   :header-rows: 1
+   :widths: 14 22 8 56
+
+   * - label
+     - cell
+     - count
+     - use in a fix
+   * - inv0, inv1
+     - sg13g2_inv_1
+     - 2
+     - an inverted signal, or as a pair a buffer or a hold delay
+   * - buf
+     - sg13g2_buf_4
+     - 1
+     - drive for a long or heavily loaded net, or half of a split fanout
+   * - nand
+     - sg13g2_nand2_1
+     - 1
+     - a signal gated by an enable
+   * - nor
+     - sg13g2_nor2_1
+     - 1
+     - the same with active-low signals
+   * - aoi
+     - sg13g2_a21oi_1
+     - 1
+     - a term added to AND-OR logic, which makes up most of the design's
+       gates next to the flops
+   * - oai
+     - sg13g2_o21ai_1
+     - 1
+     - a term added to OR-AND logic
+   * - mux
+     - sg13g2_mux2_1
+     - 1
+     - a select, bypass or hold in front of a register
+   * - xor
+     - sg13g2_xor2_1
+     - 1
+     - a polarity, parity or compare fix
+   * - flop
+     - sg13g2_sdfrbpq_1
+     - 0 or 1
+     - a missing register or synchronizer stage. It is the design's own
+       scan flop with asynchronous reset.
+   * - tielo0, tielo1, tiehi0
+     - sg13g2_tielo, sg13g2_tiehi
+     - 3
+     - ties of the group's spares, and a constant for a fix
+
+A group with a flop has 13 cells and 176 um2, one without it 12 cells and
+113 um2. The flop is the largest spare by far, so the grid groups carry one
+in a checkerboard, and every control group has one.
+
+Placement
+---------
+
+The grid has 6 x 6 points at the centres of equal squares of the core, a
+pitch of 278.5 um. A point that falls on a macro or its 10 um halo moves
+out of it by the shortest way. With that pitch every logic cell has a group
+centre within 300 um of Manhattan distance.
+
+The control logic gets more groups, since its fixes are the most likely
+and its wires are short. One group stands at the mean place of the cells
+of each of the command decoder (u_cmd), the register file (u_cfg), the
+trigger control (u_trig), the event builder (u_evt) and the BIST
+controller (u_mbist), one between the two clock root muxes, and one at each
+reset synchronizer. A unit that still has cells beyond 170 um of every
+group after global placement gets another group at the mean place of the
+cells around the farthest one, until none is left. The register file
+spreads over 860 um and takes four groups, the trigger control, the event
+builder and the BIST controller two each. Every cell of these units then
+has a group centre within 200 um once placed and repaired.
+
+.. list-table:: Spare figures of the routed layout
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - groups
+     - 50 (36 on the grid, 14 at control logic)
+   * - cells
+     - 632, of them 32 flops and 150 ties
+   * - share of the placed cells
+     - 1.55% of 40,763
+   * - area
+     - 7,657 um2, 0.27 points of the core
+   * - worst distance of a logic cell to a group
+     - 277.8 um (bound 300 um)
+   * - worst distance of a control cell to a group
+     - 163.5 um (bound 200 um)
+
+These figures come from the floorplan check on the routed layout of run
+spare_cells.
+
+Ties
+----
+
+Every spare input is tied. The inputs of the NAND2, AOI21 and OAI21 go to
+the group's tiehi, eight pins, and the rest to its two tielo, at most eight
+pins each, since Liberty's fanout limit of 8 holds for tie cells too. All
+five inputs of the spare flop (D, SCD, SCE, CLK and RESET_B) are tied low,
+so the flop is held in reset with its clock low. No spare toggles, and the
+spares draw leakage alone.
+
+Timing repair, clock trees and scan chains
+------------------------------------------
+
+The spare gates and ties are dont_touch, so that repair neither sizes nor
+buffers nor removes them. A spare that repair had grown or buffered would
+no longer be the planned mix, and a removed tie would leave inputs open.
+The spare flop cannot be dont_touch, because the tree builder stops on a
+dont_touch flop (ODB-0370). It is left free. With its clock pin on a tie
+net it is the sink of no tree, and with every input constant it starts
+and ends no timed path, so neither the tree builder nor repair has
+anything to do with it. The groups are made after the chains are stitched,
+so no spare flop sits in a chain, the chains keep their equal lengths, and
+the stitcher never meets a tied clock. The floorplan check confirms on the
+routed layout that every spare keeps its planned cell and that no spare
+flop was clocked. It and the scan shift simulation count the spare flops
+apart from the chains.
+
+Names
+-----
+
+Every spare is named ``spare_<group>_<label>``, with the group ``r<row>c<column>``
+on the grid (row 0 in the south) or the unit's short name at the control
+logic (``cfg``, ``cfg2``, ``clk``, ``rstsys``). Tie nets are
+``spare_<group>_lo<n>`` and ``spare_<group>_hi0``. Nothing else in the
+design starts with ``spare_``.
+
+Utilization
+-----------
+
+The outline stays. The routed layout must stay at 52% of the core within
+half a point, spares included, and a project check on the routed DEF holds
+it in ``make signoff``. Repair around the clock trees moved that figure by
+up to 0.3 points from one placement to the next, with the spares or
+without. The global route stage therefore ends with an area recovery that
+sizes down gates on paths with more than 0.2 ns of setup slack, and
+removes buffers that such paths don't need. Hold buffers and delay cells
+are kept out of it, since removing them spends the hold margin that repair
+has just bought. In run spare_cells this took the routed figure from 52.58%
+to 52.27%.
+
+The placed layout is checked in CI, before the clock trees and repair, and
+its figure lies about 1.6 points under the routed one. It is held to its
+own target of 50.7% (the placement with spares gives 50.66%) within 2
+points, wide enough for changes in placement and repair that the routed
+check would still accept.
+
+Using a spare flop
+------------------
+
+A fix that needs a register takes the flop of a nearby group. Its CLK is
+joined to a leaf net of the right clock tree that drives fewer than eight
+sinks, and its RESET_B to the reset net of that domain. The clock tree
+check then judges the new sink. For scan, the flop goes into a chain next
+to a neighbour on the same tree. Its SCD takes the neighbour's Q, its Q
+feeds the scan input that the neighbour fed before, and its SCE joins the
+scan_en tree. The chain then grows by one flop, and the scan shift
+simulation and the test program must take the new length. Where that
+can't be wired, SCE stays tied low and the flop is listed as unscanned.
+
 RTL freeze
 ==========
 
