@@ -201,6 +201,12 @@ its stored events, so the FPGA must keep passing the token. When busy falls,
 a read of BIST_STATUS returns the result as a read-back record in the chip's
 next turn. The tables must then be loaded again before the next trigger.
 
+The layout holds 32 spare flops besides the chains (listed in
+scan_spares.csv). They are held in reset with their clock tied low and
+never change. A later metal-only fix that uses one may put it into a
+chain, and the chain's length in scan_chains_summary.csv then changes
+with that fix.
+
 Views
 =====
 
@@ -233,9 +239,10 @@ a sign-off run of another layout, fails the target.
      - aucuba_chip.v
      - gate-level simulation, equivalence checks and test patterns
    * - scan chains
-     - scan_chains.csv, scan_chains_summary.csv
+     - scan_chains.csv, scan_chains_summary.csv, scan_spares.csv
      - each chain's scan-in and scan-out pad, its length and the order of
-       its flops, for the tester's patterns
+       its flops, for the tester's patterns, and the spare flops, which
+       are on no chain
    * - parasitics at each corner
      - slow_1p08V_125C.spef, typ_1p20V_25C.spef, fast_1p32V_m40C.spef
      - timing and power of the netlist with its extracted wires
