@@ -5,16 +5,16 @@ aucuba,bench_triggers_accepted,48
 aucuba,bench_triggers_refused,0
 aucuba,bench_window_end_ns,202370
 aucuba,bench_window_start_ns,48758
-aucuba,cell_area_um2,969078
+aucuba,cell_area_um2,969285
 aucuba,core_area_um2,2.79164e+06
 aucuba,die_area_um2,5.74082e+06
-aucuba,excepted_endpoints,26
+aucuba,excepted_endpoints,28
 aucuba,exceptions,10
-aucuba,hold_slack_ns,0.082938
+aucuba,hold_slack_ns,0.080702
 aucuba,max_delays_ns,25
 aucuba,period_ns,8.333
-aucuba,power_mw,62.3363
-aucuba,setup_slack_ns,0.10833
+aucuba,power_mw,62.3293
+aucuba,setup_slack_ns,0.108326
 aucuba,synth_cells,31774
-aucuba,timed_endpoints,45133
-aucuba,wire_length_um,2.40638e+06
+aucuba,timed_endpoints,45134
+aucuba,wire_length_um,2.40547e+06

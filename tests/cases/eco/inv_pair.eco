@@ -1,6 +1,6 @@
 # Inverter pair of spare group trig into _03532_ (_24750_ Y to _24751_ A)
 release base
-components 4d7741d5533e77feefb516e684ef7dfcf6291156d49b5ffdec5b2436fd041700
+components 37b408ca5bf86183e1d077daeb58f7403b1fb79faeb2a7a17de32531dd81ef79
 
 spare spare_trig_inv0
 spare spare_trig_inv1
