@@ -923,7 +923,7 @@ has a group centre within 200 um once placed and repaired.
    * - cells
      - 632, of them 32 flops and 150 ties
    * - share of the placed cells
-     - 1.55% of 40,763
+     - 1.55% of 40,767
    * - area
      - 7,657 um2, 0.27 points of the core
    * - worst distance of a logic cell to a group
@@ -981,8 +981,9 @@ without. The global route stage therefore ends with an area recovery that
 sizes down gates on paths with more than 0.2 ns of setup slack, and
 removes buffers that such paths don't need. Hold buffers and delay cells
 are kept out of it, since removing them spends the hold margin that repair
-has just bought. In run spare_cells this took the routed figure from 52.58%
-to 52.27%.
+has just bought, and so are the cones into the output pads, whose slack is
+the readout bus's clock-to-out budget. In run spare_cells this took the
+routed figure from 52.58% to 52.28%.
 
 The placed layout is checked in CI, before the clock trees and repair, and
 its figure lies about 1.6 points under the routed one. It is held to its
@@ -1002,6 +1003,32 @@ feeds the scan input that the neighbour fed before, and its SCE joins the
 scan_en tree. The chain then grows by one flop, and the scan shift
 simulation and the test program must take the new length. Where that
 can't be wired, SCE stays tied low and the flop is listed as unscanned.
+
+Metal-only ECO
+--------------
+
+A metal-only fix is made by a scripted stage (``make eco``) on the
+release's routed DEF, since the sign-off command reads DEF and a start
+rebuilt from the same files may differ from the release. The patch file
+names the release and the SHA-256 of its DEF's COMPONENTS section as
+built with ``THREADS=8``, and the stage refuses any other start. It lists
+the spares to use and the pins to disconnect and connect, and may name
+new nets. The stage routes the patched nets alone, on Metal2 to Metal5,
+while every other net is held as special wiring, splices their wires
+into the release DEF and then compares every net's wiring with the
+start. It moves no cell, adds no fill, diode or buffer, and writes a new
+flow variant with its own DEF, netlist and GDS. The metal fill of the
+GDS is made again as for the release.
+
+The variant is signed off by ``signoff/aucuba_eco.toml``, which includes
+the chip's configuration, with ``-D variant=NAME`` to point it at the
+variant's layout. Its name is ``aucuba_eco-NAME``, and its pending rows
+are keyed ``aucuba_eco:CHECK:ITEM`` so that they hold for every variant.
+Its ``[frozen]`` section takes the release's routed DEF as start and
+keeps base_layers, placement, pins, pin_order, outline and logic (logic
+only for a patch that keeps the function), and the top metals. A
+functional patch drops logic from the list and gives the resynthesized
+netlist to the equivalence check.
 
 RTL freeze
 ==========
