@@ -10,3 +10,8 @@ signoff_second,sign-off,0.105 (worst of all paths),not read,0.000,0.099,0,0,9641
 release_first,sign-off from a clean checkout,0.105 (worst of all paths),not read,0.000,0.099,0,0,964149,52.1
 release_1_0,sign-off from a clean checkout,0.115 (worst of all paths),not read,0.000,0.090,0,0,962487,52.0
 release_1_1,sign-off of both levels from a clean checkout,0.115 (worst of all paths),not read,0.000,0.090,0,0,962487,52.0
+spare_cells_a,sign-off checks of the first spare mix,0.086 (worst of all paths),not read,0.000,0.092,0,not run,975215,52.5
+spare_cells_d,sign-off checks with the area recovery,0.108 (worst of all paths),not read,0.000,0.083,0,not run,969078,52.3
+spare_cells,sign-off checks with the output cones kept,0.108 (worst of all paths),not read,0.000,0.081,0,not run,969285,52.3
+release_1_2,sign-off of both levels from a clean checkout,0.108 (worst of all paths),not read,0.000,0.081,0,0,969285,52.3
+eco_trial,sign-off checks of a metal-only ECO on release 1.2,0.108 (worst of all paths),not read,0.000,0.081,0,0,969285,52.3
