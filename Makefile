@@ -28,6 +28,7 @@ write_stamp = @mkdir -p $(@D) && sha256sum $(1) > $@.new $(if $(2),&& echo '$(2)
 	fi
 
 include tools/tools.mk
+include eco/fix.mk
 
 SRAMS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 FLOW_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \

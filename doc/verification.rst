@@ -521,6 +521,107 @@ wait needs, and refused triggers are still counted, so every chip keeps the
 same event numbers. No run therefore checks that cycle, and the
 ``sys_toggle`` mutant stays a survivor.
 
+The release 1.3 fix
+===================
+
+Release 1.3 adds the read-back lost flag, bit [10] of 0x003, and reads
+VERSION as 0x0A52 (*Aucuba-SPP interface*, Changes in release 1.3). The
+frozen model, case generator and cases stay as release 1.2 needs them. The
+fix's changes to the model and to the case generator are patches in
+``eco/readback_lost/``, and ``make fix-sources`` applies them with the RTL
+patch to copies in ``build/fix/readback_lost/``, where it also writes the
+cases again from the patched model. The testbench patch only points its
+default case folder there, so the fix keeps release 1.2's twelve runs under
+the same names, and the new cases sit inside three of them.
+
+A case that reads the flag with room in the queue cannot tell a correct
+flag from one that ignores the fill and BIST exemption or applies it to
+register reads too (*Design review*, R23). Every case that sets the flag,
+or must leave it clear, therefore first leaves four read-backs waiting
+with tok_in low. After the read under test, tok_in goes high, a turn sends
+the four records, and 0x003 is read. Where the clear is checked, a second
+read of 0x003 follows and must find the flag clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - flag cases
+   * - test=config
+     - VERSION reads 0x0A52 in every read of it. A fourth queued read, and
+       reads for another chip_id, broadcast or with a parity error while
+       four wait, leave the flag clear. A register read and a table read
+       that find four waiting each set it, a queued read of VERSION keeps
+       it, and the next two reads of 0x003 give 0x0400 and 0x0000. During
+       a fill with four waiting, a table read leaves it clear and a
+       register read sets it.
+   * - test=bist
+     - a BIST pending behind four waiting read-backs. A table read then
+       leaves the flag clear (0x0100 after the pass) and a register read
+       sets it (0x0500, then 0x0100).
+   * - test=resets (both seeds)
+     - the flag set with four waiting, then a reset. It reads 0x0400 after
+       a sys reset alone and 0x0000 after a core reset or a reset of both
+       domains.
+
+Each fault in the new logic is a patch in ``tests/cases/fix_faults/`` of
+the RTL copy that ``make fix-sources`` writes. The fix's sign-off
+configuration lists them as faults, and each makes the fix's bench fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - fault
+     - change
+     - failing runs
+   * - set_stuck_0
+     - the flag is never set
+     - config, bist, resets
+   * - exemption_left_out
+     - a table read dropped during a fill or BIST sets it
+     - config, bist
+   * - exemption_on_register_reads
+     - a register read dropped during a fill or BIST leaves it clear
+     - config, bist
+   * - exemption_fill_only
+     - a table read during a pending BIST sets it
+     - bist
+   * - clear_stuck_0
+     - the flag is never cleared
+     - config, bist
+   * - clear_on_any_read
+     - every queued read clears it, not only a read of 0x003
+     - config
+   * - read_stuck_0
+     - bit [10] of 0x003 reads 0
+     - config, bist, resets
+   * - cleared_by_sys_reset
+     - a sys reset clears it
+     - resets
+   * - kept_through_core_reset
+     - the flag has no reset
+     - config, resets
+   * - version_0a51
+     - VERSION left at 0x0A51
+     - config, token, collide, bist, resets
+
+The twelve runs of the fix take about 2.5 s in Verilator, the same as
+those of release 1.2. ``make fix-bench`` runs them through the sign-off
+command, ``make fix-mutants`` adds coverage and mutants, and ``make
+fix-bench-4state`` runs them in the four-state simulator.
+
+On the patched RTL the runs reach 99.8% of the lines and 99.3% of the
+branches. The mutant check draws the same mutants as for release 1.2, none
+of them in the new logic, which is why the faults above are kept. It
+catches 28 of 30 and 17 of 20 in control logic. The four survivors of
+Mutants out of reach remain. A fifth is the bus serializer's
+``byte_count`` without reset, which the check proved equivalent on release
+1.2 but cannot decide within its time limit on the patched design, so it
+now counts as a survivor. That module is unchanged by the fix, and the
+release 1.2 proof shows that no case can catch it.
+
 Known misses
 ============
 
