@@ -28,14 +28,13 @@
      for (int l = 0; l < 4; l++) begin
        for (int t = 0; t < FIR_TAPS; t++) begin
          if (coef_hit && coef_lane == 2'(l) && coef_tap == 3'(t))
-@@ -170,6 +173,22 @@
+@@ -170,6 +173,21 @@
    assign reg_read_go = cmd_valid && !is_table && (packet_op == OP_READ) && queue_room;
    assign bist_start = cmd_valid && (packet_op == OP_BIST);
  
-+  // Read-back lost flag, bit [10] of 0x003: set by a read that would have
-+  // queued a record but finds four waiting (a table read held off by a fill or
-+  // BIST leaves no record by rule and does not set it), cleared by a queued
-+  // read of 0x003, whose record carries the value before the clear.
++  // Read-back lost flag
++  // A table read held off by a fill or BIST leaves no record by rule, so it
++  // does not set the flag either.
 +  assign lost_set = cmd_valid && (packet_op == OP_READ) && !queue_room && (!is_table || !table_lock);
 +  assign lost_clear = reg_read_go && (packet_addr == 12'h003);
 +
