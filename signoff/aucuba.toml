@@ -1,9 +1,6 @@
 # Aucuba-SPP, the whole chip as one level
-include = "signoff/aucuba.limits.toml"
+include = "signoff/aucuba_impl.toml"
 design = "design.json"
-
-# One board generator, edges aligned at 3:1
-related_clocks = [["core_clk", "sys_clk"]]
 
 # The layout's flow variant: base, or a metal-only ECO's
 [vars]
@@ -13,93 +10,3 @@ variant = "base"
 synth = "build/synth/aucuba_chip.v"
 def = "build/flow/results/ihp-sg13g2/aucuba/$variant/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/aucuba/$variant/6_final.gds"
-
-# The kit's views, with the pad ring's cells
-[platform]
-lef = [
-  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
-  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
-  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
-]
-
-# Pad views at each corner
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# Own simulation models of the SRAMs, which take the testbench's memory faults
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-model = ["tb/models/sram_faults.sv", "tb/models/sram_models.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-model = ["tb/models/sram_faults.sv", "tb/models/sram_models.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/models/sram_faults.sv", "tb/models/sram_models.sv"]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Readout pads
-[[timing.macro_pin]]
-name = ["g_out_pad*/pad", "u_pad_out_valid/pad", "u_pad_out_sof/pad", "u_pad_tok_out/pad", "u_pad_busy/pad"]
-reason = "the 10 pF board load is far above the pads' own Liberty limits, so it is held to the range of their delay tables instead"
-
-# Crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "outside reset pin, into its own two-stage synchronizer on core_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["sys_rst_n"]
-modes = ["func"]
-reason = "outside reset pin, into its own two-stage synchronizer on sys_clk"
-
-[[crossing]]
-scheme = "static"
-from = ["chip_id"]
-reason = "address strap, fixed on the board and read only after reset"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_en", "test_mode"]
-reason = "test pins, held by the tester at one value in each mode"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, on the existing pins"
-
-# Power
-[power]
-workload = "test=virus"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-
-# Scan lockup latches
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from the sys_clk tree to the core_clk tree; they hold the last sys_clk flop's bit for half a cycle in shift, and in function they feed only a scan input that scan_en leaves unused"
