@@ -4,6 +4,7 @@
 #   python3 flow/eco.py apply START.def PATCH.eco OUT_DIR --lef LEF...
 #   python3 flow/eco.py splice OUT_DIR ROUTED.def RESULT.def
 #   python3 flow/eco.py compare START.def RESULT.def --touched OUT_DIR/touched.txt --out REPORT.tsv
+#   python3 flow/eco.py spacing RESULT.def --touched OUT_DIR/touched.txt --lef LEF...
 #   python3 flow/eco.py slack SLACK_DIR [--group GROUP] [--min-setup NS] [--min-hold NS]
 
 import argparse
@@ -19,6 +20,8 @@ from layout_db import read_lef  # noqa: E402
 POINT = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)\s*\)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
+TIE_NET = re.compile(r"spare_.+_(lo|hi)\d+$")
+TIE_PINS = ("L_LO", "L_HI")
 
 
 class EcoError(Exception):
@@ -150,7 +153,8 @@ def layer_widths(paths):
     return widths
 
 
-def rule_widths(layout):
+def layer_rules(layout):
+    """Width and spacing of each non-default rule by layer, in DEF units."""
     rules = {}
     try:
         start, end = layout.section("NONDEFAULTRULES")
@@ -163,8 +167,57 @@ def rule_widths(layout):
             name = words[1]
             rules[name] = {}
         elif len(words) >= 5 and words[:2] == ["+", "LAYER"] and words[3] == "WIDTH":
-            rules[name][words[2]] = int(words[4])
+            spacing = int(words[6]) if len(words) >= 7 and words[5] == "SPACING" else 0
+            rules[name][words[2]] = (int(words[4]), spacing)
     return rules
+
+
+# Clock rule
+# A touched clock net loses its wiring and is routed again in full, with
+# the rule that the start's clock nets carry (the tree builder gives it to
+# the trunks alone). Its spacing then matches the trunks' at the price of
+# a few more tracks.
+
+def net_rule(net):
+    found = re.search(r"\+\s*NONDEFAULTRULE\s+(\S+)", net.properties)
+    return found.group(1) if found else None
+
+
+def clock_net(net):
+    if TIE_NET.match(net.name):
+        return False
+    return bool(re.search(r"\+\s*USE\s+CLOCK\b", net.properties)) or any(pin == "CLK" for _, pin in net.connections)
+
+
+def clock_rule(layout, nets, choice):
+    rules = layer_rules(layout)
+    if choice == "none":
+        return None
+    if choice != "auto":
+        if choice not in rules:
+            raise EcoError(f"{layout.path} defines no rule {choice}")
+        return choice
+    used = sorted({net_rule(net) for net in nets.values()
+                   if net_rule(net) and re.search(r"\+\s*USE\s+CLOCK\b", net.properties)})
+    if len(used) > 1:
+        raise EcoError(f"the clock nets of {layout.path} carry rules {' '.join(used)}; name one with --clock-rule")
+    return used[0] if used else None
+
+
+def give_clock_rule(nets, rule):
+    given = []
+    if rule is None:
+        return given
+    for net in nets.values():
+        if not net.touched or not clock_net(net) or net_rule(net):
+            continue
+        if re.search(r"\+\s*USE\s+\S+", net.properties):
+            net.properties = re.sub(r"\+\s*USE\s+\S+", "+ USE CLOCK", net.properties)
+        else:
+            net.properties = ("+ USE CLOCK " + net.properties).strip()
+        net.properties += f" + NONDEFAULTRULE {rule}"
+        given.append(net.name)
+    return given
 
 
 # Patch
@@ -214,7 +267,7 @@ def apply_edits(edits, placed, nets, macro_pins):
             if not inst.startswith("spare_"):
                 raise EcoError(f"{where}: {inst} is no spare cell")
             for (owner, pin), name in pin_net.items():
-                if owner == inst and not re.match(r"spare_.+_(lo|hi)\d+$", name):
+                if owner == inst and not TIE_NET.match(name):
                     raise EcoError(f"{where}: {inst} is in use already, {pin} is on {name}")
         elif kind == "net":
             if words[1] in nets:
@@ -249,6 +302,15 @@ def apply_edits(edits, placed, nets, macro_pins):
     for (inst, pin), name in pin_net.items():
         if inst in moved:
             nets[name].touched = True
+    # Every spare tie net keeps one load, so the stage never leaves a tie
+    # cell on a net of its own
+    for net in nets.values():
+        if net.touched and TIE_NET.match(net.name):
+            loads = [(inst, pin) for inst, pin in net.connections if pin not in TIE_PINS]
+            if not loads:
+                cells = " ".join(inst for inst, pin in net.connections) or "none"
+                raise EcoError(f"refused: spare tie net {net.name} would keep its tie cell alone ({cells}); "
+                               f"every tie net keeps one load, so leave a spare input of its group on it")
     for net in nets.values():
         if net.touched and len(net.connections) < 2:
             raise EcoError(f"net {net.name} would keep {len(net.connections)} pin(s)")
@@ -273,7 +335,7 @@ def special_wiring(net, widths, rules):
     layer_width = dict(widths)
     rule = re.search(r"NONDEFAULTRULE\s+(\S+)", net.properties)
     if rule:
-        layer_width.update({layer: value / 1000.0 for layer, value in rules.get(rule.group(1), {}).items()})
+        layer_width.update({layer: value[0] / 1000.0 for layer, value in rules.get(rule.group(1), {}).items()})
     rows = []
     for statement in net.statements():
         layer, rest = statement.split(None, 1)
@@ -350,6 +412,8 @@ def command_apply(arguments):
     nets = read_nets(start)
     moved = apply_edits(edits, placed, nets, macro_pins)
     touched = [name for name, net in nets.items() if net.touched]
+    rule = clock_rule(start, nets, arguments.clock_rule)
+    given = give_clock_rule(nets, rule)
     os.makedirs(arguments.out, exist_ok=True)
 
     # Patched DEF: the start with the edits and without the touched nets' wiring
@@ -369,7 +433,7 @@ def command_apply(arguments):
 
     # Scratch DEF: every other net held as special wiring
     scratch = Def("patched.def", patched)
-    rules = rule_widths(scratch)
+    rules = layer_rules(scratch)
     first, last = scratch.section("NETS")
     routed_body = [line for net in nets.values() if net.touched for line in net.text(wiring="")]
     held = [net for net in nets.values() if not net.touched]
@@ -384,9 +448,16 @@ def command_apply(arguments):
 
     with open(os.path.join(arguments.out, "touched.txt"), "w") as file:
         file.write("".join(f"{name}\n" for name in touched))
+    with open(os.path.join(arguments.out, "rules.txt"), "w") as file:
+        file.write("".join(f"{name} {net_rule(nets[name])}\n" for name in touched if net_rule(nets[name])))
     print(f"eco: start {arguments.start} is release {release} (components {digest[:16]})")
     print(f"eco: {len(edits)} edits, {len(moved)} cells moved, {len(touched)} nets to route: {' '.join(touched)}")
     print(f"eco: {len(held)} nets held as special wiring")
+    kept = [net.name for net in nets.values() if net.touched and net.name not in given and net_rule(net)]
+    if given:
+        print(f"eco: clock rule {rule} given to {len(given)} touched clock nets: {' '.join(given)}")
+    if kept:
+        print(f"eco: {len(kept)} touched nets keep their own rule: {' '.join(kept)}")
 
 
 def command_splice(arguments):
@@ -463,8 +534,9 @@ def command_compare(arguments):
             continue
         kept = len(before & after)
         changed = before ^ after
-        layers = sorted({shape[0] for shape in changed if len(shape[1]) > 1 or shape[2].startswith("RECT")})
-        vias = sorted({shape[2] for shape in changed if shape[2] and not shape[2].startswith("RECT")})
+        tails = [(shape, shape[2].replace("TAPER", "").strip()) for shape in changed]
+        layers = sorted({shape[0] for shape, tail in tails if len(shape[1]) > 1 or tail.startswith("RECT")})
+        vias = sorted({tail for shape, tail in tails if tail and not tail.startswith("RECT")})
         state = "new" if name not in start else "removed" if name not in result else "rerouted"
         rows.append((name, state, "patch" if name in touched else "held", len(before), len(after), kept,
                      ",".join(layers), ",".join(vias)))
@@ -485,6 +557,265 @@ def command_compare(arguments):
     print(f"eco: {len(rows)} nets with other wiring than the start, {len(outside)} of them outside the patch")
     if outside and arguments.hold:
         raise EcoError(f"held nets changed: {' '.join(outside[:20])}")
+
+
+# Spacing of the rule nets
+# Every wire of a touched net is measured to the wires and vias of other
+# nets on its layer, up to 2 um away. A wire of a rule net must keep its
+# rule's width and spacing, and any touched wire must keep a held rule
+# net's spacing, which the scratch view does not give the router. Tapered
+# wires at the pins take the LEF's rule. Cell pins and obstructions are
+# not read.
+
+SEARCH_UM = 2.0
+BUCKET_UM = 10.0
+
+
+def lef_rules(paths):
+    rules, vias = {}, {}
+    for path in paths:
+        layer, via, via_layer = None, None, None
+        with open(path) as file:
+            for line in file:
+                words = line.replace(";", " ; ").split()
+                if not words:
+                    continue
+                head = words[0].upper()
+                if head == "LAYER" and via is None and len(words) >= 2 and words[-1] != ";":
+                    layer = words[1]
+                    rules.setdefault(layer, {})
+                elif head == "VIA" and len(words) >= 2 and layer is None and via is None:
+                    via = words[1]
+                    vias[via] = []
+                elif via and head == "LAYER":
+                    via_layer = words[1]
+                elif via and head == "RECT" and via_layer:
+                    vias[via].append((via_layer,) + tuple(float(word) for word in words[1:5]))
+                elif via and head == "END" and words[1:2] == [via]:
+                    via, via_layer = None, None
+                elif layer and head == "END" and words[1:2] == [layer]:
+                    layer = None
+                elif layer and head == "WIDTH" and len(words) == 3:
+                    rules[layer].setdefault("width", float(words[1]))
+                elif layer and head == "SPACING" and len(words) == 3:
+                    rules[layer].setdefault("spacing", float(words[1]))
+                elif layer and head == "WIDTH" and len(words) > 3 and "SPACINGTABLE" not in words:
+                    rules[layer].setdefault("spacing", float(words[2]))
+    return rules, vias
+
+
+def def_vias(layout, lef_vias, unit):
+    shapes = {name: [(layer, *(round(value * unit) for value in box)) for layer, *box in rects]
+              for name, rects in lef_vias.items()}
+    for entry in layout.entries("VIAS"):
+        text = " ".join(entry)
+        name = entry[0].split()[1]
+        fields = dict(re.findall(r"\+\s*(CUTSIZE|CUTSPACING|ENCLOSURE|ROWCOL|LAYERS|ORIGIN|OFFSET)\s+([^+;]+)", text))
+        rects = [(layer, int(x1), int(y1), int(x2), int(y2)) for layer, x1, y1, x2, y2 in
+                 re.findall(r"\+\s*RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)]
+        if "CUTSIZE" in fields:
+            cut_x, cut_y = map(int, fields["CUTSIZE"].split())
+            space_x, space_y = map(int, fields["CUTSPACING"].split())
+            rows, columns = map(int, fields["ROWCOL"].split())
+            enclosure = list(map(int, fields["ENCLOSURE"].split()))
+            bottom, _, top = fields["LAYERS"].split()
+            origin = list(map(int, fields.get("ORIGIN", "0 0").split()))
+            offset = list(map(int, fields.get("OFFSET", "0 0 0 0").split()))
+            half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+            half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+            for layer, (grow_x, grow_y), (shift_x, shift_y) in (
+                    (bottom, enclosure[0:2], offset[0:2]), (top, enclosure[2:4], offset[2:4])):
+                x, y = origin[0] + shift_x, origin[1] + shift_y
+                rects.append((layer, round(x - half_x - grow_x), round(y - half_y - grow_y),
+                              round(x + half_x + grow_x), round(y + half_y + grow_y)))
+        shapes[name] = rects
+    return shapes
+
+
+def via_shapes(name, x, y, vias, metals):
+    if name not in vias:
+        raise EcoError(f"via {name} is defined neither in the LEF nor in the DEF")
+    return [(layer, x + x1, y + y1, x + x2, y + y2, "via") for layer, x1, y1, x2, y2 in vias[name]
+            if layer in metals]
+
+
+def net_shapes(net, widths, rule, vias, metals):
+    """Metal rectangles of a regular net: (layer, x1, y1, x2, y2, kind), kind wire, taper or via."""
+    shapes = []
+    for statement in net.statements():
+        layer, rest = statement.split(None, 1)
+        kind = "wire"
+        width = rule.get(layer, (widths.get(layer, 0),))[0]
+        if rest.startswith("TAPER "):
+            rest = rest[len("TAPER "):]
+            kind = "taper"
+            width = widths[layer]
+        rect = re.fullmatch(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", rest)
+        if rect:
+            x, y, left, bottom, right, top = map(int, rect.groups())
+            shapes.append((layer, x + left, y + bottom, x + right, y + top, "patch"))
+            continue
+        points = POINT.findall(rest)
+        tail = POINT.sub("", rest).split()
+        via = tail[0] if tail else ""
+        last = points[-1] if points else None
+        if len(points) == 2:
+            (x1, y1), (x2, y2) = points
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            x1, y1, x2, y2 = int(x1), int(y1), int(x2), int(y2)
+            half = width // 2
+            shapes.append((layer, min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half,
+                           kind))
+            last = (x2, y2)
+        if via:
+            shapes.extend(via_shapes(via, int(last[0]), int(last[1]), vias, metals))
+    return shapes
+
+
+def special_shapes(entry, vias, metals):
+    text = " ".join(entry)
+    shapes = []
+    for layer, x1, y1, x2, y2 in re.findall(
+            r"\+\s*RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
+        shapes.append((layer, min(int(x1), int(x2)), min(int(y1), int(y2)), max(int(x1), int(x2)),
+                       max(int(y1), int(y2)), "special"))
+    for statement in re.split(r"\+\s*(?:ROUTED|FIXED|COVER)\s+|\bNEW\s+", text)[1:]:
+        statement = re.sub(r"\+\s*(SHAPE|MASK|USE|STYLE)\s+\S+", " ", statement.split(";")[0])
+        statement = re.split(r"\+\s*RECT", statement)[0]
+        words = statement.split()
+        if len(words) < 2 or not words[1].isdigit():
+            continue
+        layer, width = words[0], int(words[1])
+        points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", statement)
+        tail = re.sub(r"\([^)]*\)", " ", " ".join(words[2:])).split()
+        resolved, last = [], None
+        for x, y in points:
+            last = (int(last[0] if x == "*" else x), int(last[1] if y == "*" else y))
+            resolved.append(last)
+        half = width // 2
+        for (x1, y1), (x2, y2) in zip(resolved, resolved[1:]):
+            if x1 == x2:
+                shapes.append((layer, x1 - half, min(y1, y2), x1 + half, max(y1, y2), "special"))
+            else:
+                shapes.append((layer, min(x1, x2), y1 - half, max(x1, x2), y1 + half, "special"))
+        if tail and resolved:
+            shapes.extend(via_shapes(tail[0], *resolved[-1], vias, metals))
+    return shapes
+
+
+def gap(first, second):
+    dx = max(0, second[1] - first[3], first[1] - second[3])
+    dy = max(0, second[2] - first[4], first[2] - second[4])
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def command_spacing(arguments):
+    result = Def(arguments.result)
+    unit = int(next(line.split()[3] for line in result.lines if line.startswith("UNITS ")))
+    lef, lef_vias = lef_rules(arguments.lef)
+    widths = {layer: round(values["width"] * unit) for layer, values in lef.items() if "width" in values}
+    vias = def_vias(result, lef_vias, unit)
+    metals = set(widths)
+    rules = layer_rules(result)
+    search = round(SEARCH_UM * unit)
+    bucket = round(BUCKET_UM * unit)
+    with open(arguments.touched) as file:
+        touched = file.read().split()
+    nets = read_nets(result)
+    for name in touched:
+        if name not in nets:
+            raise EcoError(f"{arguments.result} has no net {name}")
+        if net_rule(nets[name]) and net_rule(nets[name]) not in rules:
+            raise EcoError(f"net {name} names rule {net_rule(nets[name])}, which {arguments.result} does not define")
+
+    def required(rule, layer):
+        return rules[rule][layer][1] if rule in rules and layer in rules[rule] else 0
+
+    # Wires of the touched nets, in buckets for the search. Each keeps its
+    # nearest neighbour and the one that leaves least of the spacing that
+    # either net's rule asks.
+    wires = []
+    buckets = {}
+    for name in touched:
+        rule = net_rule(nets[name])
+        for shape in net_shapes(nets[name], widths, rules.get(rule, {}), vias, metals):
+            if shape[5] not in ("wire", "taper"):
+                continue
+            own = required(rule, shape[0]) if shape[5] == "wire" else 0
+            wires.append({"net": name, "rule": rule, "shape": shape, "own": own,
+                          "nearest": None, "margin": None})
+            for bucket_x in range((shape[1] - search) // bucket, (shape[3] + search) // bucket + 1):
+                for bucket_y in range((shape[2] - search) // bucket, (shape[4] + search) // bucket + 1):
+                    buckets.setdefault((shape[0], bucket_x, bucket_y), []).append(len(wires) - 1)
+
+    def measure(owner, rule, shapes):
+        for shape in shapes:
+            near = set()
+            for bucket_x in range(shape[1] // bucket, shape[3] // bucket + 1):
+                for bucket_y in range(shape[2] // bucket, shape[4] // bucket + 1):
+                    near.update(buckets.get((shape[0], bucket_x, bucket_y), ()))
+            for index in near:
+                wire = wires[index]
+                if wire["net"] == owner:
+                    continue
+                distance = gap(wire["shape"], shape)
+                if distance > search:
+                    continue
+                if wire["nearest"] is None or distance < wire["nearest"][0]:
+                    wire["nearest"] = (distance, owner)
+                spacing = max(wire["own"], required(rule, shape[0]))
+                if spacing and (wire["margin"] is None or distance - spacing < wire["margin"][0]):
+                    wire["margin"] = (distance - spacing, owner, spacing)
+
+    for name, net in nets.items():
+        rule = net_rule(net)
+        measure(name, rule, net_shapes(net, widths, rules.get(rule, {}), vias, metals))
+    for entry in result.entries("SPECIALNETS"):
+        measure(entry[0].split()[1], None, special_shapes(entry, vias, metals))
+
+    # Rule nets by layer, then the other touched nets beside a rule net
+    misses = 0
+    for name in touched:
+        rule = net_rule(nets[name])
+        if not rule:
+            continue
+        for layer in sorted({wire["shape"][0] for wire in wires if wire["net"] == name}):
+            own = [wire for wire in wires if wire["net"] == name and wire["shape"][0] == layer]
+            ruled = [wire for wire in own if wire["shape"][5] == "wire"]
+            width, spacing = rules[rule].get(layer, (widths[layer], 0))
+            line = (f"eco: spacing {name} {layer}: {len(ruled)} wires at rule {rule} (width {width / unit:.3f}, "
+                    f"spacing {spacing / unit:.3f} um), {len(own) - len(ruled)} tapered at pins")
+            found = [wire["nearest"] for wire in ruled if wire["nearest"]]
+            if found:
+                distance, neighbour = min(found)
+                line += f"; nearest neighbour {distance / unit:.3f} um ({neighbour})"
+            elif ruled:
+                line += f"; no neighbour within {SEARCH_UM:.1f} um"
+            below = [wire for wire in own if wire["margin"] and wire["margin"][0] < 0]
+            wide = [wire for wire in ruled if min(wire["shape"][3] - wire["shape"][1],
+                                                  wire["shape"][4] - wire["shape"][2]) != width]
+            if below:
+                line += f"; {len(below)} nearer than the rule's spacing"
+            if wide:
+                line += f"; {len(wide)} not at the rule's width"
+            misses += len(below) + len(wide)
+            print(line)
+    plain = [wire for wire in wires if not wire["rule"]]
+    beside = [wire for wire in plain if wire["margin"]]
+    below = [wire for wire in beside if wire["margin"][0] < 0]
+    line = (f"eco: spacing: {len(plain)} wires of touched nets without a rule, "
+            f"{len(beside)} of them within {SEARCH_UM:.1f} um of a rule net")
+    if below:
+        worst = min(below, key=lambda wire: wire["margin"][0])
+        distance = worst["margin"][0] + worst["margin"][2]
+        line += (f"; {len(below)} nearer than its spacing, worst {worst['net']} {worst['shape'][0]} "
+                 f"{distance / unit:.3f} um from {worst['margin'][1]} against {worst['margin'][2] / unit:.3f} um")
+    misses += len(below)
+    print(line)
+    if misses:
+        raise EcoError(f"spacing: {misses} wires miss a rule's width or spacing")
+    print(f"eco: spacing: {len(wires)} wires of {len(touched)} touched nets measured, every rule kept")
 
 
 def command_slack(arguments):
@@ -523,6 +854,7 @@ def main():
     command.add_argument("patch")
     command.add_argument("out")
     command.add_argument("--lef", nargs="+", required=True)
+    command.add_argument("--clock-rule", default="auto")
     command = commands.add_parser("splice")
     command.add_argument("work")
     command.add_argument("routed")
@@ -533,6 +865,10 @@ def main():
     command.add_argument("--touched")
     command.add_argument("--out", required=True)
     command.add_argument("--hold", action="store_true")
+    command = commands.add_parser("spacing")
+    command.add_argument("result")
+    command.add_argument("--touched", required=True)
+    command.add_argument("--lef", nargs="+", required=True)
     command = commands.add_parser("slack")
     command.add_argument("dir")
     command.add_argument("--min-setup", type=float, default=1.0)

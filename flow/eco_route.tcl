@@ -5,6 +5,28 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(ECO_SCRATCH_DEF)
 
+set touched {}
+set file [open $::env(ECO_WORK)/touched.txt]
+foreach name [split [string trim [read $file]] "\n"] {
+  dict set touched [string trim $name] 1
+}
+close $file
+
+# Rules of the patched nets
+# The stage lists each patched net that carries a non-default rule, and a
+# net that lost it on the way in would be routed at the LEF's spacing.
+set block [ord::get_db_block]
+set file [open $::env(ECO_WORK)/rules.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign [regexp -all -inline {\S+} $line] name rule
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net getNonDefaultRule] eq "NULL" || [[$net getNonDefaultRule] getName] ne $rule } {
+    utl::error FLW 974 "Patched net $name lost its rule $rule in the scratch view."
+  }
+  puts "eco: $name is routed with rule $rule"
+}
+close $file
+
 source $::env(FASTROUTE_TCL)
 global_route -guide_file $::env(ECO_WORK)/route.guide -verbose
 
@@ -18,12 +40,6 @@ detailed_route -output_drc $drc_report {*}$::env(ECO_ROUTE_ARGS)
 # copy in the scratch view (a via patch grown to the DEF grid, say): the
 # result keeps their wires from the start DEF, where the router's own
 # check found nothing.
-set touched {}
-set file [open $::env(ECO_WORK)/touched.txt]
-foreach name [split [string trim [read $file]] "\n"] {
-  dict set touched [string trim $name] 1
-}
-close $file
 set patched 0
 set held 0
 if { [file exists $drc_report] } {

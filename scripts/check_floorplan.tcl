@@ -1,7 +1,8 @@
 # Floorplan, scan and spare cell targets held against a placed or routed layout
 #   openroad -exit -no_init scripts/check_floorplan.tcl
 # Inputs from the environment: DEF, FLOW_CONFIG, LEF_FILES (technology LEF first),
-# UTILIZATION_TARGET and UTILIZATION_TOLERANCE (percent and points)
+# UTILIZATION_TARGET and UTILIZATION_TOLERANCE (percent and points), and
+# ECO_PATCH, the metal-only patch whose spare lines name the spares in use
 
 set fails 0
 proc fail {msg} {
@@ -25,6 +26,25 @@ foreach name {UTILIZATION_TARGET UTILIZATION_TOLERANCE} {
     exit 1
   }
 }
+
+# Spares that a patch puts to use
+set patch ""
+set named {}
+if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
+  set patch $::env(ECO_PATCH)
+  if {[catch {open $patch} file]} {
+    puts "FAIL cannot read the patch $patch"
+    exit 1
+  }
+  foreach line [split [read $file] "\n"] {
+    set words [regexp -all -inline {\S+} [lindex [split $line "#"] 0]]
+    if {[lindex $words 0] eq "spare" && [llength $words] == 2} {
+      dict set named [string map {"\\" ""} [lindex $words 1]] 1
+    }
+  }
+  close $file
+}
+
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -77,6 +97,9 @@ foreach inst [$block getInsts] {
     if {[string match "spare_*" [$inst getName]]} {
       lappend spares $inst
       set spare_area [expr {$spare_area + $area}]
+      if {[dict exists $named [$inst getName]] && [string match "sg13g2_*df*" [$master getName]]} {
+        lappend flops $inst
+      }
     } elseif {[string match "sg13g2_*df*" [$master getName]]} {
       lappend flops $inst
     }
@@ -236,6 +259,8 @@ foreach inst $flops {
 }
 if {$plain > 0} {
   fail "$plain flops are not scan flops"
+} elseif {$patch ne ""} {
+  pass "[llength $flops] flops besides the unused spares, all scan flops"
 } else {
   pass "[llength $flops] flops besides the spares, all scan flops"
 }
@@ -305,7 +330,7 @@ for {set k 0} {$k < 4} {incr k} {
       set ended 1
       break
     }
-    if {[string match "spare_*" [$inst getName]]} {
+    if {[string match "spare_*" [$inst getName]] && ![dict exists $named [$inst getName]]} {
       fail "spare flop [$inst getName] sits on chain $k"
     } elseif {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
       incr length
@@ -434,9 +459,15 @@ puts "     spare masters: [expr {[llength $masters] > 0 ? [join $masters {, }] :
 # Tie nets and their loads
 array set tie_level {}
 set most_loads 0
+set empty_ties 0
 foreach inst $ties {
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      fail "spare tie [$inst getName] has an open output"
+      incr empty_ties
       continue
     }
     set net [$iterm getNet]
@@ -445,16 +476,20 @@ foreach inst $ties {
     set most_loads [expr {max($most_loads, $loads)}]
     if {$loads > $tie_fanout} {
       fail "spare tie net [$net getName] has $loads loads, at most $tie_fanout"
+    } elseif {$loads == 0} {
+      fail "spare tie net [$net getName] has no load left"
+      incr empty_ties
     }
   }
 }
-if {$most_loads <= $tie_fanout} {
+if {$most_loads <= $tie_fanout && $empty_ties == 0} {
   pass "[array size tie_level] spare tie nets, at most $most_loads loads each"
 }
 
 # Inputs of unused spares
 # A used spare has its inputs on logic after the change that used it, so
-# only the spares with an open output must sit on their ties.
+# only the spares with an open output must sit on their ties. With a patch
+# given, its spare lines alone say which spares are used.
 proc clock_net {net} {
   if {[$net getSigType] eq "CLOCK"} {
     return 1
@@ -478,6 +513,14 @@ foreach gate $gates {
         set loaded 1
       }
     }
+  }
+  if {$patch ne ""} {
+    if {[dict exists $named $name] && !$loaded} {
+      fail "spare $name is named as used in $patch, but its output drives nothing"
+    } elseif {$loaded && ![dict exists $named $name]} {
+      fail "spare $name drives logic, but $patch does not name it as used"
+    }
+    set loaded [dict exists $named $name]
   }
   if {$loaded} {
     lappend used $name
@@ -506,6 +549,12 @@ if {[llength $used] > 0} {
   puts "     spares used: [llength $used] ([join $used {, }])"
 } else {
   puts "     spares used: none"
+}
+set spare_names [lmap inst $spares {$inst getName}]
+foreach name [dict keys $named] {
+  if {$name ni $spare_names} {
+    fail "$patch names $name, which is no spare of this layout"
+  }
 }
 
 # Reach of the groups

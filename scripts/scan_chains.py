@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Scan chains of the final netlist, walked back from each scan-out pad, and the spare flops beside them
-#   scripts/scan_chains.py NETLIST OUT_DIR --lef FILE... (--expect N N N N | --stitch-log LOG)
+#   scripts/scan_chains.py NETLIST OUT_DIR --lef FILE... (--expect N N N N | --stitch-log LOG) [--patch ECO]
 import argparse
 import csv
 import os
@@ -8,7 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_db import Netlist, read_lef  # noqa: E402
+from layout_db import Netlist, plain, read_lef  # noqa: E402
 
 CHAINS = 4
 BUFFER = re.compile(r"sg13g2_(buf|dlygate|dlyb|inv)")
@@ -43,7 +43,21 @@ def source(netlist, net):
     fail(f"buffer loop behind {net}")
 
 
-def walk(netlist, chain):
+def named_spares(path):
+    """Spares that the spare lines of a metal-only patch put to use."""
+    names = set()
+    try:
+        with open(path) as patch:
+            for line in patch:
+                words = line.split("#", 1)[0].split()
+                if len(words) == 2 and words[0] == "spare":
+                    names.add(plain(words[1]))
+    except OSError as error:
+        fail(f"cannot read the patch {path}: {error}")
+    return names
+
+
+def walk(netlist, chain, used):
     """Chain members from scan-in to scan-out, and the inversions on the way."""
     scan_out = f"out_data[{chain}]"
     scan_in = f"adc{chain}_data[0]"
@@ -69,7 +83,7 @@ def walk(netlist, chain):
                 fail(f"chain {chain} starts at {port}, not {scan_in}")
             break
         if "SCD" in netlist.connections[inst] and pin == "Q":
-            if inst.startswith(SPARE):
+            if inst.startswith(SPARE) and inst not in used:
                 fail(f"chain {chain} holds spare flop {inst}")
             members.append((inst, cell, "flop"))
             net = netlist.connections[inst]["SCD"]
@@ -98,12 +112,18 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--expect", nargs=CHAINS, type=int)
     parser.add_argument("--stitch-log")
+    parser.add_argument("--patch", default=os.environ.get("ECO_PATCH") or None)
     args = parser.parse_args()
 
     macros = read_lef(args.lef)
     netlist = Netlist(args.netlist, macros)
+    named = named_spares(args.patch) if args.patch else set()
+    unknown = sorted(name for name in named if name not in netlist.cells)
+    if unknown:
+        fail(f"{args.patch} names {', '.join(unknown)}, which {args.netlist} does not hold")
     all_scan_flops = {inst for inst, cell in netlist.cells.items() if "SCD" in macros.get(cell, {"pins": {}})["pins"]}
-    spare_flops = sorted(inst for inst in all_scan_flops if inst.startswith(SPARE))
+    used_flops = sorted(inst for inst in all_scan_flops if inst in named)
+    spare_flops = sorted(inst for inst in all_scan_flops if inst.startswith(SPARE) and inst not in named)
     scan_flops = all_scan_flops - set(spare_flops)
     if not scan_flops:
         fail(f"no scan flops in {args.netlist}")
@@ -111,17 +131,20 @@ def main():
     os.makedirs(args.out_dir, exist_ok=True)
     summary = []
     on_chains = set()
+    added = [0] * CHAINS
     with open(os.path.join(args.out_dir, "scan_chains.csv"), "w", newline="") as order_file:
         order = csv.writer(order_file)
         order.writerow(["chain", "position", "instance", "cell", "kind"])
         for chain in range(CHAINS):
-            scan_in, scan_out, members, inversions = walk(netlist, chain)
+            scan_in, scan_out, members, inversions = walk(netlist, chain, named)
             flops = []
             latches = []
             for inst, cell, kind in members:
                 if kind == "flop":
                     flops.append(inst)
                     on_chains.add(inst)
+                    if inst in named:
+                        added[chain] += 1
                 else:
                     latches.append(f"{inst} after flop {len(flops)}")
                 order.writerow([chain, len(flops) if kind == "flop" else "", inst, cell, kind])
@@ -157,9 +180,17 @@ def main():
         problems.append(f"{len(missing)} scan flops on no chain, e.g. {sorted(missing)[0]}")
     print(f"spare flops: {len(spare_flops)} off the chains, {len(used) or 'none'} used"
           + (f" ({', '.join(used)})" if used else ""))
+    if args.patch:
+        print(f"spare flops put to use by {args.patch}: {', '.join(used_flops) or 'none'}, "
+              f"added to the chains {' '.join(map(str, added))}")
+        if used:
+            problems.append(f"spare flops {', '.join(used)} drive logic, but {args.patch} does not name them")
     if max(lengths) - min(lengths) > 1:
         print(f"note: the chains differ by {max(lengths) - min(lengths)} flops")
-    expected = args.expect or (stitched_lengths(args.stitch_log) if args.stitch_log else None)
+    expected = args.expect
+    if expected is None and args.stitch_log:
+        # The stitched lengths are the base's, before any spare flop joined
+        expected = [length + extra for length, extra in zip(stitched_lengths(args.stitch_log), added)]
     if expected is None:
         problems.append("no expected lengths given (--expect or --stitch-log)")
     elif lengths != expected:
@@ -167,7 +198,8 @@ def main():
     if problems:
         fail(", ".join(problems))
     print(f"SCAN CHAINS PASS: lengths {' '.join(map(str, lengths))}, {len(scan_flops)} scan flops, all on a chain, "
-          f"and {len(spare_flops)} spare flops")
+          f"and {len(spare_flops)} spare flops"
+          + (f", {len(used_flops)} of the chain flops spares put to use" if used_flops else ""))
 
 
 if __name__ == "__main__":

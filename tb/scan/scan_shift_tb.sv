@@ -48,6 +48,7 @@ module scan_shift_tb;
 
   int flops;
   int spares;
+  int used;
   int seed;
   int length [CHAINS];
   int errors;
@@ -81,6 +82,9 @@ module scan_shift_tb;
     end
     if (!$value$plusargs("spares=%d", spares)) begin
       spares = 0;
+    end
+    if (!$value$plusargs("used=%d", used)) begin
+      used = 0;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -131,6 +135,9 @@ module scan_shift_tb;
     end
     $display("chain lengths %0d %0d %0d %0d, %0d in all, %0d flip-flops in the netlist and %0d spares besides",
              length[0], length[1], length[2], length[3], total, flops, spares);
+    if (used > 0) begin
+      $display("%0d of those flip-flops are spares that the patch puts on a chain", used);
+    end
     if (errors == 0 && total != flops) begin
       $display("the chains hold %0d flip-flops but the netlist has %0d besides the spares", total, flops);
       errors++;
