@@ -18,25 +18,43 @@ FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 
 # Synthesis
+# $(1) is the output folder and $(2) the RTL files, as shell words.
+run_synth = mkdir -p $(1)/reports && rm -rf $(1)/stages && \
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_RTL="$(2)" SYNTH_SDC=$(FUNC_SDC) SYNTH_STAGES=$(1)/stages \
+	SYNTH_REPORTS=$(1)/reports SYNTH_NETLIST=$(1)/aucuba_chip.v \
+	$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -40 $(1)/synth.log; exit 1; }; \
+	grep -E '^(cells|registers|area|worst slack)' $(1)/synth.log
+
 SYNTH_NETLIST = $(SYNTH_DIR)/aucuba_chip.v
 
 $(SYNTH_NETLIST).inputs: FORCE
 	$(call write_stamp,tools/synth.tcl $(RTL_FILES) $(FUNC_SDC))
 
 $(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
-	mkdir -p $(SYNTH_DIR)/reports
-	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
+	rm -rf $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
-	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_THREADS=$(THREADS) \
-	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_STAGES=$(SYNTH_DIR)/stages \
-	SYNTH_REPORTS=$(SYNTH_DIR)/reports SYNTH_NETLIST=$@ \
-	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
+	$(call run_synth,$(SYNTH_DIR),$(RTL_FILES))
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
+
+# Synthesis of the release 1.3 fix's patched RTL copy, which the fix's
+# equivalence check takes as its reference netlist
+FIX_SYNTH_DIR = build/fix/readback_lost/synth
+FIX_SYNTH_NETLIST = $(FIX_SYNTH_DIR)/aucuba_chip.v
+FIX_RTL_GLOB = build/fix/readback_lost/rtl/*.sv
+
+$(FIX_SYNTH_NETLIST).inputs: fix-sources FORCE
+	$(call write_stamp,tools/synth.tcl $(FIX_RTL_GLOB) $(FUNC_SDC))
+
+$(FIX_SYNTH_NETLIST): $(FIX_SYNTH_NETLIST).inputs
+	$(call run_synth,$(FIX_SYNTH_DIR),$$(ls $(FIX_RTL_GLOB) | sort | tr '\n' ' '))
+
+.PHONY: fix-synth
+fix-synth: $(FIX_SYNTH_NETLIST)
 
 # Layout through ORFS, with laypnr in place of openroad. The netlist and
 # SDC go in as the flow's synthesis results, and -o keeps make from
@@ -253,6 +271,10 @@ mutant-proofs:
 # the variant's 6_final.def. The GDS takes the release's seal ring, merge
 # and fill steps. build/eco/VARIANT keeps each step's log, the step times
 # (times.txt) and the nets whose wiring changed (rerouted.tsv).
+# A touched clock net is routed with the rule of the start's clock nets
+# (ECO_CLOCK_RULE=none leaves it at the LEF's), and the spacing step
+# measures every wire of a rule net, and every new wire beside one,
+# against that rule.
 #   make eco FLOW_VARIANT=eco_NAME ECO_PATCH=tests/cases/eco/NAME.eco
 ECO_START ?= $(FLOW_DIR)/results/ihp-sg13g2/aucuba/base/6_final.def
 ECO_THREADS = 4
@@ -261,6 +283,7 @@ ECO_LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/aucuba/$(FLOW_VARIANT)
 # laypnr's detailed_route may cure an antenna with a diode, or with a
 # repeater where it times, so it is held to metal bridges.
 ECO_ROUTE_ARGS = -bridge_antennas -no_timing
+ECO_CLOCK_RULE ?= auto
 
 eco_step = start=$$(date +%s.%N); { $(2); } > $(ECO_WORK)/$(1).log 2>&1; status=$$?; \
 	awk -v start=$$start -v end=$$(date +%s.%N) -v status=$$status \
@@ -268,13 +291,14 @@ eco_step = start=$$(date +%s.%N); { $(2); } > $(ECO_WORK)/$(1).log 2>&1; status=
 	grep -h '^eco: ' $(ECO_WORK)/$(1).log; \
 	test $$status -eq 0 || { grep -v '^eco: ' $(ECO_WORK)/$(1).log | tail -20; exit 1; }
 
-.PHONY: eco eco-trial eco-move eco-refuse eco-slack eco-clock-tree
+.PHONY: eco eco-trial eco-move eco-refuse eco-refuse-tie eco-slack eco-clock-tree
 eco:
 	test -n "$(ECO_PATCH)" -a "$(FLOW_VARIANT)" != base
 	test -f $(ECO_START) || { echo "eco: no start DEF $(ECO_START), make finish first"; exit 1; }
 	rm -rf $(ECO_WORK) $(FLOW_RESULTS) $(FLOW_OBJECTS) $(ECO_LOGS)
 	mkdir -p $(ECO_WORK)
-	@$(call eco_step,apply,python3 flow/eco.py apply $(ECO_START) $(ECO_PATCH) $(ECO_WORK) --lef $(FLOW_LEFS))
+	@$(call eco_step,apply,python3 flow/eco.py apply $(ECO_START) $(ECO_PATCH) $(ECO_WORK) --lef $(FLOW_LEFS) \
+	  --clock-rule $(ECO_CLOCK_RULE))
 	@$(call eco_step,route,LEF_FILES="$(FLOW_LEFS)" ECO_SCRATCH_DEF=$(ECO_WORK)/scratch.def \
 	  ECO_ROUTED_DEF=$(ECO_WORK)/routed.def ECO_WORK=$(ECO_WORK) ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
 	  FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
@@ -283,6 +307,8 @@ eco:
 	@$(call eco_step,splice,python3 flow/eco.py splice $(ECO_WORK) $(ECO_WORK)/routed.def $(FLOW_RESULTS)/6_final.def)
 	@$(call eco_step,compare,python3 flow/eco.py compare $(ECO_START) $(FLOW_RESULTS)/6_final.def \
 	  --touched $(ECO_WORK)/touched.txt --out $(ECO_WORK)/rerouted.tsv --hold)
+	@$(call eco_step,spacing,python3 flow/eco.py spacing $(FLOW_RESULTS)/6_final.def \
+	  --touched $(ECO_WORK)/touched.txt --lef $(FLOW_LEFS))
 	@$(call eco_step,netlist,LEF_FILES="$(FLOW_LEFS)" STAGE_DEF=$(FLOW_RESULTS)/6_final.def \
 	  STAGE_NETLIST=$(FLOW_RESULTS)/6_final.v $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) flow/eco_netlist.tcl)
 	@$(call eco_step,sealring,$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py \
@@ -317,6 +343,18 @@ eco-refuse:
 	test ! -e build/eco/eco_refuse/routed.def
 	@echo "eco: the start check refused $(ECO_REFUSE_START)"
 
+# Every spare tie net keeps one load: a patch that uses the flop and the
+# xor of group cfg3 leaves spare_cfg3_lo1 with its tie cell alone, and
+# apply must refuse it with exit status 1.
+eco-refuse-tie:
+	! $(MAKE) --no-print-directory eco FLOW_VARIANT=eco_refuse_tie ECO_PATCH=tests/cases/eco/empty_tie.eco \
+	  THREADS=$(ECO_THREADS)
+	grep -q '^apply .* exit 1$$' build/eco/eco_refuse_tie/times.txt
+	grep -q '^eco: refused: spare tie net spare_cfg3_lo1 would keep its tie cell alone (spare_cfg3_tielo1)' \
+	  build/eco/eco_refuse_tie/apply.log
+	test ! -e build/eco/eco_refuse_tie/routed.def
+	@echo "eco: the tie rule refused tests/cases/eco/empty_tie.eco"
+
 # Setup and hold slack of the two-pin nets beside each spare group, in
 # each mode, from a sign-off run's SPEF, to choose where a patch goes
 ECO_SPEF_DIR ?= build/signoff/aucuba/parasitics
@@ -342,3 +380,34 @@ eco-clock-tree:
 	ls $(ECO_SIGNOFF)/parasitics/slow*.spef $(ECO_SIGNOFF)/parasitics/fast*.spef
 	$(MAKE) --no-print-directory clock-tree CLOCK_DEF=$(FLOW_RESULTS)/6_final.def \
 	  CLOCK_SPEF_DIR=$(ECO_SIGNOFF)/parasitics CLOCK_REPORT_DIR=$(ECO_WORK)/clock_tree
+
+# The project's own checks on a variant's final layout, with the spares
+# that its patch puts to use: routed utilization and spares, TM2.bR, the
+# scan view and the shift simulation, and the clock trees. The clock tree
+# check takes the variant's sign-off SPEF where there is one, and an
+# estimate from placement before.
+#   make variant-checks FLOW_VARIANT=NAME ECO_PATCH=PATCH
+VARIANT = $(FLOW_RESULTS)/6_final
+VARIANT_SCAN = $(ECO_WORK)/scan
+.PHONY: variant-checks variant-files variant-routed variant-tm2-spacing variant-scan-shift variant-clock-tree
+variant-checks: variant-routed variant-tm2-spacing variant-scan-shift variant-clock-tree
+
+variant-files:
+	test -n "$(ECO_PATCH)" -a "$(FLOW_VARIANT)" != base
+	ls $(ECO_PATCH) $(VARIANT).def $(VARIANT).v $(VARIANT).gds
+
+variant-routed: variant-files
+	$(MAKE) --no-print-directory check-routed FINAL=$(VARIANT) ECO_PATCH=$(ECO_PATCH)
+
+variant-tm2-spacing: variant-files
+	$(MAKE) --no-print-directory tm2-spacing FINAL=$(VARIANT)
+
+variant-scan-shift: variant-files
+	mkdir -p $(VARIANT_SCAN)
+	set -o pipefail; python3 scripts/scan_chains.py $(VARIANT).v $(VARIANT_SCAN) --lef $(FLOW_LEFS) \
+	  --stitch-log $(STITCH_LOG) --patch $(ECO_PATCH) | tee $(VARIANT_SCAN)/scan_chains.log
+	ECO_PATCH=$(ECO_PATCH) THREADS=4 scripts/scan_shift.sh $(VARIANT).v $(VARIANT_SCAN)/shift
+
+variant-clock-tree: variant-files
+	$(MAKE) --no-print-directory clock-tree CLOCK_DEF=$(VARIANT).def CLOCK_SPEF_DIR=$(ECO_SIGNOFF)/parasitics \
+	  CLOCK_REPORT_DIR=$(ECO_WORK)/clock_tree
