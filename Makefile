@@ -47,14 +47,16 @@ FINAL = build/flow/results/ihp-sg13g2/aucuba/base/6_final
 
 all: finish
 
-# The whole sign-off of both levels, the readout pad views and the chip's
-# final layout, and the project's own checks
+# The whole sign-off of both levels and of the release 1.3 fix, with the
+# project's own checks on the base layout and on the fix's
 IO_CONFIG = signoff/aucuba_io.toml
-signoff: finish
+signoff: finish fix
 	signoff run $(IO_CONFIG) -j 3 --out build/signoff/aucuba_io > build/signoff_aucuba_io.log 2>&1 & io_run=$$!; \
 	  signoff run $(CONFIG) -j $(THREADS) --out build/signoff/aucuba; verdict=$$?; \
 	  wait $$io_run; io=$$?; cat build/signoff_aucuba_io.log; \
-	  $(MAKE) own-checks bench-4state; own=$$?; test $$io -eq 0 -a $$verdict -eq 0 -a $$own -eq 0
+	  $(MAKE) own-checks bench-4state; own=$$?; \
+	  $(MAKE) fix-signoff; fix=$$?; $(MAKE) fix-checks; fix_own=$$?; \
+	  test $$io -eq 0 -a $$verdict -eq 0 -a $$own -eq 0 -a $$fix -eq 0 -a $$fix_own -eq 0
 
 # Readout pad views: sg13g2_IOPadTriOut30mA characterized at the chip's
 # corners into pad/lib, and the same grid with the diode models' breakdown
@@ -72,24 +74,27 @@ pad-diagnostic:
 pad-diode-step:
 	pad/diode_step.sh build/pad_char/diode_step
 
-# Hand-off views of the final layout, read back by the tools that use them.
-# SPEF, IR maps and activity come from the sign-off run of that layout.
+# Hand-off views of the released layout (the release 1.3 fix), read back
+# by the tools that use them. SPEF, IR maps and activity come from the
+# sign-off run of that layout.
 VIEWS = build/views
-SIGNOFF_RUN ?= build/signoff/aucuba
+VIEW_FINAL ?= build/flow/results/ihp-sg13g2/aucuba/readback_lost/6_final
+VIEW_PATCH ?= eco/readback_lost/netlist.eco
+SIGNOFF_RUN ?= build/signoff/aucuba_fix
 STITCH_LOG = build/flow/logs/ihp-sg13g2/aucuba/base/3_3_place_gp.log
 TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
            $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
            $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 IR_MAPS = scripts/ir_maps.py
-views: finish
+views: fix
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/ir
-	cp $(FINAL).gds $(VIEWS)/aucuba_chip.gds
-	cp $(FINAL).v $(VIEWS)/aucuba_chip.v
+	cp $(VIEW_FINAL).gds $(VIEWS)/aucuba_chip.gds
+	cp $(VIEW_FINAL).v $(VIEWS)/aucuba_chip.v
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	set -o pipefail; python3 scripts/scan_chains.py $(FINAL).v $(VIEWS) --lef $(FLOW_LEFS) \
-	  $(if $(SCAN_LENGTHS),--expect $(SCAN_LENGTHS),--stitch-log $(STITCH_LOG)) | tee $(VIEWS)/scan_chains.log
-	python3 scripts/pinout.py $(FINAL).def doc/pinout.rst $(VIEWS)/pinout.csv --lef $(FLOW_LEFS) \
+	set -o pipefail; python3 scripts/scan_chains.py $(VIEW_FINAL).v $(VIEWS) --lef $(FLOW_LEFS) \
+	  $(if $(SCAN_LENGTHS),--expect $(SCAN_LENGTHS),--stitch-log $(STITCH_LOG)) $(if $(VIEW_PATCH),--patch $(VIEW_PATCH)) | tee $(VIEWS)/scan_chains.log
+	python3 scripts/pinout.py $(VIEW_FINAL).def doc/pinout.rst $(VIEWS)/pinout.csv --lef $(FLOW_LEFS) \
 	  --chains $(VIEWS)/scan_chains_summary.csv --shift-sdc constraints/shift.sdc
 	cp $(SIGNOFF_RUN)/report.json $(VIEWS)/signoff_report.json
 	cp $(SIGNOFF_RUN)/parasitics/*.spef $(VIEWS)/
@@ -99,17 +104,19 @@ views: finish
 	$(call write_view,slow_1p08V_125C,$(SLOW_LIBS),1)
 	$(call write_view,typ_1p20V_25C,$(TYP_LIBS),0)
 	$(call write_view,fast_1p32V_m40C,$(FAST_LIBS),0)
-	scripts/read_views.sh $(VIEWS) $(FINAL).def
+	scripts/read_views.sh $(VIEWS) $(VIEW_FINAL).def
 
-write_view = DEF=$(FINAL).def LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(2)" SPEF=$(VIEWS)/$(1).spef \
+write_view = DEF=$(VIEW_FINAL).def LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(2)" SPEF=$(VIEWS)/$(1).spef \
 	SDC=constraints/func.sdc CORNER=$(1) VIEW_DIR=$(VIEWS) WRITE_LEF=$(3) \
 	openroad -exit -no_init -threads 1 flow/write_views.tcl > $(VIEWS)/$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS)/$(1).log; exit 1; }
 
-# Layout picture of the final database, with the main units in colour
+# Layout picture of the released layout, with the main units in colour and
+# the spares that the fix uses marked
 layout-image:
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_picture.py -rd scripts=$(abspath scripts) \
-	  -rd def_file=$(FINAL).def -rd netlist_file=$(FINAL).v -rd lefs="$(FLOW_LEFS)" \
+	  -rd def_file=$(VIEW_FINAL).def -rd netlist_file=$(VIEW_FINAL).v -rd lefs="$(FLOW_LEFS)" \
+	  $(if $(VIEW_PATCH),-rd patch_file=$(VIEW_PATCH)) \
 	  -rd image_file=$(abspath runs/layout.png) > build/layout_image.log 2>&1 \
 	  || { tail -20 build/layout_image.log; exit 1; }
 	klayout -zz -rd image_file=$(abspath runs/layout.png) -r flow/palette_image.py
@@ -117,7 +124,7 @@ layout-image:
 
 # Power-virus evidence, power by unit, IR hot spots and maps, and the
 # three corners, from a sign-off run's folder
-POWER_RUN ?= build/signoff/aucuba
+POWER_RUN ?= build/signoff/aucuba_fix
 POWER_DIR ?= build/power_virus
 .PHONY: power-virus
 power-virus:

@@ -34,3 +34,28 @@ fix-mutants: fix-sources
 # Every run of the fix's testbench in the four-state simulator
 fix-bench-4state: fix-sources
 	tools/bench_4state.sh eco/$(FIX)/design.json $(FIX_DIR)/bench_4state
+
+# The fix's layout: the netlist patch on release 1.2's routed DEF, whose
+# component hash the ECO stage checks first
+FIX_PATCH = eco/$(FIX)/netlist.eco
+FIX_LAYOUT = build/eco/$(FIX).done
+FIX_SIGNOFF = build/signoff/aucuba_fix
+
+$(FIX_LAYOUT).inputs: finish FORCE
+	$(call write_stamp,$(FIX_PATCH) $(FINAL).def flow/eco.py flow/eco_route.tcl flow/eco_netlist.tcl \
+	  flow/fastroute.tcl flow/fill.py)
+
+$(FIX_LAYOUT): $(FIX_LAYOUT).inputs
+	$(MAKE) --no-print-directory eco FLOW_VARIANT=$(FIX) ECO_PATCH=$(FIX_PATCH)
+	touch $@
+
+.PHONY: fix fix-signoff fix-checks
+fix: $(FIX_LAYOUT) fix-synth
+
+# The fix's whole sign-off, and the project's own checks on its layout
+fix-signoff: fix
+	signoff run $(FIX_CONFIG) -j $(THREADS) --out $(FIX_SIGNOFF)
+
+fix-checks: fix
+	$(MAKE) --no-print-directory variant-checks FLOW_VARIANT=$(FIX) ECO_PATCH=$(FIX_PATCH) ECO_SIGNOFF=$(FIX_SIGNOFF)
+	$(MAKE) --no-print-directory fix-bench-4state

@@ -1,6 +1,7 @@
 # Picture of the routed chip with its main units in colour (run by klayout -z)
 #   QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_picture.py
 #     -rd scripts=DIR -rd def_file=DEF -rd netlist_file=V -rd lefs="LEF ..." -rd image_file=PNG
+#     [-rd patch_file=ECO]   marks the spares that a metal-only patch uses
 import sys
 from collections import Counter
 
@@ -12,7 +13,7 @@ from layout_db import Def, Netlist, read_lef  # noqa: E402
 
 SIZE = 800
 MARGIN = 20
-LEGEND_HEIGHT = 150
+LEGEND_HEIGHT = 170
 
 # Units by instance path, each with its legend entry and colour
 UNITS = [
@@ -28,6 +29,7 @@ UNITS = [
 ]
 OTHER_LOGIC = (120, 120, 125)
 SPARE = (0, 255, 240)
+USED_SPARE = (255, 40, 40)
 TABLES = {
     "u_ped": ("pedestal table (SRAM)", (200, 60, 60)),
     "u_thr": ("threshold table (SRAM)", (150, 80, 210)),
@@ -200,10 +202,27 @@ for boxes in spares.values():
     painter.setBrush(pya.QBrush())
     painter.drawEllipse(pya.QPointF(x, y), 7, 7)
 
+# Spares that a patch puts to use, each ringed in its own colour
+used = set()
+patch = globals().get("patch_file", "")
+if patch:
+    with open(patch) as file:
+        used = {line.split()[1] for line in file if line.split()[:1] == ["spare"]}
+used_boxes = [(name, layout.box(name, macros)) for name in sorted(used) if name in layout.components]
+if len(used_boxes) != len(used):
+    raise SystemExit(f"{patch} names {len(used)} spares, {len(used_boxes)} found in the layout")
+painter.setPen(pen(pya.QColor(*USED_SPARE), 2.0))
+for name, box in used_boxes:
+    painter.fillRect(rectangle(box), pya.QColor(*USED_SPARE))
+    x, y = pixel((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    painter.drawEllipse(pya.QPointF(x, y), 10, 10)
+
 # Legend
 entries = [(label, colour) for _, label, colour in UNITS]
 entries += [("other logic", OTHER_LOGIC)]
 entries += [(f"spare cells, {len(spares)} groups", SPARE)]
+if used_boxes:
+    entries += [(f"spares used by the patch, {len(used_boxes)}", USED_SPARE)]
 entries += sorted({(label, colour) for label, colour in TABLES.values()}, reverse=True)
 entries += [(f"{net} grid, TopMetal1, TopMetal2, Metal5", colour[:3]) for net, colour in RAILS.items()]
 painter.setFont(pya.QFont("DejaVu Sans", 9))
@@ -223,4 +242,5 @@ painter.end()
 image.save(image_file)  # noqa: F821
 print(f"LAYOUT PICTURE: {image.width()} x {image.height()} px, "
       f"{sum(1 for label in labels.values() if label)} of {len(labels)} cells in a block, "
-      f"{sum(len(boxes) for boxes in spares.values())} spare cells in {len(spares)} groups")
+      f"{sum(len(boxes) for boxes in spares.values())} spare cells in {len(spares)} groups, "
+      f"{len(used_boxes)} marked as used")
