@@ -238,7 +238,6 @@ checks-refuse:
 	scripts/sram_model_check.sh tests/cases/sram_models/mask_ignored.patch > build/refuse_sram_models.log 2>&1; \
 	  test $$? -eq 1 && grep -q "^FAIL RM_IHPSG13_1P_256x16_c2_bm_bist: 50000 cycles, [1-9][0-9]* mismatches" build/refuse_sram_models.log
 	$(MAKE) pad-compare-refuse
-	$(MAKE) eco-refuse-tie
 
 # The comparison of a pad view with the kit's: the kit's own view passes,
 # a pad pin of 0.1 pF and disable arcs 30% fast fail

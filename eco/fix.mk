@@ -56,6 +56,9 @@ fix: $(FIX_LAYOUT) fix-synth
 fix-signoff: fix
 	signoff run $(FIX_CONFIG) -j $(THREADS) --out $(FIX_SIGNOFF)
 
+# The tie rule's refusal case needs the routed base DEF, so it runs here
+# rather than with the refusal checks of CI.
 fix-checks: fix
 	$(MAKE) --no-print-directory variant-checks FLOW_VARIANT=$(FIX) ECO_PATCH=$(FIX_PATCH) ECO_SIGNOFF=$(FIX_SIGNOFF)
 	$(MAKE) --no-print-directory fix-bench-4state
+	$(MAKE) --no-print-directory eco-refuse-tie
