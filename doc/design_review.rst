@@ -414,3 +414,114 @@ run that covers it on the layout of release 1.2.
      - Run eco_trial: the stage's comparison, the frozen figure
        nets_rerouted, the sign-off clocks check and the project's clock
        tree check on the variant.
+
+Review of the read-back lost fix
+================================
+
+Release 1.3 adds the read-back lost flag and VERSION 0x0A52 in metal alone,
+on the spare cells of release 1.2 (*Aucuba-SPP interface*, Changes in
+release 1.3, and *Aucuba-SPP design plan*, Read-back lost fix). Rows R21 to
+R25 are the hazards that the fix was planned against. The change and its
+RTL patch were then given to a reviewer with the requirements and the plan
+alone, before the netlist patch was written. Rows R26 to R30 are what that
+review found, with the fix that followed. Each row names the test or run
+that covers it on the fix's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - A fix run under a file that includes the chip's configuration keeps
+       logic and compares against the base synthesis, RTL and testbench,
+       and setting those again is refused.
+     - major
+     - The chip's implementation settings moved into an include that sets
+       no design, files or frozen layout. The fix has its own sign-off
+       file with its own design description, synthesis and frozen table.
+     - The fix's own sign-off file and its full run (release_1_3).
+   * - R22
+     - A flop off every chain breaks full scan unseen, since spares are
+       counted apart. A flop on chain 1 or 3 unbalances the chains, and a
+       ninth load on a clock leaf, scan_en group or reset net fails
+       fanout.
+     - major
+     - The flag's flop is stitched at the end of chain 2 (2,618 flops, now
+       2,619 like chains 1 and 3). Its clock leaf had 7 loads and its
+       reset net 6, and the full scan_en net gave a load to a spare
+       buffer.
+     - The scan check and scan shift on the fix's netlist, and the
+       electrical check of the full run.
+   * - R23
+     - Cases that only read the flag with room in the queue pass with the
+       fill and BIST exemption left out or applied to register reads too,
+       and the base cases still expect 0x0A51.
+     - major
+     - Every flag case first leaves four records waiting with tok_in low.
+       The cases are generated again from the patched model.
+     - The fix's bench on the patched RTL and on the fix's netlist
+       (gatesim), and the ten faults of the new logic.
+   * - R24
+     - The stage stops when a used spare empties its tie net.
+     - minor
+     - Every tie net keeps at least one load. The stage refuses a patch
+       that would leave a tie cell alone on its net.
+     - ``make eco-refuse-tie``, in the fix's own checks of ``make
+       signoff``.
+   * - R25
+     - The new paths from the sys domain need hold through the
+       inter-clock uncertainty, which spares give only in small steps.
+     - major
+     - The hold of each new endpoint was budgeted from the release's
+       sign-off SPEF before the patch. The table decode is taken behind
+       its existing hold delay cell, and no spare delay was needed.
+     - Slack at the fast corner in both modes (run readback_lost_fix).
+   * - R26
+     - The patched RTL alone fails the bench, since the model still
+       expects VERSION 0x0A51. The config case already drops a read with
+       four waiting but never reads 0x003 afterwards, so a flag stuck at
+       0 would pass.
+     - major
+     - Model and case generator patched with the RTL, and cases that read
+       0x003 after each drop.
+     - The fix's bench, and the faults set_stuck_0 and read_stuck_0.
+   * - R27
+     - The project's scan and floorplan checks stop on a spare flop that
+       sits on a chain, and the scan shift bench counts it apart from
+       the chain it is on.
+     - major
+     - The checks read the used spares from the patch, so a used flop may
+       be clocked and on a chain, and an unused one still fails.
+     - The checks on the fix's layout, and the refusal case with a
+       clocked unused spare.
+   * - R28
+     - "A register read" leaves reads of unused addresses and of
+       coefficients at or above FIR_TAPS open, although each queues a
+       record of 0 and so can be lost.
+     - minor
+     - The interface states that a read of any address outside the two
+       tables sets the flag when it is dropped.
+     - No case of its own. The RTL and the model set the flag for every
+       read outside the tables by one term.
+   * - R29
+     - The specification does not say at which edge a record stops
+       counting as waiting, so a bench cannot predict the flag for a read
+       at that edge.
+     - minor
+     - The interface states that a record stops counting at the edge that
+       puts its first byte on out_data.
+     - No case at that exact edge. The cases drop reads well before a
+       turn.
+   * - R30
+     - The rules leave open what the resets do to the flag, and whether a
+       queued read of 0x003 whose record is then discarded has cleared it.
+     - minor
+     - The interface states that discarded records never set the flag and
+       that such a read has cleared it.
+     - The resets cases (both seeds) and the faults
+       cleared_by_sys_reset and kept_through_core_reset.

@@ -1020,15 +1020,218 @@ start. It moves no cell, adds no fill, diode or buffer, and writes a new
 flow variant with its own DEF, netlist and GDS. The metal fill of the
 GDS is made again as for the release.
 
-The variant is signed off by ``signoff/aucuba_eco.toml``, which includes
-the chip's configuration, with ``-D variant=NAME`` to point it at the
-variant's layout. Its name is ``aucuba_eco-NAME``, and its pending rows
-are keyed ``aucuba_eco:CHECK:ITEM`` so that they hold for every variant.
-Its ``[frozen]`` section takes the release's routed DEF as start and
-keeps base_layers, placement, pins, pin_order, outline and logic (logic
-only for a patch that keeps the function), and the top metals. A
-functional patch drops logic from the list and gives the resynthesized
-netlist to the equivalence check.
+A variant that keeps the function is signed off by
+``signoff/aucuba_eco.toml``, which includes the chip's configuration, with
+``-D variant=NAME`` to point it at the variant's layout. Its name is
+``aucuba_eco-NAME``, and its pending rows are keyed
+``aucuba_eco:CHECK:ITEM`` so that they hold for every variant. Its
+``[frozen]`` section takes the release's routed DEF as start and keeps
+base_layers, placement, pins, pin_order, outline, logic and the top
+metals.
+
+A functional fix cannot use that file, because it compares against the
+base's RTL, testbench and synthesis, and the command refuses a file that
+sets them again. The chip's implementation settings (views, corners,
+modes, crossings, scan and power) therefore stand in
+``signoff/aucuba_impl.toml``, which sets no design, files or frozen
+layout. The chip's file and each fix's file include it. A fix's file has
+its own design description, with the patched RTL, testbench, model and
+cases, its resynthesized netlist as the reference of the equivalence
+check, and a ``[frozen]`` section without logic.
+
+Read-back lost fix
+------------------
+
+Release 1.3 adds the read-back lost flag, bit [10] of 0x003, and reads
+VERSION as 0x0A52 (*Aucuba-SPP interface*, Changes in release 1.3). It is
+made in metal alone on the release 1.2 base layers. The RTL, model and
+testbench changes are patches in ``eco/readback_lost/``, and ``make
+fix-sources`` applies them to copies in ``build/fix/readback_lost/``,
+so that the frozen sources still rebuild release 1.2 with its component
+hash.
+
+A synthesis of the patched RTL was compared with the base netlist. Four
+registers change their next state: the new flag, and stage_word bits 0, 1
+and 10 of the read-back stage (VERSION bits 0 and 1, and bit 10 of the
+0x003 value). We mapped the new terms by hand onto spare cells of groups
+cmd, cfg, cfg2 and cfg3, next to the register file, and took each input
+from a net of the routed base netlist that already carries the term. The
+nets were found by simulating the base netlist's logic on random and
+address-biased states and matching each net against the term. The
+equivalence check then proved the result. One first pick,
+``_05797_``, had matched the decode of a queued 0x003 read in every
+sample, but also held the BIST running term of bit 9. The check
+failed stage_word[10] on it, and ``_05791_``, the same decode without
+that term, replaced it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - spare
+     - function
+     - inputs
+   * - spare_cmd_mux
+     - read & queue full (eco_read_full)
+     - A0 tied low, A1 ``_01022_`` (queue full), S ``_05522_`` (read op)
+   * - spare_cmd_nand
+     - not (cmd_valid & read & full)
+     - ``u_core.u_cfg.cmd_valid``, eco_read_full
+   * - spare_cmd_aoi
+     - set = not (table & lock) & cmd_valid & read & full
+     - A1 ``net17438`` (table decode behind hold17453), A2 ``_21481_``
+       (fill or BIST), B1 eco_lost_drop_n
+   * - spare_cfg3_nand
+     - not clear = not (register read queued & address 0x003)
+     - ``_05525_`` (register read queued), ``_05613_`` (address 0x003)
+   * - spare_cfg3_aoi
+     - not next = not (flag & not clear | set)
+     - eco_read_lost, eco_lost_clear_n, eco_lost_set
+   * - spare_cfg3_inv0
+     - next state
+     - eco_lost_next_n
+   * - spare_cfg3_flop
+     - the flag (eco_read_lost)
+     - D eco_lost_next, CLK ``clknet_leaf_21__00236_``, RESET_B
+       ``net13944``, SCE eco_scan_en, SCD the last flop of chain 2
+   * - spare_cfg3_buf
+     - scan enable for stage_word[10] and the flag
+     - ``scan_en_tree_0_679_out``
+   * - spare_cfg_mux
+     - stage_word[10] D: the flag while a queued 0x003 read loads the
+       stage, else the old term
+     - A0 ``_05803_``, A1 eco_read_lost, S ``_05791_``
+   * - spare_cfg3_nor
+     - a queued read of 0x000 while sys_up (eco_version_read)
+     - ``_05575_``, ``_05616_`` (address not 0x000)
+   * - spare_cfg2_mux
+     - stage_word[0] D: 0 for VERSION, else the old term
+     - A0 ``_05629_``, A1 tied low, S eco_version_read
+   * - spare_cfg2_nor, spare_cfg2_inv0
+     - stage_word[1] D: 1 for VERSION, else the old term
+     - ``_05658_``, eco_version_read
+
+The flag's clear, like the RTL's, does not depend on sys_up, but the
+stage only loads while sys_up is high, so the terms into stage_word come
+from the stage's own load decode, which holds sys_up. Equivalence is then
+exact in every state, reachable or not.
+
+Every tapped net stays within the fanout limit of 8. Loads before and
+after, counted in the base and the fix's DEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 15 25
+
+   * - net
+     - before
+     - after
+     - note
+   * - ``_01022_`` (queue full)
+     - 2
+     - 3
+     -
+   * - ``_05522_`` (read op)
+     - 3
+     - 4
+     -
+   * - ``u_core.u_cfg.cmd_valid``
+     - 5
+     - 6
+     -
+   * - ``net17438`` (table decode, delayed)
+     - 2
+     - 3
+     -
+   * - ``_21481_`` (fill or BIST)
+     - 1
+     - 2
+     -
+   * - ``_05525_`` (register read queued)
+     - 6
+     - 7
+     -
+   * - ``_05613_`` (address 0x003)
+     - 3
+     - 4
+     -
+   * - ``_05791_`` (queued 0x003 read, sys_up)
+     - 2
+     - 3
+     -
+   * - ``_05575_`` (no queued register read, or sys_up low)
+     - 2
+     - 3
+     -
+   * - ``_05616_`` (address not 0x000)
+     - 2
+     - 3
+     -
+   * - ``clknet_leaf_21__00236_`` (core_clk leaf, ungated)
+     - 7
+     - 8
+     - clock leaf with room
+   * - ``net13944`` (core reset after the test bypass)
+     - 6
+     - 7
+     - reset net with room
+   * - ``scan_en_tree_0_679_out``
+     - 8
+     - 8
+     - stage_word[10]'s scan enable moved behind spare_cfg3_buf, which
+       also drives the flag's (2 loads)
+   * - last flop of chain 2, Q
+     - 3
+     - 3
+     - the scan-out mux moved to the flag's Q, the flag's SCD added
+   * - ``_05803_``, ``_05629_``, ``_05658_`` (old D terms)
+     - 1
+     - 1
+     - moved from the flop to the spare
+
+The flag's flop is clocked from an ungated core_clk leaf with a leaf
+latency equal to stage_word's (0.955 ns against 0.955 ns at the fast
+corner), and joins the end of chain 2, which then holds 2,619 flops like
+chains 1 and 3. Every tie net keeps at least one load, since the stage
+refuses a patch that would leave a tie cell alone (tie nets after the
+patch hold 2 to 8 pins).
+
+Hold was budgeted before the patch from the release's sign-off SPEF at the
+fast corner in functional mode. A term launched by sys_clk must reach a
+core_clk flop no earlier than its clock's late arrival (1.06 ns) plus the
+0.35 ns inter-clock uncertainty less the flop's 0.10 ns hold time, about
+1.31 ns. The table decode arrives at 1.25 ns, so it is taken behind its
+existing hold delay cell (1.41 ns). Every other new term arrives at 1.46
+ns or later. A spare inverter pair adds about 0.055 ns at that corner and
+a spare buf_4 about 0.08 ns, and none was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - endpoint
+     - earliest new term
+     - budget slack
+     - signed-off hold slack
+   * - the flag's D
+     - table decode, 1.41 ns
+     - +0.19 ns
+     - +0.311 ns
+   * - stage_word[10] D
+     - ``_05791_``, 1.61 ns
+     - +0.37 ns
+     - +0.556 ns (was +0.419)
+   * - stage_word[0] D
+     - ``_05575_``, 1.55 ns
+     - +0.32 ns
+     - +0.392 ns (was +0.269)
+   * - stage_word[1] D
+     - ``_05575_``, 1.55 ns
+     - +0.30 ns
+     - +0.356 ns (was +0.263)
+
+The signed-off slacks come from run readback_lost_fix (fast corner,
+functional mode). In shift mode the flag's scan input has +0.299 ns.
 
 RTL freeze
 ==========
