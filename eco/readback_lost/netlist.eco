@@ -7,12 +7,14 @@ components 37b408ca5bf86183e1d077daeb58f7403b1fb79faeb2a7a17de32531dd81ef79
 spare spare_cmd_mux
 spare spare_cmd_nand
 spare spare_cmd_aoi
-spare spare_cfg3_nand
-spare spare_cfg3_aoi
-spare spare_cfg3_inv0
+spare spare_cfg_nand
+spare spare_cfg_aoi
+spare spare_cfg_inv0
 spare spare_cfg3_flop
 spare spare_cfg3_buf
-spare spare_cfg_mux
+spare spare_cfg3_oai
+spare spare_cfg3_inv1
+spare spare_cfg3_nand
 spare spare_cfg3_nor
 spare spare_cfg2_mux
 spare spare_cfg2_nor
@@ -43,26 +45,26 @@ connect spare_cmd_aoi Y eco_lost_set
 
 # Clear: a queued read of 0x003
 net eco_lost_clear_n
-disconnect spare_cfg3_nand A
-disconnect spare_cfg3_nand B
-connect spare_cfg3_nand A _05525_
-connect spare_cfg3_nand B _05613_
-connect spare_cfg3_nand Y eco_lost_clear_n
+disconnect spare_cfg_nand A
+disconnect spare_cfg_nand B
+connect spare_cfg_nand A _05525_
+connect spare_cfg_nand B _05613_
+connect spare_cfg_nand Y eco_lost_clear_n
 
 # Flag register
 net eco_lost_next_n
 net eco_lost_next
 net eco_read_lost
-disconnect spare_cfg3_aoi A1
-disconnect spare_cfg3_aoi A2
-disconnect spare_cfg3_aoi B1
-connect spare_cfg3_aoi A1 eco_read_lost
-connect spare_cfg3_aoi A2 eco_lost_clear_n
-connect spare_cfg3_aoi B1 eco_lost_set
-connect spare_cfg3_aoi Y eco_lost_next_n
-disconnect spare_cfg3_inv0 A
-connect spare_cfg3_inv0 A eco_lost_next_n
-connect spare_cfg3_inv0 Y eco_lost_next
+disconnect spare_cfg_aoi A1
+disconnect spare_cfg_aoi A2
+disconnect spare_cfg_aoi B1
+connect spare_cfg_aoi A1 eco_read_lost
+connect spare_cfg_aoi A2 eco_lost_clear_n
+connect spare_cfg_aoi B1 eco_lost_set
+connect spare_cfg_aoi Y eco_lost_next_n
+disconnect spare_cfg_inv0 A
+connect spare_cfg_inv0 A eco_lost_next_n
+connect spare_cfg_inv0 Y eco_lost_next
 disconnect spare_cfg3_flop D
 disconnect spare_cfg3_flop CLK
 disconnect spare_cfg3_flop RESET_B
@@ -86,18 +88,29 @@ connect spare_cfg3_flop SCD u_core.u_pipe1.u_cm.g_line_lane\[1\].g_line_parity\[
 disconnect g_scan_out\[2\].u_mux.u_cell A1
 connect g_scan_out\[2\].u_mux.u_cell A1 eco_read_lost
 
-# Bit 10 of the 0x003 value: the flag takes the place of the old term
-# while a queued read of 0x003 loads the stage (the existing decode net
-# of that load, which also holds sys_up)
+# Bit 10 of the 0x003 value: the flag is ORed into the old term while a
+# queued read of 0x003 loads the stage (the existing decode net of that
+# load, which also holds sys_up). The OAI's two OR inputs take the same
+# net, so it works as a NAND.
+net eco_lost_read_n
+net eco_stage_word10_n
 net eco_stage_word10
-disconnect spare_cfg_mux A0
-disconnect spare_cfg_mux A1
-disconnect spare_cfg_mux S
+disconnect spare_cfg3_oai A1
+disconnect spare_cfg3_oai A2
+disconnect spare_cfg3_oai B1
+connect spare_cfg3_oai A1 _05791_
+connect spare_cfg3_oai A2 _05791_
+connect spare_cfg3_oai B1 eco_read_lost
+connect spare_cfg3_oai Y eco_lost_read_n
+disconnect spare_cfg3_inv1 A
 disconnect u_core.u_cfg.stage_word\[10\]$_DFFE_PN0P_ D
-connect spare_cfg_mux A0 _05803_
-connect spare_cfg_mux A1 eco_read_lost
-connect spare_cfg_mux S _05791_
-connect spare_cfg_mux X eco_stage_word10
+connect spare_cfg3_inv1 A _05803_
+connect spare_cfg3_inv1 Y eco_stage_word10_n
+disconnect spare_cfg3_nand A
+disconnect spare_cfg3_nand B
+connect spare_cfg3_nand A eco_stage_word10_n
+connect spare_cfg3_nand B eco_lost_read_n
+connect spare_cfg3_nand Y eco_stage_word10
 connect u_core.u_cfg.stage_word\[10\]$_DFFE_PN0P_ D eco_stage_word10
 
 # VERSION 0x0A51 to 0x0A52: a queued read of 0x000 clears bit 0 and sets
