@@ -1064,6 +1064,13 @@ sample, but also held the BIST running term of bit 9. The check
 failed stage_word[10] on it, and ``_05791_``, the same decode without
 that term, replaced it.
 
+Bit 10 was first made by the MUX of group cfg, since the router found no
+access to the output of cfg3's MUX. The old term of stage_word[10] then
+ran 430 um through it, and that endpoint's setup slack at the slow corner
+fell from +1.676 ns to +0.239 ns. It is now made beside its flop in
+group cfg3, and the flag's clear and next-state gates moved to group cfg
+so that every tie net of cfg3 keeps a load.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
@@ -1081,13 +1088,13 @@ that term, replaced it.
      - set = not (table & lock) & cmd_valid & read & full
      - A1 ``net17438`` (table decode behind hold17453), A2 ``_21481_``
        (fill or BIST), B1 eco_lost_drop_n
-   * - spare_cfg3_nand
+   * - spare_cfg_nand
      - not clear = not (register read queued & address 0x003)
      - ``_05525_`` (register read queued), ``_05613_`` (address 0x003)
-   * - spare_cfg3_aoi
+   * - spare_cfg_aoi
      - not next = not (flag & not clear | set)
      - eco_read_lost, eco_lost_clear_n, eco_lost_set
-   * - spare_cfg3_inv0
+   * - spare_cfg_inv0
      - next state
      - eco_lost_next_n
    * - spare_cfg3_flop
@@ -1097,10 +1104,12 @@ that term, replaced it.
    * - spare_cfg3_buf
      - scan enable for stage_word[10] and the flag
      - ``scan_en_tree_0_679_out``
-   * - spare_cfg_mux
-     - stage_word[10] D: the flag while a queued 0x003 read loads the
-       stage, else the old term
-     - A0 ``_05803_``, A1 eco_read_lost, S ``_05791_``
+   * - spare_cfg3_oai
+     - not (queued 0x003 read & flag), the OAI's two OR inputs on one net
+     - A1 and A2 ``_05791_``, B1 eco_read_lost
+   * - spare_cfg3_inv1, spare_cfg3_nand
+     - stage_word[10] D: the old term or the flag
+     - ``_05803_``, eco_lost_read_n
    * - spare_cfg3_nor
      - a queued read of 0x000 while sys_up (eco_version_read)
      - ``_05575_``, ``_05616_`` (address not 0x000)
@@ -1157,8 +1166,8 @@ after, counted in the base and the fix's DEF:
      -
    * - ``_05791_`` (queued 0x003 read, sys_up)
      - 2
-     - 3
-     -
+     - 4
+     - two pins of one OAI
    * - ``_05575_`` (no queued register read, or sys_up low)
      - 2
      - 3
@@ -1193,8 +1202,8 @@ The flag's flop is clocked from an ungated core_clk leaf with a leaf
 latency equal to stage_word's (0.955 ns against 0.955 ns at the fast
 corner), and joins the end of chain 2, which then holds 2,619 flops like
 chains 1 and 3. Every tie net keeps at least one load, since the stage
-refuses a patch that would leave a tie cell alone (tie nets after the
-patch hold 2 to 8 pins).
+refuses a patch that would leave a tie cell alone. The tie nets of the
+four groups keep 2 to 7 loads.
 
 Hold was budgeted before the patch from the release's sign-off SPEF at the
 fast corner in functional mode. A term launched by sys_clk must reach a
@@ -1216,11 +1225,11 @@ a spare buf_4 about 0.08 ns, and none was needed.
    * - the flag's D
      - table decode, 1.41 ns
      - +0.19 ns
-     - +0.311 ns
+     - +0.359 ns
    * - stage_word[10] D
      - ``_05791_``, 1.61 ns
      - +0.37 ns
-     - +0.556 ns (was +0.419)
+     - +0.418 ns (was +0.419)
    * - stage_word[0] D
      - ``_05575_``, 1.55 ns
      - +0.32 ns
@@ -1228,10 +1237,15 @@ a spare buf_4 about 0.08 ns, and none was needed.
    * - stage_word[1] D
      - ``_05575_``, 1.55 ns
      - +0.30 ns
-     - +0.356 ns (was +0.263)
+     - +0.357 ns (was +0.263)
 
-The signed-off slacks come from run readback_lost_fix (fast corner,
-functional mode). In shift mode the flag's scan input has +0.299 ns.
+The slacks after the patch are the timer's at each endpoint, with the
+parasitics of the fix's sign-off (record *Read-back lost fix*). In shift
+mode the flag's scan input has +0.299 ns of hold. The new gates cost
+setup slack on the old terms of the three stage_word bits at the slow
+corner: stage_word[0] +1.116 to +0.227 ns, stage_word[1] +1.032 to
++0.230 ns and stage_word[10] +1.676 to +1.166 ns. The chip's worst setup
+path, +0.108 ns, lies elsewhere and is unchanged.
 
 RTL freeze
 ==========
