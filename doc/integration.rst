@@ -201,11 +201,14 @@ its stored events, so the FPGA must keep passing the token. When busy falls,
 a read of BIST_STATUS returns the result as a read-back record in the chip's
 next turn. The tables must then be loaded again before the next trigger.
 
-The layout holds 32 spare flops besides the chains (listed in
-scan_spares.csv). They are held in reset with their clock tied low and
-never change. A later metal-only fix that uses one may put it into a
-chain, and the chain's length in scan_chains_summary.csv then changes
-with that fix.
+The base layers hold 32 spare flops besides the chains. Release 1.3
+puts one of them to use as the read-back lost flag (spare_cfg3_flop) and
+stitches it at the end of chain 2, which then holds 2,619 flops, like
+chains 1 and 3 (chain 0 holds 2,617). The other 31 are listed in
+scan_spares.csv. They are held in reset with their clock tied low and
+never change. Test patterns made for release 1.2 do not fit release 1.3,
+since chain 2 is one flop longer, and software tells the two apart by
+VERSION (0x0A51 and 0x0A52).
 
 Views
 =====
@@ -241,8 +244,8 @@ a sign-off run of another layout, fails the target.
    * - scan chains
      - scan_chains.csv, scan_chains_summary.csv, scan_spares.csv
      - each chain's scan-in and scan-out pad, its length and the order of
-       its flops, for the tester's patterns, and the spare flops, which
-       are on no chain
+       its flops, for the tester's patterns, and the unused spare flops,
+       which are on no chain
    * - parasitics at each corner
      - slow_1p08V_125C.spef, typ_1p20V_25C.spef, fast_1p32V_m40C.spef
      - timing and power of the netlist with its extracted wires

@@ -15,3 +15,5 @@ spare_cells_d,sign-off checks with the area recovery,0.108 (worst of all paths),
 spare_cells,sign-off checks with the output cones kept,0.108 (worst of all paths),not read,0.000,0.081,0,not run,969285,52.3
 release_1_2,sign-off of both levels from a clean checkout,0.108 (worst of all paths),not read,0.000,0.081,0,0,969285,52.3
 eco_trial,sign-off checks of a metal-only ECO on release 1.2,0.108 (worst of all paths),not read,0.000,0.081,0,0,969285,52.3
+readback_lost_fix,whole sign-off of the read-back lost fix on release 1.2's base layers,0.108 (worst of all paths),not read,0.000,0.081,0,0,969285,52.3
+release_1_3,sign-off of the base and the fix from a clean checkout,0.108 (worst of all paths),not read,0.000,0.081,0,0,969285,52.3
