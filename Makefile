@@ -28,7 +28,6 @@ write_stamp = @mkdir -p $(@D) && sha256sum $(1) > $@.new $(if $(2),&& echo '$(2)
 	fi
 
 include tools/tools.mk
-include eco/fix.mk
 
 SRAMS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 FLOW_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -47,16 +46,15 @@ FINAL = build/flow/results/ihp-sg13g2/aucuba/base/6_final
 
 all: finish
 
-# The whole sign-off of both levels and of the release 1.3 fix, with the
-# project's own checks on the base layout and on the fix's
+# The whole sign-off of both levels, with the project's own checks on the
+# final layout
 IO_CONFIG = signoff/aucuba_io.toml
-signoff: finish fix
+signoff: finish
 	signoff run $(IO_CONFIG) -j 3 --out build/signoff/aucuba_io > build/signoff_aucuba_io.log 2>&1 & io_run=$$!; \
 	  signoff run $(CONFIG) -j $(THREADS) --out build/signoff/aucuba; verdict=$$?; \
 	  wait $$io_run; io=$$?; cat build/signoff_aucuba_io.log; \
 	  $(MAKE) own-checks bench-4state; own=$$?; \
-	  $(MAKE) fix-signoff; fix=$$?; $(MAKE) fix-checks; fix_own=$$?; \
-	  test $$io -eq 0 -a $$verdict -eq 0 -a $$own -eq 0 -a $$fix -eq 0 -a $$fix_own -eq 0
+	  test $$io -eq 0 -a $$verdict -eq 0 -a $$own -eq 0
 
 # Readout pad views: sg13g2_IOPadTriOut30mA characterized at the chip's
 # corners into pad/lib, and the same grid with the diode models' breakdown
@@ -74,19 +72,19 @@ pad-diagnostic:
 pad-diode-step:
 	pad/diode_step.sh build/pad_char/diode_step
 
-# Hand-off views of the released layout (the release 1.3 fix), read back
+# Hand-off views of the released layout, read back
 # by the tools that use them. SPEF, IR maps and activity come from the
 # sign-off run of that layout.
 VIEWS = build/views
-VIEW_FINAL ?= build/flow/results/ihp-sg13g2/aucuba/readback_lost/6_final
-VIEW_PATCH ?= eco/readback_lost/netlist.eco
-SIGNOFF_RUN ?= build/signoff/aucuba_fix
+VIEW_FINAL ?= $(FINAL)
+VIEW_PATCH ?=
+SIGNOFF_RUN ?= build/signoff/aucuba
 STITCH_LOG = build/flow/logs/ihp-sg13g2/aucuba/base/3_3_place_gp.log
 TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
            $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
            $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 IR_MAPS = scripts/ir_maps.py
-views: fix
+views: finish
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/ir
 	cp $(VIEW_FINAL).gds $(VIEWS)/aucuba_chip.gds
@@ -112,7 +110,7 @@ write_view = DEF=$(VIEW_FINAL).def LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(2)" SPE
 	  || { tail -20 $(VIEWS)/$(1).log; exit 1; }
 
 # Layout picture of the released layout, with the main units in colour and
-# the spares that the fix uses marked
+# the spares that a patch uses marked, if one is given
 layout-image:
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_picture.py -rd scripts=$(abspath scripts) \
 	  -rd def_file=$(VIEW_FINAL).def -rd netlist_file=$(VIEW_FINAL).v -rd lefs="$(FLOW_LEFS)" \
@@ -124,7 +122,7 @@ layout-image:
 
 # Power-virus evidence, power by unit, IR hot spots and maps, and the
 # three corners, from a sign-off run's folder
-POWER_RUN ?= build/signoff/aucuba_fix
+POWER_RUN ?= build/signoff/aucuba
 POWER_DIR ?= build/power_virus
 .PHONY: power-virus
 power-virus:
@@ -138,6 +136,17 @@ power-virus:
 	scripts/corner_power_ir.sh $(POWER_RUN) $(POWER_DIR)/corners > $(POWER_DIR)/corners.txt
 	python3 scripts/ir_maps.py $(POWER_RUN) $(POWER_DIR)/maps_x1.25 --ir $(POWER_DIR)/corners/typ_x1.25 --title x1.25
 	cat $(POWER_DIR)/virus_activity.txt $(POWER_DIR)/units.txt $(POWER_DIR)/hotspots.txt $(POWER_DIR)/corners.txt
+
+# The cases of the model against release 1.3's, word by word: only VERSION
+# words, the power virus and cases added at a run's end may differ
+CASES_1_3 = tests/fixtures/release_1_3_cases
+.PHONY: compare-cases
+compare-cases:
+	rm -rf build/cases && mkdir -p build/cases
+	python3 -B model/make_cases.py --out build/cases > build/cases/make_cases.log
+	for case in tests/cases/*.hex; do cmp $$case build/cases/$$(basename $$case) || exit 1; done
+	python3 scripts/compare_cases.py $(CASES_1_3) build/cases --old-version 0x0A52 --new-version 0x0B00 \
+	  --changed virus
 
 # Testbench runs on the RTL, through the sign-off command's simulator set-up
 bench:
@@ -237,6 +246,9 @@ checks-refuse:
 	  test $$? -eq 1 && grep -q "^FAIL figure setup_slack_func_slow_1p08V_125C_ns is missing" build/refuse_timing_table.log
 	scripts/sram_model_check.sh tests/cases/sram_models/mask_ignored.patch > build/refuse_sram_models.log 2>&1; \
 	  test $$? -eq 1 && grep -q "^FAIL RM_IHPSG13_1P_256x16_c2_bm_bist: 50000 cycles, [1-9][0-9]* mismatches" build/refuse_sram_models.log
+	python3 scripts/compare_cases.py $(CASES_1_3) tests/cases --old-version 0x0A51 --new-version 0x0B00 \
+	  > build/refuse_compare_cases.log; \
+	  test $$? -eq 1 && grep -q "^config .* FAIL$$" build/refuse_compare_cases.log
 	$(MAKE) pad-compare-refuse
 
 # The comparison of a pad view with the kit's: the kit's own view passes,

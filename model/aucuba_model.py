@@ -12,7 +12,7 @@ GROUP = 32
 ESTIMATE_RANK = 8
 MAX_CLUSTER = 16
 
-VERSION = 0x0A51
+VERSION = 0x0B00
 LATENCY_RESET = 0x0010
 LATENCY_MIN = 4
 
@@ -20,6 +20,7 @@ ADDR_VERSION = 0x000
 ADDR_LATENCY = 0x001
 ADDR_PED_STEP = 0x002
 ADDR_BIST_STATUS = 0x003
+READ_LOST = 0x0400
 ADDR_FIR = 0x010
 ADDR_PEDESTAL = 0x400
 ADDR_THRESHOLD = 0x800
@@ -123,6 +124,7 @@ class Chip:
         self.latency = LATENCY_RESET
         self.ped_step = 0
         self.bist_status = 0
+        self.read_lost = False
         self.fir = [[64 if tap == 0 else 0 for tap in range(self.fir_taps)]
                     for lane in range(LANES)]
 
@@ -132,7 +134,7 @@ class Chip:
             self.tables_undefined()
 
     def reset_sys(self):
-        """Registers and tables keep their contents."""
+        """Registers, the read-back lost flag and tables keep their contents."""
 
     def reset_both(self):
         self.reset_registers()
@@ -154,7 +156,7 @@ class Chip:
         if address == ADDR_PED_STEP:
             return self.ped_step
         if address == ADDR_BIST_STATUS:
-            return self.bist_status
+            return self.bist_status | (READ_LOST if self.read_lost else 0)
         if ADDR_FIR <= address < ADDR_FIR + 8 * LANES:
             lane, tap = divmod(address - ADDR_FIR, 8)
             if tap < self.fir_taps:
@@ -204,9 +206,15 @@ class Chip:
             if not (is_table and table_locked):
                 self.write(address, data)
         elif op == OP_READ:
-            if (is_table and table_locked) or reads_waiting >= 4:
+            if is_table and table_locked:
                 return ('drop',)
-            return ('read', address, self.read(address))
+            if reads_waiting >= 4:
+                self.read_lost = True
+                return ('drop',)
+            value = self.read(address)
+            if address == ADDR_BIST_STATUS:
+                self.read_lost = False
+            return ('read', address, value)
         elif op == OP_FILL:
             if not table_locked:
                 self.fill(address, data)

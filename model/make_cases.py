@@ -425,6 +425,14 @@ def start(case, token=TOKEN_HIGH):
     case.token(token)
 
 
+def hold_four_reads(case):
+    """Four read-back records left waiting, with tok_in held low."""
+    case.token(TOKEN_LOW)
+    case.wait(8)
+    for address in (model.ADDR_VERSION, model.ADDR_LATENCY, model.ADDR_PED_STEP, model.ADDR_FIR):
+        case.read(address)
+
+
 # Runs
 
 def case_frames(fir_taps, seed):
@@ -770,6 +778,44 @@ def case_config(fir_taps, seed):
                     model.ADDR_BIST_STATUS, model.ADDR_FIR, model.ADDR_FIR + 1, model.ADDR_FIR + 25,
                     model.ADDR_THRESHOLD + 8, model.ADDR_PEDESTAL + 300):
         case.read(address)
+        case.quiet()
+
+    # Read-back lost flag. The fourth queued read and reads that are not for
+    # this chip leave it clear.
+    hold_four_reads(case)
+    case.read(model.ADDR_LATENCY, chip_id=CHIP_ID ^ 0x3, expect_drop=True)
+    case.read(model.ADDR_LATENCY, broadcast=1, expect_drop=True)
+    case.read(model.ADDR_LATENCY, bad_parity=True, expect_drop=True)
+    case.token(TOKEN_HIGH)
+    case.quiet()
+    case.read(model.ADDR_BIST_STATUS)
+    case.quiet()
+
+    # A register or table read that finds four waiting sets it. A queued read
+    # of another register keeps it, and the first read of 0x003 clears it.
+    for address in (model.ADDR_LATENCY, model.ADDR_THRESHOLD + 9):
+        hold_four_reads(case)
+        case.read(address, expect_drop=True)
+        case.wait(20)
+        case.token(TOKEN_HIGH)
+        case.quiet()
+        case.read(model.ADDR_VERSION)
+        case.read(model.ADDR_BIST_STATUS)
+        case.read(model.ADDR_BIST_STATUS)
+        case.quiet()
+
+    # During a fill, a table read that finds four waiting leaves it clear and
+    # a register read sets it
+    for address in (model.ADDR_THRESHOLD + 9, model.ADDR_LATENCY):
+        hold_four_reads(case)
+        case.packet(model.OP_FILL, model.ADDR_PEDESTAL, 0x0040)
+        case.read(address, expect_drop=True)
+        case.busy(0, 400)
+        case.table_locked = False
+        case.token(TOKEN_HIGH)
+        case.quiet()
+        case.read(model.ADDR_BIST_STATUS)
+        case.read(model.ADDR_BIST_STATUS)
         case.quiet()
     case.end()
     return case
@@ -1243,6 +1289,20 @@ def case_bist(fir_taps, seed):
     case.read(model.ADDR_BIST_STATUS)
     case.quiet()
 
+    # While a BIST is pending, a table read that finds four read-backs
+    # waiting leaves the read-back lost flag clear and a register read sets it
+    for address in (model.ADDR_PEDESTAL + 9, model.ADDR_LATENCY):
+        hold_four_reads(case)
+        case.bist()
+        case.check_busy(1, 2)
+        case.read(address, expect_drop=True)
+        case.wait(20)
+        case.token(TOKEN_HIGH)
+        case.bist_finished()
+        case.read(model.ADDR_BIST_STATUS)
+        case.read(model.ADDR_BIST_STATUS)
+        case.quiet()
+
     # Each fault sets the flag of its own macro alone, from a core reset
     for macro, kind, address, other, bit in BIST_FAULTS:
         case.reset(RESET_CORE)
@@ -1372,6 +1432,18 @@ def case_resets(fir_taps, seed):
     configure(case, threshold=30, pedestal=0)
     case.trigger(small)
     case.quiet()
+
+    # The read-back lost flag stays through a system reset alone and is
+    # cleared by a core reset
+    for kind in (RESET_SYS, RESET_CORE, RESET_BOTH):
+        hold_four_reads(case)
+        case.read(model.ADDR_PED_STEP, expect_drop=True)
+        case.wait(20)
+        case.reset(kind, length=24)
+        case.busy(0, 40)
+        case.token(TOKEN_HIGH)
+        case.read(model.ADDR_BIST_STATUS)
+        case.quiet()
 
     # Test mode, then back through a reset of both domains
     case.token(TOKEN_LOW)

@@ -24,7 +24,7 @@ step() {
 }
 
 step bench-and-mutants make mutants
-step fix-bench make fix-bench
+step compare-cases make compare-cases
 step bench-4state make bench-4state
 step sram-models make sram-models
 step synth make synth

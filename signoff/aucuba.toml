@@ -10,3 +10,45 @@ variant = "base"
 synth = "build/synth/aucuba_chip.v"
 def = "build/flow/results/ihp-sg13g2/aucuba/$variant/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/aucuba/$variant/6_final.gds"
+
+# Faults of the read-back lost flag, each caught by the testbench
+
+[[fault]]
+patch = "tests/cases/readback_lost_faults/set_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/readback_lost_faults/exemption_left_out.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/readback_lost_faults/exemption_on_register_reads.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/readback_lost_faults/exemption_fill_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/readback_lost_faults/clear_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/readback_lost_faults/clear_on_any_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/readback_lost_faults/read_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/readback_lost_faults/cleared_by_sys_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/readback_lost_faults/kept_through_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/readback_lost_faults/version_0a52.patch"
+fails = "bench"
