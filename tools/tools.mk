@@ -41,21 +41,6 @@ $(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-# Synthesis of the release 1.3 fix's patched RTL copy, which the fix's
-# equivalence check takes as its reference netlist
-FIX_SYNTH_DIR = build/fix/readback_lost/synth
-FIX_SYNTH_NETLIST = $(FIX_SYNTH_DIR)/aucuba_chip.v
-FIX_RTL_GLOB = build/fix/readback_lost/rtl/*.sv
-
-$(FIX_SYNTH_NETLIST).inputs: fix-sources FORCE
-	$(call write_stamp,tools/synth.tcl $(FIX_RTL_GLOB) $(FUNC_SDC))
-
-$(FIX_SYNTH_NETLIST): $(FIX_SYNTH_NETLIST).inputs
-	$(call run_synth,$(FIX_SYNTH_DIR),$$(ls $(FIX_RTL_GLOB) | sort | tr '\n' ' '))
-
-.PHONY: fix-synth
-fix-synth: $(FIX_SYNTH_NETLIST)
-
 # Layout through ORFS, with laypnr in place of openroad. The netlist and
 # SDC go in as the flow's synthesis results, and -o keeps make from
 # running its own synthesis again.
