@@ -148,6 +148,32 @@ compare-cases:
 	python3 scripts/compare_cases.py $(CASES_1_3) build/cases --old-version 0x0A52 --new-version 0x0B00 \
 	  --changed virus
 
+# Power trials before routing. The sign-off's workload run gives the
+# activity of the placed (TRIAL_STAGE=3_place) or clock-tree (4_cts) layout,
+# whose power check then stops for want of routed nets, and the power is
+# taken from placement's wire estimate, by unit.
+TRIAL_STAGE ?= 3_place
+TRIAL_RUN ?= build/trial/$(TRIAL_STAGE)
+TRIAL_WORKLOAD ?= virus
+.PHONY: trial trial-activity trial-power
+trial: trial-activity
+	$(MAKE) --no-print-directory trial-power
+
+trial-activity:
+	mkdir -p $(dir $(TRIAL_RUN))
+	-signoff run signoff/aucuba_trial.toml -D stage=$(TRIAL_STAGE) -D workload=$(TRIAL_WORKLOAD) --only power -j 4 \
+	  --out $(TRIAL_RUN) > $(TRIAL_RUN).log 2>&1
+	grep -q '^BENCH PASS' $(TRIAL_RUN)/activity/run.log
+
+trial-power:
+	LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(TYP_LIBS)" DEF=$(TRIAL_RUN)/layout/final.def SDC=constraints/func.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) STAGE=$(TRIAL_STAGE) ACTIVITY=$(TRIAL_RUN)/activity/activity.tcl \
+	  OUT=$(TRIAL_RUN)/trial_power.tsv openroad -exit -no_init -threads 4 scripts/trial_power.tcl \
+	  > $(TRIAL_RUN)/trial_power.log 2>&1 || { tail -20 $(TRIAL_RUN)/trial_power.log; exit 1; }
+	grep '^ACTIVITY\|^Total' $(TRIAL_RUN)/trial_power.log
+	python3 scripts/power_by_unit.py $(TRIAL_RUN) --power $(TRIAL_RUN)/trial_power.tsv --out $(TRIAL_RUN)/units \
+	  | tee $(TRIAL_RUN)/units.txt
+
 # Testbench runs on the RTL, through the sign-off command's simulator set-up
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench

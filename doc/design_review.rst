@@ -525,3 +525,163 @@ that covers it on the fix's layout.
        that such a read has cleared it.
      - The resets cases (both seeds) and the faults
        cleared_by_sys_reset and kept_through_core_reset.
+
+Review of the power recovery
+============================
+
+Release 2.0 changes the base layers for power (*Aucuba-SPP design plan*,
+Power recovery on new base layers). Each common-mode delay line becomes four
+banks of eight entries written in turn, register groups that are idle most
+of the time get clock gates in place of their enable multiplexers, and the
+power virus gives strips four apart different values. Rows R31 to R38 are
+the hazards that the change was planned against. The change was then given
+to a reviewer with the requirements and the plan alone, before the RTL was
+changed. Rows R39 to R48 are what that review found, with the fix that
+followed. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R31
+     - Banks chosen by strip index leave a group out of order after a
+       drain cut short by a new frame (two triggers 131 sys_clk cycles
+       apart: strips 67 to 95 leave one place off).
+     - critical
+     - A 2-bit count of the line's own pushes, samples and drains alike,
+       picks the written bank and the exit. The engine is order-free.
+     - The bench on the RTL and the netlist. The fault
+       ``bank_from_strip_index`` fails the frames, cmode, refused and token
+       runs, so no further case was needed.
+   * - R32
+     - Bank gates without the test enable leave three banks of each line
+       unclocked in scan shift and break the chains.
+     - critical
+     - Every bank gate is the clock gate wrapper with scan_en as its test
+       enable.
+     - The scan shift simulation through every chain on the final netlist.
+   * - R33
+     - Power compared unlike for like claims a gain the design didn't make.
+     - major
+     - The goal stands on the sign-off's own ``power_mw`` of a whole run.
+       Trials of both releases are taken by one script.
+     - The ``power_mw`` goal in the chip's sign-off file; the trial tables
+       in the record *Power recovery*.
+   * - R34
+     - The selects and gates add 0.2 to 0.3 points against 0.22 left.
+     - major
+     - Area is found in the design and judged at placement, projected to
+       routed.
+     - Area at placement in the record *Power recovery*, and the routed
+       utilization check in ``make signoff``.
+   * - R35
+     - A hand-edited model that drops the fill and BIST exemption agrees
+       with an equally wrong RTL.
+     - major
+     - Release 1.3's patches applied as they are, and the cases compared
+       word by word with release 1.3's.
+     - ``make compare-cases`` (only VERSION words differ) and the ten
+       faults of the flag carried over.
+   * - R36
+     - A tree measure judged at placement shows nothing.
+     - major
+     - Gates, bank count and trees are judged on trials through the clock
+       trees of both releases.
+     - The clock-tree trials in the record *Power recovery*.
+   * - R37
+     - A virus with equal values four strips apart under-states the banked
+       lines' power.
+     - major
+     - A new virus with strips four apart different.
+     - The virus run's toggle table and the power by unit under both
+       viruses on release 2.0's layout.
+   * - R38
+     - The clock tree buffer count moves with placement, so its area can't
+       be counted on.
+     - minor
+     - No area is counted from the trees.
+     - The trials' buffer counts and the routed utilization check; the
+       record *Clock tree growth*.
+   * - R39
+     - Every ADC bit changing on every sample forces code(s+2) = code(s),
+       so no set of ADC codes in strip order can make strips four apart
+       differ. A FIR keeps that period.
+     - major
+     - The ADC codes stay as today's and per-strip pedestals make the
+       values entering the lines differ four strips apart.
+     - ``scripts/virus_properties.py`` on both viruses, and the bank Q
+       toggles in the virus run's toggle table.
+   * - R40
+     - Against release 1.3's own virus, a new virus that changes the data
+       moves release 1.3's line power too, so a comparison across viruses
+       is not like for like.
+     - major
+     - Release 2.0 is also measured under the old virus, and release 1.3's
+       trials are taken under the same script.
+     - The power by unit under both viruses in the record *Power recovery*.
+   * - R41
+     - By estimate the banks save about 8.7 mW, short of the 10.3 mW that
+       the target needs, since the lines' data toggles 0.79 per edge, not
+       0.9.
+     - major
+     - Clock gates on idle register groups add their clock and tree power
+       to the saving, each measured through the clock trees.
+     - The trials through the clock trees and the ``power_mw`` goal.
+   * - R42
+     - The selects as mux4 cells, the gates and the counts add about 9,980
+       um2 (0.36 points, 52.64% against a bound of 52.5%). A gate shared by
+       registers with different write strobes removes no multiplexer.
+     - major
+     - The exit is an AND-OR of the bank tails under the one-hot bank
+       pushes. Gates are placed per register with its own write strobe.
+     - Area at placement and the routed utilization check.
+   * - R43
+     - The ADC capture's registers load in different phases; one gate on
+       "phase not 1" keeps ``smp_valid`` high through phase 1, which makes
+       a phantom sample.
+     - major
+     - One gate per identical enable, with ``smp_valid`` left ungated.
+     - The bench on the RTL and the netlist, and the sign-off's RTL check.
+   * - R44
+     - A gate whose enable leaves out a clear branch (the trigger FIFO's
+       pointers cleared while the core is down) never clocks the clear, so
+       a stale header goes out after a core reset alone.
+     - major
+     - Every synchronous clear or flush is part of its gate's enable.
+     - The resets runs of the bench, and the sign-off's RTL check.
+   * - R45
+     - A register with an asynchronous reset behind a gate that is closed
+       in reset stays X in a four-state simulation that starts in reset,
+       and the X reaches busy.
+     - minor
+     - The domain's reset is part of each new gate's enable, as the
+       register file's gate already has it.
+     - The four-state bench.
+   * - R46
+     - Gates on sys_clk sit at the 3:1 crossing and add 0.26 to 0.43 ns to
+       their branch, against a hold budget that carries 0.35 ns of
+       uncertainty.
+     - major
+     - The tree builder balances the gated branches. Hold across the
+       crossing is checked at the fast corner in both modes.
+     - Slack at the fast corner and the clock tree check on the final
+       layout.
+   * - R47
+     - Frame-gap cases added inside an existing run shift every later word
+       and random draw, which defeats the word-by-word comparison.
+     - minor
+     - No case was added, since the existing runs catch the strip-index
+       fault (R31). VERSION words are told apart by their position.
+     - ``make compare-cases``.
+   * - R48
+     - Gating the register file rewrites ``cfg_regs`` and changes the fault
+       patches' context, so a patch fails or lands on the wrong line.
+     - minor
+     - The fault patches are written again against the gated register
+       file and applied without fuzz by the sign-off.
+     - The sign-off's faults check: all eleven faults caught.

@@ -5,6 +5,9 @@
 // group's samples then push the held one out at the input rate, where
 // v = sat12(s - cm) is formed. After a frame's last strip, idle slots keep
 // pushing until both lines are empty, so the last two groups come out too.
+// A line is four banks of eight entries written in turn, so a push clocks
+// one bank only, and the bank being written always holds the oldest entry
+// at its tail.
 module cm_sub (
   input  logic        clk,
   input  logic        rst_n,
@@ -48,10 +51,15 @@ module cm_sub (
   logic        group_half [2][2];
   logic        group_open [2];
 
-  logic        line_clk [2][2];
-  logic [11:0] tail_line_value [2][2];
-  logic [12:0] tail_line_excess [2][2];
-  logic        tail_line_mask [2][2];
+  logic [1:0]  bank_count [2][2];
+  logic [1:0]  line_bank [2][2];
+  logic        bank_push [2][2][4];
+  logic [11:0] bank_tail_value [2][2][4];
+  logic [12:0] bank_tail_excess [2][2][4];
+  logic        bank_tail_mask [2][2][4];
+  logic [11:0] exit_value;
+  logic [12:0] exit_excess;
+  logic        exit_mask;
 
   logic [1:0][1:0][31:0][11:0] group_value;
   logic [1:0][1:0][31:0][12:0] group_excess;
@@ -141,40 +149,78 @@ module cm_sub (
     end
   end
 
-  // Delay lines, clocked only when they move
-  for (genvar lane = 0; lane < 2; lane++) begin : g_line_lane
-    for (genvar parity = 0; parity < 2; parity++) begin : g_line_parity
-      clk_gate u_gate (
-        .clk     (clk),
-        .enable  (push[lane][parity]),
-        .scan_en (scan_en),
-        .gclk    (line_clk[lane][parity])
-      );
-
-      logic [11:0] value [32];
-      logic [12:0] excess [32];
-      logic        mask [32];
-
-      always_ff @(posedge line_clk[lane][parity]) begin
-        value[0] <= in_data;
-        excess[0] <= in_excess;
-        mask[0] <= in_mask;
-        for (int j = 1; j < 32; j++) begin
-          value[j] <= value[j-1];
-          excess[j] <= excess[j-1];
-          mask[j] <= mask[j-1];
+  // Push count of each line, samples and drains alike. It picks the bank
+  // that is written and the bank whose tail leaves. The strip index must not
+  // be used, since a frame that starts after a drain of fewer than four
+  // slots would then leave a bank out of turn. Any start is correct, because
+  // the engine takes all 32 entries at once.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          bank_count[lane][parity] <= '0;
         end
       end
-
-      for (genvar j = 0; j < 32; j++) begin : g_entry
-        assign group_value[lane][parity][j] = value[j];
-        assign group_excess[lane][parity][j] = excess[j];
-        assign group_mask[lane][parity][j] = mask[j];
+    end else if (flush) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          bank_count[lane][parity] <= '0;
+        end
       end
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          if (push[lane][parity]) begin
+            bank_count[lane][parity] <= bank_count[lane][parity] + 2'd1;
+          end
+        end
+      end
+    end
+  end
 
-      assign tail_line_value[lane][parity] = value[31];
-      assign tail_line_excess[lane][parity] = excess[31];
-      assign tail_line_mask[lane][parity] = mask[31];
+  // Delay line banks, each clocked only when it is written
+  for (genvar lane = 0; lane < 2; lane++) begin : g_line_lane
+    for (genvar parity = 0; parity < 2; parity++) begin : g_line_parity
+      assign line_bank[lane][parity] = bank_count[lane][parity];
+
+      for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+        logic        bank_clk;
+        logic [11:0] value [8];
+        logic [12:0] excess [8];
+        logic        mask [8];
+
+        assign bank_push[lane][parity][bank] = push[lane][parity] & (line_bank[lane][parity] == 2'(bank));
+
+        clk_gate u_gate (
+          .clk     (clk),
+          .enable  (bank_push[lane][parity][bank]),
+          .scan_en (scan_en),
+          .gclk    (bank_clk)
+        );
+
+        always_ff @(posedge bank_clk) begin
+          value[0] <= in_data;
+          excess[0] <= in_excess;
+          mask[0] <= in_mask;
+          for (int j = 1; j < 8; j++) begin
+            value[j] <= value[j-1];
+            excess[j] <= excess[j-1];
+            mask[j] <= mask[j-1];
+          end
+        end
+
+        // The engine only counts, compares and sums the 32 entries, so it
+        // takes them in bank order.
+        for (genvar j = 0; j < 8; j++) begin : g_entry
+          assign group_value[lane][parity][8*bank + j] = value[j];
+          assign group_excess[lane][parity][8*bank + j] = excess[j];
+          assign group_mask[lane][parity][8*bank + j] = mask[j];
+        end
+
+        assign bank_tail_value[lane][parity][bank] = value[7];
+        assign bank_tail_excess[lane][parity][bank] = excess[7];
+        assign bank_tail_mask[lane][parity][bank] = mask[7];
+      end
     end
   end
 
@@ -195,10 +241,27 @@ module cm_sub (
     .busy         (engine_busy)
   );
 
-  // Line exit. The lanes push in different phases, so only one line moves in a cycle.
+  // Line exit. The lanes push in different phases, so only one line moves in
+  // a cycle, and the bank it writes holds the line's oldest entry at its
+  // tail. The bank pushes are one-hot, so the exit is an AND-OR of the tails.
   assign exit_lane = push[1][0] | push[1][1];
   assign exit_parity = exit_lane ? push[1][1] : push[0][1];
   assign exit_valid = push[exit_lane][exit_parity] & (remaining[exit_lane][exit_parity] != 6'd0);
+
+  always_comb begin
+    exit_value = '0;
+    exit_excess = '0;
+    exit_mask = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          exit_value = exit_value | ({12{bank_push[lane][parity][bank]}} & bank_tail_value[lane][parity][bank]);
+          exit_excess = exit_excess | ({13{bank_push[lane][parity][bank]}} & bank_tail_excess[lane][parity][bank]);
+          exit_mask = exit_mask | (bank_push[lane][parity][bank] & bank_tail_mask[lane][parity][bank]);
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,9 +280,9 @@ module cm_sub (
   always_ff @(posedge clk) begin
     tail_lane <= exit_lane;
     tail_index <= {group_half[exit_lane][exit_parity], exit_parity, 5'(6'd32 - remaining[exit_lane][exit_parity])};
-    tail_value <= tail_line_value[exit_lane][exit_parity];
-    tail_excess <= tail_line_excess[exit_lane][exit_parity];
-    tail_mask <= tail_line_mask[exit_lane][exit_parity];
+    tail_value <= exit_value;
+    tail_excess <= exit_excess;
+    tail_mask <= exit_mask;
     tail_common_mode <= common_mode[exit_lane][exit_parity];
   end
 

@@ -18,11 +18,13 @@ CONTROL_PINS = {'CLK', 'SCE', 'SCD', 'RESET_B', 'GATE'}
 OUTPUT_PINS = {'Y', 'X', 'Q', 'Q_N', 'GCLK', 'p2c'}
 
 # Clock-gate enables under the virus, as fractions of core_clk cycles.
-# A cm line moves for every other 32-strip group of its lane (40 MS/s), a FIR
+# A cm line moves for every other 32-strip group of its lane (40 MS/s), and
+# each of its four banks on every fourth of those pushes (release 2.0), a FIR
 # history for every sample of its lane, the ring FIFO's storage once per event
 # (one event per 384 core cycles), and the register file never after setup.
 GATE_DUTY = [
     (r'u_cm\.g_line_lane\[\d\]\.g_line_parity\[\d\]\.u_gate', 1 / 6),
+    (r'u_cm\.g_line_lane\[\d\]\.g_line_parity\[\d\]\.g_bank\[\d\]\.u_gate', 1 / 24),
     (r'u_cm\.u_engine\.u_engine_gate', 1.0),
     (r'u_fir\.g_history_gate\[\d\]', 1 / 3),
     (r'u_fir\.u_datapath_gate', 1.0),

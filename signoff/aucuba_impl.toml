@@ -1,6 +1,6 @@
-# Aucuba-SPP implementation settings shared by the chip and its metal fixes:
-# views, corners, modes, crossings, scan and power. Sets no design, files or
-# frozen layout.
+# Aucuba-SPP implementation settings shared by the chip, its trials and its
+# metal-only variants: views, corners, modes, crossings and scan. Sets no
+# design, files, frozen layout or workload.
 include = "signoff/aucuba.limits.toml"
 
 # One board generator, edges aligned at 3:1
@@ -85,11 +85,6 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, on the existing pins"
 
 # Power
-[power]
-workload = "test=virus"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-
 # Scan lockup latches
 [[allow]]
 what = "latch"
