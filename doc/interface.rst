@@ -230,8 +230,8 @@ Address map
    * - 0x000
      - VERSION
      - R
-     - 0x0A52
-     - design version (0x0A51 in release 1.2)
+     - 0x0B00
+     - design version (0x0A52 in release 1.3, 0x0A51 in release 1.2)
    * - 0x001
      - LATENCY
      - RW
@@ -249,7 +249,7 @@ Address map
      - R
      - 0x0000
      - [7:0] fail flag per macro, [8] done, [9] running, [10] read-back
-       lost (from release 1.3)
+       lost
    * - 0x010 + 8 lane + tap
      - FIR_COEF
      - RW
@@ -277,6 +277,50 @@ ped0, thr0, evt0a, evt0b, ped1, thr1, evt1a, evt1b (bit 0 first).
 FIR_TAPS is fixed when the design is built, at 4. Coefficient registers for taps
 at or above it read as 0 and ignore writes.
 
+Read-back lost flag
+-------------------
+
+Bit [10] of 0x003 (BIST_STATUS) is the read-back lost flag, so that a bus
+owner that sends reads faster than its turns drain them can tell a lost
+read-back from a slow one. It follows these rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - rule
+   * - set
+     - by a read for this chip that would otherwise have queued a
+       read-back record and is dropped because four records are waiting.
+       That is a read of any address outside the two tables (unused
+       addresses included) at any time outside a reset, or a table read
+       while no fill or BIST is pending or running. A record stops counting
+       as waiting at the edge that puts its first byte on out_data.
+   * - not set
+     - by a table read dropped while a fill or BIST is pending or running,
+       which leaves no record by rule whatever the queue holds. Nor is it set
+       by a packet that is dropped before it reaches the registers (another
+       chip's read, a broadcast read, a parity error or a reset).
+   * - cleared
+     - by a read of 0x003 that is queued. The record carries the value
+       before the clear, so a loss shows in one record only. A read of 0x003
+       that itself finds four records waiting is dropped and sets the flag.
+   * - core_rst_n
+     - resets it to 0 with the other configuration registers
+   * - sys_rst_n alone
+     - keeps its value, although the waiting read-backs are discarded.
+       Records discarded by either reset do not set it, and a queued read
+       of 0x003 whose record is then discarded has still cleared it.
+   * - write
+     - ignored, as for the rest of 0x003. A BIST start leaves it as it is.
+
+For example, with tok_in held low a bus owner sends five register reads.
+The first four are queued and the fifth is dropped and sets the flag. Once
+a turn has sent the four records, a read of 0x003 returns 0x0400 (with no
+BIST run since the last core reset) and clears the flag, and the next read
+of 0x003 returns 0x0000.
+
 Packet operations
 -----------------
 
@@ -286,9 +330,8 @@ write
 read
   Queues a read-back record with the value at the address, read within one
   cycle of the packet's last bit. Up to four read-back records wait for the
-  bus; a read that finds four waiting is dropped. From release 1.3 such a
-  read also sets the read-back lost flag, as given in Changes in release
-  1.3.
+  bus; a read that finds four waiting is dropped and sets the read-back
+  lost flag, as given in Read-back lost flag.
 fill
   Writes the data to all 512 entries of the table that holds the address
   (pedestals for 0x400 to 0x5FF, thresholds for 0x800 to 0x9FF; other
@@ -483,6 +526,14 @@ resets come straight from their pads, and the readout pads are driven at
 all times. With scan_en also high, the scan chains shift: chain k enters on
 adc{k}_data[0] and leaves on out_data[k].
 
+Changes in release 2.0
+======================
+
+Release 2.0 is made on new base layers for lower power, with release 1.3's
+function: the read-back lost flag is part of the design. VERSION reads
+0x0B00, so that software can tell the die from release 1.3 (0x0A52). No
+other register, port, timing or throughput changes.
+
 Changes in release 1.3
 ======================
 
@@ -493,42 +544,3 @@ so that software can tell the two releases apart. No other register, port,
 timing or throughput changes. Release 1.2 reads 0x0A51 and returns bit [10]
 of 0x003 as 0.
 
-Bit [10] of 0x003 (BIST_STATUS) is the read-back lost flag. It follows
-these rules.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - item
-     - rule
-   * - set
-     - by a read for this chip that would otherwise have queued a
-       read-back record and is dropped because four records are waiting.
-       That is a read of any address outside the two tables (unused
-       addresses included) at any time outside a reset, or a table read
-       while no fill or BIST is pending or running. A record stops counting
-       as waiting at the edge that puts its first byte on out_data.
-   * - not set
-     - by a table read dropped while a fill or BIST is pending or running,
-       which leaves no record by rule whatever the queue holds. Nor is it set
-       by a packet that is dropped before it reaches the registers (another
-       chip's read, a broadcast read, a parity error or a reset).
-   * - cleared
-     - by a read of 0x003 that is queued. The record carries the value
-       before the clear, so a loss shows in one record only. A read of 0x003
-       that itself finds four records waiting is dropped and sets the flag.
-   * - core_rst_n
-     - resets it to 0 with the other configuration registers
-   * - sys_rst_n alone
-     - keeps its value, although the waiting read-backs are discarded.
-       Records discarded by either reset do not set it, and a queued read
-       of 0x003 whose record is then discarded has still cleared it.
-   * - write
-     - ignored, as for the rest of 0x003. A BIST start leaves it as it is.
-
-For example, with tok_in held low a bus owner sends five register reads.
-The first four are queued and the fifth is dropped and sets the flag. Once
-a turn has sent the four records, a read of 0x003 returns 0x0400 (with no
-BIST run since the last core reset) and clears the flag, and the next read
-of 0x003 returns 0x0000.
