@@ -174,6 +174,12 @@ trial-power:
 	python3 scripts/power_by_unit.py $(TRIAL_RUN) --power $(TRIAL_RUN)/trial_power.tsv --out $(TRIAL_RUN)/units \
 	  | tee $(TRIAL_RUN)/units.txt
 
+# The power virus's properties on the model: every ADC bit changes on every
+# sample, neighbours differ, and so do strips four apart
+.PHONY: virus-properties
+virus-properties:
+	python3 scripts/virus_properties.py virus
+
 # Testbench runs on the RTL, through the sign-off command's simulator set-up
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
@@ -275,6 +281,8 @@ checks-refuse:
 	python3 scripts/compare_cases.py $(CASES_1_3) tests/cases --old-version 0x0A51 --new-version 0x0B00 \
 	  > build/refuse_compare_cases.log; \
 	  test $$? -eq 1 && grep -q "^config .* FAIL$$" build/refuse_compare_cases.log
+	python3 scripts/virus_properties.py virus_parity > build/refuse_virus_properties.log; \
+	  test $$? -eq 1 && grep -q "FAIL strips four apart with equal v" build/refuse_virus_properties.log
 	$(MAKE) pad-compare-refuse
 
 # The comparison of a pad view with the kit's: the kit's own view passes,

@@ -821,19 +821,40 @@ def case_config(fir_taps, seed):
     return case
 
 
-def case_virus(fir_taps, seed, frames=48):
-    case = Case("virus", fir_taps, seed)
+# Values v of strips 0 to 3 of every eight on the window's first frame, by
+# lane. Strips 4 to 7 carry their complements, so a bank shift, which moves
+# strip s into the place of strip s - 4, turns over every value bit on even
+# frames. Every strip keeps the sign of v through the window, so its pedestal
+# walks one count a frame the same way and the two strips of a pair walk in
+# opposite directions, keeping the complement. Within those rules the values
+# were picked by a search over the model for the bit changes between the two
+# lanes of a pipeline and in the cluster charge sums.
+VIRUS_VALUES = [[632, -698, 697, -442],
+                [-369, 752, -753, 696],
+                [703, -705, 704, -449],
+                [704, -194, -705, 704]]
+
+
+VIRUS_FIR = [[64, -20, 9, -4, 2, -1, 1, -1],
+             [70, 18, -7, 3, -2, 1, -1, 1],
+             [58, -25, 12, -6, 3, -2, 1, 0],
+             [66, 15, -9, 5, -3, 2, -1, 1]]
+
+
+def virus_start(name, fir_taps, seed):
+    """Set-up of both viruses, and their two frames. Codes 0x55 and 0xAA
+    (+85 and -86) change every ADC bit on every sample."""
+    case = Case(name, fir_taps, seed)
     start(case)
-    fir = [[64, -20, 9, -4, 2, -1, 1, -1],
-           [70, 18, -7, 3, -2, 1, -1, 1],
-           [58, -25, 12, -6, 3, -2, 1, 0],
-           [66, 15, -9, 5, -3, 2, -1, 1]]
-    configure(case, fir, ped_step=16, threshold=-2048, pedestal=0, latency=8)
-    # Codes 0x55 and 0xAA (+85 and -86) change every ADC bit on every sample
+    configure(case, VIRUS_FIR, ped_step=16, threshold=-2048, pedestal=0, latency=8)
     patterns = []
     for parity in range(2):
         patterns.append([[(85 if (index + lane + parity) % 2 == 0 else -86) & 0xFF
                           for index in range(128)] for lane in range(4)])
+    return case, patterns
+
+
+def virus_window(case, patterns, frames):
     case.measure(True)
     for number in range(frames):
         frame = patterns[number % 2]
@@ -846,6 +867,32 @@ def case_virus(fir_taps, seed, frames=48):
     case.measure(False)
     case.end()
     return case
+
+
+def case_virus(fir_taps, seed, frames=48):
+    case, patterns = virus_start("virus", fir_taps, seed)
+
+    # Per-strip pedestals that give the window's first frame the values above
+    for lane in range(4):
+        samples = [model.signed(x, 8) for x in patterns[0][lane]]
+        filtered = model.link_fir(samples, case.chip.fir[lane])
+        for index in range(128):
+            wanted = VIRUS_VALUES[lane][index % 4]
+            if index % 8 >= 4:
+                wanted = -1 - wanted
+            pedestal = 16 * (filtered[index] - wanted)
+            if not -32768 <= pedestal <= 32767:
+                raise ValueError("virus pedestal out of range")
+            case.write(model.ADDR_PEDESTAL + 128 * lane + index, pedestal & 0xFFFF)
+
+    return virus_window(case, patterns, frames)
+
+
+def case_virus_parity(fir_taps, seed, frames=48):
+    """Release 1.3's virus, kept to compare with on the same layout. Strips
+    four apart carry equal values."""
+    case, patterns = virus_start("virus_parity", fir_taps, seed)
+    return virus_window(case, patterns, frames)
 
 
 def alternating_frame(rng):
@@ -1462,6 +1509,7 @@ CASES = {
     "cmode": case_cmode,
     "config": case_config,
     "virus": case_virus,
+    "virus_parity": case_virus_parity,
     "overflow": case_overflow,
     "refused": case_refused,
     "token": case_token,

@@ -25,6 +25,7 @@ step() {
 
 step bench-and-mutants make mutants
 step compare-cases make compare-cases
+step virus-properties make virus-properties
 step bench-4state make bench-4state
 step sram-models make sram-models
 step synth make synth
