@@ -6,6 +6,7 @@ module adc_capture (
   input  logic       sys_rst_n,
   input  logic       core_clk,
   input  logic       core_rst_n,
+  input  logic       scan_en,
   input  logic [1:0] phase,
   input  logic       phase_ok,
   input  logic       sys_up,
@@ -27,6 +28,7 @@ module adc_capture (
   logic       hold_valid;
   logic [6:0] hold_index;
   logic       live;
+  logic       sample_clk;
 
   // Pad registers
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
@@ -60,25 +62,40 @@ module adc_capture (
 
   // Sample registers: lane A for phase 0, lane B for phase 1, nothing in phase 2
   always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       smp_valid <= 1'b0;
+    else if (phase == 2'd2 || phase == 2'd0)
+      smp_valid <= hold_valid && live;
+    else
+      smp_valid <= 1'b0;
+  end
+
+  clk_gate u_sample_gate (
+    .clk     (core_clk),
+    .enable  (phase == 2'd2 || phase == 2'd0 || !core_rst_n),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  // smp_index also loads at the phase 0 edge, so that it needs no enable of its
+  // own. It gets the same value there, because hold_index moves only at phase 0
+  // edges, a phase 2 edge comes between any two of them, and both reset to 0.
+  always_ff @(posedge sample_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       smp_lane <= 1'b0;
       smp_index <= 7'd0;
       smp_data0 <= 8'd0;
       smp_data1 <= 8'd0;
     end else if (phase == 2'd2) begin
-      smp_valid <= hold_valid && live;
       smp_lane <= 1'b0;
       smp_index <= hold_index;
       smp_data0 <= hold_lane[0];
       smp_data1 <= hold_lane[2];
-    end else if (phase == 2'd0) begin
-      smp_valid <= hold_valid && live;
+    end else begin
       smp_lane <= 1'b1;
+      smp_index <= hold_index;
       smp_data0 <= hold_lane[1];
       smp_data1 <= hold_lane[3];
-    end else begin
-      smp_valid <= 1'b0;
     end
   end
 

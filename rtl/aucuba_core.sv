@@ -152,6 +152,7 @@ module aucuba_core #(
   trig_ctrl u_trig (
     .clk           (sys_clk),
     .rst_n         (sys_rst_n),
+    .scan_en       (scan_en),
     .core_up       (core_up),
     .trig_now      (trig_now),
     .count_reset_now (count_reset_now),
@@ -184,6 +185,7 @@ module aucuba_core #(
     .sys_rst_n   (sys_rst_n),
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
+    .scan_en     (scan_en),
     .phase       (phase),
     .phase_ok    (phase_ok),
     .sys_up      (sys_up),
@@ -337,6 +339,7 @@ module aucuba_core #(
     .core_rst_n    (core_rst_n),
     .sys_clk       (sys_clk),
     .sys_rst_n     (sys_rst_n),
+    .scan_en       (scan_en),
     .phase         (phase),
     .phase_ok      (phase_ok),
     .sys_up        (sys_up),
@@ -377,6 +380,7 @@ module aucuba_core #(
   mbist u_mbist (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .start      (bist_start),
     .idle_ok    (bist_idle_ok),
     .busy       (bist_busy),

@@ -51,8 +51,8 @@ module cfg_regs #(
 
   logic        cmd_valid;
   logic        reg_write;
-  logic        reg_enable;
-  logic        reg_clk;
+  logic        latency_clk;
+  logic        ped_step_clk;
   logic [7:0]  coef [4][FIR_TAPS];
 
   logic        is_ped;
@@ -75,13 +75,23 @@ module cfg_regs #(
   logic        fill_sel;
   logic [7:0]  fill_index;
   logic [15:0] fill_data;
+  logic        fill_step;
+  logic        fill_start_clk;
+  logic        fill_step_clk;
+
+  logic        table_load;
+  logic        table_clk;
 
   logic        read_wait;
   logic        read_pipe;
   logic [11:0] read_addr;
+  logic        read_start;
+  logic        read_clk;
   logic        read_back;
   logic        stage_valid;
   logic [27:0] stage_word;
+  logic        stage_load;
+  logic        stage_clk;
 
   logic        queue_clear;
   logic        queue_push;
@@ -105,37 +115,59 @@ module cfg_regs #(
   assign coef_tap = packet_addr[2:0];
   assign coef_hit = (packet_addr[11:6] == 6'd0) && (packet_addr[5] != packet_addr[4]) && (32'(coef_tap) < FIR_TAPS);
 
-  // Register file on a gated clock. The gate is also open during reset so that
-  // a simulator which starts with the reset already low still loads the values.
+  // Register file, one clock gate per register. The gates are also open during
+  // reset so that a simulator which starts with the reset already low still
+  // loads the values.
   assign reg_write = cmd_valid && (packet_op == OP_WRITE) && !is_table;
-  assign reg_enable = reg_write || !rst_n;
 
-  clk_gate u_reg_gate (
+  clk_gate u_latency_gate (
     .clk     (clk),
-    .enable  (reg_enable),
+    .enable  ((reg_write && packet_addr == 12'h001) || !rst_n),
     .scan_en (scan_en),
-    .gclk    (reg_clk)
+    .gclk    (latency_clk)
   );
 
-  always_ff @(posedge reg_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge latency_clk or negedge rst_n) begin
+    if (!rst_n)
       latency <= 8'd16;
+    else
+      latency <= (packet_data[7:0] < LATENCY_MIN) ? LATENCY_MIN : packet_data[7:0];
+  end
+
+  clk_gate u_ped_step_gate (
+    .clk     (clk),
+    .enable  ((reg_write && packet_addr == 12'h002) || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (ped_step_clk)
+  );
+
+  always_ff @(posedge ped_step_clk or negedge rst_n) begin
+    if (!rst_n)
       ped_step <= 8'd0;
-      for (int l = 0; l < 4; l++) begin
-        for (int t = 0; t < FIR_TAPS; t++)
-          coef[l][t] <= (t == 0) ? 8'h40 : 8'h00;
+    else
+      ped_step <= packet_data[7:0];
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_coef_lane
+    for (genvar t = 0; t < FIR_TAPS; t++) begin : g_coef_tap
+      logic       coef_clk;
+      logic [7:0] value;
+
+      clk_gate u_gate (
+        .clk     (clk),
+        .enable  ((reg_write && coef_hit && coef_lane == 2'(l) && coef_tap == 3'(t)) || !rst_n),
+        .scan_en (scan_en),
+        .gclk    (coef_clk)
+      );
+
+      always_ff @(posedge coef_clk or negedge rst_n) begin
+        if (!rst_n)
+          value <= (t == 0) ? 8'h40 : 8'h00;
+        else
+          value <= packet_data[7:0];
       end
-    end else begin
-      if (packet_addr == 12'h001)
-        latency <= (packet_data[7:0] < LATENCY_MIN) ? LATENCY_MIN : packet_data[7:0];
-      if (packet_addr == 12'h002)
-        ped_step <= packet_data[7:0];
-      for (int l = 0; l < 4; l++) begin
-        for (int t = 0; t < FIR_TAPS; t++) begin
-          if (coef_hit && coef_lane == 2'(l) && coef_tap == 3'(t))
-            coef[l][t] <= packet_data[7:0];
-        end
-      end
+
+      assign coef[l][t] = value;
     end
   end
 
@@ -193,50 +225,87 @@ module cfg_regs #(
     if (!rst_n) begin
       tbl_req0 <= 1'b0;
       tbl_req1 <= 1'b0;
-      tbl_write <= 1'b0;
-      tbl_sel <= 1'b0;
-      tbl_addr <= 8'd0;
-      tbl_wdata <= 16'd0;
-    end else if (fill_running && phase == 2'd1) begin
+    end else if (fill_step || fill_go) begin
       tbl_req0 <= 1'b1;
       tbl_req1 <= 1'b1;
-      tbl_write <= 1'b1;
-      tbl_sel <= fill_sel;
-      tbl_addr <= fill_index;
-      tbl_wdata <= fill_data;
-    end else if (fill_go) begin
-      tbl_req0 <= 1'b1;
-      tbl_req1 <= 1'b1;
-      tbl_write <= 1'b1;
-      tbl_sel <= is_thr;
-      tbl_addr <= 8'd0;
-      tbl_wdata <= packet_data;
     end else if (table_go) begin
       tbl_req0 <= !packet_addr[8];
       tbl_req1 <= packet_addr[8];
-      tbl_write <= (packet_op == OP_WRITE);
-      tbl_sel <= is_thr;
-      tbl_addr <= packet_addr[7:0];
-      tbl_wdata <= packet_data;
     end else begin
       tbl_req0 <= 1'b0;
       tbl_req1 <= 1'b0;
     end
   end
 
+  // Table access fields
+  assign table_load = fill_step || fill_go || table_go || !rst_n;
+
+  clk_gate u_table_gate (
+    .clk     (clk),
+    .enable  (table_load),
+    .scan_en (scan_en),
+    .gclk    (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_write <= 1'b0;
+      tbl_sel <= 1'b0;
+      tbl_addr <= 8'd0;
+      tbl_wdata <= 16'd0;
+    end else if (fill_step) begin
+      tbl_write <= 1'b1;
+      tbl_sel <= fill_sel;
+      tbl_addr <= fill_index;
+      tbl_wdata <= fill_data;
+    end else if (fill_go) begin
+      tbl_write <= 1'b1;
+      tbl_sel <= is_thr;
+      tbl_addr <= 8'd0;
+      tbl_wdata <= packet_data;
+    end else begin
+      tbl_write <= (packet_op == OP_WRITE);
+      tbl_sel <= is_thr;
+      tbl_addr <= packet_addr[7:0];
+      tbl_wdata <= packet_data;
+    end
+  end
+
   // Fill engine
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign fill_step = fill_running && (phase == 2'd1);
+
+  clk_gate u_fill_start_gate (
+    .clk     (clk),
+    .enable  (fill_go || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (fill_start_clk)
+  );
+
+  always_ff @(posedge fill_start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_sel <= 1'b0;
+      fill_data <= 16'd0;
+    end else begin
+      fill_sel <= is_thr;
+      fill_data <= packet_data;
+    end
+  end
+
+  clk_gate u_fill_step_gate (
+    .clk     (clk),
+    .enable  (fill_go || fill_step || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (fill_step_clk)
+  );
+
+  always_ff @(posedge fill_step_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_running <= 1'b0;
-      fill_sel <= 1'b0;
       fill_index <= 8'd0;
-      fill_data <= 16'd0;
     end else if (fill_go) begin
       fill_running <= 1'b1;
-      fill_sel <= is_thr;
       fill_index <= 8'd1;
-      fill_data <= packet_data;
-    end else if (fill_running && phase == 2'd1) begin
+    end else begin
       fill_index <= fill_index + 8'd1;
       if (fill_index == 8'd255)
         fill_running <= 1'b0;
@@ -245,34 +314,59 @@ module cfg_regs #(
 
   // Read-back staging; the queue itself moves only at phase 0 and 1 edges
   assign read_back = read_wait && (read_pipe ? tbl_rvalid1 : tbl_rvalid0);
+  assign read_start = table_go && (packet_op == OP_READ);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_wait <= 1'b0;
+      stage_valid <= 1'b0;
+    end else begin
+      if (read_start)
+        read_wait <= 1'b1;
+      else if (read_back)
+        read_wait <= 1'b0;
+      if (!sys_up)
+        stage_valid <= 1'b0;
+      else if (reg_read_go || read_back)
+        stage_valid <= 1'b1;
+      else if (queue_push)
+        stage_valid <= 1'b0;
+    end
+  end
+
+  clk_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_start || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_pipe <= 1'b0;
       read_addr <= 12'd0;
-      stage_valid <= 1'b0;
-      stage_word <= 28'd0;
     end else begin
-      if (table_go && packet_op == OP_READ) begin
-        read_wait <= 1'b1;
-        read_pipe <= packet_addr[8];
-        read_addr <= packet_addr;
-      end else if (read_back) begin
-        read_wait <= 1'b0;
-      end
-      if (!sys_up) begin
-        stage_valid <= 1'b0;
-      end else if (reg_read_go) begin
-        stage_valid <= 1'b1;
-        stage_word <= {packet_addr, read_value};
-      end else if (read_back) begin
-        stage_valid <= 1'b1;
-        stage_word <= {read_addr, read_pipe ? tbl_rdata1 : tbl_rdata0};
-      end else if (queue_push) begin
-        stage_valid <= 1'b0;
-      end
+      read_pipe <= packet_addr[8];
+      read_addr <= packet_addr;
     end
+  end
+
+  assign stage_load = (sys_up && (reg_read_go || read_back)) || !rst_n;
+
+  clk_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (stage_load),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n)
+      stage_word <= 28'd0;
+    else if (reg_read_go)
+      stage_word <= {packet_addr, read_value};
+    else
+      stage_word <= {read_addr, read_pipe ? tbl_rdata1 : tbl_rdata0};
   end
 
   assign queue_clear = !sys_up;
@@ -285,6 +379,7 @@ module cfg_regs #(
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (queue_clear),
     .push      (queue_push),
     .push_data (stage_word),

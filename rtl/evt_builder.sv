@@ -9,6 +9,7 @@ module evt_builder (
   input  logic        core_rst_n,
   input  logic        sys_clk,
   input  logic        sys_rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  phase,
   input  logic        phase_ok,
   input  logic        sys_up,
@@ -55,6 +56,8 @@ module evt_builder (
   logic        clear;
   logic        select;
   logic [7:0]  left;
+  logic        left_load;
+  logic        left_clk;
   logic [1:0]  outstanding;
   logic        settle_count;
   logic        request;
@@ -68,6 +71,7 @@ module evt_builder (
   logic        header_ovf1;
   logic        header_take;
   logic        latch;
+  logic        header_clk;
 
   logic        fifo_push;
   logic [31:0] fifo_data;
@@ -78,6 +82,7 @@ module evt_builder (
 
   logic        transfer_valid;
   logic [31:0] transfer_word;
+  logic        transfer_clk;
   logic        transfer_take;
   logic        phase0;
 
@@ -88,22 +93,34 @@ module evt_builder (
   assign latch = phase0 && (state == WAIT) && part_valid0 && part_valid1 && (!header_valid || header_take);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       header_valid <= 1'b0;
+    else if (clear)
+      header_valid <= 1'b0;
+    else if (latch)
+      header_valid <= 1'b1;
+    else if (phase0 && header_take)
+      header_valid <= 1'b0;
+  end
+
+  clk_gate u_header_gate (
+    .clk     (core_clk),
+    .enable  ((latch && !clear) || !core_rst_n),
+    .scan_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       header_count0 <= 8'd0;
       header_count1 <= 8'd0;
       header_ovf0 <= 1'b0;
       header_ovf1 <= 1'b0;
-    end else if (clear) begin
-      header_valid <= 1'b0;
-    end else if (latch) begin
-      header_valid <= 1'b1;
+    end else begin
       header_count0 <= part_count0;
       header_count1 <= part_count1;
       header_ovf0 <= part_ovf0;
       header_ovf1 <= part_ovf1;
-    end else if (phase0 && header_take) begin
-      header_valid <= 1'b0;
     end
   end
 
@@ -116,7 +133,6 @@ module evt_builder (
     if (!core_rst_n) begin
       state <= WAIT;
       select <= 1'b0;
-      left <= 8'd0;
       outstanding <= 2'd0;
       settle_count <= 1'b0;
       word_req0 <= 1'b0;
@@ -126,7 +142,6 @@ module evt_builder (
     end else if (clear) begin
       state <= WAIT;
       select <= 1'b0;
-      left <= 8'd0;
       outstanding <= 2'd0;
       settle_count <= 1'b0;
       word_req0 <= 1'b0;
@@ -147,16 +162,12 @@ module evt_builder (
           if (latch) begin
             state <= FETCH;
             select <= 1'b0;
-            left <= part_count0;
           end
         end
         FETCH: begin
-          if (request)
-            left <= left - 8'd1;
           if (part_done) begin
             if (!select) begin
               select <= 1'b1;
-              left <= header_count1;
             end else begin
               state <= SETTLE;
               settle_count <= 1'b0;
@@ -172,6 +183,29 @@ module evt_builder (
     end
   end
 
+  // Words left in the part being fetched
+  assign left_load = clear || latch || request || (part_done && !select);
+
+  clk_gate u_left_gate (
+    .clk     (core_clk),
+    .enable  (left_load || !core_rst_n),
+    .scan_en (scan_en),
+    .gclk    (left_clk)
+  );
+
+  always_ff @(posedge left_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      left <= 8'd0;
+    else if (clear)
+      left <= 8'd0;
+    else if (latch)
+      left <= part_count0;
+    else if (request)
+      left <= left - 8'd1;
+    else
+      left <= header_count1;
+  end
+
   // Word FIFO and the register the sys side reads
   assign fifo_push = returned && !clear;
   assign fifo_data = word_valid1 ? word_data1 : word_data0;
@@ -183,6 +217,7 @@ module evt_builder (
   ) u_fifo (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .clear     (clear),
     .push      (fifo_push),
     .push_data (fifo_data),
@@ -193,17 +228,28 @@ module evt_builder (
   );
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       transfer_valid <= 1'b0;
-      transfer_word <= 32'd0;
-    end else if (clear) begin
+    else if (clear)
       transfer_valid <= 1'b0;
-    end else if (fifo_pop) begin
+    else if (fifo_pop)
       transfer_valid <= 1'b1;
-      transfer_word <= fifo_head;
-    end else if (phase0 && transfer_take) begin
+    else if (phase0 && transfer_take)
       transfer_valid <= 1'b0;
-    end
+  end
+
+  clk_gate u_transfer_gate (
+    .clk     (core_clk),
+    .enable  ((fifo_pop && !clear) || !core_rst_n),
+    .scan_en (scan_en),
+    .gclk    (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      transfer_word <= 32'd0;
+    else
+      transfer_word <= fifo_head;
   end
 
   assign idle = (state == WAIT) && !header_valid && fifo_empty && !transfer_valid && !part_valid0 && !part_valid1;

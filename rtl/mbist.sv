@@ -7,6 +7,7 @@
 module mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        idle_ok,
   output logic        busy,
@@ -53,6 +54,9 @@ module mbist (
   logic        op_last;
   logic        address_last;
   logic        issue;
+  logic        address_load;
+  logic        address_clk;
+  logic        access_clk;
 
   // Read check pipeline, two stages behind the access registers
   logic [2:0]  check_read;
@@ -122,28 +126,43 @@ module mbist (
     if (!rst_n) begin
       element <= 3'd0;
       operation <= 1'b0;
-      address <= 9'd0;
       sequence_done <= 1'b0;
     end else if (state == HOLD_IN) begin
       element <= 3'd0;
       operation <= 1'b0;
-      address <= 9'd0;
       sequence_done <= 1'b0;
     end else if (issue) begin
       if (!op_last) begin
         operation <= 1'b1;
       end else begin
         operation <= 1'b0;
-        if (!address_last) begin
-          address <= downward ? address - 9'd1 : address + 9'd1;
-        end else if (element == 3'd5) begin
+        if (address_last && element == 3'd5)
           sequence_done <= 1'b1;
-        end else begin
+        else if (address_last)
           element <= element + 3'd1;
-          address <= ((element == 3'd2) || (element == 3'd3)) ? 9'd511 : 9'd0;
-        end
       end
     end
+  end
+
+  // March address, held on the last access of the last element
+  assign address_load = (state == HOLD_IN) || (issue && op_last && !(address_last && element == 3'd5));
+
+  clk_gate u_address_gate (
+    .clk     (clk),
+    .enable  (address_load || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n)
+      address <= 9'd0;
+    else if (state == HOLD_IN)
+      address <= 9'd0;
+    else if (!address_last)
+      address <= downward ? address - 9'd1 : address + 9'd1;
+    else
+      address <= ((element == 3'd2) || (element == 3'd3)) ? 9'd511 : 9'd0;
   end
 
   // Access registers, straight to the macro BIST pins
@@ -152,18 +171,27 @@ module mbist (
       bist_men <= 1'b0;
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
+    end else begin
+      bist_men <= issue;
+      bist_wen <= issue && op_write;
+      bist_ren <= issue && !op_write;
+    end
+  end
+
+  clk_gate u_access_gate (
+    .clk     (clk),
+    .enable  (issue || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bist_addr <= 9'd0;
       bist_data <= 32'd0;
-    end else if (issue) begin
-      bist_men <= 1'b1;
-      bist_wen <= op_write;
-      bist_ren <= ~op_write;
+    end else begin
       bist_addr <= address;
       bist_data <= {32{op_value}};
-    end else begin
-      bist_men <= 1'b0;
-      bist_wen <= 1'b0;
-      bist_ren <= 1'b0;
     end
   end
 

@@ -5,6 +5,7 @@ module sync_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       clear,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
@@ -29,9 +30,20 @@ module sync_fifo #(
   assign do_push = push & ~full;
   assign do_pop = pop & ~empty;
 
-  always_ff @(posedge clk) begin
-    if (do_push)
-      store[write_ptr] <= push_data;
+  // Storage, an entry clocked only when it is written
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    clk_gate u_gate (
+      .clk     (clk),
+      .enable  (do_push && (write_ptr == PTR_BITS'(entry))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      store[entry] <= push_data;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

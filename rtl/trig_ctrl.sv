@@ -6,6 +6,7 @@
 module trig_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_up,
   input  logic        trig_now,
   input  logic        count_reset_now,
@@ -25,6 +26,7 @@ module trig_ctrl (
   localparam logic [7:0] SPACING = 8'd128;
 
   logic [11:0] event_number;
+  logic        event_clk;
   logic        busy_before;
   logic [7:0]  since_accept;
   logic        accept;
@@ -46,15 +48,10 @@ module trig_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_number <= 12'd0;
       busy_before <= 1'b1;
       since_accept <= SPACING;
     end else begin
       busy_before <= busy;
-      if (count_reset_now)
-        event_number <= 12'd0;
-      else if (trig_now)
-        event_number <= event_number + 12'd1;
       if (accept)
         since_accept <= 8'd1;
       else if (since_accept < SPACING)
@@ -62,10 +59,40 @@ module trig_ctrl (
     end
   end
 
-  // Trigger FIFO
-  always_ff @(posedge clk) begin
-    if (accept)
-      fifo_store[write_ptr] <= event_number;
+  // Event number, on a gated clock that is also open during reset
+  clk_gate u_event_gate (
+    .clk     (clk),
+    .enable  (count_reset_now || trig_now || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n)
+      event_number <= 12'd0;
+    else if (count_reset_now)
+      event_number <= 12'd0;
+    else
+      event_number <= event_number + 12'd1;
+  end
+
+  // Trigger FIFO, one clock gate per entry
+  for (genvar e = 0; e < 16; e++) begin : g_fifo_entry
+    logic        entry_clk;
+    logic [11:0] entry;
+
+    clk_gate u_gate (
+      .clk     (clk),
+      .enable  (accept && write_ptr == 4'(e)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= event_number;
+    end
+
+    assign fifo_store[e] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,8 +133,6 @@ module trig_ctrl (
     if (!rst_n) begin
       latency <= 8'd16;
       slot_busy <= 2'b00;
-      slot_count[0] <= 8'd0;
-      slot_count[1] <= 8'd0;
     end else if (!core_up) begin
       latency <= latency_cfg;
       slot_busy <= 2'b00;
@@ -115,17 +140,39 @@ module trig_ctrl (
       if (slot_busy == 2'b00 && !accept)
         latency <= latency_cfg;
       for (int s = 0; s < 2; s++) begin
-        if (slot_busy[s]) begin
-          slot_count[s] <= slot_count[s] - 8'd1;
-          if (slot_count[s] == 8'd0)
-            slot_busy[s] <= 1'b0;
-        end
+        if (slot_busy[s] && slot_count[s] == 8'd0)
+          slot_busy[s] <= 1'b0;
       end
-      if (accept) begin
+      if (accept)
         slot_busy[slot_pick] <= 1'b1;
-        slot_count[slot_pick] <= latency - 8'd2;
-      end
     end
+  end
+
+  // Slot counts hold while core_up is low
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic       slot_load;
+    logic       slot_clk;
+    logic [7:0] count;
+
+    assign slot_load = accept && (slot_pick == 1'(s));
+
+    clk_gate u_gate (
+      .clk     (clk),
+      .enable  ((core_up && (slot_busy[s] || slot_load)) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n)
+        count <= 8'd0;
+      else if (slot_load)
+        count <= latency - 8'd2;
+      else
+        count <= count - 8'd1;
+    end
+
+    assign slot_count[s] = count;
   end
 
   // Frame strip counter, in step with the ADC pad registers
