@@ -4,7 +4,7 @@ include = "signoff/aucuba_impl.toml"
 design = "design.json"
 
 [power]
-workload = "test=$workload"
+workload = "+test=$workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
