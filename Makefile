@@ -283,6 +283,9 @@ checks-refuse:
 	  test $$? -eq 1 && grep -q "^config .* FAIL$$" build/refuse_compare_cases.log
 	python3 scripts/virus_properties.py virus_parity > build/refuse_virus_properties.log; \
 	  test $$? -eq 1 && grep -q "FAIL strips four apart with equal v" build/refuse_virus_properties.log
+	python3 scripts/power_compare.py old=tests/cases/power_compare/old.tsv new=tests/cases/power_compare/new.tsv \
+	  --new new --old old > build/refuse_power_compare.log; \
+	  test $$? -eq 1 && grep -q "^FAIL pipe0 clus draws 0.700 mW under new" build/refuse_power_compare.log
 	$(MAKE) pad-compare-refuse
 
 # The comparison of a pad view with the kit's: the kit's own view passes,

@@ -201,14 +201,12 @@ its stored events, so the FPGA must keep passing the token. When busy falls,
 a read of BIST_STATUS returns the result as a read-back record in the chip's
 next turn. The tables must then be loaded again before the next trigger.
 
-The base layers hold 32 spare flops besides the chains. Release 1.3
-puts one of them to use as the read-back lost flag (spare_cfg3_flop) and
-stitches it at the end of chain 2, which then holds 2,619 flops, like
-chains 1 and 3 (chain 0 holds 2,617). The other 31 are listed in
-scan_spares.csv. They are held in reset with their clock tied low and
-never change. Test patterns made for release 1.2 do not fit release 1.3,
-since chain 2 is one flop longer, and software tells the two apart by
-VERSION (0x0A51 and 0x0A52).
+The chains of release 2.0 hold 2,622, 2,622, 2,623 and 2,623 flops
+(10,490). The base layers hold 31 spare flops besides the chains, listed
+in scan_spares.csv. They are held in reset with their clock tied low and
+never change. Test patterns made for release 1.3, whose chains held 2,617,
+2,619, 2,619 and 2,619 flops, do not fit release 2.0, and software tells
+the two dies apart by VERSION (0x0A52 and 0x0B00).
 
 Views
 =====

@@ -1247,6 +1247,83 @@ corner: stage_word[0] +1.116 to +0.227 ns, stage_word[1] +1.032 to
 +0.230 ns and stage_word[10] +1.676 to +1.166 ns. The chip's worst setup
 path, +0.108 ns, lies elsewhere and is unchanged.
 
+Power recovery
+==============
+
+Release 2.0 changes the base layers to bring the power virus under
+52.0 mW at the typical corner, with release 1.3's function, pinout,
+outline, macros and timing. Release 1.3 signed off 62.34 mW, and the
+common-mode delay lines were the largest part of it: each push shifted
+all 32 entries of a line, so 6,656 scan flops took 20 M clock edges a
+second and moved data on most of them.
+
+Banked delay lines
+------------------
+
+Each line is now four banks of eight entries, written in turn. A 2-bit
+count of the line's own pushes, samples and drains alike, picks the bank
+that is written, and only that bank's clock gate opens. The bank being
+written always holds the entry pushed 32 pushes earlier at its tail, so
+the exit takes that tail. The pushes of a strip pipeline's four lines and
+sixteen banks are one-hot, so the exit is an AND-OR of the bank tails under
+the bank pushes, which costs less area than a 4-to-1 select after the
+line select. The count is cleared by reset and flush, but any start is
+correct, because the engine takes all 32 entries of a group at once and
+only counts, compares and sums them. It therefore reads them in bank
+order.
+
+The count must not be taken from the strip index. When a frame starts
+after a drain of one to three slots, a bank chosen by index leaves one
+strip early, and the rest of the group comes out shifted by one place.
+The fault ``bank_from_strip_index`` makes exactly this change, and the
+frames, cmode, refused and token runs fail on it.
+
+Each bank flop then takes a clock edge at 5 MHz instead of 20 MHz. The
+selects, 24 more gates and 16 count flops add about 8,200 um2 at
+placement.
+
+Gates on idle register groups
+-----------------------------
+
+Release 1.3 leaves 0.22 points of routed utilization below the bound of
+52.5%, about 6,100 um2, so the area for the banks is found in the
+design. A register with an enable is synthesized as a scan flop with a
+multiplexer in front. Where eight or more flops share one enable and
+hold still most of the time, one clock gate replaces their multiplexers
+and stops their clock. The register file has a gate for each register,
+and the table fields, fill, read address and read-back stage have their
+own. Trigger control gates each trigger FIFO entry, the event number and
+the slot counts. The event builder gates its header and transfer words,
+the BIST controller its address and data, and the ADC capture its sample
+registers. Each entry of the two small FIFOs (read-back queue and word
+FIFO) has its own gate. Every gate is the clock gate wrapper with scan_en
+as test enable, a synchronous clear is part of its enable, and a gate in
+front of registers with an asynchronous reset is open during reset.
+Registers that take data every cycle under the virus, synchronizer
+stages and the first stages of crossings keep their multiplexers.
+
+Power virus
+-----------
+
+Release 1.3's virus gives each strip +85 or -86 by the parity of strip,
+lane and frame, so strips four apart, which now share a bank, carry equal
+values. No set of ADC codes can differ four strips apart while every ADC
+bit changes on every sample, since that forces code(s + 2) = code(s). The
+virus therefore keeps the codes and writes all 512 pedestals before its
+window, so that the values entering the lines are complements four
+strips apart (*Aucuba-SPP verification*, Power virus). The old virus
+stays as the case ``virus_parity``.
+
+Budget and trials
+-----------------
+
+Power and area were judged on trials of both releases with one script
+(``make trial``), from the sign-off's own workload activity and
+placement's wire estimate, at placement and after the clock trees. The
+trials through the clock trees read 1.5 mW above release 1.3's signed-off
+figure, so a trial of 52.7 mW was expected to sign off near 51.2 mW. The
+figures are in the record *Power recovery*.
+
 RTL freeze
 ==========
 

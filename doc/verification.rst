@@ -306,10 +306,13 @@ Verilator. Findings are those of *Design review*.
      - the workload: 48 back-to-back frames of codes 0x55 and 0xAA (+85
        and -86), alternating by strip, lane and frame so that every ADC bit
        changes on every sample, every strip over threshold (-2048),
-       pedestal tracking on, tok_in held high; prints ``FIGURE
-       strip_msps``, ``FIGURE out_cycles_per_word``, the window of the
-       frames as ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``,
-       and ``FIGURE triggers_accepted`` and ``FIGURE triggers_refused``
+       pedestal tracking on, tok_in held high. All 512 pedestals are
+       written before the frames, so that the values entering the
+       common-mode lines are complements four strips apart (see Power
+       virus). It prints ``FIGURE strip_msps``, ``FIGURE
+       out_cycles_per_word``, the window of the frames as ``FIGURE
+       window_start_ns`` and ``FIGURE window_end_ns``, and ``FIGURE
+       triggers_accepted`` and ``FIGURE triggers_refused``
      - R1, S3, C7
    * - test=overflow
      - 32 frames of hits on every other strip (128 words per part) with
@@ -521,18 +524,19 @@ wait needs, and refused triggers are still counted, so every chip keeps the
 same event numbers. No run therefore checks that cycle, and the
 ``sys_toggle`` mutant stays a survivor.
 
-The release 1.3 fix
-===================
+The read-back lost flag
+=======================
 
-Release 1.3 adds the read-back lost flag, bit [10] of 0x003, and reads
-VERSION as 0x0A52 (*Aucuba-SPP interface*, Changes in release 1.3). The
-frozen model, case generator and cases stay as release 1.2 needs them. The
-fix's changes to the model and to the case generator are patches in
-``eco/readback_lost/``, and ``make fix-sources`` applies them with the RTL
-patch to copies in ``build/fix/readback_lost/``, where it also writes the
-cases again from the patched model. The testbench patch only points its
-default case folder there, so the fix keeps release 1.2's twelve runs under
-the same names, and the new cases sit inside three of them.
+Release 1.3 added the read-back lost flag, bit [10] of 0x003, in metal
+alone, with its RTL, model and case changes as patches. Release 2.0 applies
+those patches as they were to the RTL and the model and reads VERSION as
+0x0B00 (*Aucuba-SPP interface*, Changes in release 2.0). ``make
+compare-cases`` writes the cases again from the model and compares them
+word by word with release 1.3's patched cases, kept in
+``tests/fixtures/release_1_3_cases``: only the VERSION words differ (2 in
+bist, 3 in collide, 12 in config, 4 in resets and 1 in token), and the
+virus, which changes for release 2.0. The new cases sit inside three of
+the twelve runs.
 
 A case that reads the flag with room in the queue cannot tell a correct
 flag from one that ignores the fill and BIST exemption or applies it to
@@ -549,7 +553,7 @@ read of 0x003 follows and must find the flag clear.
    * - run
      - flag cases
    * - test=config
-     - VERSION reads 0x0A52 in every read of it. A fourth queued read, and
+     - VERSION reads 0x0B00 in every read of it. A fourth queued read, and
        reads for another chip_id, broadcast or with a parity error while
        four wait, leave the flag clear. A register read and a table read
        that find four waiting each set it, a queued read of VERSION keeps
@@ -565,9 +569,9 @@ read of 0x003 follows and must find the flag clear.
        a sys reset alone and 0x0000 after a core reset or a reset of both
        domains.
 
-Each fault in the new logic is a patch in ``tests/cases/fix_faults/`` of
-the RTL copy that ``make fix-sources`` writes. The fix's sign-off
-configuration lists them as faults, and each makes the fix's bench fail.
+Each fault in the flag's logic is a patch of the RTL in
+``tests/cases/readback_lost_faults/``. The chip's sign-off configuration
+lists them as faults, and each makes the bench fail.
 
 .. list-table::
    :header-rows: 1
@@ -603,24 +607,68 @@ configuration lists them as faults, and each makes the fix's bench fail.
    * - kept_through_core_reset
      - the flag has no reset
      - config, resets
-   * - version_0a51
-     - VERSION left at 0x0A51
+   * - version_0a52
+     - VERSION left at release 1.3's 0x0A52
      - config, token, collide, bist, resets
 
-The twelve runs of the fix take about 2.5 s in Verilator, the same as
-those of release 1.2. ``make fix-bench`` runs them through the sign-off
-command, ``make fix-mutants`` adds coverage and mutants, and ``make
-fix-bench-4state`` runs them in the four-state simulator.
+Release 2.0
+===========
 
-On the patched RTL the runs reach 99.8% of the lines and 99.3% of the
-branches. The mutant check draws the same mutants as for release 1.2, none
-of them in the new logic, which is why the faults above are kept. It
-catches 28 of 30 and 17 of 20 in control logic. The four survivors of
-Mutants out of reach remain. A fifth is the bus serializer's
-``byte_count`` without reset, which the check proved equivalent on release
-1.2 but cannot decide within its time limit on the patched design, so it
-now counts as a survivor. That module is unchanged by the fix, and the
-release 1.2 proof shows that no case can catch it.
+Banked delay lines
+------------------
+
+The engine of each strip pipeline does not depend on the order of the 32
+entries of a group, so the bench sees the banks only through the exit: a
+strip that leaves its line out of turn comes out with the wrong value under
+its index. The fault ``tests/cases/banked_line_faults/bank_from_strip_index.patch``
+takes the written bank and the exit from the strip index (the slot count
+during a drain), as a first draft of the plan had it (*Design review*,
+R31). The frames, cmode, refused and token runs fail on it, since their
+frames start after drains of one to three slots, so no further case was
+added.
+
+Power virus
+-----------
+
+Release 1.3's virus gave strips four apart equal values, which now share a
+bank, so a bank shift would move equal data. If every ADC bit changes on
+every sample, code(s + 2) = code(s), so no set of ADC codes in strip order
+can make strips four apart differ. The virus keeps the codes and writes all
+512 pedestals before its window. Within each eight strips of a lane, the
+values v entering the lines are four chosen values and their complements
+(-1 - v), so strips four apart are complements on even frames. Every strip
+keeps the sign of v through the window, so its pedestal walks one count a
+frame, the two strips of a pair walk in opposite directions, and the
+complement holds. ``scripts/virus_properties.py`` checks the case on the
+model, and ``make virus-properties`` fails unless every ADC bit changes on
+every sample, every pair of neighbours differs and every pair four apart
+differs. It refuses the old virus, kept as the case ``virus_parity`` for
+comparisons on one layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - over the 48 frames of the window
+     - virus
+     - virus_parity
+   * - ADC bit changes per sample, each lane
+     - 8.000 of 8
+     - 8.000 of 8
+   * - pairs (s, s + 1) with different v
+     - 1.0000
+     - 1.0000
+   * - pairs (s, s + 4) with different v
+     - 1.0000
+     - 0.0268
+   * - bits changed from v(s) to v(s + 4), of 12
+     - 10.14
+     - 0.11
+
+The case is longer by the 512 writes (28,457 sys_clk cycles against
+8,489), which the gate-level power run pays once. The window stays 153.6
+us, and the bench prints 160.0 strips per us, 4.000 cycles per word and
+48 triggers accepted.
 
 Known misses
 ============

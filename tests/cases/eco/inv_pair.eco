@@ -1,19 +1,19 @@
-# Inverter pair of spare group trig into _03532_ (_24750_ Y to _24751_ A)
+# Inverter pair of spare group evt into _13493_ (_33534_ Y to _33535_ A)
 release base
-components 37b408ca5bf86183e1d077daeb58f7403b1fb79faeb2a7a17de32531dd81ef79
+components dc64f01e88b65810df53b9c9812e9527a839413099fe005fde3b7cd84c98961c
 
-spare spare_trig_inv0
-spare spare_trig_inv1
+spare spare_evt_inv0
+spare spare_evt_inv1
 
-disconnect spare_trig_inv0 A
-disconnect spare_trig_inv1 A
-disconnect _24751_ A
+disconnect spare_evt_inv0 A
+disconnect spare_evt_inv1 A
+disconnect _33535_ A
 
-net eco_trig_inv_mid
-net eco_trig_inv_out
+net eco_evt_inv_mid
+net eco_evt_inv_out
 
-connect spare_trig_inv0 A _03532_
-connect spare_trig_inv0 Y eco_trig_inv_mid
-connect spare_trig_inv1 A eco_trig_inv_mid
-connect spare_trig_inv1 Y eco_trig_inv_out
-connect _24751_ A eco_trig_inv_out
+connect spare_evt_inv0 A _13493_
+connect spare_evt_inv0 Y eco_evt_inv_mid
+connect spare_evt_inv1 A eco_evt_inv_mid
+connect spare_evt_inv1 Y eco_evt_inv_out
+connect _33535_ A eco_evt_inv_out

@@ -1,6 +1,6 @@
-# Frozen check case: _25469_ two sites to the right, swapped with the two-site fill cell beside it
+# Frozen check case: _21685_ two sites to the right, swapped with the two-site fill cell beside it
 release base
-components 37b408ca5bf86183e1d077daeb58f7403b1fb79faeb2a7a17de32531dd81ef79
+components dc64f01e88b65810df53b9c9812e9527a839413099fe005fde3b7cd84c98961c
 
-move _25469_ 1380000 1330560 FN
-move FILLER_256_2123 1379040 1330560 N
+move _21685_ 1094400 1349460 FS
+move FILLER_261_1528 1093440 1349460 FS
