@@ -305,7 +305,7 @@ eco:
 	  && python3 flow/fill.py $(FLOW_OBJECTS)/6_1_topmetal_fill.gds $(FLOW_RESULTS)/6_final.gds aucuba_chip)
 	cat $(ECO_WORK)/times.txt
 
-# The trial: a spare inverter pair put into _03532_, beside spare group trig
+# The trial: a spare inverter pair put into _13493_, beside spare group evt
 eco-trial:
 	$(MAKE) --no-print-directory eco FLOW_VARIANT=eco_trial ECO_PATCH=tests/cases/eco/inv_pair.eco THREADS=$(ECO_THREADS)
 
@@ -329,13 +329,13 @@ eco-refuse:
 	@echo "eco: the start check refused $(ECO_REFUSE_START)"
 
 # Every spare tie net keeps one load: a patch that uses the flop and the
-# xor of group cfg3 leaves spare_cfg3_lo1 with its tie cell alone, and
+# xor of group cfg2 leaves spare_cfg2_lo1 with its tie cell alone, and
 # apply must refuse it with exit status 1.
 eco-refuse-tie:
 	! $(MAKE) --no-print-directory eco FLOW_VARIANT=eco_refuse_tie ECO_PATCH=tests/cases/eco/empty_tie.eco \
 	  THREADS=$(ECO_THREADS)
 	grep -q '^apply .* exit 1$$' build/eco/eco_refuse_tie/times.txt
-	grep -q '^eco: refused: spare tie net spare_cfg3_lo1 would keep its tie cell alone (spare_cfg3_tielo1)' \
+	grep -q '^eco: refused: spare tie net spare_cfg2_lo1 would keep its tie cell alone (spare_cfg2_tielo1)' \
 	  build/eco/eco_refuse_tie/apply.log
 	test ! -e build/eco/eco_refuse_tie/routed.def
 	@echo "eco: the tie rule refused tests/cases/eco/empty_tie.eco"
