@@ -30,9 +30,12 @@ module sync_fifo #(
   assign do_push = push & ~full;
   assign do_pop = pop & ~empty;
 
-  // Storage, an entry clocked only when it is written
+  // Storage, an entry clocked only when it is written. Each entry is a
+  // register of its own, since an array written on several clocks reads as
+  // a memory that the equivalence flow cannot map.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
 
     clk_gate u_gate (
       .clk     (clk),
@@ -42,8 +45,10 @@ module sync_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      store[entry] <= push_data;
+      value <= push_data;
     end
+
+    assign store[entry] = value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
