@@ -1,6 +1,6 @@
 # Refusal case: the flop and the xor of spare group cfg2 take every load of spare_cfg2_lo1
 release base
-components dc64f01e88b65810df53b9c9812e9527a839413099fe005fde3b7cd84c98961c
+components 66d82504221efb219a5c80f141eb52b05c282715f25454b2f02555b88595a0f9
 
 spare spare_cfg2_flop
 spare spare_cfg2_xor
@@ -19,7 +19,7 @@ connect spare_cfg2_xor A u_core.u_cfg.stage_word\[8\]
 connect spare_cfg2_xor B u_core.u_cfg.stage_word\[10\]
 connect spare_cfg2_xor X eco_tie_case_d
 connect spare_cfg2_flop D eco_tie_case_d
-connect spare_cfg2_flop CLK clknet_leaf_0__00317_
-connect spare_cfg2_flop RESET_B net13554
-connect spare_cfg2_flop SCE scan_en_tree_0_719_out
-connect spare_cfg2_flop SCD u_core.u_cfg.stage_word\[3\]
+connect spare_cfg2_flop CLK clknet_leaf_2__00317_
+connect spare_cfg2_flop RESET_B net13467
+connect spare_cfg2_flop SCE scan_en_tree_0_660_out
+connect spare_cfg2_flop SCD u_core.u_cfg.stage_word\[4\]

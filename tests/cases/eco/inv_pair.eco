@@ -1,6 +1,6 @@
 # Inverter pair of spare group evt into _13493_ (_33534_ Y to _33535_ A)
 release base
-components dc64f01e88b65810df53b9c9812e9527a839413099fe005fde3b7cd84c98961c
+components 66d82504221efb219a5c80f141eb52b05c282715f25454b2f02555b88595a0f9
 
 spare spare_evt_inv0
 spare spare_evt_inv1

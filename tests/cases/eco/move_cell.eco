@@ -1,6 +1,6 @@
-# Frozen check case: _21685_ two sites to the right, swapped with the two-site fill cell beside it
+# Frozen check case: _28712_ two sites to the right, swapped with the two-site fill cell beside it
 release base
-components dc64f01e88b65810df53b9c9812e9527a839413099fe005fde3b7cd84c98961c
+components 66d82504221efb219a5c80f141eb52b05c282715f25454b2f02555b88595a0f9
 
-move _21685_ 1094400 1349460 FS
-move FILLER_261_1528 1093440 1349460 FS
+move _28712_ 1189440 1334340 FS
+move FILLER_257_1726 1188480 1334340 FS
