@@ -475,20 +475,16 @@ simulator instead of 1.8 s.
 Mutants out of reach
 --------------------
 
-The sign-off mutant check catches 28 of the 30 mutants drawn over all
-modules and 18 of the 20 drawn in control logic, and its own proof finds
-two more in each draw equivalent (run release_1_0). The two mbist
-mutants of earlier draws (``operation`` and ``op_write`` stuck at 1) are
-caught by test=bist, since a pass with a faulty memory then reads no fail
-flag. Four mutants survive. For each of them we ran an equivalence proof
-of the mutated RTL, synthesized, against the RTL. It compares the chip's
-outputs in every cycle after a reset of both domains (``make
-mutant-proofs``, 900 s for each proof). None of the four proofs gave a
-pass, so all four stay survivors.
+In the full sign-off of the release 2.0 layout the mutant check catches 28
+of the 30 mutants drawn over all modules and 18 of the 20 drawn in control
+logic (93% and 90%), and its own proof finds two more in each draw
+equivalent. The two mbist mutants (``operation`` and ``op_write`` stuck at
+1) are drawn again and caught by test=bist, since a pass with a faulty
+memory then reads no fail flag. Four mutants survive.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 28 42 30
 
    * - mutant
      - effect
@@ -497,25 +493,56 @@ pass, so all four stay survivors.
        ``men & ren`` stuck at 1)
      - The register also loads in cycles without a read, but the ring
        takes its word only in the cycle after a read.
-     - survivor: no answer after 900 s, no difference found
+     - survivor. The chip proof gave no answer within 900 s and found no
+       difference.
    * - core_phase ``sys_toggle`` without reset
      - The toggle runs on through a system reset, so after a reset of both
        domains the phase can be found before sys_rst_n rises and busy
        falls earlier.
-     - survivor: the proof shows a difference at busy (the refusal case of
-       the proof script)
-   * - cm_sub drain of lane 1 (pipeline 0, ``virtual_index`` bit 5 stuck
-       at 0 for the even line)
-     - After a frame the emptied even line shifts along with the odd one.
-       All 32 entries are written again before its next group is used.
-     - survivor: no answer after 900 s, no difference found
+     - survivor. The chip proof shows a difference at busy (the refusal
+       case of the proof script).
    * - trig_ctrl ``events_idle`` without the latency slots
      - An accepted trigger holds its trigger FIFO entry from the accept
        until its record is sent, which covers the latency.
-     - survivor: no answer after 900 s, no difference found. Without
-       hints the checker proved 43,183 of 43,184 goals under a pairing of
-       registers by name; the last needs the invariant that a busy
-       latency slot implies a held entry.
+     - survivor. The chip proof gave no answer within 900 s and found no
+       difference.
+   * - cm_engine ``include_step`` from step 0 (pipeline 1, bit 0 of
+       ``INCLUDE_FIRST`` inverted)
+     - The excess compare also runs at step 0 of each lane. Its bit
+       position is then 13, beyond the 13 bits of s - t, so every
+       selected excess bit is 0, and m's offset code is 0 there too.
+       include_less and include_equal keep their values.
+     - equivalent. The chip proof gave no answer within 900 s, and the proof
+       of cm_engine alone passes.
+
+For each survivor we ran an equivalence proof of the mutated RTL,
+synthesized, against the RTL. It compares the chip's outputs in every
+cycle after a reset of both domains (``make mutant-proofs``, 900 s and four
+threads for each proof). The ``sys_toggle`` proof finds its difference at
+busy in under a minute. None of the other three finished. Each search for a
+relation between the registers gave up after 600 to 690 s of its budget
+with no difference found, so these results are undecided, not passes.
+
+The cm_engine mutant was then proved on the engine alone
+(``tools/mutant_proofs/module_proof.sh cm_engine`` with the mutant's diff).
+That proof compares common_mode and busy of the mutated module with the
+RTL's in every cycle after a reset of the module, with every other input
+free and scan_en held low, and passes in a few seconds. The chip reaches
+the engine only through its ports, so the mutant is equivalent at the
+chip's pins as well. With ``INCLUDE_FIRST`` at 3 instead, the same proof
+finds a difference at common_mode. The sign-off still counts the mutant as
+a survivor, because its own proof does not decide it.
+
+The events_idle proof needs the invariant that a busy latency slot implies
+a held entry. On release 1.0's RTL the checker proved all but one of
+43,184 goals under a pairing of registers by name, and that invariant was
+the one left.
+
+The cm_sub drain mutant of release 1.0 (lane 1 of pipeline 0,
+``virtual_index`` bit 5 stuck at 0 for the even line) no longer survives.
+Release 2.0 writes the delay lines as banks, and the same bit stuck at 0 in
+the drain push is drawn again and caught by test=token. Its proof was
+dropped.
 
 The FPGA does not need the exact cycle at which busy falls after a reset.
 The bus owner reads busy and sends nothing that needs it low until it sees
