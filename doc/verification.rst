@@ -475,7 +475,7 @@ simulator instead of 1.8 s.
 Mutants out of reach
 --------------------
 
-In the full sign-off of the release 2.0 layout the mutant check catches 28
+In the sign-off of run release_2_0 the mutant check catches 28
 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control
 logic (93% and 90%), and its own proof finds two more in each draw
 equivalent. The two mbist mutants (``operation`` and ``op_write`` stuck at
