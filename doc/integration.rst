@@ -201,8 +201,8 @@ its stored events, so the FPGA must keep passing the token. When busy falls,
 a read of BIST_STATUS returns the result as a read-back record in the chip's
 next turn. The tables must then be loaded again before the next trigger.
 
-The chains of release 2.0 hold 2,622, 2,622, 2,623 and 2,623 flops
-(10,490). The base layers hold 31 spare flops besides the chains, listed
+The chains of release 2.0 hold 2,621, 2,623, 2,623 and 2,623 flops
+(10,490). The base layers hold 32 spare flops besides the chains, listed
 in scan_spares.csv. They are held in reset with their clock tied low and
 never change. Test patterns made for release 1.3, whose chains held 2,617,
 2,619, 2,619 and 2,619 flops, do not fit release 2.0, and software tells
