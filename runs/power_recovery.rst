@@ -7,7 +7,8 @@ the new virus, with every other target held (*Aucuba-SPP design plan*,
 Power recovery). Three measures were tried, each judged on trials of both
 releases taken by one script, and all three were kept: banked delay lines,
 clock gates on idle register groups, and gates on the two small FIFOs. The
-first whole sign-off of the result gave 51.33 mW.
+first layout with all three gave 51.33 mW in the sign-off's power check,
+and the released one 51.28 mW (run release_2_0).
 
 How the trials were taken
 -------------------------
@@ -228,10 +229,12 @@ Clock trees
 The trial trees count 2,043 cells for release 1.3 and 1,808 to 2,004 for
 the variants of release 2.0. Their count moves with placement alone
 (record *Clock tree growth*), so no area was counted from them. The
-routed layout's core_clk tree has 1,770 buffers against release 1.3's
-1,902, and its insertion at the slow corner is 2.155 to 2.354 ns against
-2.370 to 2.523 ns, since the line gates' subtrees are now a quarter of the
-size.
+released layout's core_clk tree has 1,657 buffers against release 1.3's
+1,902, and its insertion at the slow corner is 2.237 to 2.385 ns against
+2.370 to 2.523 ns (run release_2_0, the project's clock tree check), with
+the line gates' subtrees now a quarter of their size. The first routed
+layout of release 2.0, before the FIFO entries were made registers of
+their own, had 1,770.
 
 What was not run
 ----------------
