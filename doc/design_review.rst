@@ -555,7 +555,7 @@ followed. Each row names the test or run that covers it.
      - critical
      - A 2-bit count of the line's own pushes, samples and drains alike,
        picks the written bank and the exit. The engine is order-free.
-     - The bench on the RTL and the netlist. The fault
+     - The bench on the RTL and the netlist (run release_2_0). The fault
        ``bank_from_strip_index`` fails the frames, cmode, refused and token
        runs, so no further case was needed.
    * - R32
@@ -564,21 +564,22 @@ followed. Each row names the test or run that covers it.
      - critical
      - Every bank gate is the clock gate wrapper with scan_en as its test
        enable.
-     - The scan shift simulation through every chain on the final netlist.
+     - The scan shift simulation through every chain on the final netlist
+       (run release_2_0: 10,490 flops).
    * - R33
      - Power compared unlike for like claims a gain the design didn't make.
      - major
      - The goal stands on the sign-off's own ``power_mw`` of a whole run.
        Trials of both releases are taken by one script.
-     - The ``power_mw`` goal in the chip's sign-off file; the trial tables
-       in the record *Power recovery*.
+     - The ``power_mw`` goal in the chip's sign-off file (51.28 mW in run
+       release_2_0); the trial tables in the record *Power recovery*.
    * - R34
      - The selects and gates add 0.2 to 0.3 points against 0.22 left.
      - major
      - Area is found in the design and judged at placement, projected to
        routed.
      - Area at placement in the record *Power recovery*, and the routed
-       utilization check in ``make signoff``.
+       utilization check in ``make signoff`` (52.33% in run release_2_0).
    * - R35
      - A hand-edited model that drops the fill and BIST exemption agrees
        with an equally wrong RTL.
@@ -598,8 +599,9 @@ followed. Each row names the test or run that covers it.
        lines' power.
      - major
      - A new virus with strips four apart different.
-     - The virus run's toggle table and the power by unit under both
-       viruses on release 2.0's layout.
+     - The virus run's toggle table (bank Q toggles 0.72 to 0.81 per bank
+       clock edge) and the power by unit under both viruses on release
+       2.0's layout (record *Release 2.0*).
    * - R38
      - The clock tree buffer count moves with placement, so its area can't
        be counted on.
@@ -614,8 +616,8 @@ followed. Each row names the test or run that covers it.
      - major
      - The ADC codes stay as today's and per-strip pedestals make the
        values entering the lines differ four strips apart.
-     - ``scripts/virus_properties.py`` on both viruses, and the bank Q
-       toggles in the virus run's toggle table.
+     - ``make virus-properties`` (and its refusal of the old virus), and
+       the bank Q toggles in the virus run's toggle table.
    * - R40
      - Against release 1.3's own virus, a new virus that changes the data
        moves release 1.3's line power too, so a comparison across viruses
@@ -623,7 +625,9 @@ followed. Each row names the test or run that covers it.
      - major
      - Release 2.0 is also measured under the old virus, and release 1.3's
        trials are taken under the same script.
-     - The power by unit under both viruses in the record *Power recovery*.
+     - The power by unit under both viruses on both releases' layouts
+       (record *Release 2.0*) and the trials of both releases under both
+       viruses (record *Power recovery*).
    * - R41
      - By estimate the banks save about 8.7 mW, short of the 10.3 mW that
        the target needs, since the lines' data toggles 0.79 per edge, not
@@ -631,7 +635,8 @@ followed. Each row names the test or run that covers it.
      - major
      - Clock gates on idle register groups add their clock and tree power
        to the saving, each measured through the clock trees.
-     - The trials through the clock trees and the ``power_mw`` goal.
+     - The trials through the clock trees (record *Power recovery*) and
+       the ``power_mw`` goal, met in run release_2_0.
    * - R42
      - The selects as mux4 cells, the gates and the counts add about 9,980
        um2 (0.36 points, 52.64% against a bound of 52.5%). A gate shared by
@@ -684,4 +689,5 @@ followed. Each row names the test or run that covers it.
      - minor
      - The fault patches are written again against the gated register
        file and applied without fuzz by the sign-off.
-     - The sign-off's faults check: all eleven faults caught.
+     - The sign-off's faults check: all eleven faults caught (run
+       release_2_0).

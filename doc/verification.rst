@@ -697,6 +697,17 @@ The case is longer by the 512 writes (28,457 sys_clk cycles against
 us, and the bench prints 160.0 strips per us, 4.000 cycles per word and
 48 triggers accepted.
 
+Coverage and faults
+-------------------
+
+On release 2.0's RTL the twelve runs reach 99.8% of the lines and 99.3%
+of the branches (run release_2_0). The lines left are BIST's unused
+operation code (``mbist.sv`` 93 and 94). The branches besides it are the
+saturation of s - cm in the common-mode stage and of the level after the
+pedestal's subtraction, which no case drives out of the 12-bit range. The faults check plants the ten faults
+of the read-back lost flag and the bank taken from the strip index, and
+each fails the bench.
+
 Known misses
 ============
 

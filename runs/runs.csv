@@ -17,3 +17,6 @@ release_1_2,sign-off of both levels from a clean checkout,0.108 (worst of all pa
 eco_trial,sign-off checks of a metal-only ECO on release 1.2,0.108 (worst of all paths),not read,0.000,0.081,0,0,969285,52.3
 readback_lost_fix,whole sign-off of the read-back lost fix on release 1.2's base layers,0.108 (worst of all paths),not read,0.000,0.081,0,0,969285,52.3
 release_1_3,sign-off of the base and the fix from a clean checkout,0.108 (worst of all paths),not read,0.000,0.081,0,0,969285,52.3
+release_2_0_first,sign-off slack and power checks of the first layout with all three power measures,0.117 (worst of all paths),not read,0.000,0.097,not read,not run,not read,52.2
+eco_trial_2_0,sign-off checks of a metal-only ECO on release 2.0,0.099 (worst of all paths),not read,0.000,0.099,not read,not run,970655,52.3
+release_2_0,sign-off from a clean checkout,0.099 (worst of all paths),not read,0.000,0.099,4 (global route),0,970655,52.3
