@@ -608,7 +608,7 @@ followed. Each row names the test or run that covers it.
      - minor
      - No area is counted from the trees.
      - The trials' buffer counts and the routed utilization check; the
-       record *Clock tree growth*.
+       record *Growth of the core_clk tree at release 1.2*.
    * - R39
      - Every ADC bit changing on every sample forces code(s+2) = code(s),
        so no set of ADC codes in strip order can make strips four apart

@@ -228,7 +228,7 @@ Clock trees
 
 The trial trees count 2,043 cells for release 1.3 and 1,808 to 2,004 for
 the variants of release 2.0. Their count moves with placement alone
-(record *Clock tree growth*), so no area was counted from them. The
+(record *Growth of the core_clk tree at release 1.2*), so no area was counted from them. The
 released layout's core_clk tree has 1,657 buffers against release 1.3's
 1,902, and its insertion at the slow corner is 2.237 to 2.385 ns against
 2.370 to 2.523 ns (run release_2_0, the project's clock tree check), with
