@@ -41,7 +41,7 @@ uncertainty_ns = [0.05, 0.75]
 
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.25]
 
@@ -85,10 +85,10 @@ output_ns = [0.0, 13.0]
 load_ff = 10000
 against = "pin"
 
-# Ports in scan shift, against the 50 ns clock
+# Ports in scan shift and capture, against the 50 ns test clock
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 load_ff = 10000

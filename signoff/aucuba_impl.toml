@@ -50,12 +50,25 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # Readout pads
 [[timing.macro_pin]]
 name = ["g_out_pad*/pad", "u_pad_out_valid/pad", "u_pad_out_sof/pad", "u_pad_tok_out/pad", "u_pad_busy/pad"]
 reason = "the 10 pF board load is far above the pads' own Liberty limits, so it is held to the range of their delay tables instead"
 
 # Crossings
+# In both test modes the reset pads reach the flops' asynchronous pins
+# through the bypass muxes, timed by recovery and removal against the test
+# clock, with the synchronizers out of the path.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "sys_rst_n"]
+modes = ["shift", "capture"]
+reason = "test modes: the reset pads drive the asynchronous pins through the bypass muxes, and the tester changes them only at the 10 ns input budget of the test clock"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n"]
