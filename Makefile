@@ -232,6 +232,29 @@ reset-hold:
 	  SPEF=build/signoff/aucuba/parasitics/fast_1p32V_m40C.spef \
 	  openroad -exit -no_init -threads 2 scripts/reset_hold.tcl
 
+# Worst endpoints of func, shift and capture at the fast and slow corners,
+# compared path by path, on a sign-off run's layout and parasitics
+TIMING_RUN ?= build/signoff/aucuba
+.PHONY: mode-compare scan-enable-timing
+mode-compare:
+	rm -rf build/mode_compare && mkdir -p build/mode_compare
+	for mode in func shift capture; do \
+	  LIBS="$(FAST_LIBS)" RUN=$(TIMING_RUN) SPEF=$(TIMING_RUN)/parasitics/fast_1p32V_m40C.spef SDC=constraints/$$mode.sdc \
+	    COUNT=100 OUT=build/mode_compare/$${mode}_fast.tsv openroad -exit -no_init -threads 1 scripts/mode_compare.tcl \
+	    > build/mode_compare/$${mode}_fast.log 2>&1 & \
+	  LIBS="$(SLOW_LIBS)" RUN=$(TIMING_RUN) SPEF=$(TIMING_RUN)/parasitics/slow_1p08V_125C.spef SDC=constraints/$$mode.sdc \
+	    COUNT=100 OUT=build/mode_compare/$${mode}_slow.tsv openroad -exit -no_init -threads 1 scripts/mode_compare.tcl \
+	    > build/mode_compare/$${mode}_slow.log 2>&1 & \
+	done; wait
+	python3 scripts/mode_compare.py build/mode_compare | tee build/mode_compare/compare.txt
+
+# scan_en as a tester input into every SCE pin at the slow corner; with
+# SCAN_EN_DELAY=48 it must fail
+scan-enable-timing:
+	LIBS="$(SLOW_LIBS)" RUN=$(TIMING_RUN) SPEF=$(TIMING_RUN)/parasitics/slow_1p08V_125C.spef \
+	  openroad -exit -no_init -threads 1 scripts/scan_enable_timing.tcl > build/scan_enable_timing.log 2>&1; \
+	  status=$$?; tail -2 build/scan_enable_timing.log; test $$status -eq 0
+
 # TopMetal2 spacing of wide lines (the kit's TM2.bR) on the chip's GDS
 tm2-spacing:
 	klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(FINAL).gds -rd top=aucuba_chip
