@@ -232,6 +232,28 @@ reset-hold:
 	  SPEF=build/signoff/aucuba/parasitics/fast_1p32V_m40C.spef \
 	  openroad -exit -no_init -threads 2 scripts/reset_hold.tcl
 
+# Production test
+# Results rebuild by the content of their inputs, through stamps as above.
+FINAL_NETLIST = $(FINAL).v
+
+# Functional BIST block at the end of the tester program
+FUNCTIONAL_BLOCK = build/functional/functional_block.json
+$(FUNCTIONAL_BLOCK).inputs: FORCE
+	$(call write_stamp,atpg/functional_block.py)
+$(FUNCTIONAL_BLOCK): $(FUNCTIONAL_BLOCK).inputs
+	python3 atpg/functional_block.py --out $@
+
+.PHONY: functional-block functional-check functional-check-refuse
+functional-block: $(FUNCTIONAL_BLOCK)
+
+# The block on the RTL and on the final netlist, three random starts each
+functional-check: $(FUNCTIONAL_BLOCK)
+	NETLIST=$(FINAL_NETLIST) scripts/functional_check.sh $(FUNCTIONAL_BLOCK)
+
+# Bad inputs of tests/cases/functional, each refused on both
+functional-check-refuse: $(FUNCTIONAL_BLOCK)
+	NETLIST=$(FINAL_NETLIST) scripts/functional_check.sh --cases $(FUNCTIONAL_BLOCK)
+
 # Worst endpoints of func, shift and capture at the fast and slow corners,
 # compared path by path, on a sign-off run's layout and parasitics
 TIMING_RUN ?= build/signoff/aucuba
