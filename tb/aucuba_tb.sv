@@ -83,7 +83,11 @@ module aucuba_tb;
     sys_level = 1'b0;
     sys_stopped = 1'b0;
     half = 0;
-    forever begin
+
+    // The scan shift test drives core_clk itself, in tester cycles
+    if ($test$plusargs("test=scan_shift"))
+      sys_stopped = 1'b1;
+    else forever begin
       #(core_period_ns / 2.0);
       half = half + 1;
       core_clk = ~core_clk;
@@ -101,6 +105,7 @@ module aucuba_tb;
   logic sys_rst_n;
   logic [3:0] chip_id_pins;
   logic test_mode_pin;
+  logic scan_en_pin;
   wire busy;
   wire tok_out;
   wire [7:0] out_data;
@@ -123,7 +128,7 @@ module aucuba_tb;
     .cmd_in    (cmd_in),
     .tok_in    (tok_in),
     .chip_id   (chip_id_pins),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en_pin),
     .test_mode (test_mode_pin),
     .busy      (busy),
     .tok_out   (tok_out),
@@ -1095,6 +1100,136 @@ module aucuba_tb;
     end
   endtask
 
+  // Scan shift workload. Each stimulus word is one 50 ns tester cycle:
+  //   [31:0] adc3..adc0_data, [32] core_clk pulse, [33] scan_en, [34] test_mode,
+  //   [35] core_rst_n, [36] sys_rst_n, [37] cmd_in, [38] tok_in, [43:40] chip_id,
+  //   [44] power window opens, [45] power window closes, [51:48] expected
+  //   out_data[3:0], [55:52] which of them to compare, [63] word in use.
+  // core_clk rises at 0 ns and falls at 25 ns, inputs change at 5 ns and the
+  // scan outputs are strobed at 45 ns. Cycles that pulse with scan_en low are
+  // capture cycles, and +capture=N picks the N-th group of them (from 1) for
+  // the capture_start_ns and capture_end_ns figures. The power count leaves
+  // out a change at the very start of its window, so the capture window opens
+  // 1 ns before the first capture edge and closes 1 ns before the next edge.
+  localparam int SHIFT_WORDS = 'h40000;
+  localparam real TEST_PERIOD_NS = 50.0;
+
+  logic [63:0] shift_words [0:SHIFT_WORDS-1];
+
+  task automatic run_scan_shift();
+    string path;
+    logic [63:0] word;
+    int words;
+    int pulses;
+    int captures;
+    int strobes;
+    int chosen;
+    bit in_capture;
+    realtime window_start;
+    realtime window_end;
+    realtime capture_start;
+    realtime capture_end;
+    logic [3:0] scan_out;
+
+    if (!$value$plusargs("stimulus=%s", path)) begin
+      $display("no +stimulus= given");
+      $display("BENCH FAIL");
+      return;
+    end
+    chosen = 1;
+    void'($value$plusargs("capture=%d", chosen));
+    for (int k = 0; k < SHIFT_WORDS; k++)
+      shift_words[k] = 64'h0;
+    $readmemh(path, shift_words);
+    words = 0;
+    while (words < SHIFT_WORDS && shift_words[words][63] === 1'b1)
+      words++;
+    if (words == 0) begin
+      $display("stimulus %s is missing or empty", path);
+      $display("BENCH FAIL");
+      return;
+    end
+
+    // Tester cycles
+    pulses = 0;
+    captures = 0;
+    strobes = 0;
+    in_capture = 1'b0;
+    window_start = -1.0;
+    window_end = -1.0;
+    capture_start = -1.0;
+    capture_end = -1.0;
+    for (int k = 0; k < words; k++) begin
+      word = shift_words[k];
+      if ($isunknown(word)) begin
+        fail($sformatf("stimulus word %0d is unknown", k));
+        break;
+      end
+      if (word[44])
+        window_start = $realtime;
+      if (word[45])
+        window_end = $realtime;
+      if (word[32] && !scan_en_pin) begin
+        if (!in_capture)
+          captures++;
+        if (captures == chosen) begin
+          if (!in_capture)
+            capture_start = $realtime - 1.0;
+          capture_end = $realtime + TEST_PERIOD_NS - 1.0;
+        end
+      end
+      in_capture = word[32] && !scan_en_pin;
+      if (word[32]) begin
+        core_clk = 1'b1;
+        pulses++;
+      end
+
+      #(TEST_PERIOD_NS / 10.0);
+      for (int lane = 0; lane < 4; lane++)
+        adc_data[lane] = word[8 * lane +: 8];
+      scan_en_pin = word[33];
+      test_mode_pin = word[34];
+      core_rst_n = word[35];
+      sys_rst_n = word[36];
+      cmd_in = word[37];
+      tok_in = word[38];
+      chip_id_pins = word[43:40];
+
+      #(TEST_PERIOD_NS * 0.4);
+      core_clk = 1'b0;
+
+      #(TEST_PERIOD_NS * 0.4);
+      scan_out = out_data[3:0];
+      for (int chain = 0; chain < 4; chain++)
+        if (word[52 + chain]) begin
+          strobes++;
+          if (scan_out[chain] !== word[48 + chain])
+            fail($sformatf("tester cycle %0d: out_data[%0d] is %b, expected %b", k, chain,
+                           scan_out[chain], word[48 + chain]));
+        end
+
+      #(TEST_PERIOD_NS / 10.0);
+    end
+
+    // Figures
+    if (window_start < 0.0 || window_end <= window_start)
+      fail($sformatf("stimulus %s has no power window", path));
+    $display("FIGURE window_start_ns %0.0f", window_start);
+    $display("FIGURE window_end_ns %0.0f", window_end);
+    if (capture_start >= 0.0) begin
+      $display("FIGURE capture_start_ns %0.0f", capture_start);
+      $display("FIGURE capture_end_ns %0.0f", capture_end);
+    end
+    $display("scan_shift: %0d tester cycles, %0d pulses, %0d capture groups, %0d strobes compared",
+             words, pulses, captures, strobes);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("%0d errors in the scan shift test", errors);
+      $display("BENCH FAIL");
+    end
+  endtask
+
   // Figures of the workload run
   task automatic report_figures();
     real sys_period_ns;
@@ -1192,6 +1327,7 @@ module aucuba_tb;
     sys_rst_n = 1'b0;
     chip_id_pins = CHIP_ID;
     test_mode_pin = 1'b0;
+    scan_en_pin = 1'b0;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -1201,33 +1337,38 @@ module aucuba_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    directory = "tests/cases";
-    void'($value$plusargs("cases=%s", directory));
-    path = {directory, "/", test_name, ".hex"};
-    for (int k = 0; k < CASE_WORDS; k++)
-      case_words[k] = 64'h0;
-    $readmemh(path, case_words);
-    if (case_words[PROGRAM_BASE] == 64'h0) begin
-      $display("case %s is missing or empty", path);
-      $display("BENCH FAIL");
+    if (test_name == "scan_shift") begin
+      run_scan_shift();
       $finish;
+    end else begin
+      directory = "tests/cases";
+      void'($value$plusargs("cases=%s", directory));
+      path = {directory, "/", test_name, ".hex"};
+      for (int k = 0; k < CASE_WORDS; k++)
+        case_words[k] = 64'h0;
+      $readmemh(path, case_words);
+      if (case_words[PROGRAM_BASE] == 64'h0) begin
+        $display("case %s is missing or empty", path);
+        $display("BENCH FAIL");
+        $finish;
+      end
+
+      // Power-on reset of both domains
+      sys_fall_cycle = 0;
+      core_fall_cycle = 0;
+      sys_ready_edge = 32'h7FFF_FFFF;
+      repeat (RESET_SEEN) @(negedge sys_clk);
+      judging = 1'b1;
+      repeat (10) @(negedge sys_clk);
+      core_rst_n = 1'b1;
+      sys_rst_n = 1'b1;
+      sys_ready_edge = cycle + 3;
+      core_flush_pending = 1'b0;
+
+      run_program();
+      wait_quiet(20000);
+      finish_run("");
     end
-
-    // Power-on reset of both domains
-    sys_fall_cycle = 0;
-    core_fall_cycle = 0;
-    sys_ready_edge = 32'h7FFF_FFFF;
-    repeat (RESET_SEEN) @(negedge sys_clk);
-    judging = 1'b1;
-    repeat (10) @(negedge sys_clk);
-    core_rst_n = 1'b1;
-    sys_rst_n = 1'b1;
-    sys_ready_edge = cycle + 3;
-    core_flush_pending = 1'b0;
-
-    run_program();
-    wait_quiet(20000);
-    finish_run("");
   end
 
   // Watchdog
