@@ -233,11 +233,109 @@ reset-hold:
 	  openroad -exit -no_init -threads 2 scripts/reset_hold.tcl
 
 # Production test
-# Results rebuild by the content of their inputs, through stamps as above.
+# Stages that take minutes rebuild by the content of their inputs, through
+# stamps as above. Thread counts are fixed, since the pattern set repeats
+# exactly only at the same seed and thread count.
 FINAL_NETLIST = $(FINAL).v
+PYSAT_VERSION = 1.8.dev30
+CHAIN_DIR = build/chains
+CHAINS = $(CHAIN_DIR)/scan_chains.csv
+FAULT_DIR = build/faults
+ATPG_DIR = build/atpg
+ATPG_THREADS = 4
+ATPG_SEED = 2101
+FAULT_THREADS = 2
+PATTERN_SET = $(ATPG_DIR)/patterns.json
+FUNCTIONAL_BLOCK = build/functional/functional_block.json
+STIL = build/patterns/aucuba.stil
+
+# Scan chains of the final netlist
+$(CHAINS).inputs: FORCE
+	$(call write_stamp,$(FINAL_NETLIST) scripts/scan_chains.py scripts/layout_db.py)
+$(CHAINS): $(CHAINS).inputs
+	mkdir -p $(CHAIN_DIR)
+	set -o pipefail; python3 scripts/scan_chains.py $(FINAL_NETLIST) $(CHAIN_DIR) --lef $(FLOW_LEFS) \
+	  --stitch-log $(STITCH_LOG) > $(CHAIN_DIR)/scan_chains.log
+
+# Stuck-at fault list of the routed netlist, its scan access and the regions
+# of the class table
+.PHONY: faults atpg atpg-checks atpg-checks-refuse shift-faults shift-checks coverage coverage-cases
+faults: $(FAULT_DIR)/faults.tsv
+$(FAULT_DIR)/faults.tsv.inputs: $(CHAINS) FORCE
+	$(call write_stamp,$(FINAL_NETLIST) $(CHAINS) atpg/fault_list.py)
+$(FAULT_DIR)/faults.tsv: $(FAULT_DIR)/faults.tsv.inputs
+	mkdir -p $(FAULT_DIR)
+	set -o pipefail; python3 atpg/fault_list.py --netlist $(FINAL_NETLIST) --chains-view $(CHAINS) \
+	  --out $(FAULT_DIR) | tee $(FAULT_DIR)/fault_list.log
+
+# Capture patterns: random fill, then the search, then compaction
+$(PATTERN_SET).inputs: $(CHAINS) $(FAULT_DIR)/faults.tsv FORCE
+	$(call write_stamp,$(FINAL_NETLIST) $(CHAINS) $(FAULT_DIR)/faults.tsv atpg/fsim.cpp atpg/model.py \
+	  atpg/search.py atpg/generate.py,seed $(ATPG_SEED) threads $(ATPG_THREADS) solver $(PYSAT_VERSION))
+$(PATTERN_SET): $(PATTERN_SET).inputs
+	python3 -c "import pysat" || { echo "the solver package python-sat==$(PYSAT_VERSION) is not installed"; exit 1; }
+	mkdir -p $(ATPG_DIR)
+	g++ -O2 -std=c++17 -pthread -o $(ATPG_DIR)/fsim atpg/fsim.cpp
+	python3 atpg/generate.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) --faults $(FAULT_DIR)/faults.tsv \
+	  --out $(ATPG_DIR) --threads $(ATPG_THREADS) --seed $(ATPG_SEED) > $(ATPG_DIR)/generate.out 2>&1 \
+	  || { tail -30 $(ATPG_DIR)/generate.out; exit 1; }
+	cat $(ATPG_DIR)/summary.txt
+atpg: $(PATTERN_SET)
+
+# Expected values of a sample against the netlist reference, the BIST_EN
+# rule on every pattern, and a hand netlist with one redundant and one
+# detectable fault; then each on its bad input, which must fail
+atpg-checks: $(PATTERN_SET)
+	python3 atpg/generate.py check patterns --patterns $(PATTERN_SET) --sample 64
+	python3 atpg/generate.py check case --case tests/cases/atpg/hand_redundant
+atpg-checks-refuse: $(PATTERN_SET)
+	! python3 atpg/generate.py check patterns --patterns $(PATTERN_SET) --sample 4 --mutate tests/cases/atpg/flipped_unload.json
+	! python3 atpg/generate.py check patterns --patterns $(PATTERN_SET) --sample 4 --mutate tests/cases/atpg/flipped_strobe.json
+	! python3 atpg/generate.py check patterns --patterns $(PATTERN_SET) --sample 4 --mutate tests/cases/atpg/bist_neighbour.json
+	! python3 atpg/generate.py check case --case tests/cases/atpg/hand_not_redundant
+	! python3 atpg/generate.py check repeat --patterns $(PATTERN_SET) --other $(PATTERN_SET) \
+	  --mutate tests/cases/atpg/flipped_unload.json
+
+# A second run with the same seed and threads gives the same patterns and
+# classes, the recorded run time aside
+.PHONY: atpg-repeat
+atpg-repeat: $(PATTERN_SET)
+	python3 atpg/generate.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) --faults $(FAULT_DIR)/faults.tsv \
+	  --out build/atpg_repeat --threads $(ATPG_THREADS) --seed $(ATPG_SEED) > build/atpg_repeat.out 2>&1
+	python3 atpg/generate.py check repeat --patterns $(PATTERN_SET) --other build/atpg_repeat/patterns.json
+
+# Shift faults through the chain test and every pattern's shifts
+SHIFT_DETECTIONS = $(FAULT_DIR)/shift_detections.tsv
+$(SHIFT_DETECTIONS).inputs: $(PATTERN_SET) FORCE
+	$(call write_stamp,$(FINAL_NETLIST) $(FAULT_DIR)/faults.tsv $(PATTERN_SET) atpg/shift_faults.py \
+	  atpg/shift_faults.cpp,threads $(FAULT_THREADS))
+$(SHIFT_DETECTIONS): $(SHIFT_DETECTIONS).inputs
+	g++ -O2 -std=c++17 -pthread -o $(FAULT_DIR)/shift_faults atpg/shift_faults.cpp
+	set -o pipefail; timeout 7200 python3 atpg/shift_faults.py --netlist $(FINAL_NETLIST) --faults $(FAULT_DIR)/faults.tsv \
+	  --access $(FAULT_DIR)/access.json --patterns $(PATTERN_SET) --threads $(FAULT_THREADS) --out $(FAULT_DIR) \
+	  | tee $(FAULT_DIR)/shift_faults.log
+shift-faults: $(SHIFT_DETECTIONS)
+
+# The pattern file's expected values against the shift simulator's good
+# machine (bad input: one unload bit flipped), and 200 SCE stuck-at-1
+# faults on the chain test alone, which only capture can show (bad input:
+# the same sample stuck at 0)
+SHIFT_CHECK = timeout 1800 python3 atpg/shift_faults.py --netlist $(FINAL_NETLIST) --faults $(FAULT_DIR)/faults.tsv \
+	  --access $(FAULT_DIR)/access.json --patterns $(PATTERN_SET) --threads $(FAULT_THREADS) --out $(FAULT_DIR)
+shift-checks: $(SHIFT_DETECTIONS)
+	$(SHIFT_CHECK) --check-patterns
+	! $(SHIFT_CHECK) --check-patterns --flip-unload
+	$(SHIFT_CHECK) --sample-sce 200
+	! $(SHIFT_CHECK) --sample-sce 200 --sample-stuck 0
+
+# Classes, test and fault coverage, and the faults left (fails below 97%)
+coverage: $(SHIFT_DETECTIONS)
+	python3 atpg/coverage.py --faults $(FAULT_DIR)/faults.tsv --detections $(ATPG_DIR)/detections.tsv \
+	  --shift $(SHIFT_DETECTIONS) --access $(FAULT_DIR)/access.json --regions $(FAULT_DIR)/regions.tsv --out $(FAULT_DIR)
+coverage-cases:
+	python3 tests/cases/faults/run_cases.py $(FAULT_DIR)/cases
 
 # Functional BIST block at the end of the tester program
-FUNCTIONAL_BLOCK = build/functional/functional_block.json
 $(FUNCTIONAL_BLOCK).inputs: FORCE
 	$(call write_stamp,atpg/functional_block.py)
 $(FUNCTIONAL_BLOCK): $(FUNCTIONAL_BLOCK).inputs
@@ -253,6 +351,94 @@ functional-check: $(FUNCTIONAL_BLOCK)
 # Bad inputs of tests/cases/functional, each refused on both
 functional-check-refuse: $(FUNCTIONAL_BLOCK)
 	NETLIST=$(FINAL_NETLIST) scripts/functional_check.sh --cases $(FUNCTIONAL_BLOCK)
+
+# Tester program in STIL (IEEE 1450) from the pattern set and the
+# functional block, its lint and its test time
+$(STIL).inputs: $(PATTERN_SET) $(FUNCTIONAL_BLOCK) FORCE
+	$(call write_stamp,$(PATTERN_SET) $(FUNCTIONAL_BLOCK) $(FINAL_NETLIST) atpg/stil.py)
+$(STIL): $(STIL).inputs
+	mkdir -p $(@D)
+	python3 atpg/stil.py --netlist $(FINAL_NETLIST) -o $@ write $(PATTERN_SET) $(FUNCTIONAL_BLOCK)
+
+.PHONY: stil pattern-replay pattern-refuse fault-injection fault-injection-refuse
+stil: $(STIL)
+	python3 atpg/stil_read.py lint $(STIL)
+	python3 atpg/stil_read.py time $(STIL) -o build/patterns/test_time.txt
+	cat build/patterns/test_time.txt
+
+# The whole program from the STIL file through the final netlist, with the
+# macro monitor
+pattern-replay: stil
+	THREADS=3 scripts/pattern_replay.sh $(STIL) $(FINAL_NETLIST) build/patterns/replay
+
+# The STIL lint, the reader, the replay and its monitor on bad copies of
+# the program: each must fail for the expected reason
+pattern-refuse: stil
+	tests/cases/patterns/refuse.sh $(STIL)
+
+# Faults drawn by detection route from the final classes, each injected
+# alone into the routed netlist and replayed from the STIL file, with the
+# bound on over-claimed detections and the test coverage after it
+INJECTION_SEED = 1
+fault-injection: stil coverage
+	SEED=$(INJECTION_SEED) JOBS=6 scripts/fault_injection.sh
+
+# Shift power and drop of the scan patterns, measured as the virus's are:
+# the tester cycles of patterns 0 to 9 of the STIL program through the
+# power and IR sign-off in shift mode, then the virus's analysis by unit,
+# hot spot, corner and at 1.25 times, held to 2% per rail
+SHIFT_PART = 0:9
+SHIFT_STIMULUS = build/shift_stimulus
+SHIFT_RUN = build/signoff_shift
+SHIFT_DIR = build/shift_power
+SHIFT_SIGNOFF = signoff run signoff/aucuba_shift.toml -j 3
+.PHONY: shift-stimulus shift-power shift-power-compare shift-power-refuse
+shift-stimulus: $(STIL)
+	python3 scripts/shift_stimulus.py --stil $(STIL) --part $(SHIFT_PART) --out $(SHIFT_STIMULUS)/patterns.hex
+
+shift-power: shift-stimulus
+	$(SHIFT_SIGNOFF) --only parasitics,power,ir --out $(SHIFT_RUN)
+	$(MAKE) power-virus POWER_RUN=$(SHIFT_RUN) POWER_DIR=$(SHIFT_DIR)
+	python3 scripts/drop_limit.py $(SHIFT_DIR)/corners/ir.tsv --name "shift drop"
+
+# The same patterns with zero fill, the patterns SHIFT_MACRO_PART (give a
+# stretch of the macro route), and the capture cycles of groups 2 and 6 of
+# each alone; run by hand for the record Scan shift power
+SHIFT_MACRO_PART ?=
+SHIFT_RUNS = patterns:2 patterns:6 $(if $(SHIFT_MACRO_PART),macro:0 macro:2 macro:6)
+shift-power-compare: shift-stimulus
+	python3 scripts/shift_stimulus.py --stil $(STIL) --part $(SHIFT_PART) --fill zero --out $(SHIFT_STIMULUS)/zero.hex
+	$(if $(SHIFT_MACRO_PART),python3 scripts/shift_stimulus.py --stil $(STIL) --part $(SHIFT_MACRO_PART) --seed 2 \
+	  --out $(SHIFT_STIMULUS)/macro.hex)
+	$(SHIFT_SIGNOFF) --only parasitics,power,ir -D stimulus=$(SHIFT_STIMULUS)/zero.hex --out $(SHIFT_DIR)/runs/zero
+	$(MAKE) power-virus POWER_RUN=$(SHIFT_DIR)/runs/zero POWER_DIR=$(SHIFT_DIR)/zero
+	for run in $(SHIFT_RUNS); do \
+	  stimulus=$${run%%:*}; group=$${run#*:}; name=$$(echo $$run | tr : _); window=capture; \
+	  [ $$group = 0 ] && window=window; \
+	  $(SHIFT_SIGNOFF) --only power,ir -D stimulus=$(SHIFT_STIMULUS)/$$stimulus.hex -D window=$$window \
+	    -D capture=$$group --out $(SHIFT_DIR)/runs/$$name || exit 1; \
+	  mkdir -p $(SHIFT_DIR)/$$name; \
+	  python3 scripts/power_by_unit.py $(SHIFT_DIR)/runs/$$name --out $(SHIFT_DIR)/$$name/units \
+	    > $(SHIFT_DIR)/$$name/units.txt || exit 1; \
+	  python3 scripts/ir_hotspots.py $(SHIFT_DIR)/runs/$$name --units $(SHIFT_DIR)/$$name/units/instance_units.tsv \
+	    --out $(SHIFT_DIR)/$$name/hotspots.tsv > $(SHIFT_DIR)/$$name/hotspots.txt || exit 1; \
+	done
+	python3 scripts/power_compare.py virus=build/power_virus/units/units.tsv shift=$(SHIFT_DIR)/units/units.tsv \
+	  zero=$(SHIFT_DIR)/zero/units/units.tsv \
+	  $(foreach run,$(SHIFT_RUNS),$(subst :,_,$(run))=$(SHIFT_DIR)/$(subst :,_,$(run))/units/units.tsv) \
+	  > $(SHIFT_DIR)/compare.txt
+	cat $(SHIFT_DIR)/compare.txt
+
+# An empty stimulus must end the shift power run with BENCH FAIL, and a
+# drop over 2% must fail the drop limit
+shift-power-refuse:
+	$(SHIFT_SIGNOFF) --only power -D stimulus=tests/cases/shift_power/empty.hex --out $(SHIFT_STIMULUS)/refuse \
+	  > $(SHIFT_STIMULUS)/refuse.log 2>&1; \
+	  test $$? -eq 1 && grep -q "stimulus tests/cases/shift_power/empty.hex is missing or empty" \
+	    $(SHIFT_STIMULUS)/refuse/activity/run.log
+	python3 scripts/drop_limit.py tests/cases/shift_power/ir_over.tsv --name "shift drop" \
+	  > build/refuse_drop_limit.log; test $$? -eq 1 && grep -q "^SHIFT DROP FAIL: typ_x1.25: VSS 2.200% over 2.0%" \
+	    build/refuse_drop_limit.log
 
 # Worst endpoints of func, shift and capture at the fast and slow corners,
 # compared path by path, on a sign-off run's layout and parasitics
