@@ -1,10 +1,12 @@
 Constraints
 ===========
 
-The chip is timed in two modes, each with an SDC file of its own:
-``constraints/func.sdc`` for operation and ``constraints/shift.sdc`` for scan
-shift. Synthesis, floorplan, placement and the clock tree read the func file,
-and sign-off reads both on the flat layout with propagated clocks. Each file
+The chip is timed in three modes, each with an SDC file of its own:
+``constraints/func.sdc`` for operation, ``constraints/shift.sdc`` for scan
+shift and ``constraints/capture.sdc`` for the capture cycles of the
+production test patterns. Synthesis, floorplan, placement and the clock
+tree read the func file, and sign-off reads all three on the flat layout
+with propagated clocks. Each file
 is laid out by clock and then by interface, and uses only OpenSTA commands.
 
 Clocks
@@ -38,6 +40,12 @@ Clocks
      - 50.0
      - 0.25 / 0.05
      - test_mode = 1, scan_en = 1
+   * - capture
+     - test_clk
+     - core_clk port
+     - 50.0
+     - 0.25 / 0.05
+     - test_mode = 1, scan_en = 0
 
 Both clocks are created on their ports, so the pad cell and the root mux
 count in the insertion. sys_clk is declared as exactly three core periods,
@@ -71,7 +79,7 @@ count them, so they need no correction for the tree.
    * - ports
      - clock
      - func (min / max, ns)
-     - shift (min / max, ns)
+     - shift and capture (min / max, ns)
    * - adc0_data .. adc3_data
      - sys_clk
      - 2.0 / 12.0 in
@@ -93,7 +101,8 @@ count them, so they need no correction for the tree.
      - 0 / 13.0 out, 10 pF
      - 0 / 10.0 out, 10 pF
 
-In shift every delay is taken against scan_clk. The board edges are given as
+In shift every delay is taken against scan_clk, and in capture against
+test_clk, with the same budgets. The board edges are given as
 an input transition of 1.0 ns on every input and 0.5 ns on the clock pads,
 since the specification names no driving cell.
 
@@ -154,7 +163,29 @@ Exceptions
      - both trees on the core_clk pad, resets straight from their pads,
        readout pads driven, scan flops on their scan inputs and clock gates
        open
+   * - capture
+     - case analysis test_mode = 1, scan_en = 0
+     - both trees on the core_clk pad, resets straight from their pads,
+       readout pads driven, scan flops on D and clock gates following their
+       enables
 
 There is no false path, multicycle path or clock group between the clocks,
-and none inside either clock. In shift the reset pads are timed against the
-scan clock like any other input, because the tester drives them directly.
+and none inside either clock. In shift and capture the reset pads are timed
+against the test clock like any other input, because the tester drives them
+directly, and the timer checks their recovery and removal at every flop.
+
+Capture and shift
+-----------------
+
+The kit's scan flop and clock gate give their D and GATE setup and hold
+arcs no scan-enable condition, so shift already times the functional paths
+and capture times the scan paths too. The two modes differ only in the
+scan-enable conditions of some clock-to-output arcs, and on release 2.0's
+layout their 200 worst endpoints per check agree within 0.2 ps
+(``make mode-compare``). What neither mode times is scan_en itself, which
+both hold by case analysis. The tester changes scan_en, test_mode and the
+reset pads only in a cycle without a clock pulse (*Aucuba-SPP integration
+notes*, Production test program), so scan_en has one test clock period from
+its pad to every SCE pin. ``make scan-enable-timing`` times it as a tester
+input with the 10 ns budget: 37.9 ns of setup slack at the slow corner on
+release 2.0's layout, worst at a clock gate of the FIR datapath.

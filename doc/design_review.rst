@@ -691,3 +691,201 @@ followed. Each row names the test or run that covers it.
        file and applied without fuzz by the sign-off.
      - The sign-off's faults check: all eleven faults caught (run
        release_2_0).
+
+Review of release 2.1 (production test patterns)
+================================================
+
+R49 to R53 come with the change. R54 to R66 were found by the reviewer of
+the change, who had the requirements, the plan and the change alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R49
+     - BIST cannot start in test mode: with both trees on the core_clk pad,
+       ``core_phase`` never finds the sys_clk phase (its toggle changes on
+       every edge, so the phase stays at 2), and no packet is accepted. A
+       program that keeps test_mode high loses the memory test.
+     - major
+     - The tester program ends with a functional block at 3:1 that starts
+       the BIST, waits for busy to fall and reads BIST_STATUS back.
+     - The functional block replayed from the STIL file through the final
+       netlist (``make pattern-replay``), and ``make functional-check``
+       on the RTL and the netlist.
+   * - R50
+     - bist_en, one scan flop on every macro's BIST_EN, changes at the last
+       shift edge on about half of random-fill patterns. The kit forbids an
+       access next to that change, and the models don't show it.
+     - major
+     - The generator takes a macro's contents and outputs as unknown after
+       such an access and loads bist_en's downstream neighbour at its
+       value. A monitor on the macro pins fails the replay on such an
+       access.
+     - The BIST_EN rule checked on every pattern (``make atpg-checks``)
+       and the replay's macro monitor (``make pattern-replay``), with
+       their bad inputs (``make atpg-checks-refuse``,
+       ``make pattern-refuse``).
+   * - R51
+     - About 62,000 faults show only in shift (scan inputs and enables,
+       clock pins, the scan_en tree). Classed untestable they cap the
+       coverage (near 79%, R56), and classed redundant they inflate it.
+     - major
+     - They are fault-simulated through the chain test and every pattern's
+       shifts and counted in a row of their own.
+     - The shift fault simulation (``make shift-faults``) and its row in
+       the class table (``make coverage``).
+   * - R52
+     - test_mode forces the readout output enable on, so a stuck-at-1 that
+       drives the shared bus at all times changes no strobe in the scan
+       patterns.
+     - major
+     - The functional block strobes the ten readout pads at high impedance
+       whenever the chip is not granted. Faults that test_mode hides count
+       against the coverage in a row of their own.
+     - The functional block's Z strobes and its bad input with the
+       enables forced on (``make functional-check-refuse``), the hidden
+       row of ``make coverage``, and the named injection of the enable
+       buffer stuck at 1 (``make fault-injection``).
+   * - R53
+     - 200 random injections miss a 1% class of over-claims 13% of the
+       time.
+     - major
+     - Injections are drawn by detection route, and the claimed coverage
+       less the rule-of-three bound must still reach 97%.
+     - ``make fault-injection``: the draw by route and the coverage less
+       its bound.
+   * - R54
+     - scan_en and the reset pads switch between shift and capture, but no
+       mode times their change. A capture cycle that drops scan_en with the
+       clock pulse shifts instead of capturing on silicon, while a
+       zero-delay replay passes.
+     - major
+     - scan_en, test_mode and the resets change only in cycles without a
+       pulse, one on each side of every capture. A lint of the STIL file
+       fails a cycle that changes them with a pulse.
+     - The STIL lint (``make stil``) and its bad input (``make
+       pattern-refuse``), and ``make scan-enable-timing``.
+   * - R55
+     - The flops' and gates' setup and hold arcs carry no scan-enable
+       condition, so shift already times the functional paths and capture
+       repeats its figures. A plan that expects new hold misses in capture
+       looks at the wrong hole (R54 is the hole).
+     - minor
+     - The capture record compares capture with shift and func path by
+       path.
+     - ``make mode-compare`` (record *Capture mode on release 2.0's
+       layout*).
+   * - R56
+     - A shift row defined by pin type takes about 13,600 stuck-at-1 faults
+       on the scan_en nets, which only capture can show, and the scan-enable
+       faults of flops whose D and scan input carry one signal, which
+       nothing can show. R51's cap is about 79%, not 89%.
+     - major
+     - Every fault is tried in capture and simulated in shift, and enters
+       the shift row only when a shift detects it. The scan-enable faults
+       of those flops are redundant by proof.
+     - The scan_en stuck-at-1 row of ``make coverage``, the proved SCE
+       faults in its redundant class, and the SCE stuck-at-1 sample that
+       the chain test alone must not detect (``make shift-checks``).
+   * - R57
+     - Patterns that load the BIST controller idle leave the BIST ports'
+       logic (about 3,100 faults) untestable.
+     - major
+     - Patterns through a macro may also load the controller running with
+       bist_en and its downstream neighbour at 1.
+     - The BIST-port row of ``make coverage`` and the macro route of the
+       generator.
+   * - R58
+     - Faults seen only through a macro (about 6,800) classed blocked, or a
+       good value known against a faulty unknown counted as detected,
+       overstate the coverage.
+     - major
+     - A fault whose paths all cross a macro is never structurally
+       undetectable. Known against unknown is not a detection and has a
+       row of its own.
+     - The rows of the logic around the macros and of the possible
+       detections in ``make coverage``.
+   * - R59
+     - Without a capture with a reset pad asserted, about 1,600 stuck-at-1
+       faults on the reset paths are never detected.
+     - moderate
+     - Patterns may hold a reset pad low in the capture window, with
+       bist_en at 0.
+     - The patterns with a reset pad low and the reset tree row of
+       ``make coverage``.
+   * - R60
+     - A passing BIST_STATUS word never puts a 1 on some readout lanes, so
+       the scan-out muxes' functional inputs of those lanes are not
+       exercised.
+     - moderate
+     - The functional block also reads a register whose word has a 1 and a
+       0 on every lane.
+     - ``make functional-check`` and the named injection of a scan-out
+       mux's functional input stuck at 0 (``make fault-injection``).
+   * - R61
+     - A two-state replay reads an undriven pad as 0, so a high-impedance
+       strobe passes whatever the enable does.
+     - moderate
+     - The replay compares each readout pad's output enable at a Z strobe.
+     - The replay's and the functional bench's enable compare, with the
+       bad inputs of ``make functional-check-refuse`` and
+       ``make pattern-refuse``.
+   * - R62
+     - With 100 injections per route the bound is 3% of the detections,
+       so coverage after the bound reaches 97% only if the claim is 100%.
+     - moderate
+     - The sample of each route is sized from the claimed coverage, routes
+       partition the detections, and the undetectable sample is drawn from
+       the proved classes.
+     - ``make fault-injection``: sample sizes from the claimed coverage,
+       undetectable sample from the proved classes.
+   * - R63
+     - In shift every bank gate of the delay lines is open, so the line
+       flops clock at 20 MHz against 5 MHz per bank under the virus, and a
+       quieter fill removes only the data part.
+     - moderate
+     - Shift power is measured with the fill as generated and with a quiet
+       fill, and the drop is judged against the virus's hot spots, with a
+       10 MHz shift as the second fallback.
+     - ``make shift-power`` and ``make shift-power-compare`` (record
+       *Scan shift: power by unit and static drop*).
+   * - R64
+     - Chain 0 is two flops shorter than the others. A replay that reads
+       the STIL with the writer's own code passes a padding error that
+       every tester pattern would then show.
+     - moderate
+     - The replay's reader shares no code with the writer, and pads chain
+       0 as IEEE 1450 does. A file padded at the other end must fail.
+     - The separate reader of ``atpg/stil_read.py`` and the bad input
+       with chain 0 padded at the other end (``make pattern-refuse``).
+   * - R65
+     - bist_en changes at the last shift edge exactly when it differs from
+       its downstream neighbour. A monitor that fails any access next to a
+       change fails every pattern (BIST_EN toggles in every shift), and one
+       that ignores shift misses the case of R50.
+     - minor
+     - The monitor ignores shift edges but the last, and fails a capture
+       access after a change at the last shift edge and a change at a
+       capture edge next to an access.
+     - The replay's macro monitor with its bad input (``make
+       pattern-refuse``) and the generator's rule (``make
+       atpg-checks-refuse``).
+   * - R66
+     - The program lacks the test setup, the final unload, and the steps
+       between scan and function: clocks stopped and resets low while
+       test_mode falls (else rst_n takes a synchronizer stage that holds
+       scan data), chip_id before the reset release, resets released away
+       from edges, the two clocks aligned.
+     - minor
+     - These steps are in the program and in the integration notes, and
+       the functional block runs from an unknown start in the four-state
+       simulator.
+     - The program's steps (*Aucuba-SPP integration notes*, Production
+       test program) and the functional block from an unknown start in
+       the four-state simulator (``make pattern-4state``).

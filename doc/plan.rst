@@ -216,6 +216,11 @@ Modes
      - 1
      - 50 ns (20 MHz) from the core_clk pad on both trees
      - scan load and unload
+   * - capture
+     - 1
+     - 0
+     - 50 ns (20 MHz) from the core_clk pad on both trees
+     - capture cycles of the production test patterns
 
 Capture uses the clocks of shift with scan_en at 0. In test_mode the mux at
 the root of the sys_clk tree takes the core_clk pad. A matching mux on the
@@ -1363,3 +1368,50 @@ Changes after the freeze
        the sign-off RTL check left 198 compare points of the engine to
        random simulation. With the tree written out it proves them all.
        Run equivalence_proof.
+
+Production test patterns
+========================
+
+Release 2.1 gives the tester what it needs to screen each die of release
+2.0: stuck-at scan patterns made from the routed netlist, a capture mode in
+the timing, the power and drop of scan shift, and a functional block that
+runs the memory BIST. The base layers stay release 2.0's.
+
+Test access is as built. test_mode is high through the scan part, scan_en
+is high to shift and low to capture, and the core_clk pad clocks both trees
+at 20 MHz. A pattern loads the four chains in 2,623 shifts, applies its
+inputs in a cycle without a clock pulse, pulses the clock once (or up to
+three times where a macro is written and read back) and unloads while the
+next pattern loads. scan_en, test_mode and the reset pads change only in
+cycles without a pulse, since neither test mode times scan_en or the
+resets' release against a pulse (R54). The clock gates follow their enables
+in capture, the resets come from their pads, and a pattern may hold a reset
+pad low through its capture (R59).
+
+The fault list is every pin of every standard cell of the routed netlist,
+stuck at 0 and at 1, with spares and tie cells in and pads and macros out.
+Test coverage counts detected faults over all faults less the undetectable
+ones (tied, unused, blocked, and redundant by a proof), and must reach 97%.
+Every fault is tried in capture and simulated through the shifts, and a
+fault counts in the shift row only when a shift detects it (R51, R56).
+Faults that test mode hides count against the coverage (R52), and so does a
+fault that only turns a known value unknown (R58).
+
+The macros are the main risk to coverage. Their contents and outputs are
+unknown at the start of each capture, since the shifts access them at
+random. Patterns that write a word and read it back over two or three
+capture pulses reach the logic around them, through the functional ports
+with bist_en at 0 or through the BIST ports with the controller running and
+bist_en at 1 (R57). bist_en changes at the last shift edge when it differs
+from its downstream neighbour, and the kit forbids an access next to such
+a change, so every pattern loads that neighbour at bist_en's value (R50,
+R65).
+
+BIST cannot run in test mode, because core_phase never finds the sys_clk
+phase with both trees on one pad (R49). The tester program therefore ends
+with a functional block at 3:1 that starts the BIST, waits for busy to fall
+and reads BIST_STATUS back in the chip's turn, with the readout pads
+strobed at high impedance whenever the chip is not granted (R52).
+
+Transition faults are not targeted. In test mode both trees run from one
+pad, so a sys_clk path cannot be launched and captured at its own period.
