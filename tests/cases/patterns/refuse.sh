@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# The pattern checks on bad copies of the tester program: the STIL lint, the
+# reader and the netlist replay must each fail, for the expected reason
+#   tests/cases/patterns/refuse.sh [STIL]
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+good=${1:-build/patterns/aucuba.stil}
+netlist=build/flow/results/ihp-sg13g2/aucuba/base/6_final.v
+out=build/patterns/refuse
+if [[ ! -f $good ]]; then
+  echo "no STIL program at $good"
+  exit 1
+fi
+mkdir -p "$out"
+
+# Cases that need scan patterns take, while the program has none, a random
+# set whose expectations are the netlist's own responses
+extra=()
+if ! grep -q '"capture_' "$good"; then
+  synthetic=tests/cases/patterns/synthetic.py
+  python3 $synthetic random 8 "$out/random.json" --seed 3 --netlist "$netlist" \
+    && python3 atpg/stil.py write "$out/random.json" --netlist "$netlist" -o "$out/random.stil" > /dev/null \
+    && RECORD=$out/record.txt scripts/pattern_replay.sh "$out/random.stil" "$netlist" build/patterns/replay \
+       > "$out/record.log" 2>&1 \
+    && python3 $synthetic expect "$out/random.json" "$out/record.txt" build/patterns/replay/taps.txt \
+       "$out/synthetic.json" \
+    && python3 atpg/stil.py write "$out/synthetic.json" --netlist "$netlist" -o "$out/synthetic.stil" > /dev/null \
+    || { echo "no synthetic pattern set (log $out/record.log)"; exit 1; }
+  extra=(--patterns-stil "$out/synthetic.stil")
+fi
+
+# The good inputs pass on the parts that the cases use. The synthetic set
+# runs whole, because its expectations hold the macros' contents as the
+# whole program leaves them.
+python3 atpg/stil_read.py lint "$good" > "$out/good_lint.log" 2>&1 \
+  || { echo "the good program fails its lint (log $out/good_lint.log)"; exit 1; }
+PART=chain,functional scripts/pattern_replay.sh "$good" "$netlist" build/patterns/replay > "$out/good.log" 2>&1 \
+  || { echo "the good program fails its replay (log $out/good.log)"; exit 1; }
+if ((${#extra[@]})); then
+  scripts/pattern_replay.sh "$out/synthetic.stil" "$netlist" build/patterns/replay > "$out/good_synthetic.log" 2>&1 \
+    || { echo "the synthetic set fails its replay (log $out/good_synthetic.log)"; exit 1; }
+fi
+echo "good inputs: $(tail -1 "$out/good.log")"
+
+python3 tests/cases/patterns/make_cases.py "$good" "$out/cases" "${extra[@]}" || exit 1
+
+# The readout pads driven in every functional vector, as with the enable
+# stuck at 1
+sed -E "s/\.c2p_en\([^)]*\)/.c2p_en(1'b1)/" "$netlist" > "$out/enable_forced.v"
+printf '%s\t%s\t%s\t%s\t%s\t%s\n' readout_enable_forced replay "$good" "$out/enable_forced.v" functional \
+  'MISCOMPARE cycle [0-9]+, f[0-9]+, pin (out_valid|out_sof|out_data\[[0-7]\]): expected Z, got [01]' \
+  >> "$out/cases/cases.tsv"
+
+passed=0
+failed=0
+while IFS=$'\t' read -r name kind stil case_netlist part expect; do
+  log=$out/$name.log
+  [[ $case_netlist == - ]] && case_netlist=""
+  case $kind in
+    lint)
+      python3 atpg/stil_read.py lint "$stil" > "$log" 2>&1 ;;
+    read)
+      python3 atpg/stil_read.py stream "$stil" -o /dev/null > "$log" 2>&1 ;;
+    replay)
+      work=build/patterns/replay
+      [[ -n $case_netlist ]] && work=$out/replay_$name
+      PART=$part STOP=1 scripts/pattern_replay.sh "$stil" "${case_netlist:-$netlist}" "$work" > "$log" 2>&1 ;;
+    *)
+      echo "unknown kind $kind" > "$log"
+      false ;;
+  esac
+  status=$?
+  found=$(grep -m1 -oE -- "$expect" "$log")
+  if ((status == 1)) && [[ -n $found ]]; then
+    echo "REFUSED $name: $found"
+    passed=$((passed + 1))
+  else
+    echo "NOT REFUSED $name (exit $status, log $log)"
+    failed=$((failed + 1))
+  fi
+done < "$out/cases/cases.tsv"
+echo "pattern checks on bad inputs: $passed passed, $failed failed"
+((failed == 0 && passed > 0))
