@@ -51,10 +51,13 @@ all: finish
 IO_CONFIG = signoff/aucuba_io.toml
 signoff: finish
 	signoff run $(IO_CONFIG) -j 3 --out build/signoff/aucuba_io > build/signoff_aucuba_io.log 2>&1 & io_run=$$!; \
+	  $(MAKE) production-test > build/production_test.log 2>&1 & test_run=$$!; \
 	  signoff run $(CONFIG) -j $(THREADS) --out build/signoff/aucuba; verdict=$$?; \
 	  wait $$io_run; io=$$?; cat build/signoff_aucuba_io.log; \
-	  $(MAKE) own-checks bench-4state; own=$$?; \
-	  test $$io -eq 0 -a $$verdict -eq 0 -a $$own -eq 0
+	  $(MAKE) own-checks bench-4state mode-compare scan-enable-timing; own=$$?; \
+	  wait $$test_run; tests=$$?; cat build/production_test.log; \
+	  $(MAKE) shift-power shift-power-refuse; shift=$$?; \
+	  test $$io -eq 0 -a $$verdict -eq 0 -a $$own -eq 0 -a $$tests -eq 0 -a $$shift -eq 0
 
 # Readout pad views: sg13g2_IOPadTriOut30mA characterized at the chip's
 # corners into pad/lib, and the same grid with the diode models' breakdown
@@ -89,7 +92,10 @@ views: finish
 	mkdir -p $(VIEWS)/ir
 	cp $(VIEW_FINAL).gds $(VIEWS)/aucuba_chip.gds
 	cp $(VIEW_FINAL).v $(VIEWS)/aucuba_chip.v
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(VIEWS)/
+	mkdir -p $(VIEWS)/test
+	cp $(STIL) $(dir $(STIL))test_time.txt $(FAULT_DIR)/coverage.txt $(FAULT_DIR)/coverage.tsv $(FAULT_DIR)/coverage.log \
+	  $(VIEWS)/test/
 	set -o pipefail; python3 scripts/scan_chains.py $(VIEW_FINAL).v $(VIEWS) --lef $(FLOW_LEFS) \
 	  $(if $(SCAN_LENGTHS),--expect $(SCAN_LENGTHS),--stitch-log $(STITCH_LOG)) $(if $(VIEW_PATCH),--patch $(VIEW_PATCH)) | tee $(VIEWS)/scan_chains.log
 	python3 scripts/pinout.py $(VIEW_FINAL).def doc/pinout.rst $(VIEWS)/pinout.csv --lef $(FLOW_LEFS) \
@@ -102,6 +108,8 @@ views: finish
 	$(call write_view,slow_1p08V_125C,$(SLOW_LIBS),1)
 	$(call write_view,typ_1p20V_25C,$(TYP_LIBS),0)
 	$(call write_view,fast_1p32V_m40C,$(FAST_LIBS),0)
+	python3 atpg/stil_read.py lint $(VIEWS)/test/$(notdir $(STIL))
+	grep -q "^COVERAGE PASS" $(VIEWS)/test/coverage.log
 	scripts/read_views.sh $(VIEWS) $(VIEW_FINAL).def
 
 write_view = DEF=$(VIEW_FINAL).def LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(2)" SPEF=$(VIEWS)/$(1).spef \
@@ -330,8 +338,9 @@ shift-checks: $(SHIFT_DETECTIONS)
 
 # Classes, test and fault coverage, and the faults left (fails below 97%)
 coverage: $(SHIFT_DETECTIONS)
-	python3 atpg/coverage.py --faults $(FAULT_DIR)/faults.tsv --detections $(ATPG_DIR)/detections.tsv \
-	  --shift $(SHIFT_DETECTIONS) --access $(FAULT_DIR)/access.json --regions $(FAULT_DIR)/regions.tsv --out $(FAULT_DIR)
+	set -o pipefail; python3 atpg/coverage.py --faults $(FAULT_DIR)/faults.tsv --detections $(ATPG_DIR)/detections.tsv \
+	  --shift $(SHIFT_DETECTIONS) --access $(FAULT_DIR)/access.json --regions $(FAULT_DIR)/regions.tsv --out $(FAULT_DIR) \
+	  | tee $(FAULT_DIR)/coverage.log
 coverage-cases:
 	python3 tests/cases/faults/run_cases.py $(FAULT_DIR)/cases
 
@@ -363,8 +372,8 @@ $(STIL): $(STIL).inputs
 .PHONY: stil pattern-replay pattern-refuse fault-injection fault-injection-refuse
 stil: $(STIL)
 	python3 atpg/stil_read.py lint $(STIL)
-	python3 atpg/stil_read.py time $(STIL) -o build/patterns/test_time.txt
-	cat build/patterns/test_time.txt
+	python3 atpg/stil_read.py time $(STIL) -o $(dir $(STIL))test_time.txt
+	cat $(dir $(STIL))test_time.txt
 
 # The whole program from the STIL file through the final netlist, with the
 # macro monitor
@@ -382,6 +391,45 @@ pattern-refuse: stil
 INJECTION_SEED = 1
 fault-injection: stil coverage
 	SEED=$(INJECTION_SEED) JOBS=6 scripts/fault_injection.sh
+
+# The production test's patterns and every check on them, each run even
+# when one before it fails
+PRODUCTION_TEST = coverage coverage-cases atpg-checks atpg-checks-refuse shift-checks functional-check \
+	functional-check-refuse stil pattern-replay pattern-4state pattern-refuse fault-injection fault-injection-refuse
+.PHONY: production-test
+production-test:
+	failed=""; for target in $(PRODUCTION_TEST); do \
+	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "PRODUCTION TEST FAIL:$$failed"; exit 1; fi; \
+	echo "PRODUCTION TEST PASS: $(PRODUCTION_TEST)"
+
+# The injection's own checks: sizes, instrumentation and bound on made-up
+# inputs, then a coverage table that claims a tie cell's own value detected
+# and a detectable scan-path fault redundant, which must be refused for
+# both and for nothing else
+fault-injection-refuse: stil
+	python3 tests/cases/injection/check_draw.py
+	mkdir -p build/injection
+	scripts/fault_injection.sh --case tests/cases/injection/claims.tsv > build/injection/refuse.log 2>&1; \
+	  test $$? -eq 1 && \
+	  grep -q '^  fault [0-9]* scan_lockup_tie_1/L_HI stuck-at-1 .*, replay chain: pass$$' build/injection/refuse.log && \
+	  grep -q '^  fault [0-9]* .*/SCD stuck-at-1 .*, class redundant, .*replay stride:10: miscompare at MISCOMPARE' \
+	    build/injection/refuse.log && \
+	  grep -q '^FAULT INJECTION FAIL: 1 sampled detected fault did not miscompare; 1 undetectable fault miscompared;' \
+	    build/injection/refuse.log
+
+# Checks of the production test that need no layout: the generator on its
+# hand netlists, the coverage report on its cases and the injection's draw
+# and instrumentation on made-up inputs
+.PHONY: production-test-cases
+production-test-cases:
+	mkdir -p $(ATPG_DIR)
+	g++ -O2 -std=c++17 -pthread -o $(ATPG_DIR)/fsim atpg/fsim.cpp
+	python3 atpg/generate.py check case --case tests/cases/atpg/hand_redundant
+	! python3 atpg/generate.py check case --case tests/cases/atpg/hand_not_redundant
+	python3 tests/cases/faults/run_cases.py $(FAULT_DIR)/cases
+	python3 tests/cases/injection/check_draw.py
 
 # Shift power and drop of the scan patterns, measured as the virus's are:
 # the tester cycles of patterns 0 to 9 of the STIL program through the
