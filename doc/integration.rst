@@ -202,11 +202,297 @@ a read of BIST_STATUS returns the result as a read-back record in the chip's
 next turn. The tables must then be loaded again before the next trigger.
 
 The chains of release 2.0 hold 2,621, 2,623, 2,623 and 2,623 flops
-(10,490). The base layers hold 32 spare flops besides the chains, listed
+(10,490). The patterns for them and the tester program are in *Production
+test program* below. The base layers hold 32 spare flops besides the chains, listed
 in scan_spares.csv. They are held in reset with their clock tied low and
 never change. Test patterns made for release 1.3, whose chains held 2,617,
 2,619, 2,619 and 2,619 flops, do not fit release 2.0, and software tells
 the two dies apart by VERSION (0x0A52 and 0x0B00).
+
+
+Production test program
+=======================
+
+The production test goes to the tester as one STIL file (IEEE 1450-1999),
+``build/patterns/aucuba.stil``, made by ``make stil`` from the pattern set,
+the functional block and the final netlist. It holds the chip's 56 signal
+pads, two waveform tables, the four scan chains, the procedures
+``load_unload`` and ``capture_1`` to ``capture_3``, and two patterns that
+run in this order:
+
+#. Test setup, two cycles with both clocks stopped, test_mode and scan_en
+   high and both reset pads high.
+#. Chain test. A fixed sequence is loaded and unloaded through all four
+   chains, and the unload overlaps the load of the first scan pattern.
+#. Scan patterns. Each is a load, its capture and an unload that overlaps
+   the next load. A final unload shifts zeros in behind the last one.
+#. Hand-over. Both reset pads go low with the clocks stopped, then scan_en
+   goes low, each in a cycle of its own.
+#. Functional block, in its own waveform table. It asserts the resets in
+   test mode, pulses core_clk twice so that both synchronizers hold the
+   reset, lowers test_mode with both clocks stopped, and then runs the chip
+   at 3:1 with aligned rising edges: reset release, a token grant, the BIST
+   start packet, the March run while busy is high, and the read-back of
+   BIST_STATUS and of the unused address 0x0FF in the chip's turn.
+
+Every comment line in the file (``Ann``) names the step, and for a scan
+pattern its index and the route that made it.
+
+Timing
+------
+
+A core_clk pulse rises at the start of its cycle and the inputs follow
+5 ns later, so a value driven in one cycle is taken by the edge that opens
+the next one. Outputs are strobed before the next edge. These are the
+10 ns input and output budgets of the capture constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - table
+     - period
+     - core_clk pulse
+     - sys_clk
+     - inputs change
+     - outputs strobed
+   * - scan
+     - 50 ns
+     - 0 to 25 ns
+     - held (a data pin)
+     - 5 ns
+     - 45 ns
+   * - functional
+     - 25 ns
+     - 0 to 12.5 ns
+     - rises at 0 ns every third cycle, falls at 12.5 ns of the next
+     - 6.25 ns
+     - 18.75 ns
+
+The functional block's period is 25 ns against the 8.333 ns the design is
+timed at, and its notes in ``functional_block.json`` give the reasons for
+its edges. The two tester channels of core_clk and sys_clk must keep their
+rising edges within 0.3 ns of each other, because the crossings between the
+clocks are timed with that much skew.
+
+scan_en, test_mode and the reset pads change only in dead cycles, which
+have no clock pulse. There is one on each side of every capture. The load
+begins with a dead cycle in which scan_en rises, the inputs return to their
+shift values (resets high, every other non-scan input low, sys_clk low), the
+first bit of each chain is driven and the scan cell nearest each scan output
+is strobed. 2,622 shift cycles follow, and the last shift edge closes the
+load, 2,623 pulses in all. The capture begins with a dead cycle in which
+scan_en falls, the pattern's inputs are applied and every output is
+strobed. Each capture pulse then has a cycle of its own, and the outputs
+are strobed again before each further pulse.
+
+Chain 0 holds 2,621 flops against 2,623. Its load data carries two pad
+bits ahead of the data, so that they are shifted first and fall off the
+far end, as IEEE 1450 pads a short chain. Its unload data ends with two
+unstrobed bits. The data of every chain is written out to 2,623
+characters, so that no tester has to pad.
+
+Test time and tester memory
+---------------------------
+
+A scan pattern with n capture pulses takes 2,625 + n cycles at 50 ns:
+its capture (1 + n) and its unload, which carries the next pattern's load
+(2,624). The chain test's load and unload take 5,248, and the unload carries
+the first pattern's load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 20
+
+   * - part
+     - cycles
+     - time
+   * - test setup
+     - 2
+     - 0.1 us
+   * - chain test
+     - 5,248
+     - 262.4 us
+   * - scan patterns (P patterns, C pulses in all)
+     - 2,625 P + C
+     - 131.3 us per pattern
+   * - hand-over
+     - 2
+     - 0.1 us
+   * - functional block
+     - 5,608
+     - 140.2 us
+
+With the generator's pattern set (1,882 patterns, 2,779 capture pulses)
+the program takes 4,953,889 cycles, 247.6 ms, of which 247.2 ms are the
+scan patterns. ``make stil`` writes the figures of the
+current program into ``test_time.txt`` beside the STIL file.
+
+A tester that stores one vector per cycle needs that many vectors per pin,
+4.95 million for that set. The functional block's loops save about 5,400
+where the tester stores a loop body once. Each scan pin carries one bit per
+shift cycle, 2,623 per load, so (P + 2) x 2,623 bits for the chain test, P
+patterns and the final unload. That is 4,941,732 bits (603 KiB) per scan
+input and per scan output for 1,882 patterns.
+
+Functional block
+----------------
+
+BIST cannot start in test mode. Both clock trees then run from the
+core_clk pad, so the phase finder never sees sys_clk move against core_clk
+and no packet is accepted. The tester program therefore ends with a
+functional block that leaves test mode, resets the chip through its
+synchronizers, starts the BIST with a packet, waits out the March run and
+reads the result back over the readout bus in the chip's own turn.
+``make functional-block`` writes it to
+``build/functional/functional_block.json``, from which the STIL file takes
+it.
+
+The block runs at 25 ns per core_clk period, so sys_clk runs at 75 ns. The
+design is timed at 8.333 ns and 25 ns, and a slower clock only adds setup
+margin. *Aucuba-SPP interface* sets no lowest clock rate. Its limits that
+do apply are met at this period: 10 sys_clk cycles of reset with both
+clocks running (8 is the minimum), cmd_in and tok_in changing 6.25 ns after
+the sys_clk edge (inside the 0 to 10 ns and 13 ns windows), and outputs
+strobed at least 18.75 ns after the edge (they are valid after 12 ns).
+Hold does not relax at a slow clock, and the crossings between the trees
+assume rising edges aligned to 0.3 ns, so the tester's core_clk and sys_clk
+channels must be deskewed to that figure.
+
+Each vector is one core_clk period with these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - time
+     - event
+   * - 0 ns
+     - core_clk rises in a pulsed vector. sys_clk rises with it in the
+       first vector of each sys_clk cycle.
+   * - 6.25 ns
+     - inputs change
+   * - 12.5 ns
+     - core_clk falls. sys_clk falls in the second vector of its cycle.
+   * - 18.75 ns
+     - all twelve outputs strobed
+
+sys_clk inputs change only in the vector that begins with a sys_clk edge.
+Every output is strobed in every vector, so each sys_clk output is
+strobed three times per cycle, at 18.75, 43.75 and 68.75 ns after its edge.
+The ten readout pads (out_data[7:0], out_valid, out_sof) are strobed at
+high impedance whenever the chip is not in its turn. This is what catches
+a stuck-at-1 on their output enable, which test mode hides.
+
+Steps of the functional block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block starts where the last unload of the scan patterns ends: test_mode
+and scan_en high, reset pads high, clocks stopped. That unload must shift
+in zeros, so that bist_en and its neighbours on the chain are 0. The reset
+pads fall in the first vector, and with bist_en at 1 the reset would drop
+BIST_EN next to the last shift's macro access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - step
+     - vectors
+     - sys_clk cycles
+     - what happens
+   * - resets asserted
+     - 2
+     -
+     - clocks stopped, test_mode high. scan_en and both reset pads fall,
+       chip_id is set to 0xA. The pads reset the flops through the bypass
+       muxes.
+   * - synchronizers loaded
+     - 3
+     -
+     - two core_clk pulses, which clock both trees in test mode, load the
+       asserted reset into both stages of each synchronizer, then a vector
+       without a pulse
+   * - test mode falls
+     - 2
+     -
+     - clocks stopped. test_mode falls in the first vector, and rst_n
+       passes from the pads to the synchronizers with both at 0. Both clock
+       pads are low, so the sys_clk root mux cannot pass a runt pulse.
+   * - reset
+     - 30
+     - 10
+     - both clocks run at 3:1 with both reset pads low
+   * - release
+     - 24
+     - 8
+     - both reset pads rise 6.25 ns into the first cycle, away from every
+       clock edge. busy falls 6 cycles later.
+   * - empty grant
+     - 9
+     - 3
+     - a tok_in pulse while nothing waits. tok_out pulses in the next
+       cycle and the pads stay at high impedance.
+   * - BIST start
+     - 120
+     - 40
+     - BIST start packet to chip 0xA (39 bits, then one idle bit)
+   * - BIST run
+     - 5,136
+     - 1,712
+     - busy is high for 1,710 cycles (5,130 core cycles) from the cycle
+       after the packet's parity bit, then low
+   * - reads
+     - 243
+     - 81
+     - read packets for BIST_STATUS (0x003) and the unused address 0x0FF
+   * - read-back
+     - 39
+     - 13
+     - a tok_in pulse, the two read-back records in the next 8 cycles,
+       tok_out in the cycle after the last byte, 3 idle cycles
+   * - total
+     - 5,608
+     - 1,867
+     - 140.2 us at 25 ns, of which 7 vectors are in test mode
+
+The BIST controller is busy for 5,127 core cycles: the 5,120 accesses of
+March C- (10 operations on 512 addresses), one cycle waiting for an idle
+chip, and three on each side of the run (two with the functional ports
+held off and one with BIST_EN high and no access). busy at the pad rises
+one core cycle after the controller starts, from the packet itself, and
+falls four core cycles after it stops, because core_hold samples the
+controller only at the ends of phases 0 and 1 and busy is a sys_clk
+register. That makes 5,130 core cycles. The program has no conditional
+wait, so the wait is this fixed count, and the reads start 2 cycles after
+busy falls.
+
+A passing die returns these bytes. Reading 0x0FF as well puts a 1 and a 0
+on every out_data lane while the chip drives, which the BIST_STATUS record
+alone does not (its bytes hold no 1 on bits 2 to 5 and 7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - record
+     - word
+     - bytes, out_sof with the first
+   * - BIST_STATUS
+     - 0x40030100
+     - 40 03 01 00 (done, no fail flag)
+   * - address 0x0FF
+     - 0x40FF0000
+     - 40 FF 00 00
+
+Every strobe has an exact value, with two exceptions. In the five
+test-mode vectors test_mode puts the last flop of each chain on
+out_data[3:0], and the last flops of chains 0, 2 and 3 have no reset, so
+they hold what the unload left. The reset pads and test_mode reach the
+outputs through paths that no mode times, so the first vector leaves every
+output unstrobed, and the vector in which test_mode falls leaves the ten
+readout pads unstrobed. The next vector strobes them 37.5 ns after the
+change. No expected value depends on state left by the scan patterns.
 
 Views
 =====
@@ -248,8 +534,14 @@ a sign-off run of another layout, fails the target.
      - slow_1p08V_125C.spef, typ_1p20V_25C.spef, fast_1p32V_m40C.spef
      - timing and power of the netlist with its extracted wires
    * - constraints of each mode
-     - func.sdc, shift.sdc
-     - operation, and scan shift at 20 MHz from the core_clk pad
+     - func.sdc, shift.sdc, capture.sdc
+     - operation, and scan shift and capture at 20 MHz from the core_clk
+       pad
+   * - tester program and fault report
+     - test/aucuba.stil, test/test_time.txt, test/coverage.txt,
+       test/coverage.tsv, test/coverage.log
+     - the production test in STIL (IEEE 1450), its length, and the class
+       of every fault with both coverage figures
    * - pinout
      - pinout.csv, and the document *Aucuba-SPP pinout*
      - bonding diagram and board layout

@@ -708,6 +708,50 @@ pedestal's subtraction, which no case drives out of the 12-bit range. The faults
 of the read-back lost flag and the bank taken from the strip index, and
 each fails the bench.
 
+Release 2.1
+===========
+
+Release 2.1 adds the production test of release 2.0's die, described with
+its checks in *Aucuba-SPP production test*. It changes the testbench only
+by the test ``scan_shift``, which is not among the bench's runs: it applies
+the tester cycles of the STIL program in test mode for the shift power
+measurement and checks the four scan outputs at every strobe (record *Scan
+shift: power by unit and static drop*). The twelve runs, coverage and
+mutants are those of release 2.0, run again by ``make signoff`` (run
+release_2_1).
+
+The checks of the production test are these, each seen to fail on its bad
+input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it checks
+   * - ``make coverage``
+     - classes and both coverage figures, test coverage at least 97%
+   * - ``make atpg-checks``
+     - the BIST_EN rule on every pattern, a sample against the generator's
+       reference simulation, a hand netlist with a known redundant fault
+   * - ``make shift-checks``
+     - the pattern file against the shift simulator's good machine, and
+       SCE stuck-at-1 faults that the chain test alone must not detect
+   * - ``make functional-check``
+     - the functional block on the RTL and the routed netlist
+   * - ``make stil``
+     - the STIL lint: scan_en, test_mode and resets only in dead cycles,
+       tester windows
+   * - ``make pattern-replay``
+     - the whole program from the STIL file through the routed netlist,
+       with the macro monitor
+   * - ``make pattern-4state``
+     - the chain test, the first 180 patterns and the functional block in
+       the four-state simulator, with no unknown value at a strobe
+   * - ``make fault-injection``
+     - sampled faults by route, each alone in the netlist, and the test
+       coverage less the injection bound
+
 Known misses
 ============
 
