@@ -9,12 +9,12 @@ aucuba,cell_area_um2,970655
 aucuba,core_area_um2,2.79164e+06
 aucuba,die_area_um2,5.74082e+06
 aucuba,excepted_endpoints,24
-aucuba,exceptions,10
+aucuba,exceptions,12
 aucuba,hold_slack_ns,0.098819
 aucuba,max_delays_ns,25
 aucuba,period_ns,8.333
 aucuba,power_mw,51.2773
 aucuba,setup_slack_ns,0.099203
 aucuba,synth_cells,30691
-aucuba,timed_endpoints,45388
+aucuba,timed_endpoints,68079
 aucuba,wire_length_um,2.55818e+06
