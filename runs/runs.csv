@@ -20,3 +20,5 @@ release_1_3,sign-off of the base and the fix from a clean checkout,0.108 (worst 
 release_2_0_first,sign-off slack and power checks of the first layout with all three power measures,0.117 (worst of all paths),not read,0.000,0.097,not read,not run,not read,52.2
 eco_trial_2_0,sign-off checks of a metal-only ECO on release 2.0,0.099 (worst of all paths),not read,0.000,0.099,not read,not run,970655,52.3
 release_2_0,sign-off from a clean checkout,0.099 (worst of all paths),not read,0.000,0.099,4 (global route),0,970655,52.3
+capture_first,sign-off timing checks of the capture mode on release 2.0's layout,0.099 (worst of all paths),not read,0.000,0.099,not read,not run,not read,not read
+release_2_1,sign-off from a clean checkout with the production test,0.099 (worst of all paths),not read,0.000,0.099,4 (global route),0,970655,52.3

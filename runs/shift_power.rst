@@ -2,7 +2,7 @@ Scan shift: power by unit and static drop
 =========================================
 
 Run shift_power_first, on release 2.0's layout with the first pattern set
-(3,175 patterns, seed 2101), commit 49aaa3a with the shift workload added.
+(3,175 patterns, seed 2101), with the shift workload of commit ffe9cae.
 
 Scan shift clocks every flop at 20 MHz. Each clock gate is held open by
 scan_en, and about half the flops change on each edge, because the fill is
