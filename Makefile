@@ -293,16 +293,20 @@ atpg: $(PATTERN_SET)
 # Expected values of a sample against the netlist reference, the BIST_EN
 # rule on every pattern, and a hand netlist with one redundant and one
 # detectable fault; then each on its bad input, which must fail
+comma := ,
+ATPG_CHECK = python3 atpg/generate.py check patterns --patterns $(PATTERN_SET) --netlist $(FINAL_NETLIST) --chains $(CHAINS)
+refused = $(1) > build/refuse_atpg.log 2>&1; test $$? -eq 1 && grep -qE '$(2)' build/refuse_atpg.log \
+	  || { tail -5 build/refuse_atpg.log; echo "not refused for the expected reason: $(2)"; exit 1; }
 atpg-checks: $(PATTERN_SET)
-	python3 atpg/generate.py check patterns --patterns $(PATTERN_SET) --sample 64
+	$(ATPG_CHECK) --sample 64
 	python3 atpg/generate.py check case --case tests/cases/atpg/hand_redundant
 atpg-checks-refuse: $(PATTERN_SET)
-	! python3 atpg/generate.py check patterns --patterns $(PATTERN_SET) --sample 4 --mutate tests/cases/atpg/flipped_unload.json
-	! python3 atpg/generate.py check patterns --patterns $(PATTERN_SET) --sample 4 --mutate tests/cases/atpg/flipped_strobe.json
-	! python3 atpg/generate.py check patterns --patterns $(PATTERN_SET) --sample 4 --mutate tests/cases/atpg/bist_neighbour.json
-	! python3 atpg/generate.py check case --case tests/cases/atpg/hand_not_redundant
-	! python3 atpg/generate.py check repeat --patterns $(PATTERN_SET) --other $(PATTERN_SET) \
-	  --mutate tests/cases/atpg/flipped_unload.json
+	$(call refused,$(ATPG_CHECK) --sample 4 --mutate tests/cases/atpg/flipped_unload.json,^FAIL: pattern .* first unload )
+	$(call refused,$(ATPG_CHECK) --sample 4 --mutate tests/cases/atpg/flipped_strobe.json,^FAIL: pattern .* first strobe )
+	$(call refused,$(ATPG_CHECK) --sample 4 --mutate tests/cases/atpg/bist_neighbour.json,^FAIL: pattern .* loads bist_en . beside hold_count )
+	$(call refused,python3 atpg/generate.py check case --case tests/cases/atpg/hand_not_redundant,^FAIL: fault .* classed detected$(comma) expected redundant)
+	$(call refused,python3 atpg/generate.py check repeat --patterns $(PATTERN_SET) --other $(PATTERN_SET) \
+	  --mutate tests/cases/atpg/flipped_unload.json,^FAIL: the pattern sets differ)
 
 # A second run with the same seed and threads gives the same patterns and
 # classes, the recorded run time aside
@@ -427,7 +431,8 @@ production-test-cases:
 	mkdir -p $(ATPG_DIR)
 	g++ -O2 -std=c++17 -pthread -o $(ATPG_DIR)/fsim atpg/fsim.cpp
 	python3 atpg/generate.py check case --case tests/cases/atpg/hand_redundant
-	! python3 atpg/generate.py check case --case tests/cases/atpg/hand_not_redundant
+	mkdir -p build
+	$(call refused,python3 atpg/generate.py check case --case tests/cases/atpg/hand_not_redundant,^FAIL: fault .* classed detected$(comma) expected redundant)
 	python3 tests/cases/faults/run_cases.py $(FAULT_DIR)/cases
 	python3 tests/cases/injection/check_draw.py
 
