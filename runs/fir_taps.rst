@@ -7,13 +7,13 @@ placed cells. We synthesized the whole chip at the slow corner for 4, 6 and
 8 taps (same RTL otherwise, registers kept) and placed the 6-tap netlist
 (run place_core52).
 
-=========  ================  =========  =========================
-FIR_TAPS   synthesized cells registers  placed standard cells
-=========  ================  =========  =========================
-4          31,777            10,471     not placed
-6          34,208            10,905     39,778 (place_core52)
-8          36,743            11,293     not placed
-=========  ================  =========  =========================
+=========  =================  =========  =========================
+FIR_TAPS   synthesized cells  registers  placed standard cells
+=========  =================  =========  =========================
+4          31,777             10,471     not placed
+6          34,208             10,905     39,778 (place_core52)
+8          36,743             11,293     not placed
+=========  =================  =========  =========================
 
 Synthesized counts include the 72 pads, the eight macros and tie cells.
 Placed cells add the scan-enable tree (1,562 buffers) and placement repair.

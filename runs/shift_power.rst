@@ -59,25 +59,25 @@ All figures are in mW at the typical corner. The capture columns cover the
 capture pulses of one pattern alone, in a window from 1 ns before the first
 capture edge to 1 ns before the next edge.
 
-================  ======  ======  =====  =======  =======  ==========  ==========
-unit              virus   shift   zero   p1 cap   p5 cap   p2949 cap   p2953 cap
-================  ======  ======  =====  =======  =======  ==========  ==========
-SRAMs             9.051   2.669   0.124  0.526    0.294    0.694       0.758
-clock trees       7.587   4.151   4.144  1.342    1.435    1.130       1.093
-pads              7.353   9.508   0.035  6.346    12.688   4.230       5.822
-pipe0 cm          5.656   6.616   3.235  0.829    1.086    0.655       0.786
-pipe1 cm          5.535   6.580   3.265  1.130    1.479    0.963       0.844
-pipe0/1 fir       8.544   1.729   0.730  1.463    1.399    0.732       0.532
-ped, thr, clus    4.421   1.230   0.471  0.941    1.015    0.850       0.909
-event rings       1.020   1.045   0.426  0.350    0.396    0.297       0.311
-evt_builder       0.332   0.464   0.194  0.258    0.259    0.148       0.195
-core cfg          0.251   0.756   0.314  0.053    0.064    0.090       0.128
-core mbist        0.206   0.376   0.072  0.048    0.048    0.049       0.059
-core trig         0.096   0.496   0.231  0.082    0.078    0.078       0.049
-other units       1.225   0.367   0.157  0.243    0.206    0.219       0.197
-total             51.277  35.987  13.398 13.611   20.447   10.135      11.683
-without pads      43.924  26.479  13.363 7.265    7.759    5.905       5.861
-================  ======  ======  =====  =======  =======  ==========  ==========
+==============  ======  ======  ======  ======  ======  =========  =========
+unit            virus   shift   zero    p1 cap  p5 cap  p2949 cap  p2953 cap
+==============  ======  ======  ======  ======  ======  =========  =========
+SRAMs           9.051   2.669   0.124   0.526   0.294   0.694      0.758
+clock trees     7.587   4.151   4.144   1.342   1.435   1.130      1.093
+pads            7.353   9.508   0.035   6.346   12.688  4.230      5.822
+pipe0 cm        5.656   6.616   3.235   0.829   1.086   0.655      0.786
+pipe1 cm        5.535   6.580   3.265   1.130   1.479   0.963      0.844
+pipe0/1 fir     8.544   1.729   0.730   1.463   1.399   0.732      0.532
+ped, thr, clus  4.421   1.230   0.471   0.941   1.015   0.850      0.909
+event rings     1.020   1.045   0.426   0.350   0.396   0.297      0.311
+evt_builder     0.332   0.464   0.194   0.258   0.259   0.148      0.195
+core cfg        0.251   0.756   0.314   0.053   0.064   0.090      0.128
+core mbist      0.206   0.376   0.072   0.048   0.048   0.049      0.059
+core trig       0.096   0.496   0.231   0.082   0.078   0.078      0.049
+other units     1.225   0.367   0.157   0.243   0.206   0.219      0.197
+total           51.277  35.987  13.398  13.611  20.447  10.135     11.683
+without pads    43.924  26.479  13.363  7.265   7.759   5.905      5.861
+==============  ======  ======  ======  ======  ======  =========  =========
 
 The worst static drop, in mV. The capture rows at 1.25 times are their own
 drop times 1.25, because a static drop is linear in the cell currents.
