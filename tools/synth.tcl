@@ -3,11 +3,7 @@
 
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
-set macros {
-  RM_IHPSG13_2P_256x16_c2_bm_bist
-  RM_IHPSG13_1P_256x16_c2_bm_bist
-  RM_IHPSG13_1P_512x32_c2_bm_bist
-}
+set macros $::env(SYNTH_MACROS)
 
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -36,6 +32,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+foreach name $::env(SYNTH_DEFINES) {
+  read_rtl -define $name
+}
 read_rtl -top aucuba_chip {*}$::env(SYNTH_RTL)
 set_layout_estimate -no_port_buffers
 read_sdc $::env(SYNTH_SDC)

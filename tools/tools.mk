@@ -11,9 +11,9 @@ THREADS ?= 8
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-SYNTH_DIR = build/synth
-FLOW_DIR = build/flow
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_DIR = $(BUILD)/synth
+FLOW_DIR = $(BUILD)/flow
+RTL_FILES ?= $(filter-out $(OTHER_LEVEL_RTL),$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 
@@ -23,6 +23,7 @@ run_synth = mkdir -p $(1)/reports && rm -rf $(1)/stages && \
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_THREADS=$(THREADS) \
 	SYNTH_RTL="$(2)" SYNTH_SDC=$(FUNC_SDC) SYNTH_STAGES=$(1)/stages \
 	SYNTH_REPORTS=$(1)/reports SYNTH_NETLIST=$(1)/aucuba_chip.v \
+	SYNTH_MACROS="$(SRAMS)" SYNTH_DEFINES="$(RTL_DEFINES)" \
 	$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 \
 	  || { tail -40 $(1)/synth.log; exit 1; }; \
 	grep -E '^(cells|registers|area|worst slack)' $(1)/synth.log
@@ -30,7 +31,7 @@ run_synth = mkdir -p $(1)/reports && rm -rf $(1)/stages && \
 SYNTH_NETLIST = $(SYNTH_DIR)/aucuba_chip.v
 
 $(SYNTH_NETLIST).inputs: FORCE
-	$(call write_stamp,tools/synth.tcl $(RTL_FILES) $(FUNC_SDC))
+	$(call write_stamp,tools/synth.tcl $(RTL_FILES) $(FUNC_SDC),$(if $(RTL_DEFINES),defines $(RTL_DEFINES) macros $(SRAMS)))
 
 $(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
 	rm -rf $(SYNTH_DIR)/rtl
@@ -45,9 +46,9 @@ synth: $(SYNTH_NETLIST)
 # SDC go in as the flow's synthesis results, and -o keeps make from
 # running its own synthesis again.
 FLOW_VARIANT ?= base
-FLOW_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/aucuba/$(FLOW_VARIANT)
+FLOW_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/$(FLOW_NICKNAME)/$(FLOW_VARIANT)
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(THREADS) \
 	SDC_FILE=$(abspath $(FUNC_SDC)) CTS_ARGS="$(CTS_ARGS)" \
@@ -75,7 +76,7 @@ MODE_INPUTS = flow/modes.tcl flow/repair_func.sdc flow/repair_shift.sdc constrai
 
 # Floorplan
 $(FLOW_RESULTS)/2_floorplan.def.inputs: $(SYNTH_NETLIST) FORCE
-	$(call write_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk \
+	$(call write_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_CONFIGS) \
 	  $(addprefix flow/,floorplan.tcl make_tracks.tcl fastroute.tcl scan_replace.tcl \
 	                    macro_place.tcl rows.tcl pdn.tcl pad_feeds.tcl write_def.tcl),CORE_ROWS=$(CORE_ROWS))
 
@@ -87,7 +88,7 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.def.inputs
 
 # Placement
 $(FLOW_RESULTS)/3_place.def.inputs: $(FLOW_RESULTS)/2_floorplan.def FORCE
-	$(call write_stamp,$(call stage_db,2_floorplan) flow/config.mk flow/post_global_place.tcl flow/scan_stitch.tcl \
+	$(call write_stamp,$(call stage_db,2_floorplan) $(FLOW_CONFIGS) flow/post_global_place.tcl flow/scan_stitch.tcl \
 	  flow/spares.tcl flow/write_def.tcl)
 
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.def.inputs
@@ -96,7 +97,7 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.def.inputs
 
 # Clock trees
 $(FLOW_RESULTS)/4_cts.def.inputs: $(FLOW_RESULTS)/3_place.def FORCE
-	$(call write_stamp,$(call stage_db,3_place) flow/config.mk flow/cts_roots.tcl flow/cts_repair.tcl flow/fastroute.tcl \
+	$(call write_stamp,$(call stage_db,3_place) $(FLOW_CONFIGS) flow/cts_roots.tcl flow/cts_repair.tcl $(CTS_HOOKS) flow/fastroute.tcl \
 	  $(MODE_INPUTS) flow/write_def.tcl,CTS_ARGS=$(CTS_ARGS))
 
 $(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/4_cts.def.inputs
@@ -105,7 +106,7 @@ $(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/4_cts.def.inputs
 
 # Global and detailed route, then fill cells
 $(FLOW_RESULTS)/5_route.def.inputs: $(FLOW_RESULTS)/4_cts.def FORCE
-	$(call write_stamp,$(call stage_db,4_cts) flow/config.mk $(MODE_INPUTS) flow/recover_area.tcl flow/write_def.tcl)
+	$(call write_stamp,$(call stage_db,4_cts) $(FLOW_CONFIGS) $(MODE_INPUTS) flow/recover_area.tcl flow/write_def.tcl)
 
 $(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_route.def.inputs
 	$(FLOW_MAKE) do-route
@@ -117,14 +118,14 @@ $(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_route.def.inputs
 # script for TopMetal1 and TopMetal2, and flow/fill.py for the rest,
 # because the kit's own Metal1 to Metal5 fill leaves the core's 800 um
 # windows under 25% and its Activ fill takes too long on this die.
-FLOW_OBJECTS = $(FLOW_DIR)/objects/ihp-sg13g2/aucuba/$(FLOW_VARIANT)
+FLOW_OBJECTS = $(FLOW_DIR)/objects/ihp-sg13g2/$(FLOW_NICKNAME)/$(FLOW_VARIANT)
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 die_size = $(shell awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit; exit }' $(1))
 
 $(FLOW_RESULTS)/6_final.gds.inputs: $(FLOW_RESULTS)/5_route.def FORCE
-	$(call write_stamp,$(call stage_db,5_route) $(FLOW_RESULTS)/5_route.def flow/config.mk flow/fill.py)
+	$(call write_stamp,$(call stage_db,5_route) $(FLOW_RESULTS)/5_route.def $(FLOW_CONFIGS) flow/fill.py)
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds.inputs
 	mkdir -p $(FLOW_OBJECTS)
@@ -168,8 +169,7 @@ placement-image:
 EQ_DIR = $(shell readlink -f $(FLOW_DIR))/eqcheck
 IO_LIB = $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIBS = $(foreach sram,RM_IHPSG13_2P_256x16 RM_IHPSG13_1P_256x16 RM_IHPSG13_1P_512x32,\
-              $(SRAM_DIR)/lib/$(sram)_c2_bm_bist_slow_1p08V_125C.lib)
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 eq_job = sed -e 's|@LIBS@|$(foreach lib,$(2),"$(lib)",)|; s|,]|]|; s|@THREADS@|$(THREADS)|' \
 	  tools/eqcheck_$(1).yaml > $(EQ_DIR)/$(1).yaml
 eq_run = cd $(EQ_DIR) && $(EQCHECK) --config $(1).yaml > $(1).log 2>&1; \
@@ -184,7 +184,7 @@ equivalence:
 	done
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	$(GATESYN) ref --top aucuba_chip $(addprefix --lib ,$(STDCELL_LIB) $(IO_LIB) $(SRAM_LIBS)) \
+	$(GATESYN) ref --top aucuba_chip $(addprefix --lib ,$(STDCELL_LIB) $(IO_LIB) $(SRAM_LIBS)) $(addprefix -D ,$(RTL_DEFINES)) \
 	  --threads $(THREADS) --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(EQ_DIR)/ref.log 2>&1
 	cp $(SYNTH_NETLIST) $(EQ_DIR)/in/synth.v
@@ -203,7 +203,7 @@ equivalence:
 
 # Slow-corner timing of the placed design, with placement parasitics
 SLOW_LIBS = $(STDCELL_LIB) $(IO_LIB) $(SRAM_LIBS)
-PLACE_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/aucuba/$(FLOW_VARIANT)/timing
+PLACE_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/$(FLOW_NICKNAME)/$(FLOW_VARIANT)/timing
 
 .PHONY: place-timing
 place-timing:
@@ -229,9 +229,9 @@ place-groute:
 SCAN_STAGE ?= 6_final
 .PHONY: scan-netlist
 scan-netlist:
-	mkdir -p build/scan_shift
-	STAGE_ODB=$(FLOW_RESULTS)/$(SCAN_STAGE).odb STAGE_NETLIST=$(abspath build/scan_shift/aucuba_chip.v) \
-	  $(LAYPNR) -exit -no_init flow/write_netlist.tcl > build/scan_shift/netlist.log 2>&1
+	mkdir -p $(BUILD)/scan_shift
+	STAGE_ODB=$(FLOW_RESULTS)/$(SCAN_STAGE).odb STAGE_NETLIST=$(abspath $(BUILD)/scan_shift/aucuba_chip.v) \
+	  $(LAYPNR) -exit -no_init flow/write_netlist.tcl > $(BUILD)/scan_shift/netlist.log 2>&1
 
 # Bench runs in the four-state simulator
 # Chain test and the first scan patterns, then the functional block from an
@@ -267,10 +267,10 @@ mutant-proofs:
 # measures every wire of a rule net, and every new wire beside one,
 # against that rule.
 #   make eco FLOW_VARIANT=eco_NAME ECO_PATCH=tests/cases/eco/NAME.eco
-ECO_START ?= $(FLOW_DIR)/results/ihp-sg13g2/aucuba/base/6_final.def
+ECO_START ?= $(FLOW_DIR)/results/ihp-sg13g2/$(FLOW_NICKNAME)/base/6_final.def
 ECO_THREADS = 4
-ECO_WORK = build/eco/$(FLOW_VARIANT)
-ECO_LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/aucuba/$(FLOW_VARIANT)
+ECO_WORK = $(BUILD)/eco/$(FLOW_VARIANT)
+ECO_LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/$(FLOW_NICKNAME)/$(FLOW_VARIANT)
 # laypnr's detailed_route may cure an antenna with a diode, or with a
 # repeater where it times, so it is held to metal bridges.
 ECO_ROUTE_ARGS = -bridge_antennas -no_timing
@@ -321,17 +321,17 @@ eco-move:
 
 # The start check must refuse a release DEF with one inverter moved a site, at
 # the stage's first step and with exit status 1.
-ECO_REFUSE_START = build/eco/refuse_start.def
+ECO_REFUSE_START = $(BUILD)/eco/refuse_start.def
 eco-refuse:
-	mkdir -p build/eco
+	mkdir -p $(BUILD)/eco
 	awk '!moved && $$1 == "-" && $$3 == "sg13g2_inv_1" && $$5 == "PLACED" { $$7 += 480; $$0 = "    " $$0; moved = 1 } \
 	  { print }' $(ECO_START) > $(ECO_REFUSE_START)
 	! cmp -s $(ECO_START) $(ECO_REFUSE_START)
 	! $(MAKE) --no-print-directory eco FLOW_VARIANT=eco_refuse ECO_PATCH=tests/cases/eco/inv_pair.eco \
 	  ECO_START=$(ECO_REFUSE_START) THREADS=$(ECO_THREADS)
-	grep -q '^apply .* exit 1$$' build/eco/eco_refuse/times.txt
-	grep -q '^eco: refused: $(ECO_REFUSE_START) is not release base: its components hash to ' build/eco/eco_refuse/apply.log
-	test ! -e build/eco/eco_refuse/routed.def
+	grep -q '^apply .* exit 1$$' $(BUILD)/eco/eco_refuse/times.txt
+	grep -q '^eco: refused: $(ECO_REFUSE_START) is not release base: its components hash to ' $(BUILD)/eco/eco_refuse/apply.log
+	test ! -e $(BUILD)/eco/eco_refuse/routed.def
 	@echo "eco: the start check refused $(ECO_REFUSE_START)"
 
 # Every spare tie net keeps one load: a patch that uses the flop and the
@@ -340,17 +340,17 @@ eco-refuse:
 eco-refuse-tie:
 	! $(MAKE) --no-print-directory eco FLOW_VARIANT=eco_refuse_tie ECO_PATCH=tests/cases/eco/empty_tie.eco \
 	  THREADS=$(ECO_THREADS)
-	grep -q '^apply .* exit 1$$' build/eco/eco_refuse_tie/times.txt
+	grep -q '^apply .* exit 1$$' $(BUILD)/eco/eco_refuse_tie/times.txt
 	grep -q '^eco: refused: spare tie net spare_cfg2_lo1 would keep its tie cell alone (spare_cfg2_tielo1)' \
-	  build/eco/eco_refuse_tie/apply.log
-	test ! -e build/eco/eco_refuse_tie/routed.def
+	  $(BUILD)/eco/eco_refuse_tie/apply.log
+	test ! -e $(BUILD)/eco/eco_refuse_tie/routed.def
 	@echo "eco: the tie rule refused tests/cases/eco/empty_tie.eco"
 
 # Setup and hold slack of the two-pin nets beside each spare group, in
 # each mode, from a sign-off run's SPEF, to choose where a patch goes
-ECO_SPEF_DIR ?= build/signoff/aucuba/parasitics
+ECO_SPEF_DIR ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 ECO_RADIUS ?= 25
-ECO_SLACK_DIR ?= build/eco/slack
+ECO_SLACK_DIR ?= $(BUILD)/eco/slack
 eco-slack:
 	mkdir -p $(ECO_SLACK_DIR)
 	pids=""; for mode in func shift; do for corner in slow fast; do \
@@ -365,7 +365,7 @@ eco-slack:
 
 # The project's clock tree check on a variant, with the variant's own
 # sign-off SPEF
-ECO_SIGNOFF ?= build/signoff_$(FLOW_VARIANT)
+ECO_SIGNOFF ?= $(BUILD)/signoff_$(FLOW_VARIANT)
 eco-clock-tree:
 	test -f $(FLOW_RESULTS)/6_final.def
 	ls $(ECO_SIGNOFF)/parasitics/slow*.spef $(ECO_SIGNOFF)/parasitics/fast*.spef
