@@ -2,11 +2,42 @@
 # Tool command lines live in tools/tools.mk.
 
 SHELL := /bin/bash
-CONFIG = signoff/aucuba.toml
-PLACED_DEF = build/flow/results/ihp-sg13g2/aucuba/base/3_place.def
+
+# The level: the chip (aucuba), or the deep-buffer derivative
+# (aucuba_deep), which builds from the same sources with the define
+# AUCUBA_DEEP and its own event banks, layout settings and build folder.
+#   make deep-signoff    or    make LEVEL=aucuba_deep TARGET
+LEVEL ?= aucuba
+ifeq ($(LEVEL),aucuba)
+BUILD = build
+FLOW_NICKNAME = aucuba
+FLOW_CONFIG = flow/config.mk
+FLOW_CONFIGS = flow/config.mk
+EVENT_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+OTHER_LEVEL_RTL = rtl/sram_1p_1024x32.sv
+RTL_DEFINES =
+CTS_HOOKS =
+VIEW_NAME = aucuba_chip
+LAYOUT_IMAGE = runs/layout.png
+else ifeq ($(LEVEL),aucuba_deep)
+BUILD = build/deep
+FLOW_NICKNAME = aucuba_deep
+FLOW_CONFIG = flow/deep.mk
+FLOW_CONFIGS = flow/config.mk flow/deep.mk
+EVENT_SRAM = RM_IHPSG13_1P_1024x32_c2_bm_bist
+OTHER_LEVEL_RTL = rtl/sram_1p_512x32.sv
+RTL_DEFINES = AUCUBA_DEEP
+CTS_HOOKS = flow/deep_cts.tcl flow/macro_clock.tcl
+VIEW_NAME = aucuba_deep_chip
+LAYOUT_IMAGE = runs/layout_deep.png
+else
+$(error LEVEL is aucuba or aucuba_deep, not $(LEVEL))
+endif
+CONFIG = signoff/$(LEVEL).toml
+PLACED_DEF = $(BUILD)/flow/results/ihp-sg13g2/$(FLOW_NICKNAME)/base/3_place.def
 
 .DEFAULT_GOAL := all
-$(shell mkdir -p build)
+$(shell mkdir -p $(BUILD))
 
 # Content stamps
 # Each stage result has a stamp beside it (RESULT.inputs) that lists the
@@ -29,7 +60,7 @@ write_stamp = @mkdir -p $(@D) && sha256sum $(1) > $@.new $(if $(2),&& echo '$(2)
 
 include tools/tools.mk
 
-SRAMS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAMS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist $(EVENT_SRAM)
 FLOW_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
             $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
@@ -39,23 +70,27 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
             $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
             $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
-FINAL = build/flow/results/ihp-sg13g2/aucuba/base/6_final
+FINAL = $(BUILD)/flow/results/ihp-sg13g2/$(FLOW_NICKNAME)/base/6_final
 
 .PHONY: all signoff views layout-image power-virus bench mutants early flow-checks check-floorplan check-routed \
         checks-refuse ci clock-tree tm2-spacing scan-shift own-checks
 
 all: finish
 
+# Any target of the deep-buffer derivative, as in make deep-signoff
+deep-%:
+	$(MAKE) --no-print-directory LEVEL=aucuba_deep $*
+
 # The whole sign-off of both levels, with the project's own checks on the
 # final layout
 IO_CONFIG = signoff/aucuba_io.toml
 signoff: finish
-	signoff run $(IO_CONFIG) -j 3 --out build/signoff/aucuba_io > build/signoff_aucuba_io.log 2>&1 & io_run=$$!; \
-	  $(MAKE) production-test > build/production_test.log 2>&1 & test_run=$$!; \
-	  signoff run $(CONFIG) -j $(THREADS) --out build/signoff/aucuba; verdict=$$?; \
-	  wait $$io_run; io=$$?; cat build/signoff_aucuba_io.log; \
+	signoff run $(IO_CONFIG) -j 3 --out $(BUILD)/signoff/aucuba_io > $(BUILD)/signoff_aucuba_io.log 2>&1 & io_run=$$!; \
+	  $(MAKE) production-test > $(BUILD)/production_test.log 2>&1 & test_run=$$!; \
+	  signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(LEVEL); verdict=$$?; \
+	  wait $$io_run; io=$$?; cat $(BUILD)/signoff_aucuba_io.log; \
 	  $(MAKE) own-checks bench-4state mode-compare scan-enable-timing; own=$$?; \
-	  wait $$test_run; tests=$$?; cat build/production_test.log; \
+	  wait $$test_run; tests=$$?; cat $(BUILD)/production_test.log; \
 	  $(MAKE) shift-power shift-power-refuse; shift=$$?; \
 	  test $$io -eq 0 -a $$verdict -eq 0 -a $$own -eq 0 -a $$tests -eq 0 -a $$shift -eq 0
 
@@ -65,24 +100,24 @@ signoff: finish
 # runs end to end (record Readout pad views)
 .PHONY: pad-views pad-diagnostic pad-diode-step
 pad-views:
-	python3 pad/characterize.py --corner all -j $(THREADS) --out pad/lib --work build/pad_char
+	python3 pad/characterize.py --corner all -j $(THREADS) --out pad/lib --work $(BUILD)/pad_char
 pad-diagnostic:
 	python3 pad/characterize.py --corner all -j $(THREADS) --diagnostic-diodes \
-	  --out build/pad_char/diagnostic --work build/pad_char
+	  --out $(BUILD)/pad_char/diagnostic --work $(BUILD)/pad_char
 
 # The step in the kit's antenna diode model that stops the characterization:
 # exits 0 while the step and the time-step failure are still there
 pad-diode-step:
-	pad/diode_step.sh build/pad_char/diode_step
+	pad/diode_step.sh $(BUILD)/pad_char/diode_step
 
 # Hand-off views of the released layout, read back
 # by the tools that use them. SPEF, IR maps and activity come from the
 # sign-off run of that layout.
-VIEWS = build/views
+VIEWS = $(BUILD)/views
 VIEW_FINAL ?= $(FINAL)
 VIEW_PATCH ?=
-SIGNOFF_RUN ?= build/signoff/aucuba
-STITCH_LOG = build/flow/logs/ihp-sg13g2/aucuba/base/3_3_place_gp.log
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(LEVEL)
+STITCH_LOG = $(BUILD)/flow/logs/ihp-sg13g2/$(FLOW_NICKNAME)/base/3_3_place_gp.log
 TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
            $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
            $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
@@ -123,15 +158,15 @@ layout-image:
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_picture.py -rd scripts=$(abspath scripts) \
 	  -rd def_file=$(VIEW_FINAL).def -rd netlist_file=$(VIEW_FINAL).v -rd lefs="$(FLOW_LEFS)" \
 	  $(if $(VIEW_PATCH),-rd patch_file=$(VIEW_PATCH)) \
-	  -rd image_file=$(abspath runs/layout.png) > build/layout_image.log 2>&1 \
-	  || { tail -20 build/layout_image.log; exit 1; }
-	klayout -zz -rd image_file=$(abspath runs/layout.png) -r flow/palette_image.py
-	grep '^LAYOUT PICTURE' build/layout_image.log
+	  -rd image_file=$(abspath $(LAYOUT_IMAGE)) > $(BUILD)/layout_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/layout_image.log; exit 1; }
+	klayout -zz -rd image_file=$(abspath $(LAYOUT_IMAGE)) -r flow/palette_image.py
+	grep '^LAYOUT PICTURE' $(BUILD)/layout_image.log
 
 # Power-virus evidence, power by unit, IR hot spots and maps, and the
 # three corners, from a sign-off run's folder
-POWER_RUN ?= build/signoff/aucuba
-POWER_DIR ?= build/power_virus
+POWER_RUN ?= $(BUILD)/signoff/$(LEVEL)
+POWER_DIR ?= $(BUILD)/power_virus
 .PHONY: power-virus
 power-virus:
 	rm -rf $(POWER_DIR)
@@ -150,10 +185,10 @@ power-virus:
 CASES_1_3 = tests/fixtures/release_1_3_cases
 .PHONY: compare-cases
 compare-cases:
-	rm -rf build/cases && mkdir -p build/cases
-	python3 -B model/make_cases.py --out build/cases > build/cases/make_cases.log
-	for case in tests/cases/*.hex; do cmp $$case build/cases/$$(basename $$case) || exit 1; done
-	python3 scripts/compare_cases.py $(CASES_1_3) build/cases --old-version 0x0A52 --new-version 0x0B00 \
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 -B model/make_cases.py --out $(BUILD)/cases > $(BUILD)/cases/make_cases.log
+	for case in tests/cases/*.hex; do cmp $$case $(BUILD)/cases/$$(basename $$case) || exit 1; done
+	python3 scripts/compare_cases.py $(CASES_1_3) $(BUILD)/cases --old-version 0x0A52 --new-version 0x0B00 \
 	  --changed virus
 
 # Power trials before routing. The sign-off's workload run gives the
@@ -161,7 +196,7 @@ compare-cases:
 # whose power check then stops for want of routed nets, and the power is
 # taken from placement's wire estimate, by unit.
 TRIAL_STAGE ?= 3_place
-TRIAL_RUN ?= build/trial/$(TRIAL_STAGE)
+TRIAL_RUN ?= $(BUILD)/trial/$(TRIAL_STAGE)
 TRIAL_WORKLOAD ?= virus
 .PHONY: trial trial-activity trial-power
 trial: trial-activity
@@ -190,14 +225,14 @@ virus-properties:
 
 # Testbench runs on the RTL, through the sign-off command's simulator set-up
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_mutants
 
 # Constraints and taps on the placed layout
 early:
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 # Unconstrained endpoints, unmatched constraints, illegal macros and open
 # supplies on the placed layout, in each mode
@@ -225,8 +260,8 @@ check-routed:
 
 # Insertion delay and skew of each clock tree, both corners and modes
 CLOCK_DEF ?= $(FINAL).def
-CLOCK_SPEF_DIR ?= build/signoff/aucuba/parasitics
-CLOCK_REPORT_DIR ?= build/checks/clock_tree
+CLOCK_SPEF_DIR ?= $(BUILD)/signoff/$(LEVEL)/parasitics
+CLOCK_REPORT_DIR ?= $(BUILD)/checks/clock_tree
 clock-tree:
 	DEF=$(CLOCK_DEF) LEF_FILES="$(FLOW_LEFS)" LIB_FILES_SLOW="$(SLOW_LIBS)" LIB_FILES_FAST="$(FAST_LIBS)" \
 	  $(if $(wildcard $(CLOCK_SPEF_DIR)/*.spef),SPEF_SLOW=$(wildcard $(CLOCK_SPEF_DIR)/slow*.spef) SPEF_FAST=$(wildcard $(CLOCK_SPEF_DIR)/fast*.spef)) \
@@ -237,7 +272,7 @@ clock-tree:
 # shift at the fast corner, on the final layout with the sign-off SPEF
 reset-hold:
 	LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(FAST_LIBS)" DEF=$(FINAL).def \
-	  SPEF=build/signoff/aucuba/parasitics/fast_1p32V_m40C.spef \
+	  SPEF=$(BUILD)/signoff/$(LEVEL)/parasitics/fast_1p32V_m40C.spef \
 	  openroad -exit -no_init -threads 2 scripts/reset_hold.tcl
 
 # Production test
@@ -246,16 +281,16 @@ reset-hold:
 # exactly only at the same seed and thread count.
 FINAL_NETLIST = $(FINAL).v
 PYSAT_VERSION = 1.8.dev30
-CHAIN_DIR = build/chains
+CHAIN_DIR = $(BUILD)/chains
 CHAINS = $(CHAIN_DIR)/scan_chains.csv
-FAULT_DIR = build/faults
-ATPG_DIR = build/atpg
+FAULT_DIR = $(BUILD)/faults
+ATPG_DIR = $(BUILD)/atpg
 ATPG_THREADS = 4
 ATPG_SEED = 2101
 FAULT_THREADS = 2
 PATTERN_SET = $(ATPG_DIR)/patterns.json
-FUNCTIONAL_BLOCK = build/functional/functional_block.json
-STIL = build/patterns/aucuba.stil
+FUNCTIONAL_BLOCK = $(BUILD)/functional/functional_block.json
+STIL = $(BUILD)/patterns/$(LEVEL).stil
 
 # Scan chains of the final netlist
 $(CHAINS).inputs: FORCE
@@ -295,8 +330,8 @@ atpg: $(PATTERN_SET)
 # detectable fault; then each on its bad input, which must fail
 comma := ,
 ATPG_CHECK = python3 atpg/generate.py check patterns --patterns $(PATTERN_SET) --netlist $(FINAL_NETLIST) --chains $(CHAINS)
-refused = $(1) > build/refuse_atpg.log 2>&1; test $$? -eq 1 && grep -qE '$(2)' build/refuse_atpg.log \
-	  || { tail -5 build/refuse_atpg.log; echo "not refused for the expected reason: $(2)"; exit 1; }
+refused = $(1) > $(BUILD)/refuse_atpg.log 2>&1; test $$? -eq 1 && grep -qE '$(2)' $(BUILD)/refuse_atpg.log \
+	  || { tail -5 $(BUILD)/refuse_atpg.log; echo "not refused for the expected reason: $(2)"; exit 1; }
 atpg-checks: $(PATTERN_SET)
 	$(ATPG_CHECK) --sample 64
 	python3 atpg/generate.py check case --case tests/cases/atpg/hand_redundant
@@ -313,8 +348,8 @@ atpg-checks-refuse: $(PATTERN_SET)
 .PHONY: atpg-repeat
 atpg-repeat: $(PATTERN_SET)
 	python3 atpg/generate.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) --faults $(FAULT_DIR)/faults.tsv \
-	  --out build/atpg_repeat --threads $(ATPG_THREADS) --seed $(ATPG_SEED) > build/atpg_repeat.out 2>&1
-	python3 atpg/generate.py check repeat --patterns $(PATTERN_SET) --other build/atpg_repeat/patterns.json
+	  --out $(BUILD)/atpg_repeat --threads $(ATPG_THREADS) --seed $(ATPG_SEED) > $(BUILD)/atpg_repeat.out 2>&1
+	python3 atpg/generate.py check repeat --patterns $(PATTERN_SET) --other $(BUILD)/atpg_repeat/patterns.json
 
 # Shift faults through the chain test and every pattern's shifts
 SHIFT_DETECTIONS = $(FAULT_DIR)/shift_detections.tsv
@@ -382,7 +417,7 @@ stil: $(STIL)
 # The whole program from the STIL file through the final netlist, with the
 # macro monitor
 pattern-replay: stil
-	THREADS=3 scripts/pattern_replay.sh $(STIL) $(FINAL_NETLIST) build/patterns/replay
+	THREADS=3 scripts/pattern_replay.sh $(STIL) $(FINAL_NETLIST) $(BUILD)/patterns/replay
 
 # The STIL lint, the reader, the replay and its monitor on bad copies of
 # the program: each must fail for the expected reason
@@ -414,14 +449,14 @@ production-test:
 # both and for nothing else
 fault-injection-refuse: stil
 	python3 tests/cases/injection/check_draw.py
-	mkdir -p build/injection
-	scripts/fault_injection.sh --case tests/cases/injection/claims.tsv > build/injection/refuse.log 2>&1; \
+	mkdir -p $(BUILD)/injection
+	scripts/fault_injection.sh --case tests/cases/injection/claims.tsv > $(BUILD)/injection/refuse.log 2>&1; \
 	  test $$? -eq 1 && \
-	  grep -q '^  fault [0-9]* scan_lockup_tie_1/L_HI stuck-at-1 .*, replay chain: pass$$' build/injection/refuse.log && \
+	  grep -q '^  fault [0-9]* scan_lockup_tie_1/L_HI stuck-at-1 .*, replay chain: pass$$' $(BUILD)/injection/refuse.log && \
 	  grep -q '^  fault [0-9]* .*/SCD stuck-at-1 .*, class redundant, .*replay stride:10: miscompare at MISCOMPARE' \
-	    build/injection/refuse.log && \
+	    $(BUILD)/injection/refuse.log && \
 	  grep -q '^FAULT INJECTION FAIL: 1 sampled detected fault did not miscompare; 1 undetectable fault miscompared;' \
-	    build/injection/refuse.log
+	    $(BUILD)/injection/refuse.log
 
 # Checks of the production test that need no layout: the generator on its
 # hand netlists, the coverage report on its cases and the injection's draw
@@ -441,9 +476,9 @@ production-test-cases:
 # power and IR sign-off in shift mode, then the virus's analysis by unit,
 # hot spot, corner and at 1.25 times, held to 2% per rail
 SHIFT_PART = 0:9
-SHIFT_STIMULUS = build/shift_stimulus
-SHIFT_RUN = build/signoff_shift
-SHIFT_DIR = build/shift_power
+SHIFT_STIMULUS = $(BUILD)/shift_stimulus
+SHIFT_RUN = $(BUILD)/signoff_shift
+SHIFT_DIR = $(BUILD)/shift_power
 SHIFT_SIGNOFF = signoff run signoff/aucuba_shift.toml -j 3
 .PHONY: shift-stimulus shift-power shift-power-compare shift-power-refuse
 shift-stimulus: $(STIL)
@@ -476,7 +511,7 @@ shift-power-compare: shift-stimulus
 	  python3 scripts/ir_hotspots.py $(SHIFT_DIR)/runs/$$name --units $(SHIFT_DIR)/$$name/units/instance_units.tsv \
 	    --out $(SHIFT_DIR)/$$name/hotspots.tsv > $(SHIFT_DIR)/$$name/hotspots.txt || exit 1; \
 	done
-	python3 scripts/power_compare.py virus=build/power_virus/units/units.tsv shift=$(SHIFT_DIR)/units/units.tsv \
+	python3 scripts/power_compare.py virus=$(BUILD)/power_virus/units/units.tsv shift=$(SHIFT_DIR)/units/units.tsv \
 	  zero=$(SHIFT_DIR)/zero/units/units.tsv \
 	  $(foreach run,$(SHIFT_RUNS),$(subst :,_,$(run))=$(SHIFT_DIR)/$(subst :,_,$(run))/units/units.tsv) \
 	  > $(SHIFT_DIR)/compare.txt
@@ -490,31 +525,31 @@ shift-power-refuse:
 	  test $$? -eq 1 && grep -q "stimulus tests/cases/shift_power/empty.hex is missing or empty" \
 	    $(SHIFT_STIMULUS)/refuse/activity/run.log
 	python3 scripts/drop_limit.py tests/cases/shift_power/ir_over.tsv --name "shift drop" \
-	  > build/refuse_drop_limit.log; test $$? -eq 1 && grep -q "^SHIFT DROP FAIL: typ_x1.25: VSS 2.200% over 2.0%" \
-	    build/refuse_drop_limit.log
+	  > $(BUILD)/refuse_drop_limit.log; test $$? -eq 1 && grep -q "^SHIFT DROP FAIL: typ_x1.25: VSS 2.200% over 2.0%" \
+	    $(BUILD)/refuse_drop_limit.log
 
 # Worst endpoints of func, shift and capture at the fast and slow corners,
 # compared path by path, on a sign-off run's layout and parasitics
-TIMING_RUN ?= build/signoff/aucuba
+TIMING_RUN ?= $(BUILD)/signoff/$(LEVEL)
 .PHONY: mode-compare scan-enable-timing
 mode-compare:
-	rm -rf build/mode_compare && mkdir -p build/mode_compare
+	rm -rf $(BUILD)/mode_compare && mkdir -p $(BUILD)/mode_compare
 	for mode in func shift capture; do \
 	  LIBS="$(FAST_LIBS)" RUN=$(TIMING_RUN) SPEF=$(TIMING_RUN)/parasitics/fast_1p32V_m40C.spef SDC=constraints/$$mode.sdc \
-	    COUNT=100 OUT=build/mode_compare/$${mode}_fast.tsv openroad -exit -no_init -threads 1 scripts/mode_compare.tcl \
-	    > build/mode_compare/$${mode}_fast.log 2>&1 & \
+	    COUNT=100 OUT=$(BUILD)/mode_compare/$${mode}_fast.tsv openroad -exit -no_init -threads 1 scripts/mode_compare.tcl \
+	    > $(BUILD)/mode_compare/$${mode}_fast.log 2>&1 & \
 	  LIBS="$(SLOW_LIBS)" RUN=$(TIMING_RUN) SPEF=$(TIMING_RUN)/parasitics/slow_1p08V_125C.spef SDC=constraints/$$mode.sdc \
-	    COUNT=100 OUT=build/mode_compare/$${mode}_slow.tsv openroad -exit -no_init -threads 1 scripts/mode_compare.tcl \
-	    > build/mode_compare/$${mode}_slow.log 2>&1 & \
+	    COUNT=100 OUT=$(BUILD)/mode_compare/$${mode}_slow.tsv openroad -exit -no_init -threads 1 scripts/mode_compare.tcl \
+	    > $(BUILD)/mode_compare/$${mode}_slow.log 2>&1 & \
 	done; wait
-	python3 scripts/mode_compare.py build/mode_compare | tee build/mode_compare/compare.txt
+	python3 scripts/mode_compare.py $(BUILD)/mode_compare | tee $(BUILD)/mode_compare/compare.txt
 
 # scan_en as a tester input into every SCE pin at the slow corner; with
 # SCAN_EN_DELAY=48 it must fail
 scan-enable-timing:
 	LIBS="$(SLOW_LIBS)" RUN=$(TIMING_RUN) SPEF=$(TIMING_RUN)/parasitics/slow_1p08V_125C.spef \
-	  openroad -exit -no_init -threads 1 scripts/scan_enable_timing.tcl > build/scan_enable_timing.log 2>&1; \
-	  status=$$?; tail -2 build/scan_enable_timing.log; test $$status -eq 0
+	  openroad -exit -no_init -threads 1 scripts/scan_enable_timing.tcl > $(BUILD)/scan_enable_timing.log 2>&1; \
+	  status=$$?; tail -2 $(BUILD)/scan_enable_timing.log; test $$status -eq 0
 
 # TopMetal2 spacing of wide lines (the kit's TM2.bR) on the chip's GDS
 tm2-spacing:
@@ -522,7 +557,7 @@ tm2-spacing:
 
 # Every scan chain flushed on the final netlist
 scan-shift: scan-netlist
-	THREADS=4 scripts/scan_shift.sh build/scan_shift/aucuba_chip.v build/scan_shift
+	THREADS=4 scripts/scan_shift.sh $(BUILD)/scan_shift/aucuba_chip.v $(BUILD)/scan_shift
 
 # Own SRAM simulation models against the kit's functional models
 .PHONY: sram-models
@@ -533,11 +568,11 @@ own-checks: clock-tree tm2-spacing scan-shift sram-models check-routed
 
 # The project's own checks, each on an input it must refuse: exit 1 with
 # the expected finding, not a crash
-SPARE_CASES = build/checks/spares/cases
+SPARE_CASES = $(BUILD)/checks/spares/cases
 checks-refuse:
 	$(call check_floorplan,$(PLACED_DEF),tests/cases/flow/wrong_layers.mk,$(PLACED_UTILIZATION)) \
-	  > build/refuse_floorplan.log 2>&1; \
-	  test $$? -eq 1 && grep -q "FAIL signal routing does not stop at Metal5" build/refuse_floorplan.log
+	  > $(BUILD)/refuse_floorplan.log 2>&1; \
+	  test $$? -eq 1 && grep -q "FAIL signal routing does not stop at Metal5" $(BUILD)/refuse_floorplan.log
 	python3 tests/cases/spares/make_cases.py $(PLACED_DEF) $(SPARE_CASES)
 	$(call check_floorplan,$(SPARE_CASES)/off_chain.def,flow/config.mk,$(PLACED_UTILIZATION)) \
 	  > $(SPARE_CASES)/off_chain.log 2>&1; \
@@ -550,46 +585,46 @@ checks-refuse:
 	  > $(SPARE_CASES)/clocked_spare.log 2>&1; \
 	  test $$? -eq 1 && grep -qxF -f $(SPARE_CASES)/clocked_spare.expect $(SPARE_CASES)/clocked_spare.log
 	PLACED_DEF=$(PLACED_DEF) LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(SLOW_LIBS)" \
-	  SDC_FILE=tests/cases/flow/unmatched.sdc openroad -exit -no_init scripts/flow_checks.tcl > build/refuse_flow.log 2>&1; \
-	  test $$? -eq 1 && grep -q "FAIL tests/cases/flow/unmatched.sdc: .*adc4_data.* not found" build/refuse_flow.log
-	python3 tests/cases/tm2/make_cases.py build/checks/tm2
-	klayout -b -r scripts/check_tm2_spacing.py -rd gds=build/checks/tm2/legal.gds -rd top=aucuba_chip
-	klayout -b -r scripts/check_tm2_spacing.py -rd gds=build/checks/tm2/close_lines.gds -rd top=aucuba_chip \
+	  SDC_FILE=tests/cases/flow/unmatched.sdc openroad -exit -no_init scripts/flow_checks.tcl > $(BUILD)/refuse_flow.log 2>&1; \
+	  test $$? -eq 1 && grep -q "FAIL tests/cases/flow/unmatched.sdc: .*adc4_data.* not found" $(BUILD)/refuse_flow.log
+	python3 tests/cases/tm2/make_cases.py $(BUILD)/checks/tm2
+	klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(BUILD)/checks/tm2/legal.gds -rd top=aucuba_chip
+	klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(BUILD)/checks/tm2/close_lines.gds -rd top=aucuba_chip \
 	  | grep -q '^TM2.bR: 1 violations$$'
-	python3 tests/cases/timing_table/make_case.py drop tests/fixtures/timing_table/signoff_second slack build/checks/timing_table_no_slack
-	python3 scripts/timing_table.py build/checks/timing_table_no_slack --clock-tree build/checks/timing_table_no_slack/clock_tree \
-	  > build/refuse_timing_table.log; \
-	  test $$? -eq 1 && grep -q "^FAIL figure setup_slack_func_slow_1p08V_125C_ns is missing" build/refuse_timing_table.log
-	scripts/sram_model_check.sh tests/cases/sram_models/mask_ignored.patch > build/refuse_sram_models.log 2>&1; \
-	  test $$? -eq 1 && grep -q "^FAIL RM_IHPSG13_1P_256x16_c2_bm_bist: 50000 cycles, [1-9][0-9]* mismatches" build/refuse_sram_models.log
+	python3 tests/cases/timing_table/make_case.py drop tests/fixtures/timing_table/signoff_second slack $(BUILD)/checks/timing_table_no_slack
+	python3 scripts/timing_table.py $(BUILD)/checks/timing_table_no_slack --clock-tree $(BUILD)/checks/timing_table_no_slack/clock_tree \
+	  > $(BUILD)/refuse_timing_table.log; \
+	  test $$? -eq 1 && grep -q "^FAIL figure setup_slack_func_slow_1p08V_125C_ns is missing" $(BUILD)/refuse_timing_table.log
+	scripts/sram_model_check.sh tests/cases/sram_models/mask_ignored.patch > $(BUILD)/refuse_sram_models.log 2>&1; \
+	  test $$? -eq 1 && grep -q "^FAIL RM_IHPSG13_1P_256x16_c2_bm_bist: 50000 cycles, [1-9][0-9]* mismatches" $(BUILD)/refuse_sram_models.log
 	python3 scripts/compare_cases.py $(CASES_1_3) tests/cases --old-version 0x0A51 --new-version 0x0B00 \
-	  > build/refuse_compare_cases.log; \
-	  test $$? -eq 1 && grep -q "^config .* FAIL$$" build/refuse_compare_cases.log
-	python3 scripts/virus_properties.py virus_parity > build/refuse_virus_properties.log; \
-	  test $$? -eq 1 && grep -q "FAIL strips four apart with equal v" build/refuse_virus_properties.log
+	  > $(BUILD)/refuse_compare_cases.log; \
+	  test $$? -eq 1 && grep -q "^config .* FAIL$$" $(BUILD)/refuse_compare_cases.log
+	python3 scripts/virus_properties.py virus_parity > $(BUILD)/refuse_virus_properties.log; \
+	  test $$? -eq 1 && grep -q "FAIL strips four apart with equal v" $(BUILD)/refuse_virus_properties.log
 	python3 scripts/power_compare.py old=tests/cases/power_compare/old.tsv new=tests/cases/power_compare/new.tsv \
-	  --new new --old old > build/refuse_power_compare.log; \
-	  test $$? -eq 1 && grep -q "^FAIL pipe0 clus draws 0.700 mW under new" build/refuse_power_compare.log
+	  --new new --old old > $(BUILD)/refuse_power_compare.log; \
+	  test $$? -eq 1 && grep -q "^FAIL pipe0 clus draws 0.700 mW under new" $(BUILD)/refuse_power_compare.log
 	$(MAKE) pad-compare-refuse
 
 # The comparison of a pad view with the kit's: the kit's own view passes,
 # a pad pin of 0.1 pF and disable arcs 30% fast fail
 PAD_KIT_SLOW = $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-PAD_CASES = build/checks/pad_views
+PAD_CASES = $(BUILD)/checks/pad_views
 .PHONY: pad-compare-refuse
 pad-compare-refuse:
 	mkdir -p $(PAD_CASES)
 	python3 pad/liberty_cell.py $(PAD_KIT_SLOW) sg13g2_IOPadTriOut30mA $(PAD_CASES)/kit_cell.lib
 	python3 tests/cases/pad_views/make_cases.py $(PAD_CASES)/kit_cell.lib $(PAD_CASES)
 	python3 pad/compare_views.py $(PAD_CASES)/kit_cell.lib $(PAD_KIT_SLOW) --late 1.05 --early 0.95 \
-	  > build/refuse_pad_kit.log
+	  > $(BUILD)/refuse_pad_kit.log
 	python3 pad/compare_views.py $(PAD_CASES)/pad_pin_small.lib $(PAD_KIT_SLOW) --late 1.05 --early 0.95 \
-	  > build/refuse_pad_pin.log; \
-	  test $$? -eq 1 && grep -q "^FAIL pad pin capacitance 0.1000 pF lies below the kit's 0.3449 pF" build/refuse_pad_pin.log
+	  > $(BUILD)/refuse_pad_pin.log; \
+	  test $$? -eq 1 && grep -q "^FAIL pad pin capacitance 0.1000 pF lies below the kit's 0.3449 pF" $(BUILD)/refuse_pad_pin.log
 	python3 pad/compare_views.py $(PAD_CASES)/disable_fast.lib $(PAD_KIT_SLOW) --late 1.05 --early 0.95 \
-	  > build/refuse_pad_disable.log; \
+	  > $(BUILD)/refuse_pad_disable.log; \
 	  test $$? -eq 1 && grep -q "^FAIL c2p_en/three_state_disable/cell_fall at (0.02, 1.0): characterized times 1.05 lies below" \
-	  build/refuse_pad_disable.log
+	  $(BUILD)/refuse_pad_disable.log
 
 ci:
 	scripts/ci.sh

@@ -52,7 +52,7 @@ proc is_supply_pad { inst } {
   return [string equal [[$inst getMaster] getType] PAD_POWER]
 }
 
-# Places one side in order, 80 um apart, with a 5 um gap on each side of a
+# Places one side in order, 80 um apart (PAD_PITCH on a larger die), with a 5 um gap on each side of a
 # supply pad. The kit's supply pads break its rules where they abut another
 # pad, so every such gap gets an I/O filler.
 proc place_side { row side entries } {
@@ -66,6 +66,9 @@ proc place_side { row side entries } {
 
   set gap 5
   set width 80
+  if { [info exists ::env(PAD_PITCH)] } {
+    set width $::env(PAD_PITCH)
+  }
   set offsets {}
   set position 0
   set previous_supply 0

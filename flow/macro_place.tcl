@@ -44,14 +44,20 @@ proc place_sram { inst x y orientation } {
   $inst setPlacementStatus FIRM
 }
 
+# The derivative's banks are the 1,024-word macro
+set bank_master RM_IHPSG13_1P_512x32_c2_bm_bist
+if { [info exists ::env(EVENT_SRAM)] } {
+  set bank_master $::env(EVENT_SRAM)
+}
+
 set thr0 [find_macro RM_IHPSG13_1P_256x16_c2_bm_bist *u_pipe0.u_thr.*]
 set thr1 [find_macro RM_IHPSG13_1P_256x16_c2_bm_bist *u_pipe1.u_thr.*]
 set ped0 [find_macro RM_IHPSG13_2P_256x16_c2_bm_bist *u_pipe0.u_ped.*]
 set ped1 [find_macro RM_IHPSG13_2P_256x16_c2_bm_bist *u_pipe1.u_ped.*]
-set evt0a [find_macro RM_IHPSG13_1P_512x32_c2_bm_bist *u_pipe0.u_evta.*]
-set evt0b [find_macro RM_IHPSG13_1P_512x32_c2_bm_bist *u_pipe0.u_evtb.*]
-set evt1a [find_macro RM_IHPSG13_1P_512x32_c2_bm_bist *u_pipe1.u_evta.*]
-set evt1b [find_macro RM_IHPSG13_1P_512x32_c2_bm_bist *u_pipe1.u_evtb.*]
+set evt0a [find_macro $bank_master *u_pipe0.u_evta.*]
+set evt0b [find_macro $bank_master *u_pipe0.u_evtb.*]
+set evt1a [find_macro $bank_master *u_pipe1.u_evta.*]
+set evt1b [find_macro $bank_master *u_pipe1.u_evtb.*]
 
 lassign [macro_size $thr0] thr_width thr_height
 lassign [macro_size $ped0] ped_width ped_height

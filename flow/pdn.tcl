@@ -38,9 +38,13 @@ set strap_width 4
 set pin_band {
   RM_IHPSG13_1P_256x16_c2_bm_bist 39
   RM_IHPSG13_1P_512x32_c2_bm_bist 39
+  RM_IHPSG13_1P_1024x32_c2_bm_bist 39
   RM_IHPSG13_2P_256x16_c2_bm_bist 47
 }
 dict for {master band} $pin_band {
+  if { [[ord::get_db] findMaster $master] eq "NULL" } {
+    continue
+  }
   set height [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getHeight]]
   set pitch [expr {0.8 * $band}]
 

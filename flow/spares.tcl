@@ -34,6 +34,9 @@ set tie_fanout 8
 # 300 um of Manhattan distance. A point that falls on a macro or its halo
 # moves out of it by the shortest way.
 set grid_count 6
+if { [info exists ::env(SPARE_GRID_COUNT)] } {
+  set grid_count $::env(SPARE_GRID_COUNT)
+}
 set group_half_width [expr {int(20.0 * $dbu)}]
 set group_half_height [expr {int(10.0 * $dbu)}]
 # The floorplan's macro halo of 10 um
