@@ -29,7 +29,14 @@ models=$(dirname "${bench_files[0]}")/models
   echo "$models/sram_faults.sv"
   echo "$models/sram_models.sv"
   echo "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"
-  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' "$design"
+  python3 -c '
+import json, sys
+d = json.load(open(sys.argv[1]))
+for name in d.get("defines") or []:
+    print(f"+define+{name}")
+for name in d["bench"].get("defines") or []:
+    print(f"+define+{name}")
+print("\n".join(d["files"]))' "$design"
   printf '%s\n' "${bench_files[@]}"
 } > "$out/bench.f"
 

@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 stil=${1:-build/patterns/aucuba.stil}
 netlist=${2:-build/flow/results/ihp-sg13g2/aucuba/base/6_final.v}
-work=${3:-build/patterns/4state}
+work=${3:-$(dirname "$stil")/4state}
 # About five minutes of simulation: the chain test and 220 patterns took
 # 359 s
 patterns=${PATTERNS:-180}
@@ -21,14 +21,24 @@ done
 mkdir -p "$work"
 
 python3 tb/patterns/taps.py "$netlist" "$work/pattern_taps.svh" "$work/taps.txt" || exit 1
+macros=$(grep -oE '^ *RM_IHPSG13_[A-Za-z0-9_]+' "$netlist" | sort -u)
+for macro in $macros; do
+  if ! grep -q "^\`ifdef MONITOR_$macro\$" tb/patterns/pattern_replay_tb.sv; then
+    echo "PATTERN 4STATE FAIL: the testbench has no macro monitor for $macro"
+    exit 1
+  fi
+done
 {
   echo "-DFUNCTIONAL"
+  for macro in $macros; do
+    echo "-DMONITOR_$macro"
+  done
   echo "-nospecify"
   echo "-I $work"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "tb/patterns/cell_models.sv"
-  for macro in $(grep -oE '^ *RM_IHPSG13_[A-Za-z0-9_]+' "$netlist" | sort -u); do
+  for macro in $macros; do
     echo "$kit/sg13g2_sram/verilog/$macro.v"
   done
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"

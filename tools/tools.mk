@@ -242,7 +242,7 @@ pattern-4state: stil
 
 .PHONY: bench-4state
 bench-4state:
-	tools/bench_4state.sh
+	tools/bench_4state.sh $(DESIGN) $(BUILD)/bench_4state
 
 # SRAM model comparison in the four-state simulator
 .PHONY: sram-models-4state
