@@ -10,6 +10,7 @@ SHELL := /bin/bash
 LEVEL ?= aucuba
 ifeq ($(LEVEL),aucuba)
 BUILD = build
+DESIGN = design.json
 FLOW_NICKNAME = aucuba
 FLOW_CONFIG = flow/config.mk
 FLOW_CONFIGS = flow/config.mk
@@ -21,6 +22,7 @@ VIEW_NAME = aucuba_chip
 LAYOUT_IMAGE = runs/layout.png
 else ifeq ($(LEVEL),aucuba_deep)
 BUILD = build/deep
+DESIGN = designs/aucuba_deep.json
 FLOW_NICKNAME = aucuba_deep
 FLOW_CONFIG = flow/deep.mk
 FLOW_CONFIGS = flow/config.mk flow/deep.mk
@@ -112,7 +114,10 @@ pad-diode-step:
 
 # Hand-off views of the released layout, read back
 # by the tools that use them. SPEF, IR maps and activity come from the
-# sign-off run of that layout.
+# sign-off run of that layout. Both chips' layouts keep the RTL top
+# aucuba_chip, so the derivative's views are renamed to VIEW_NAME: the GDS
+# top cell and every structure that is not the kit's, the netlist module,
+# the LEF macro and the Liberty cells.
 VIEWS = $(BUILD)/views
 VIEW_FINAL ?= $(FINAL)
 VIEW_PATCH ?=
@@ -122,11 +127,20 @@ TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
            $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
            $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 IR_MAPS = scripts/ir_maps.py
+FLOW_TOP = aucuba_chip
+KIT_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+          $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+ifeq ($(VIEW_NAME),$(FLOW_TOP))
+view_file = cp $(2) $(3)
+else
+view_file = python3 scripts/rename_view.py $(1) $(2) $(3) --top $(FLOW_TOP) --name $(VIEW_NAME) \
+	  $(if $(filter gds,$(1)),--kit $(KIT_GDS))
+endif
 views: finish
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/ir
-	cp $(VIEW_FINAL).gds $(VIEWS)/aucuba_chip.gds
-	cp $(VIEW_FINAL).v $(VIEWS)/aucuba_chip.v
+	$(call view_file,gds,$(VIEW_FINAL).gds,$(VIEWS)/$(VIEW_NAME).gds)
+	$(call view_file,netlist,$(VIEW_FINAL).v,$(VIEWS)/$(VIEW_NAME).v)
 	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(VIEWS)/
 	mkdir -p $(VIEWS)/test
 	cp $(STIL) $(dir $(STIL))test_time.txt $(FAULT_DIR)/coverage.txt $(FAULT_DIR)/coverage.tsv $(FAULT_DIR)/coverage.log \
@@ -145,12 +159,50 @@ views: finish
 	$(call write_view,fast_1p32V_m40C,$(FAST_LIBS),0)
 	python3 atpg/stil_read.py lint $(VIEWS)/test/$(notdir $(STIL))
 	grep -q "^COVERAGE PASS" $(VIEWS)/test/coverage.log
-	scripts/read_views.sh $(VIEWS) $(VIEW_FINAL).def
+	VIEW_NAME=$(VIEW_NAME) FLOW_TOP=$(FLOW_TOP) MACROS="$(SRAMS)" \
+	  scripts/read_views.sh $(VIEWS) $(VIEW_FINAL).gds $(VIEW_FINAL).def
 
 write_view = DEF=$(VIEW_FINAL).def LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(2)" SPEF=$(VIEWS)/$(1).spef \
-	SDC=constraints/func.sdc CORNER=$(1) VIEW_DIR=$(VIEWS) WRITE_LEF=$(3) \
+	SDC=constraints/func.sdc CORNER=$(1) VIEW_DIR=$(VIEWS) VIEW_NAME=$(VIEW_NAME) WRITE_LEF=$(3) \
 	openroad -exit -no_init -threads 1 flow/write_views.tcl > $(VIEWS)/$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS)/$(1).log; exit 1; }
+
+# Structure names that the two chips' GDS views share. A shuttle merge or
+# an integrator's library takes one definition for each name, so only the
+# kit's cells may be shared.
+GDS_NAMES ?= build/views/aucuba_chip.gds build/deep/views/aucuba_deep_chip.gds
+GDS_NAMES_KIT = $(sort $(KIT_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
+                $(SRAM_DIR)/gds/RM_IHPSG13_1P_1024x32_c2_bm_bist.gds)
+GDS_NAME_CASES = $(BUILD)/checks/gds_names
+.PHONY: gds-names gds-names-refuse
+gds-names:
+	python3 scripts/gds_names.py $(GDS_NAMES) --kit $(GDS_NAMES_KIT)
+
+# A small chip renamed as the views rename it passes; the same chip with
+# only its top cell renamed, a missing file and a file that is not GDS
+# fail, and so does a renamed chip with one fill cell moved
+gds-names-refuse:
+	python3 tests/cases/gds_names/make_cases.py $(GDS_NAME_CASES)
+	python3 scripts/rename_view.py gds $(GDS_NAME_CASES)/chip.gds $(GDS_NAME_CASES)/view.gds --top aucuba_chip \
+	  --name aucuba_deep_chip --kit $(GDS_NAME_CASES)/kit.gds
+	python3 scripts/rename_view.py compare $(GDS_NAME_CASES)/chip.gds $(GDS_NAME_CASES)/view.gds --top aucuba_chip \
+	  --name aucuba_deep_chip
+	python3 scripts/gds_names.py $(GDS_NAME_CASES)/chip.gds $(GDS_NAME_CASES)/view.gds --kit $(GDS_NAME_CASES)/kit.gds
+	python3 scripts/gds_names.py $(GDS_NAME_CASES)/chip.gds $(GDS_NAME_CASES)/top_only.gds \
+	  --kit $(GDS_NAME_CASES)/kit.gds > $(GDS_NAME_CASES)/top_only.log; \
+	  test $$? -eq 1 && grep -qxF "GDS NAMES FAIL 3 shared structure names are not the kit's: FILL_METAL1, VIA_Via1_YY, sealring" \
+	  $(GDS_NAME_CASES)/top_only.log
+	python3 scripts/gds_names.py $(GDS_NAME_CASES)/chip.gds $(GDS_NAME_CASES)/absent.gds \
+	  --kit $(GDS_NAME_CASES)/kit.gds > $(GDS_NAME_CASES)/absent.log; \
+	  test $$? -eq 1 && grep -qxF "GDS NAMES FAIL no file $(GDS_NAME_CASES)/absent.gds" $(GDS_NAME_CASES)/absent.log
+	python3 scripts/gds_names.py $(GDS_NAME_CASES)/chip.gds $(GDS_NAME_CASES)/not_gds.gds \
+	  --kit $(GDS_NAME_CASES)/kit.gds > $(GDS_NAME_CASES)/not_gds.log; \
+	  test $$? -eq 1 && grep -q "^GDS NAMES FAIL cannot read $(GDS_NAME_CASES)/not_gds.gds: Stream has unknown format" \
+	  $(GDS_NAME_CASES)/not_gds.log
+	python3 scripts/rename_view.py compare $(GDS_NAME_CASES)/chip.gds $(GDS_NAME_CASES)/moved_fill.gds --top aucuba_chip \
+	  --name aucuba_deep_chip > $(GDS_NAME_CASES)/moved_fill.log; \
+	  test $$? -eq 1 && grep -qxF "RENAME FAIL $(GDS_NAME_CASES)/moved_fill.gds differs from $(GDS_NAME_CASES)/chip.gds beyond the names" \
+	  $(GDS_NAME_CASES)/moved_fill.log
 
 # Layout picture of the released layout, with the main units in colour and
 # the spares that a patch uses marked, if one is given
@@ -176,7 +228,7 @@ power-virus:
 	python3 scripts/ir_hotspots.py $(POWER_RUN) --units $(POWER_DIR)/units/instance_units.tsv \
 	  --out $(POWER_DIR)/hotspots.tsv > $(POWER_DIR)/hotspots.txt
 	python3 scripts/ir_maps.py $(POWER_RUN) $(POWER_DIR)/maps --title typ
-	scripts/corner_power_ir.sh $(POWER_RUN) $(POWER_DIR)/corners > $(POWER_DIR)/corners.txt
+	SRAM_MACROS="$(SRAMS)" scripts/corner_power_ir.sh $(POWER_RUN) $(POWER_DIR)/corners > $(POWER_DIR)/corners.txt
 	python3 scripts/ir_maps.py $(POWER_RUN) $(POWER_DIR)/maps_x1.25 --ir $(POWER_DIR)/corners/typ_x1.25 --title x1.25
 	cat $(POWER_DIR)/virus_activity.txt $(POWER_DIR)/units.txt $(POWER_DIR)/hotspots.txt $(POWER_DIR)/corners.txt
 
@@ -247,16 +299,16 @@ flow-checks:
 # 1.8 points of utilization, which move with their settings, so the placed
 # figure is held to 2 points only. The final layout is held to the
 # specification's 52%.
-check_floorplan = DEF=$(1) FLOW_CONFIG=$(2) LEF_FILES="$(FLOW_LEFS)" $(3) \
+check_floorplan = DEF=$(1) FLOW_CONFIG="$(2)" LEF_FILES="$(FLOW_LEFS)" $(3) \
 	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 PLACED_UTILIZATION = UTILIZATION_TARGET=50.7 UTILIZATION_TOLERANCE=2.0
 ROUTED_UTILIZATION = UTILIZATION_TARGET=52.0 UTILIZATION_TOLERANCE=0.5
 
 check-floorplan:
-	$(call check_floorplan,$(PLACED_DEF),flow/config.mk,$(PLACED_UTILIZATION))
+	$(call check_floorplan,$(PLACED_DEF),$(FLOW_CONFIGS),$(PLACED_UTILIZATION))
 
 check-routed:
-	$(call check_floorplan,$(FINAL).def,flow/config.mk,$(ROUTED_UTILIZATION))
+	$(call check_floorplan,$(FINAL).def,$(FLOW_CONFIGS),$(ROUTED_UTILIZATION))
 
 # Insertion delay and skew of each clock tree, both corners and modes
 CLOCK_DEF ?= $(FINAL).def
@@ -292,6 +344,20 @@ PATTERN_SET = $(ATPG_DIR)/patterns.json
 FUNCTIONAL_BLOCK = $(BUILD)/functional/functional_block.json
 STIL = $(BUILD)/patterns/$(LEVEL).stil
 
+# Settings of the level. The derivative's March covers 1,024 words. Its
+# injection sample is sized before the run for a bound of 0.6%, because a
+# draw sized on the claim's margin over 97% leaves no room once the claim
+# comes close to it.
+ifeq ($(LEVEL),aucuba_deep)
+BLOCK_OPTIONS = --march-words 1024
+INJECTION_BOUND = 0.006
+INJECTION_JOBS = 8
+else
+BLOCK_OPTIONS =
+INJECTION_BOUND =
+INJECTION_JOBS = 6
+endif
+
 # Scan chains of the final netlist
 $(CHAINS).inputs: FORCE
 	$(call write_stamp,$(FINAL_NETLIST) scripts/scan_chains.py scripts/layout_db.py)
@@ -320,7 +386,7 @@ $(PATTERN_SET): $(PATTERN_SET).inputs
 	mkdir -p $(ATPG_DIR)
 	g++ -O2 -std=c++17 -pthread -o $(ATPG_DIR)/fsim atpg/fsim.cpp
 	python3 atpg/generate.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) --faults $(FAULT_DIR)/faults.tsv \
-	  --out $(ATPG_DIR) --threads $(ATPG_THREADS) --seed $(ATPG_SEED) > $(ATPG_DIR)/generate.out 2>&1 \
+	  --out $(ATPG_DIR) --fsim $(ATPG_DIR)/fsim --threads $(ATPG_THREADS) --seed $(ATPG_SEED) > $(ATPG_DIR)/generate.out 2>&1 \
 	  || { tail -30 $(ATPG_DIR)/generate.out; exit 1; }
 	cat $(ATPG_DIR)/summary.txt
 atpg: $(PATTERN_SET)
@@ -329,18 +395,21 @@ atpg: $(PATTERN_SET)
 # rule on every pattern, and a hand netlist with one redundant and one
 # detectable fault; then each on its bad input, which must fail
 comma := ,
-ATPG_CHECK = python3 atpg/generate.py check patterns --patterns $(PATTERN_SET) --netlist $(FINAL_NETLIST) --chains $(CHAINS)
+ATPG_CHECK = python3 atpg/generate.py check patterns --out $(ATPG_DIR)/checks --patterns $(PATTERN_SET) \
+	--netlist $(FINAL_NETLIST) --chains $(CHAINS)
+ATPG_CASE = python3 atpg/generate.py check case --out $(ATPG_DIR)/checks --fsim $(ATPG_DIR)/fsim
+ATPG_REPEAT = python3 atpg/generate.py check repeat --out $(ATPG_DIR)/checks
 refused = $(1) > $(BUILD)/refuse_atpg.log 2>&1; test $$? -eq 1 && grep -qE '$(2)' $(BUILD)/refuse_atpg.log \
 	  || { tail -5 $(BUILD)/refuse_atpg.log; echo "not refused for the expected reason: $(2)"; exit 1; }
 atpg-checks: $(PATTERN_SET)
 	$(ATPG_CHECK) --sample 64
-	python3 atpg/generate.py check case --case tests/cases/atpg/hand_redundant
+	$(ATPG_CASE) --case tests/cases/atpg/hand_redundant
 atpg-checks-refuse: $(PATTERN_SET)
 	$(call refused,$(ATPG_CHECK) --sample 4 --mutate tests/cases/atpg/flipped_unload.json,^FAIL: pattern .* first unload )
 	$(call refused,$(ATPG_CHECK) --sample 4 --mutate tests/cases/atpg/flipped_strobe.json,^FAIL: pattern .* first strobe )
 	$(call refused,$(ATPG_CHECK) --sample 4 --mutate tests/cases/atpg/bist_neighbour.json,^FAIL: pattern .* loads bist_en . beside hold_count )
-	$(call refused,python3 atpg/generate.py check case --case tests/cases/atpg/hand_not_redundant,^FAIL: fault .* classed detected$(comma) expected redundant)
-	$(call refused,python3 atpg/generate.py check repeat --patterns $(PATTERN_SET) --other $(PATTERN_SET) \
+	$(call refused,$(ATPG_CASE) --case tests/cases/atpg/hand_not_redundant,^FAIL: fault .* classed detected$(comma) expected redundant)
+	$(call refused,$(ATPG_REPEAT) --patterns $(PATTERN_SET) --other $(PATTERN_SET) \
 	  --mutate tests/cases/atpg/flipped_unload.json,^FAIL: the pattern sets differ)
 
 # A second run with the same seed and threads gives the same patterns and
@@ -348,8 +417,9 @@ atpg-checks-refuse: $(PATTERN_SET)
 .PHONY: atpg-repeat
 atpg-repeat: $(PATTERN_SET)
 	python3 atpg/generate.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) --faults $(FAULT_DIR)/faults.tsv \
-	  --out $(BUILD)/atpg_repeat --threads $(ATPG_THREADS) --seed $(ATPG_SEED) > $(BUILD)/atpg_repeat.out 2>&1
-	python3 atpg/generate.py check repeat --patterns $(PATTERN_SET) --other $(BUILD)/atpg_repeat/patterns.json
+	  --out $(BUILD)/atpg_repeat --fsim $(ATPG_DIR)/fsim --threads $(ATPG_THREADS) --seed $(ATPG_SEED) \
+	  > $(BUILD)/atpg_repeat.out 2>&1
+	$(ATPG_REPEAT) --patterns $(PATTERN_SET) --other $(BUILD)/atpg_repeat/patterns.json
 
 # Shift faults through the chain test and every pattern's shifts
 SHIFT_DETECTIONS = $(FAULT_DIR)/shift_detections.tsv
@@ -360,7 +430,7 @@ $(SHIFT_DETECTIONS): $(SHIFT_DETECTIONS).inputs
 	g++ -O2 -std=c++17 -pthread -o $(FAULT_DIR)/shift_faults atpg/shift_faults.cpp
 	set -o pipefail; timeout 7200 python3 atpg/shift_faults.py --netlist $(FINAL_NETLIST) --faults $(FAULT_DIR)/faults.tsv \
 	  --access $(FAULT_DIR)/access.json --patterns $(PATTERN_SET) --threads $(FAULT_THREADS) --out $(FAULT_DIR) \
-	  | tee $(FAULT_DIR)/shift_faults.log
+	  --engine $(FAULT_DIR)/shift_faults | tee $(FAULT_DIR)/shift_faults.log
 shift-faults: $(SHIFT_DETECTIONS)
 
 # The pattern file's expected values against the shift simulator's good
@@ -368,7 +438,8 @@ shift-faults: $(SHIFT_DETECTIONS)
 # faults on the chain test alone, which only capture can show (bad input:
 # the same sample stuck at 0)
 SHIFT_CHECK = timeout 1800 python3 atpg/shift_faults.py --netlist $(FINAL_NETLIST) --faults $(FAULT_DIR)/faults.tsv \
-	  --access $(FAULT_DIR)/access.json --patterns $(PATTERN_SET) --threads $(FAULT_THREADS) --out $(FAULT_DIR)
+	  --access $(FAULT_DIR)/access.json --patterns $(PATTERN_SET) --threads $(FAULT_THREADS) --out $(FAULT_DIR) \
+	  --engine $(FAULT_DIR)/shift_faults
 shift-checks: $(SHIFT_DETECTIONS)
 	$(SHIFT_CHECK) --check-patterns
 	! $(SHIFT_CHECK) --check-patterns --flip-unload
@@ -385,20 +456,20 @@ coverage-cases:
 
 # Functional BIST block at the end of the tester program
 $(FUNCTIONAL_BLOCK).inputs: FORCE
-	$(call write_stamp,atpg/functional_block.py)
+	$(call write_stamp,atpg/functional_block.py,$(BLOCK_OPTIONS))
 $(FUNCTIONAL_BLOCK): $(FUNCTIONAL_BLOCK).inputs
-	python3 atpg/functional_block.py --out $@
+	python3 atpg/functional_block.py $(BLOCK_OPTIONS) --out $@
 
 .PHONY: functional-block functional-check functional-check-refuse
 functional-block: $(FUNCTIONAL_BLOCK)
 
 # The block on the RTL and on the final netlist, three random starts each
 functional-check: $(FUNCTIONAL_BLOCK)
-	NETLIST=$(FINAL_NETLIST) scripts/functional_check.sh $(FUNCTIONAL_BLOCK)
+	NETLIST=$(FINAL_NETLIST) DESIGN=$(DESIGN) scripts/functional_check.sh $(FUNCTIONAL_BLOCK)
 
 # Bad inputs of tests/cases/functional, each refused on both
 functional-check-refuse: $(FUNCTIONAL_BLOCK)
-	NETLIST=$(FINAL_NETLIST) scripts/functional_check.sh --cases $(FUNCTIONAL_BLOCK)
+	NETLIST=$(FINAL_NETLIST) DESIGN=$(DESIGN) scripts/functional_check.sh --cases $(FUNCTIONAL_BLOCK)
 
 # Tester program in STIL (IEEE 1450) from the pattern set and the
 # functional block, its lint and its test time
@@ -406,7 +477,8 @@ $(STIL).inputs: $(PATTERN_SET) $(FUNCTIONAL_BLOCK) FORCE
 	$(call write_stamp,$(PATTERN_SET) $(FUNCTIONAL_BLOCK) $(FINAL_NETLIST) atpg/stil.py)
 $(STIL): $(STIL).inputs
 	mkdir -p $(@D)
-	python3 atpg/stil.py --netlist $(FINAL_NETLIST) -o $@ write $(PATTERN_SET) $(FUNCTIONAL_BLOCK)
+	python3 atpg/stil.py --netlist $(FINAL_NETLIST) --access $(FAULT_DIR)/access.json -o $@ \
+	  write $(PATTERN_SET) $(FUNCTIONAL_BLOCK)
 
 .PHONY: stil pattern-replay pattern-refuse fault-injection fault-injection-refuse
 stil: $(STIL)
@@ -422,14 +494,18 @@ pattern-replay: stil
 # The STIL lint, the reader, the replay and its monitor on bad copies of
 # the program: each must fail for the expected reason
 pattern-refuse: stil
-	tests/cases/patterns/refuse.sh $(STIL)
+	NETLIST=$(FINAL_NETLIST) ACCESS=$(FAULT_DIR)/access.json CHAINS=$(CHAINS) tests/cases/patterns/refuse.sh $(STIL)
 
 # Faults drawn by detection route from the final classes, each injected
 # alone into the routed netlist and replayed from the STIL file, with the
 # bound on over-claimed detections and the test coverage after it
 INJECTION_SEED = 1
+INJECTION_FILES = NETLIST=$(FINAL_NETLIST) STIL=$(STIL) FAULTS=$(FAULT_DIR)/faults.tsv \
+	COVERAGE=$(FAULT_DIR)/coverage.tsv DETECTIONS=$(ATPG_DIR)/detections.tsv SHIFT_DETECTIONS=$(SHIFT_DETECTIONS) \
+	PATTERNS=$(PATTERN_SET) WORK=$(BUILD)/injection
 fault-injection: stil coverage
-	SEED=$(INJECTION_SEED) JOBS=6 scripts/fault_injection.sh
+	SEED=$(INJECTION_SEED) JOBS=$(INJECTION_JOBS) $(if $(INJECTION_BOUND),BOUND=$(INJECTION_BOUND)) $(INJECTION_FILES) \
+	  scripts/fault_injection.sh
 
 # The production test's patterns and every check on them, each run even
 # when one before it fails
@@ -450,7 +526,7 @@ production-test:
 fault-injection-refuse: stil
 	python3 tests/cases/injection/check_draw.py
 	mkdir -p $(BUILD)/injection
-	scripts/fault_injection.sh --case tests/cases/injection/claims.tsv > $(BUILD)/injection/refuse.log 2>&1; \
+	$(INJECTION_FILES) scripts/fault_injection.sh --case tests/cases/injection/claims.tsv > $(BUILD)/injection/refuse.log 2>&1; \
 	  test $$? -eq 1 && \
 	  grep -q '^  fault [0-9]* scan_lockup_tie_1/L_HI stuck-at-1 .*, replay chain: pass$$' $(BUILD)/injection/refuse.log && \
 	  grep -q '^  fault [0-9]* .*/SCD stuck-at-1 .*, class redundant, .*replay stride:10: miscompare at MISCOMPARE' \
@@ -465,9 +541,9 @@ fault-injection-refuse: stil
 production-test-cases:
 	mkdir -p $(ATPG_DIR)
 	g++ -O2 -std=c++17 -pthread -o $(ATPG_DIR)/fsim atpg/fsim.cpp
-	python3 atpg/generate.py check case --case tests/cases/atpg/hand_redundant
-	mkdir -p build
-	$(call refused,python3 atpg/generate.py check case --case tests/cases/atpg/hand_not_redundant,^FAIL: fault .* classed detected$(comma) expected redundant)
+	$(ATPG_CASE) --case tests/cases/atpg/hand_redundant
+	mkdir -p $(BUILD)
+	$(call refused,$(ATPG_CASE) --case tests/cases/atpg/hand_not_redundant,^FAIL: fault .* classed detected$(comma) expected redundant)
 	python3 tests/cases/faults/run_cases.py $(FAULT_DIR)/cases
 	python3 tests/cases/injection/check_draw.py
 
@@ -479,7 +555,7 @@ SHIFT_PART = 0:9
 SHIFT_STIMULUS = $(BUILD)/shift_stimulus
 SHIFT_RUN = $(BUILD)/signoff_shift
 SHIFT_DIR = $(BUILD)/shift_power
-SHIFT_SIGNOFF = signoff run signoff/aucuba_shift.toml -j 3
+SHIFT_SIGNOFF = signoff run signoff/$(LEVEL)_shift.toml -j 3
 .PHONY: shift-stimulus shift-power shift-power-compare shift-power-refuse
 shift-stimulus: $(STIL)
 	python3 scripts/shift_stimulus.py --stil $(STIL) --part $(SHIFT_PART) --out $(SHIFT_STIMULUS)/patterns.hex

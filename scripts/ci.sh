@@ -36,6 +36,7 @@ step equivalence make equivalence
 step early make early
 step check-floorplan make check-floorplan
 step checks-refuse make checks-refuse
+step gds-names-refuse make gds-names-refuse
 step production-test-cases make production-test-cases
 step pad-level signoff run signoff/aucuba_io.toml --only lock --out build/signoff_io_ci
 step pad-diode-step make pad-diode-step

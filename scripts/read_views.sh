@@ -1,17 +1,32 @@
 #!/usr/bin/env bash
 # Reads every hand-off view with the open tool that would use it
-#   scripts/read_views.sh VIEW_DIR [DEF]
+#   VIEW_NAME=CELL MACROS="SRAM ..." scripts/read_views.sh VIEW_DIR [FLOW_GDS] [FLOW_DEF]
 set -uo pipefail
 
 if (($# < 1)) || [[ ! -d $1 ]]; then
   echo "READ VIEWS FAIL: no view folder at '${1:-}'" >&2
   exit 1
 fi
+if [[ -z ${VIEW_NAME:-} || -z ${MACROS:-} ]]; then
+  echo "READ VIEWS FAIL: VIEW_NAME (the views' cell name) and MACROS (the level's SRAMs) must be set" >&2
+  exit 1
+fi
 views=$(realpath "$1")
-layout_def=${2:-}
+name=$VIEW_NAME
+flow_top=${FLOW_TOP:-aucuba_chip}
+read -ra macros <<< "$MACROS"
+flow_files=("${@:2}")
+flow_gds=
+for file in "${flow_files[@]}"; do
+  if [[ ! -s $file ]]; then
+    echo "READ VIEWS FAIL: no layout file '$file'" >&2
+    exit 1
+  fi
+  [[ $file != *.gds ]] || flow_gds=$file
+done
+scripts=$(dirname "$(realpath "$0")")
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/ihp-sg13g2}
 sram=${SRAM_DIR:-/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram}
-macros=(RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist)
 corners=(slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
 work=$views/read
 rm -rf "$work"
@@ -45,10 +60,11 @@ kit_libs() {
   done
 }
 
-# Sign-off files belong to this layout only if the run read this GDS or DEF
+# Sign-off files belong to this layout only if the run read this GDS, or
+# the flow's GDS or DEF that the views come from
 same_layout=no
-if [[ -s $views/signoff_report.json && -s $views/aucuba_chip.gds ]]; then
-  same_layout=$(python3 - "$views/signoff_report.json" "$views/aucuba_chip.gds" $layout_def <<'EOF'
+if [[ -s $views/signoff_report.json && -s $views/$name.gds ]]; then
+  same_layout=$(python3 - "$views/signoff_report.json" "$views/$name.gds" "${flow_files[@]}" <<'EOF'
 import hashlib, json, sys
 inputs = json.load(open(sys.argv[1]))["inputs"].values()
 for path in sys.argv[2:]:
@@ -64,7 +80,66 @@ else:
 EOF
 )
 fi
+
+# A GDS under another name must be the flow's GDS with its structures
+# renamed and nothing else changed, or the flow's sign-off does not hold
+# for it
+if [[ -n $flow_gds ]]; then
+  if ! need "$name.gds" > /dev/null; then
+    result "GDS against the layout" "FAIL missing"
+  elif cmp -s "$flow_gds" "$views/$name.gds"; then
+    result "GDS against the layout" "PASS the same file as $flow_gds"
+  else
+    line=$(python3 "$scripts/rename_view.py" compare "$flow_gds" "$views/$name.gds" --top "$flow_top" --name "$name" \
+      2>&1 | tee "$work/gds_compare.log" | grep -E '^(SAME LAYOUT|RENAME FAIL)')
+    if [[ $line == SAME* ]]; then
+      result "GDS against the layout" "PASS ${line#SAME LAYOUT }"
+    else
+      result "GDS against the layout" "FAIL ${line:-no verdict, see read/gds_compare.log}"
+      same_layout=no
+    fi
+  fi
+fi
 echo "sign-off run of this layout: $same_layout"
+
+# Every view names the one cell, and no view of another name is left in
+# the folder
+cat > "$work/names.py" <<'EOF'
+import os, re, sys
+views, name, corners = sys.argv[1], sys.argv[2], sys.argv[3:]
+expected = {f"{name}.gds", f"{name}.v", f"{name}.lef"} | {f"{name}_{corner}.lib" for corner in corners}
+present = {file for file in os.listdir(views) if file.endswith((".gds", ".v", ".lef", ".lib"))}
+faults = [f"{file} is not a view of {name}" for file in sorted(present - expected)]
+faults += [f"{file} missing" for file in sorted(expected - present)]
+
+
+def read(file):
+    path = os.path.join(views, file)
+    return open(path).read() if os.path.isfile(path) else ""
+
+
+modules = re.findall(r"^\s*module\s+(\S+?)\s*[(;]", read(f"{name}.v"), re.M)
+if modules != [name]:
+    faults.append(f"netlist modules {modules[:3]}")
+lef = read(f"{name}.lef")
+macros = re.findall(r"^\s*MACRO\s+(\S+)", lef, re.M)
+foreign = re.findall(r"^\s*FOREIGN\s+(\S+)", lef, re.M)
+ends = re.findall(rf"^\s*END\s+{re.escape(name)}\s*$", lef, re.M)
+if macros != [name] or foreign != [name] or len(ends) != 1:
+    faults.append(f"LEF macros {macros[:3]}, FOREIGN {foreign[:3]}, {len(ends)} END {name}")
+for corner in corners:
+    text = read(f"{name}_{corner}.lib")
+    library = re.findall(r'^\s*library\s*\(\s*"?([^")\s]+)', text, re.M)
+    cells = re.findall(r'^\s*cell\s*\(\s*"?([^")\s]+)', text, re.M)
+    if library != [f"{name}_{corner}"] or cells != [name]:
+        faults.append(f"Liberty {corner} library {library[:2]}, cells {cells[:3]}")
+if faults:
+    print(f"FAIL {'; '.join(faults)}")
+else:
+    print(f"PASS {name} in every file name, the netlist module, the LEF macro and {len(corners)} Liberty cells")
+EOF
+line=$(python3 "$work/names.py" "$views" "$name" "${corners[@]}" 2>&1 | tee "$work/names.log" | grep -E '^(PASS|FAIL)')
+result "Names" "${line:-FAIL no verdict, see read/names.log}"
 
 # GDS in KLayout
 cat > "$work/gds.py" <<'EOF'
@@ -73,27 +148,28 @@ import pya
 layout = pya.Layout()
 layout.read(gds)
 tops = [cell.name for cell in layout.top_cells()]
-if tops != ["aucuba_chip"]:
+if tops != [name]:
     print(f"FAIL top cells {tops}")
     sys.exit(1)
 top = layout.top_cell()
 box = top.dbbox()
 used = {layout.cell(instance.cell_index).name for instance in top.each_inst()}
-empty = sorted(name for name in used if layout.cell(name).bbox().empty())
+empty = sorted(cell for cell in used if layout.cell(cell).bbox().empty())
 if empty:
     print(f"FAIL {len(empty)} placed cells without shapes, e.g. {empty[0]}")
     sys.exit(1)
 edge_seal = layout.find_layer(39, 0)
 seal = edge_seal is not None and not top.dbbox_per_layer(edge_seal).empty()
-fill = sorted(name for name in used if name.startswith("FILL_") or name.endswith("_FILL_CELL"))
+flow_names = [cell[len(name) + 1:] if cell.startswith(name + "_") else cell for cell in used]
+fill = sorted(cell for cell in flow_names if cell.startswith("FILL_") or cell.endswith("_FILL_CELL"))
 if not seal or not fill:
     print(f"FAIL seal ring {'present' if seal else 'missing'}, {len(fill)} fill cells")
     sys.exit(1)
-print(f"PASS top aucuba_chip, {box.width():.1f} x {box.height():.1f} um, seal ring and {len(fill)} fill cells, "
+print(f"PASS top {name}, {box.width():.1f} x {box.height():.1f} um, seal ring and {len(fill)} fill cells, "
       f"{layout.layers()} layers, {len(used)} cells placed at the top")
 EOF
-if need aucuba_chip.gds; then
-  line=$(klayout -b -r "$work/gds.py" -rd gds="$views/aucuba_chip.gds" 2>&1 | tee "$work/gds.log" | grep -E '^(PASS|FAIL)')
+if need "$name.gds"; then
+  line=$(klayout -b -r "$work/gds.py" -rd gds="$views/$name.gds" -rd name="$name" 2>&1 | tee "$work/gds.log" | grep -E '^(PASS|FAIL)')
   result "GDS (KLayout)" "${line:-FAIL no verdict, see read/gds.log}"
 else
   result "GDS (KLayout)" "FAIL missing"
@@ -103,9 +179,9 @@ fi
 cat > "$work/lef.tcl" <<'EOF'
 read_lef $::env(TECH_LEF)
 read_lef $::env(VIEW_LEF)
-set master [[ord::get_db] findMaster aucuba_chip]
+set master [[ord::get_db] findMaster $::env(VIEW_NAME)]
 if {$master eq "NULL"} {
-  puts "FAIL no macro aucuba_chip"
+  puts "FAIL no macro $::env(VIEW_NAME)"
   exit 1
 }
 set pins [llength [$master getMTerms]]
@@ -115,11 +191,11 @@ if {$pins != $::env(PORTS)} {
   puts "FAIL $pins pins against $::env(PORTS) ports and supplies"
   exit 1
 }
-puts [format "PASS macro aucuba_chip %.1f x %.1f um, %d pins" $width $height $pins]
+puts [format "PASS macro %s %.1f x %.1f um, %d pins" $::env(VIEW_NAME) $width $height $pins]
 EOF
-if need aucuba_chip.lef aucuba_chip.v; then
+if need "$name.lef" "$name.v"; then
   # Signal ports of the netlist plus the four supplies of the pad ring
-  ports=$(python3 - "$views/aucuba_chip.v" <<'EOF'
+  ports=$(python3 - "$views/$name.v" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
 count = 0
@@ -132,7 +208,7 @@ for width, names in re.findall(r"^\s*(?:input|output|inout)\s+(\[\d+:\d+\]\s+)?(
 print(count + 4)
 EOF
 )
-  line=$(TECH_LEF=$platform/lef/sg13g2_tech.lef VIEW_LEF=$views/aucuba_chip.lef PORTS=$ports \
+  line=$(TECH_LEF=$platform/lef/sg13g2_tech.lef VIEW_LEF=$views/$name.lef PORTS=$ports \
     openroad -exit -no_init -threads 1 "$work/lef.tcl" 2>&1 | tee "$work/lef.log" | grep -E '^(PASS|FAIL)')
   result "LEF (OpenROAD)" "${line:-FAIL no verdict, see read/lef.log}"
 else
@@ -145,7 +221,7 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(NETLIST)
-link_design aucuba_chip
+link_design $::env(VIEW_NAME)
 puts "LINKED [llength [get_cells *]] cells"
 read_spef $::env(SPEF)
 
@@ -183,7 +259,7 @@ create_clock -name core_clk -period 8.333 [get_ports core_clk]
 set_output_delay 0 -clock sys_clk [get_ports out_data*]
 report_checks -to [get_ports {out_data[0]}] -path_delay max -format full -digits 3
 EOF
-python3 - "$views/aucuba_chip.v" "$work/wrapper.v" <<'EOF'
+python3 - "$views/$name.v" "$work/wrapper.v" "$name" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
 declarations = []
@@ -196,18 +272,18 @@ for direction, width, names in re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d
 ports = ", ".join(connection[1:connection.index("(")] for connection in connections)
 with open(sys.argv[2], "w") as wrapper:
     wrapper.write(f"module views_top ({ports});\n" + "\n".join(declarations)
-                  + f"\n  aucuba_chip u_chip ({', '.join(connections)});\nendmodule\n")
+                  + f"\n  {sys.argv[3]} u_chip ({', '.join(connections)});\nendmodule\n")
 EOF
 
 declare -A clock_to_out
 for corner in "${corners[@]}"; do
   for mode in func shift; do
     log=$work/netlist_${corner}_$mode.log
-    if ! need aucuba_chip.v "$corner.spef" "$mode.sdc" > "$log"; then
+    if ! need "$name.v" "$corner.spef" "$mode.sdc" > "$log"; then
       result "netlist $corner $mode" "FAIL $(paste -sd ' ' "$log")"
       continue
     fi
-    LIBS=$(kit_libs "$corner" | tr '\n' ' ') NETLIST=$views/aucuba_chip.v SPEF=$views/$corner.spef \
+    LIBS=$(kit_libs "$corner" | tr '\n' ' ') NETLIST=$views/$name.v SPEF=$views/$corner.spef \
       SDC=$views/$mode.sdc timeout 1800 sta -no_init -no_splash -exit "$work/netlist.tcl" > "$log" 2>&1
     status=$?
     errors=$(grep -cE '^Error' "$log")
@@ -232,7 +308,7 @@ for corner in "${corners[@]}"; do
     fi
   done
 
-  model=aucuba_chip_$corner.lib
+  model=${name}_$corner.lib
   if need "$model" > /dev/null; then
     MODEL=$views/$model WRAPPER=$work/wrapper.v \
       timeout 600 sta -no_init -no_splash -exit "$work/model.tcl" > "$work/model_$corner.log" 2>&1
