@@ -197,15 +197,20 @@ def bound_of(shares, sizes):
     return sum(3.0 * shares[route] / sizes[route] for route in shares)
 
 
-def sample_sizes(counts, coverage):
-    """Fewest faults per route, at least 100 or the whole route, with coverage x (1 - bound) >= 97%"""
+def sample_sizes(counts, coverage, bound=None):
+    """Fewest faults per route, at least 100 or the whole route, with coverage x (1 - bound) >= 97%,
+    or with the bound given"""
     total = sum(counts.values())
     shares = {route: count / total for route, count in counts.items()}
     sizes = {route: min(ROUTE_MINIMUM, count) for route, count in counts.items()}
-    allowed = 1.0 - TARGET / coverage if coverage > 0 else -1.0
+    if bound is not None:
+        allowed = bound
+    else:
+        allowed = 1.0 - TARGET / coverage if coverage > 0 else -1.0
     # Greedy on the largest drop of the bound per added fault, which is
     # optimal for a sum of convex terms. Past the cap the claim is too close
-    # to 97% for any sample, and the report fails on the bound.
+    # to 97% for any sample, and the report fails on the bound. A bound
+    # given that the cap does not reach fails the draw.
     while bound_of(shares, sizes) > allowed and allowed > 0 and sum(sizes.values()) < SAMPLE_CAP:
         growable = [route for route in sizes if sizes[route] < counts[route]]
         if not growable:
@@ -379,6 +384,8 @@ def assign_builds(entries, parts):
 
 
 def draw(args):
+    if args.bound is not None and not 0.0 < args.bound < 1.0:
+        fail(f"the bound is a fraction of the detections between 0 and 1, not {args.bound}")
     faults = read_faults(args.faults)
     sources, classed = read_classes(faults, args.coverage, args.detections, args.shift_detections)
     netlist = Netlist(args.netlist)
@@ -399,7 +406,10 @@ def draw(args):
     for fault in detected:
         routes[fault.route].append(fault.id)
     counts_by_route = {route: len(ids) for route, ids in sorted(routes.items())}
-    shares, sizes, allowed = sample_sizes(counts_by_route, coverage)
+    shares, sizes, allowed = sample_sizes(counts_by_route, coverage, args.bound)
+    if args.bound is not None and bound_of(shares, sizes) > args.bound:
+        fail(f"no sample of at most {SAMPLE_CAP} faults reaches a bound of {100 * args.bound:.3f}% "
+             f"({100 * bound_of(shares, sizes):.3f}% with {sum(sizes.values())})")
 
     entries = []
 
@@ -451,13 +461,16 @@ def draw(args):
         "undetectable_pool": {"proved": len(proved), "structural": len(structural)},
         "information_pool": len(left),
     }
+    if args.bound is not None:
+        draw_record["bound_goal"] = args.bound
     with open(os.path.splitext(args.out)[0] + ".json", "w") as handle:
         json.dump(draw_record, handle, indent=1)
     groups = collections.Counter(item["group"].split(":")[0] for item in entries)
     print(f"drawn with seed {args.seed} from {', '.join(sources)}: test coverage {100 * coverage:.3f}%, "
           f"{len(detected)} detected in {len(routes)} routes, "
           f"{sum(sizes.values())} drawn ({', '.join(f'{route} {sizes[route]}' for route in sorted(sizes))}), "
-          f"planned bound {100 * bound_of(shares, sizes):.3f}% against {100 * allowed:.3f}% allowed; "
+          f"planned bound {100 * bound_of(shares, sizes):.3f}% against {100 * allowed:.3f}% "
+          f"{'allowed' if args.bound is None else 'given'}; "
           f"{groups['undetectable']} undetectable, {groups['information']} for information, "
           f"{groups['named']} named cases")
 
@@ -1070,6 +1083,8 @@ def report(args):
     lines.append(f"Fault injection into {os.path.basename(args.netlist)}, seed {drawn['seed']}")
     lines.append(f"Classes from {', '.join(drawn['sources'])}: {drawn['faults']} faults, "
                  f"{drawn['detected']} detected, {drawn['undetectable']} undetectable")
+    if "bound_goal" in drawn:
+        lines.append(f"Sample sized for a bound of {100 * drawn['bound_goal']:.3f}%")
     lines.append("")
     lines.append(f"{'route':<12} {'detections':>10} {'share':>8} {'sample':>7} {'miscompares':>11} {'bound':>8}")
     for route in sorted(shares):
@@ -1184,6 +1199,8 @@ def main():
     step.add_argument("--shift-detections", default=SHIFT_DETECTIONS)
     step.add_argument("--netlist", default=NETLIST)
     step.add_argument("--seed", type=int, default=1)
+    step.add_argument("--bound", type=float, help="size the sample for this bound on over-claimed detections "
+                      "(a fraction), not for the margin of the claim over 97%%")
     step.add_argument("--undetectable", type=int, default=UNDETECTABLE_SAMPLE)
     step.add_argument("--information", type=int, default=INFORMATION_SAMPLE)
     step.add_argument("--no-named", action="store_true", help="leave out the named cases")

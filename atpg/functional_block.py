@@ -38,19 +38,20 @@ TOKEN_AFTER_EMPTY_GRANT = 1
 READ_MARGIN = 2
 CLOSING_CYCLES = 4
 
-# March C- on 512 addresses: w0, r0 w1, r1 w0, r0 w1, r1 w0, r0
-MARCH_ACCESSES = 10 * 512
+# March C- over the event banks' words: w0, r0 w1, r1 w0, r0 w1, r1 w0, r0
+MARCH_WORDS = 512
+MARCH_PASSES = 10
 BIST_ENTRY_CYCLES = 1 + 2 + 1
 BIST_EXIT_CYCLES = 1 + 2
 
 
-def bist_busy_sys_cycles():
+def bist_busy_sys_cycles(march_words):
     """sys_clk cycles of busy high after a BIST start packet"""
     # Core edges from the sys edge that takes the parity bit, which begins
     # phase 0. cfg_regs takes the packet at the end of phase 0 and mbist
     # leaves IDLE one edge later, then spends PENDING, HOLD_IN and ENTER,
     # the March, LEAVE and HOLD_OUT.
-    idle_edge = 2 + BIST_ENTRY_CYCLES + MARCH_ACCESSES + BIST_EXIT_CYCLES
+    idle_edge = 2 + BIST_ENTRY_CYCLES + MARCH_PASSES * march_words + BIST_EXIT_CYCLES
 
     # core_hold samples mbist only at the ends of phases 0 and 1, and the
     # busy register follows at the next sys edge
@@ -132,7 +133,7 @@ def expected(busy, tok_out=0, bus=None):
     return outputs
 
 
-def build(period_ns, chip_id):
+def build(period_ns, chip_id, march_words):
     block = Block()
 
     # Test mode, resets asserted from the pads. The readout pads are driven,
@@ -187,7 +188,7 @@ def build(period_ns, chip_id):
 
     marks["BIST start"] = len(cycles)
     send(packet_bits(OP_BIST, 0x000, 0x0000, chip_id))
-    bist_cycles = bist_busy_sys_cycles()
+    bist_cycles = bist_busy_sys_cycles(march_words)
     busy_rise = marks["BIST start"] + BUSY_AFTER_PACKET
     busy_fall = busy_rise + bist_cycles
     marks["BIST run"] = len(cycles)
@@ -249,7 +250,7 @@ def build(period_ns, chip_id):
         f"release at a known edge and busy falls {READY_AFTER_RELEASE} sys_clk cycles later.",
         f"BIST start is addressed to chip_id {chip_id:#x}. busy is strobed high for "
         f"{bist_cycles} sys_clk cycles ({3 * bist_cycles} core cycles), from the edge after the "
-        f"packet's parity bit to the end of the March run ({MARCH_ACCESSES} accesses).",
+        f"packet's parity bit to the end of the March run ({MARCH_PASSES * march_words} accesses).",
         "Read-back: BIST_STATUS of a passing die (0x0100, done) and the unused address 0x0FF "
         f"(reads 0), sent as bytes {' '.join(f'{byte:02X}' for byte, _ in record_bytes)}, so "
         "every out_data lane carries a 1 and a 0 while the chip drives. The ten readout pads are strobed Z in all other "
@@ -271,16 +272,20 @@ def main():
     parser.add_argument("--out", default="build/functional/functional_block.json")
     parser.add_argument("--period-ns", type=float, default=PERIOD_NS)
     parser.add_argument("--chip-id", type=lambda text: int(text, 0), default=CHIP_ID)
+    parser.add_argument("--march-words", type=int, default=MARCH_WORDS,
+                        help="words of the event banks that the BIST's March covers")
     args = parser.parse_args()
     if not 0 <= args.chip_id < 16:
         sys.exit("chip_id must be 0 to 15")
+    if args.march_words not in (512, 1024):
+        sys.exit("the March covers 512 words (the chip) or 1024 (the deep-buffer derivative)")
 
     # cmd_in and tok_in change at P/4 after the sys_clk edge, and the first
     # strobe after an edge comes at 3P/4
     if not (4 * OUTPUT_VALID_NS / 3 <= args.period_ns <= 4 * CMD_WINDOW_NS):
         sys.exit(f"the period must lie between {4 * OUTPUT_VALID_NS / 3:g} and {4 * CMD_WINDOW_NS:g} ns")
 
-    block = build(args.period_ns, args.chip_id)
+    block = build(args.period_ns, args.chip_id, args.march_words)
     out = pathlib.Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     with out.open("w") as stream:

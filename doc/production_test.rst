@@ -696,6 +696,12 @@ at a random value, and each runs from three seeds. A block whose outcome
 depended on state left by the scan patterns would then differ between
 seeds.
 
+On the deep-buffer derivative the March covers 1,024 words
+(``--march-words 1024``), so busy stays high for 3,416 sys_clk cycles
+instead of 1,710 and the block has 10,726 vectors. Its RTL run takes the
+files and the define ``AUCUBA_DEEP`` from the derivative's design
+description. A die of the chip fails this block on 5,118 busy strobes.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -761,6 +767,14 @@ bound most, until the bound fits. This gives sizes near the square root of the
 shares. A claim of 98% needs about 1,150 faults over five routes, where equal
 sizes would need 294 per route. A fully drawn route still counts 3 over its
 size, which keeps the plan's formula and is slightly pessimistic.
+
+The deep-buffer derivative's sample is sized for a bound given before the run,
+0.6% (the make setting ``INJECTION_BOUND``, passed to the draw as
+``--bound``), and not for the claim's margin over 97%. The sizes grow in the
+same way until the given bound is reached, and a bound that 20,000 faults
+cannot reach fails the draw. On the chip's classes of run release_2_1 a bound
+of 0.6% takes 1,753 faults (chain 424, gate 128, macro 162, random 777, search
+162 and shift 100), where the chip's own draw takes 812.
 
 Beside the routes the draw takes 50 faults classed undetectable, redundant and
 blocked ones first and tied or unused ones only to fill up (stuck values that a

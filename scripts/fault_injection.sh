@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Stuck-at faults injected one at a time into the routed netlist, replayed from the STIL file
-#   [SEED=N] [JOBS=6] [RESUME=1] [STIL=.. PATTERNS=.. COVERAGE=..] scripts/fault_injection.sh
+#   [SEED=N] [JOBS=6] [BOUND=0.006] [RESUME=1] [NETLIST=.. STIL=.. FAULTS=.. COVERAGE=.. DETECTIONS=..
+#    SHIFT_DETECTIONS=.. PATTERNS=.. WORK=..] scripts/fault_injection.sh
 #   scripts/fault_injection.sh --case CASE.tsv    (a coverage table that must be refused)
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -12,11 +13,14 @@ if [[ ${1:-} == --case ]]; then
 fi
 netlist=${NETLIST:-build/flow/results/ihp-sg13g2/aucuba/base/6_final.v}
 stil=${STIL:-build/patterns/aucuba.stil}
-faults=build/faults/faults.tsv
+faults=${FAULTS:-build/faults/faults.tsv}
 coverage=${COVERAGE:-build/faults/coverage.tsv}
+detections=${DETECTIONS:-build/atpg/detections.tsv}
+shift_detections=${SHIFT_DETECTIONS:-build/faults/shift_detections.tsv}
 patterns=${PATTERNS:-build/atpg/patterns.json}
 seed=${SEED:-1}
 jobs=${JOBS:-6}
+bound=${BOUND:-}
 work=${WORK:-build/injection}
 
 fail() {
@@ -27,19 +31,23 @@ fail() {
 for file in "$netlist" "$stil" "$faults"; do
   [[ -f $file ]] || fail "no file at '$file'"
 done
-if [[ -z $case_file && ! -f $coverage && ! -f build/atpg/detections.tsv ]]; then
-  fail "no fault classes: neither $coverage nor build/atpg/detections.tsv exists"
+if [[ -z $case_file && ! -f $coverage && ! -f $detections ]]; then
+  fail "no fault classes: neither $coverage nor $detections exists"
 fi
 start=$SECONDS
 
 # Draw
-draw=(--seed "$seed")
+# A case's routes hold a few faults each and are drawn whole, whatever the
+# bound
+draw=(--seed "$seed" --faults "$faults" --detections "$detections" --shift-detections "$shift_detections")
 if [[ -n $case_file ]]; then
-  work=build/injection/cases/$(basename "$case_file" .tsv)
+  work=$work/cases/$(basename "$case_file" .tsv)
   mkdir -p "$work"
-  python3 atpg/fault_inject.py case "$case_file" --out "$work/coverage.tsv" || exit 1
+  python3 atpg/fault_inject.py case "$case_file" --faults "$faults" --out "$work/coverage.tsv" || exit 1
   coverage=$work/coverage.tsv
   draw+=(--partial --no-named --undetectable 10 --information 0)
+elif [[ -n $bound ]]; then
+  draw+=(--bound "$bound")
 fi
 mkdir -p "$work"
 python3 atpg/fault_inject.py draw --coverage "$coverage" --netlist "$netlist" "${draw[@]}" \
@@ -133,7 +141,7 @@ if [[ -z $case_file ]]; then
 fi
 ((ran == 0)) || exit 1
 python3 atpg/fault_inject.py report --sample "$work/sample.tsv" --work "$work" --netlist "$netlist" \
-  --patterns "$patterns"
+  --patterns "$patterns" --faults "$faults"
 status=$?
 echo "fault injection took $((SECONDS - start)) s"
 exit $status

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Functional block of the tester program on the RTL and on the final netlist
-#   scripts/functional_check.sh [--cases] [BLOCK_JSON]
+#   [NETLIST=..] [DESIGN=design.json] scripts/functional_check.sh [--cases] [BLOCK_JSON]
 # --cases applies the bad inputs of tests/cases/functional instead, each of
 # which must end in mismatches on both.
 set -uo pipefail
@@ -13,8 +13,9 @@ if [[ ${1:-} == --cases ]]; then
 fi
 block=${1:-build/functional/functional_block.json}
 netlist=${NETLIST:-build/flow/results/ihp-sg13g2/aucuba/base/6_final.v}
+design=${DESIGN:-design.json}
 seeds=${SEEDS:-1 2 3}
-work=build/functional
+work=$(dirname "$block")
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 threads=2
 
@@ -25,6 +26,7 @@ fail() {
 
 [[ -f $block ]] || fail "no block at '$block' (make functional-block)"
 [[ -f $netlist ]] || fail "no netlist at '$netlist'"
+[[ -f $design ]] || fail "no design description at '$design'"
 mkdir -p "$work"
 
 # Cell models from the kit's Liberty
@@ -44,7 +46,10 @@ if [[ ! $work/netlist.v -nt $netlist ]]; then
        { print }' "$netlist" "$netlist" > "$work/netlist.v" || fail "the netlist could not be copied"
 fi
 
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# The RTL files and defines of the level, from its design description
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join(f"-D{name}" for name in json.load(open(sys.argv[1])).get("defines", [])))' "$design")
+((${#rtl[@]} > 0)) || fail "$design lists no RTL files"
 srams=()
 for macro in $(grep -oE '^ *RM_IHPSG13_[A-Za-z0-9_]+' "$netlist" | sort -u); do
   srams+=("$kit/sg13g2_sram/verilog/$macro.v")
@@ -58,8 +63,13 @@ build() {
   local model=$1
   shift
   local binary=$work/$model/functional_tb
+  local options=(-DFUNCTIONAL -DNETLIST)
   local newest
   newest=$(ls -t "$@" | head -1)
+  if [[ $model == rtl ]]; then
+    options=(-DFUNCTIONAL "${defines[@]}")
+    newest=$(ls -t "$@" "$design" | head -1)
+  fi
   if [[ -x $binary && $binary -nt $newest ]]; then
     return 0
   fi
@@ -67,7 +77,7 @@ build() {
   mkdir -p "$work/$model"
   timeout 3600 verilator --binary --timing -j $threads --build-jobs $threads \
     -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --x-assign unique --x-initial unique -DFUNCTIONAL $([[ $model == netlist ]] && echo -DNETLIST) \
+    --x-assign unique --x-initial unique "${options[@]}" \
     --top-module functional_tb --Mdir "$work/$model/obj" -o ../functional_tb "$@" \
     > "$work/$model/build.log" 2>&1 || { tail -20 "$work/$model/build.log"; fail "the $model bench does not build"; }
 }

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 stil=${1:-build/patterns/aucuba.stil}
 netlist=${2:-build/flow/results/ihp-sg13g2/aucuba/base/6_final.v}
-work=${3:-build/patterns/replay}
+work=${3:-$(dirname "$stil")/replay}
 part=${PART:-all}
 threads=${THREADS:-3}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
@@ -27,9 +27,16 @@ if [[ ! -x $work/obj/pattern_replay_tb || $(cat "$work/build.stamp" 2>/dev/null)
   yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v" \
     || { echo "PATTERN REPLAY FAIL: no cell models"; exit 1; }
 
+  # The kit's model and the testbench's monitor for every macro type
   srams=()
+  defines=()
   for macro in $(grep -oE '^ *RM_IHPSG13_[A-Za-z0-9_]+' "$netlist" | sort -u); do
+    if ! grep -q "^\`ifdef MONITOR_$macro\$" tb/patterns/pattern_replay_tb.sv; then
+      echo "PATTERN REPLAY FAIL: the testbench has no macro monitor for $macro"
+      exit 1
+    fi
     srams+=("$kit/sg13g2_sram/verilog/$macro.v")
+    defines+=(-DMONITOR_$macro)
   done
   srams+=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
           "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
@@ -43,7 +50,6 @@ if [[ ! -x $work/obj/pattern_replay_tb || $(cat "$work/build.stamp" 2>/dev/null)
        { print }' "$netlist" "$netlist" > "$work/netlist.v"
   python3 tb/patterns/taps.py "$work/netlist.v" "$work/pattern_taps.svh" "$work/taps.txt" || exit 1
 
-  defines=()
   if grep -qE '^ *input .*\bfault_select\b' "$netlist"; then
     defines+=(-DFAULT_SELECT)
   fi

@@ -441,15 +441,29 @@ module macro_monitor (
   end
 endmodule
 
+// One bind per kit macro, each switched on by the replay script for the
+// macros that the netlist holds, so that the event banks of either level
+// are watched
+`ifdef MONITOR_RM_IHPSG13_1P_512x32_c2_bm_bist
 bind RM_IHPSG13_1P_512x32_c2_bm_bist macro_monitor u_monitor (
   .clk(A_CLK), .men(A_MEN), .wen(A_WEN), .ren(A_REN), .bist_clk(A_BIST_CLK),
   .bist_men(A_BIST_MEN), .bist_wen(A_BIST_WEN), .bist_ren(A_BIST_REN), .bist_en(A_BIST_EN));
+`endif
+`ifdef MONITOR_RM_IHPSG13_1P_1024x32_c2_bm_bist
+bind RM_IHPSG13_1P_1024x32_c2_bm_bist macro_monitor u_monitor (
+  .clk(A_CLK), .men(A_MEN), .wen(A_WEN), .ren(A_REN), .bist_clk(A_BIST_CLK),
+  .bist_men(A_BIST_MEN), .bist_wen(A_BIST_WEN), .bist_ren(A_BIST_REN), .bist_en(A_BIST_EN));
+`endif
+`ifdef MONITOR_RM_IHPSG13_1P_256x16_c2_bm_bist
 bind RM_IHPSG13_1P_256x16_c2_bm_bist macro_monitor u_monitor (
   .clk(A_CLK), .men(A_MEN), .wen(A_WEN), .ren(A_REN), .bist_clk(A_BIST_CLK),
   .bist_men(A_BIST_MEN), .bist_wen(A_BIST_WEN), .bist_ren(A_BIST_REN), .bist_en(A_BIST_EN));
+`endif
+`ifdef MONITOR_RM_IHPSG13_2P_256x16_c2_bm_bist
 bind RM_IHPSG13_2P_256x16_c2_bm_bist macro_monitor u_monitor_a (
   .clk(A_CLK), .men(A_MEN), .wen(A_WEN), .ren(A_REN), .bist_clk(A_BIST_CLK),
   .bist_men(A_BIST_MEN), .bist_wen(A_BIST_WEN), .bist_ren(A_BIST_REN), .bist_en(A_BIST_EN));
 bind RM_IHPSG13_2P_256x16_c2_bm_bist macro_monitor u_monitor_b (
   .clk(B_CLK), .men(B_MEN), .wen(B_WEN), .ren(B_REN), .bist_clk(B_BIST_CLK),
   .bist_men(B_BIST_MEN), .bist_wen(B_BIST_WEN), .bist_ren(B_BIST_REN), .bist_en(B_BIST_EN));
+`endif

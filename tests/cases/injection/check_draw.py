@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Sample sizes, instrumentation and bound of the fault injection on small made-up inputs
 import os
+import subprocess
 import sys
 import tempfile
 
@@ -34,6 +35,26 @@ check(sizes["chain"] == 40, "a route of 40 is drawn whole")
 # A claim below 97% cannot be rescued by any sample
 shares, sizes, allowed = fault_inject.sample_sizes(counts, 0.969)
 check(allowed < 0 and max(sizes.values()) == 100, "a claim of 96.9% draws the minimum and leaves no margin")
+
+# A given bound sizes the sample whatever the claim, near the square-root
+# rule's total of 3 (sum of the shares' roots)^2 / bound
+shares, sizes, allowed = fault_inject.sample_sizes(counts, 0.975, bound=0.006)
+bound = fault_inject.bound_of(shares, sizes)
+ideal = 3 * sum(share ** 0.5 for share in shares.values()) ** 2 / 0.006
+check(allowed == 0.006 and bound <= 0.006 and min(sizes.values()) >= 100 and sum(sizes.values()) <= 1.05 * ideal,
+      f"bound 0.6%: {sum(sizes.values())} drawn ({ideal:.0f} by the square-root rule), bound {100 * bound:.3f}%")
+check(fault_inject.sample_sizes(counts, 0.99, bound=0.006)[1] == sizes, "a given bound does not depend on the claim")
+
+# A bound that no sample within the cap reaches stops at the cap, and the
+# draw refuses a bound that is not a fraction
+shares, sizes, _ = fault_inject.sample_sizes(counts, 0.99, bound=0.0001)
+check(fault_inject.bound_of(shares, sizes) > 0.0001 and sum(sizes.values()) <= 1.02 * fault_inject.SAMPLE_CAP,
+      f"bound 0.01%: stops at {sum(sizes.values())} drawn")
+for value in ("0", "1.5"):
+    refused = subprocess.run([sys.executable, fault_inject.__file__, "draw", "--bound", value,
+                              "--faults", os.devnull, "--out", os.devnull], capture_output=True, text=True)
+    check(refused.returncode == 1 and refused.stdout.startswith("FAULT INJECTION FAIL: the bound is a fraction"),
+          f"a bound of {value} is refused")
 
 # Instrumentation of a hand netlist: input and output pins, both values
 netlist = """module top (a, b, y);

@@ -1,12 +1,15 @@
 #!/usr/bin/env bash
 # The pattern checks on bad copies of the tester program: the STIL lint, the
 # reader and the netlist replay must each fail, for the expected reason
-#   tests/cases/patterns/refuse.sh [STIL]
+#   [NETLIST=.. ACCESS=.. CHAINS=..] tests/cases/patterns/refuse.sh [STIL]
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 good=${1:-build/patterns/aucuba.stil}
-netlist=build/flow/results/ihp-sg13g2/aucuba/base/6_final.v
-out=build/patterns/refuse
+netlist=${NETLIST:-build/flow/results/ihp-sg13g2/aucuba/base/6_final.v}
+access=${ACCESS:-build/faults/access.json}
+chains=${CHAINS:-build/views/scan_chains.csv}
+out=$(dirname "$good")/refuse
+replay=$(dirname "$good")/replay
 if [[ ! -f $good ]]; then
   echo "no STIL program at $good"
   exit 1
@@ -18,13 +21,14 @@ mkdir -p "$out"
 extra=()
 if ! grep -q '"capture_' "$good"; then
   synthetic=tests/cases/patterns/synthetic.py
-  python3 $synthetic random 8 "$out/random.json" --seed 3 --netlist "$netlist" \
-    && python3 atpg/stil.py write "$out/random.json" --netlist "$netlist" -o "$out/random.stil" > /dev/null \
-    && RECORD=$out/record.txt scripts/pattern_replay.sh "$out/random.stil" "$netlist" build/patterns/replay \
+  python3 $synthetic random 8 "$out/random.json" --seed 3 --netlist "$netlist" --chains "$chains" \
+    && python3 atpg/stil.py write "$out/random.json" --netlist "$netlist" --access "$access" \
+       -o "$out/random.stil" > /dev/null \
+    && RECORD=$out/record.txt scripts/pattern_replay.sh "$out/random.stil" "$netlist" "$replay" \
        > "$out/record.log" 2>&1 \
-    && python3 $synthetic expect "$out/random.json" "$out/record.txt" build/patterns/replay/taps.txt \
-       "$out/synthetic.json" \
-    && python3 atpg/stil.py write "$out/synthetic.json" --netlist "$netlist" -o "$out/synthetic.stil" > /dev/null \
+    && python3 $synthetic expect "$out/random.json" "$out/record.txt" "$replay/taps.txt" "$out/synthetic.json" \
+    && python3 atpg/stil.py write "$out/synthetic.json" --netlist "$netlist" --access "$access" \
+       -o "$out/synthetic.stil" > /dev/null \
     || { echo "no synthetic pattern set (log $out/record.log)"; exit 1; }
   extra=(--patterns-stil "$out/synthetic.stil")
 fi
@@ -34,10 +38,10 @@ fi
 # whole program leaves them.
 python3 atpg/stil_read.py lint "$good" > "$out/good_lint.log" 2>&1 \
   || { echo "the good program fails its lint (log $out/good_lint.log)"; exit 1; }
-PART=chain,functional scripts/pattern_replay.sh "$good" "$netlist" build/patterns/replay > "$out/good.log" 2>&1 \
+PART=chain,functional scripts/pattern_replay.sh "$good" "$netlist" "$replay" > "$out/good.log" 2>&1 \
   || { echo "the good program fails its replay (log $out/good.log)"; exit 1; }
 if ((${#extra[@]})); then
-  scripts/pattern_replay.sh "$out/synthetic.stil" "$netlist" build/patterns/replay > "$out/good_synthetic.log" 2>&1 \
+  scripts/pattern_replay.sh "$out/synthetic.stil" "$netlist" "$replay" > "$out/good_synthetic.log" 2>&1 \
     || { echo "the synthetic set fails its replay (log $out/good_synthetic.log)"; exit 1; }
 fi
 echo "good inputs: $(tail -1 "$out/good.log")"
@@ -62,7 +66,7 @@ while IFS=$'\t' read -r name kind stil case_netlist part expect; do
     read)
       python3 atpg/stil_read.py stream "$stil" -o /dev/null > "$log" 2>&1 ;;
     replay)
-      work=build/patterns/replay
+      work=$replay
       [[ -n $case_netlist ]] && work=$out/replay_$name
       PART=$part STOP=1 scripts/pattern_replay.sh "$stil" "${case_netlist:-$netlist}" "$work" > "$log" 2>&1 ;;
     *)
