@@ -16,12 +16,16 @@ export EVENT_SRAM = RM_IHPSG13_1P_1024x32_c2_bm_bist
 CORE_ROWS = 479
 # The pads keep their order and spread along the longer rows
 export PAD_PITCH = 100
-# Seven by seven spare groups keep every cell within 300 um of one
-export SPARE_GRID_COUNT = 7
+# Six spare groups a column, as on the chip, and seven a row: the 302 um
+# pitch of six would leave a core corner 302 um from its group, over the
+# 300 um reach, while seven by six keeps every cell within 280 um and the
+# share near the chip's
+export SPARE_GRID = 7 6
 
 # Clock trees
 # The event banks' clock pins are taken early from the tree, ahead of the
 # matching and repair of cts_repair.tcl (plan, Deep-buffer derivative)
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/deep_cts.tcl
-export MACRO_CLOCK_ADVANCE = 0.2
+export MACRO_CLOCK_ADVANCE = 0.4
+export MACRO_READ_MARGIN = 0.15
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8

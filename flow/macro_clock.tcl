@@ -2,13 +2,16 @@
 # The 1,024-word bank's slow-corner read takes about 7.3 ns, more than a
 # core period leaves after the read register's setup, so each bank's clock
 # pins (A_CLK and A_BIST_CLK, one net) get a buffer of their own fed from
-# higher up the tree, MACRO_CLOCK_ADVANCE ns ahead of where the tree put
-# them. The enables' setups at the bank pay for it, and the register paths
-# into them have room.
+# higher up the tree. Of the levels that arrive at most MACRO_CLOCK_ADVANCE
+# ns ahead of the tree, the one nearest the leaf that leaves the read
+# MACRO_READ_MARGIN ns of setup slack is taken, else the one with the most
+# read slack. The enables' setups at the bank pay for it, and the register
+# paths into them have room.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set advance $::env(MACRO_CLOCK_ADVANCE)
+set max_advance $::env(MACRO_CLOCK_ADVANCE)
+set read_margin $::env(MACRO_READ_MARGIN)
 set buffer_master [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -17,7 +20,24 @@ proc pin_arrival { inst_name pin_name } {
   return [get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise]
 }
 
-# The buffer in front of a clock net, if its driver is one
+# Worst setup slack through the bank's data outputs, and at its inputs
+proc bank_slack { inst_name direction } {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == $direction"] {
+    if { [get_property $pin is_clock] } {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if { [string is double -strict $slack] && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  if { $worst == 1e9 } {
+    utl::error FLW 965 "$inst_name: no timed $direction pin."
+  }
+  return $worst
+}
+
 proc buffer_above { net } {
   set driver [$net getFirstOutput]
   if { $driver eq "NULL" } {
@@ -52,12 +72,10 @@ if { [llength $banks] != 4 } {
 set index 0
 foreach bank $banks {
   set name [$bank getName]
+  # The tree builder may hang A_BIST_CLK on another leaf; both pins go
+  # to the new buffer, fed from A_CLK's branch
   set leaf_net [[$bank findITerm A_CLK] getNet]
-  if { [[$bank findITerm A_BIST_CLK] getNet] ne $leaf_net } {
-    utl::error FLW 962 "$name: A_BIST_CLK is not on the A_CLK net."
-  }
   set start [pin_arrival $name A_CLK]
-  set target [expr {$start - $advance}]
 
   # A buffer at the bank's clock pin, its own net to both pins
   set clock_box [[$bank findITerm A_CLK] getBBox]
@@ -69,24 +87,20 @@ foreach bank $banks {
   # Placed on the pin; the legalization after repair moves it out of the macro
   $buffer setLocation [$clock_box xMin] [$clock_box yMin]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
 
-  # Feed it from the level above the leaf whose arrival at the bank is
-  # nearest the target, going up through buffers only
-  set best_net NULL
-  set best_error 1e9
+  # Each level above the leaf in turn, through buffers only
+  set levels {}
   set net $leaf_net
   while { $net ne "NULL" } {
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
-    set arrival [pin_arrival $name A_CLK]
-    set error [expr {abs($arrival - $target)}]
-    utl::info FLW 963 [format "%s: from %s, %.3f ns (tree %.3f, target %.3f)." \
-      $name [$net getName] $arrival $start $target]
-    if { $error < $best_error } {
-      set best_error $error
-      set best_net $net
-      set best_arrival $arrival
+    set advance [expr {$start - [pin_arrival $name A_CLK]}]
+    set read [bank_slack $name output]
+    set inputs [bank_slack $name input]
+    utl::info FLW 963 [format "%s: from %s, %.3f ns early, read slack %.3f ns, input slack %.3f ns." \
+      $name [$net getName] $advance $read $inputs]
+    if { $advance <= $max_advance } {
+      lappend levels [list $net $advance $read]
     }
     [$buffer findITerm A] disconnect
     set above [buffer_above $net]
@@ -95,9 +109,24 @@ foreach bank $banks {
     }
     set net [[$above findITerm A] getNet]
   }
+  if { [llength $levels] == 0 } {
+    utl::error FLW 966 "$name: no level within $max_advance ns of the tree."
+  }
+  set chosen {}
+  foreach level [lsort -real -index 1 $levels] {
+    if { [lindex $level 2] >= $read_margin } {
+      set chosen $level
+      break
+    }
+  }
+  if { $chosen eq {} } {
+    set chosen [lindex [lsort -real -decreasing -index 2 $levels] 0]
+  }
+  lassign $chosen best_net best_advance best_read
   [$buffer findITerm A] connect $best_net
+  $buffer setDoNotTouch 1
   incr index
-  utl::info FLW 964 [format "%s: clock from %s, %.3f ns against %.3f ns on the tree." \
-    $name [$best_net getName] $best_arrival $start]
+  utl::info FLW 964 [format "%s: clock from %s, %.3f ns early, read slack %.3f ns." \
+    $name [$best_net getName] $best_advance $best_read]
 }
 estimate_parasitics -placement

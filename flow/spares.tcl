@@ -33,9 +33,10 @@ set tie_fanout 8
 # Six by six over the core, so that every logic cell has a group within
 # 300 um of Manhattan distance. A point that falls on a macro or its halo
 # moves out of it by the shortest way.
-set grid_count 6
-if { [info exists ::env(SPARE_GRID_COUNT)] } {
-  set grid_count $::env(SPARE_GRID_COUNT)
+set grid_columns 6
+set grid_rows 6
+if { [info exists ::env(SPARE_GRID)] } {
+  lassign $::env(SPARE_GRID) grid_columns grid_rows
 }
 set group_half_width [expr {int(20.0 * $dbu)}]
 set group_half_height [expr {int(10.0 * $dbu)}]
@@ -99,10 +100,10 @@ proc mean_point { points } {
 }
 
 set groups {}
-set pitch_x [expr {double([$core dx]) / $grid_count}]
-set pitch_y [expr {double([$core dy]) / $grid_count}]
-for {set row 0} {$row < $grid_count} {incr row} {
-  for {set column 0} {$column < $grid_count} {incr column} {
+set pitch_x [expr {double([$core dx]) / $grid_columns}]
+set pitch_y [expr {double([$core dy]) / $grid_rows}]
+for {set row 0} {$row < $grid_rows} {incr row} {
+  for {set column 0} {$column < $grid_columns} {incr column} {
     set x [expr {int([$core xMin] + ($column + 0.5) * $pitch_x)}]
     set y [expr {int([$core yMin] + ($row + 0.5) * $pitch_y)}]
     lappend groups "r${row}c${column}" [clear_of_macros $x $y] [expr {($row + $column) % 2 == 0}]

@@ -372,8 +372,19 @@ if {[llength $lengths] == 4} {
 # the plan's mix on purpose: a change to the spare stage alone must fail.
 set spare_groups {}
 set flop_groups {}
-for {set row 0} {$row < 6} {incr row} {
-  for {set column 0} {$column < 6} {incr column} {
+set grid_columns 6
+set grid_rows 6
+set config_text ""
+foreach file $::env(FLOW_CONFIG) {
+  set config [open $file]
+  append config_text [read $config] "\n"
+  close $config
+}
+if {[regexp {export\s+SPARE_GRID\s*\??=\s*(\d+)\s+(\d+)} $config_text -> grid_columns grid_rows]} {
+  puts "     spare grid $grid_columns x $grid_rows from the flow settings"
+}
+for {set row 0} {$row < $grid_rows} {incr row} {
+  for {set column 0} {$column < $grid_columns} {incr column} {
     lappend spare_groups "r${row}c${column}"
     if {($row + $column) % 2 == 0} {
       lappend flop_groups "r${row}c${column}"
@@ -634,9 +645,7 @@ if {[llength $centres] == 0} {
 }
 
 # Routing layers in the flow settings
-set config [open $::env(FLOW_CONFIG)]
-set text [read $config]
-close $config
+set text $config_text
 if {![regexp {export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $text -> top] || $top ne "Metal5"} {
   fail "signal routing does not stop at Metal5"
 } else {

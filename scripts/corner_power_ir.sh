@@ -1,6 +1,6 @@
 #!/bin/bash
 # Virus power and static IR at the three corners, and at 1.25 times the typical power
-# Usage: scripts/corner_power_ir.sh RUN_FOLDER OUT_FOLDER
+# Usage: [SRAM_MACROS="..."] scripts/corner_power_ir.sh RUN_FOLDER OUT_FOLDER
 # Results already in OUT_FOLDER are kept, so remove it to analyse a new run.
 set -euo pipefail
 
@@ -9,7 +9,7 @@ out=$(realpath -m "$2")
 scripts=$(dirname "$(realpath "$0")")
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-macros="RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist"
+macros=${SRAM_MACROS:-"RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist"}
 export run out scripts
 
 # corner, standard cells, pads, SRAM views (the kit has no -40 C SRAM view), supply
