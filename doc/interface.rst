@@ -231,7 +231,8 @@ Address map
      - VERSION
      - R
      - 0x0B00
-     - design version (0x0A52 in release 1.3, 0x0A51 in release 1.2)
+     - design version (0x0B80 on Aucuba-SPP-D, 0x0A52 in release 1.3,
+       0x0A51 in release 1.2)
    * - 0x001
      - LATENCY
      - RW
@@ -417,7 +418,8 @@ pipeline 0's part and then pipeline 1's part.
 
 Each pipeline keeps its parts in its two event banks, used as one ring of
 1,024 words: words 0 to 511 lie in bank a and 512 to 1,023 in bank b, so
-the ring fills the banks in turn. When the first strip of a frame reaches the cluster encoder,
+the ring fills the banks in turn. Aucuba-SPP-D has a ring of 2,048 words
+(see Deep-buffer derivative). When the first strip of a frame reaches the cluster encoder,
 the pipeline checks for room: if fewer than 128 words of the ring are free,
 counting words that the event builder has not yet read out of the ring, it
 drops its whole part of that event and sets
@@ -525,6 +527,45 @@ With test_mode high, both clock trees run from the core_clk pad, both
 resets come straight from their pads, and the readout pads are driven at
 all times. With scan_en also high, the scan chains shift: chain k enters on
 adc{k}_data[0] and leaves on out_data[k].
+
+Deep-buffer derivative
+======================
+
+Modules in the inner layers see far more hits than the outer ones, so
+release 2.2 adds a second chip, Aucuba-SPP-D, with event banks of 1,024
+words instead of 512. Everything in this document holds for both chips
+except the values below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - Aucuba-SPP
+     - Aucuba-SPP-D
+   * - VERSION
+     - 0x0B00
+     - 0x0B80
+   * - ring of each pipeline
+     - 1,024 words
+     - 2,048 words
+   * - words of bank a, bank b
+     - 0 to 511, 512 to 1,023
+     - 0 to 1,023, 1,024 to 2,047
+   * - parts of 128 words that a ring takes with the bus held
+     - 8
+     - 16
+   * - BIST March
+     - 512 addresses
+     - 1,024 addresses
+
+A part has at most 128 words, which alternating hits reach. With the bus
+held, back-to-back triggers of such frames therefore fill the chip's ring
+after 8 parts, and the part of the ninth trigger overflows. The
+derivative's ring takes 16 parts, as many as the trigger FIFO, so busy
+refuses the 17th trigger and no part overflows. The BIST takes about twice
+as long on the derivative, and its tables are tested over their 256 words
+as on the chip.
 
 Changes in release 2.0
 ======================

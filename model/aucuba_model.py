@@ -12,7 +12,14 @@ GROUP = 32
 ESTIMATE_RANK = 8
 MAX_CLUSTER = 16
 
-VERSION = 0x0B00
+# Event ring of each pipeline, and the largest part it has to take
+RING_WORDS = 1024
+PART_WORDS = 128
+
+# VERSION by ring depth: the deep-buffer derivative Aucuba-SPP-D differs from
+# the chip in its ring and VERSION alone
+VERSIONS = {1024: 0x0B00, 2048: 0x0B80}
+
 LATENCY_RESET = 0x0010
 LATENCY_MIN = 4
 
@@ -112,8 +119,12 @@ def masked(entry):
 class Chip:
     """Configuration state and frame processing of one chip."""
 
-    def __init__(self, fir_taps=4):
+    def __init__(self, fir_taps=4, ring_words=RING_WORDS):
+        if ring_words not in VERSIONS:
+            raise ValueError("no chip has a ring of %d words" % ring_words)
         self.fir_taps = fir_taps
+        self.ring_words = ring_words
+        self.version = VERSIONS[ring_words]
         self.pedestal = [None] * STRIPS
         self.threshold = [None] * STRIPS
         self.reset_registers()
@@ -150,7 +161,7 @@ class Chip:
     def read(self, address):
         """Value of a read-back, or None where it is undefined."""
         if address == ADDR_VERSION:
-            return VERSION
+            return self.version
         if address == ADDR_LATENCY:
             return self.latency
         if address == ADDR_PED_STEP:
@@ -219,6 +230,13 @@ class Chip:
             if not table_locked:
                 self.fill(address, data)
         return None
+
+    # Event ring
+
+    def parts_held(self):
+        """Parts of the largest size that a ring takes while the bus is held:
+        a part is taken while at least PART_WORDS words are free."""
+        return (self.ring_words - PART_WORDS) // PART_WORDS + 1
 
     # Frames
 
@@ -319,7 +337,7 @@ def check_event(expected_event, expected_parts, words):
 def run_case(case):
     """Expected output of a case description: the event records in trigger
     order and the read-back records in packet order."""
-    chip = Chip(case.get("fir_taps", 4))
+    chip = Chip(case.get("fir_taps", 4), case.get("ring_words", RING_WORDS))
     config = case.get("config", {})
     chip.latency = max(config.get("latency", LATENCY_RESET), LATENCY_MIN)
     chip.ped_step = config.get("ped_step", 0)
@@ -353,9 +371,14 @@ def run_case(case):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("case", help="case description (JSON)")
+    parser.add_argument("--ring-words", type=int, choices=sorted(VERSIONS),
+                        help="ring depth of the chip, 2048 for the deep-buffer derivative "
+                             "(default: the case's ring_words, else %d)" % RING_WORDS)
     args = parser.parse_args()
     with open(args.case) as handle:
         case = json.load(handle)
+    if args.ring_words:
+        case["ring_words"] = args.ring_words
     events, readbacks = run_case(case)
     for record in events:
         print(" ".join("%08x" % w for w in record))

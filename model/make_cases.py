@@ -77,11 +77,11 @@ def fir_taps_of(coefficients, taps):
 class Case:
     """A run's program, its stimulus data and the expected words."""
 
-    def __init__(self, name, fir_taps, seed):
+    def __init__(self, name, fir_taps, seed, ring_words):
         self.name = name
         self.fir_taps = fir_taps
         self.random = random.Random(seed)
-        self.chip = model.Chip(fir_taps)
+        self.chip = model.Chip(fir_taps, ring_words)
         self.program = []
         self.reads = []
         self.index = []
@@ -331,7 +331,9 @@ class Case:
         path = os.path.join(directory, self.name + ".hex")
         with open(path, "w") as handle:
             handle.write(HEADER + "\n")
-            handle.write("// fir_taps %d chip_id %d\n" % (self.fir_taps, CHIP_ID))
+            handle.write("// fir_taps %d chip_id %d%s\n" % (
+                self.fir_taps, CHIP_ID, "" if self.chip.ring_words == model.RING_WORDS
+                else " ring_words %d" % self.chip.ring_words))
             for base, words in ((PROGRAM_BASE, self.program), (READ_BASE, self.reads),
                                 (INDEX_BASE, self.index), (ADC_BASE, self.adc),
                                 (PART_BASE, self.part_words)):
@@ -435,8 +437,8 @@ def hold_four_reads(case):
 
 # Runs
 
-def case_frames(fir_taps, seed):
-    case = Case("frames", fir_taps, seed)
+def case_frames(fir_taps, seed, ring_words):
+    case = Case("frames", fir_taps, seed, ring_words)
     rng = case.random
     chip = case.chip
     case.busy(0, 200)
@@ -527,8 +529,8 @@ def case_frames(fir_taps, seed):
     return case
 
 
-def case_cmode(fir_taps, seed):
-    case = Case("cmode", fir_taps, seed)
+def case_cmode(fir_taps, seed, ring_words):
+    case = Case("cmode", fir_taps, seed, ring_words)
     rng = case.random
     chip = case.chip
     start(case)
@@ -622,8 +624,8 @@ def case_cmode(fir_taps, seed):
     return case
 
 
-def case_config(fir_taps, seed):
-    case = Case("config", fir_taps, seed)
+def case_config(fir_taps, seed, ring_words):
+    case = Case("config", fir_taps, seed, ring_words)
     rng = case.random
     start(case)
 
@@ -841,10 +843,10 @@ VIRUS_FIR = [[64, -20, 9, -4, 2, -1, 1, -1],
              [66, 15, -9, 5, -3, 2, -1, 1]]
 
 
-def virus_start(name, fir_taps, seed):
+def virus_start(name, fir_taps, seed, ring_words):
     """Set-up of both viruses, and their two frames. Codes 0x55 and 0xAA
     (+85 and -86) change every ADC bit on every sample."""
-    case = Case(name, fir_taps, seed)
+    case = Case(name, fir_taps, seed, ring_words)
     start(case)
     configure(case, VIRUS_FIR, ped_step=16, threshold=-2048, pedestal=0, latency=8)
     patterns = []
@@ -869,8 +871,8 @@ def virus_window(case, patterns, frames):
     return case
 
 
-def case_virus(fir_taps, seed, frames=48):
-    case, patterns = virus_start("virus", fir_taps, seed)
+def case_virus(fir_taps, seed, ring_words, frames=48):
+    case, patterns = virus_start("virus", fir_taps, seed, ring_words)
 
     # Per-strip pedestals that give the window's first frame the values above
     for lane in range(4):
@@ -888,10 +890,10 @@ def case_virus(fir_taps, seed, frames=48):
     return virus_window(case, patterns, frames)
 
 
-def case_virus_parity(fir_taps, seed, frames=48):
+def case_virus_parity(fir_taps, seed, ring_words, frames=48):
     """Release 1.3's virus, kept to compare with on the same layout. Strips
     four apart carry equal values."""
-    case, patterns = virus_start("virus_parity", fir_taps, seed)
+    case, patterns = virus_start("virus_parity", fir_taps, seed, ring_words)
     return virus_window(case, patterns, frames)
 
 
@@ -900,9 +902,10 @@ def alternating_frame(rng):
             for lane in range(4)]
 
 
-def case_overflow(fir_taps, seed):
-    case = Case("overflow", fir_taps, seed)
+def case_overflow(fir_taps, seed, ring_words):
+    case = Case("overflow", fir_taps, seed, ring_words)
     rng = case.random
+    held = case.chip.parts_held()
     start(case)
     configure(case, threshold=30, pedestal=0, latency=255)
     frames = [alternating_frame(rng) for _ in range(3)]
@@ -910,21 +913,27 @@ def case_overflow(fir_taps, seed):
         case.trigger(frames[number % 3], accept=ACCEPT_BY_RULE)
         case.wait(125)
     case.quiet(60000)
+
+    # Parts of 128 words with the bus held, two more than the ring takes:
+    # the chip stores 8 and overflows from the ninth, the derivative stores
+    # 16 and busy refuses the rest, because the trigger FIFO is full.
     case.token(TOKEN_LOW)
-    for number in range(10):
+    for number in range(held + 2):
         case.trigger(frames[number % 3], accept=ACCEPT_BY_RULE)
         case.wait(125 + 40 * (number % 2))
     case.token(TOKEN_HIGH)
     case.quiet(60000)
 
-    # Room at its edge. With the bus held, one pipeline is filled with seven
-    # parts of 128 words, so that 896 words wait and busy stays low, and then
-    # one more part takes it past the edge, where busy stays high until the
-    # bus drains it. The other pipeline keeps room with parts of 64 words.
-    # Pipeline 1's words go out behind 64 of pipeline 0 in every record, out
-    # of reach of the 16 words that the builder may read ahead of the bus, so
-    # it is taken to 900 words (124 free). Pipeline 0 is taken to 916, past
-    # the edge by more than that allowance.
+    # Room at its edge. With the bus held, one pipeline is filled with parts
+    # of 128 words up to the edge (896 words on the chip, 1,920 on the
+    # derivative), where busy stays low, and then one more part takes it past
+    # the edge, where busy stays high until the bus drains it. On the
+    # derivative that part is also the 16th waiting event, so the trigger
+    # FIFO holds busy high as well. The other pipeline keeps room with parts
+    # of 64 words. Pipeline 1's words go out behind 64 of pipeline 0 in every
+    # record, out of reach of the 16 words that the builder may read ahead of
+    # the bus, so it is taken 4 words past the edge. Pipeline 0 is taken 20
+    # words past it, by more than that allowance.
     case.write(model.ADDR_LATENCY, 16)
     case.quiet()
     for full, hits in ((1, (10, 50)), (0, tuple(range(5, 100, 10)))):
@@ -945,7 +954,7 @@ def case_overflow(fir_taps, seed):
         if counts != [2 * len(hits)] * 2:
             raise ValueError("small room frame gives %s words" % counts)
         case.token(TOKEN_LOW)
-        for number in range(7):
+        for number in range(held - 1):
             case.trigger(big)
             case.wait(300)
         case.steady(0, 200)
@@ -964,8 +973,8 @@ def small_frame(rng, clusters=3):
     return lanes
 
 
-def case_refused(fir_taps, seed):
-    case = Case("refused", fir_taps, seed)
+def case_refused(fir_taps, seed, ring_words):
+    case = Case("refused", fir_taps, seed, ring_words)
     rng = case.random
     start(case)
     configure(case, threshold=30, pedestal=0)
@@ -1054,8 +1063,8 @@ def case_refused(fir_taps, seed):
     return case
 
 
-def case_token(fir_taps, seed):
-    case = Case("token", fir_taps, seed)
+def case_token(fir_taps, seed, ring_words):
+    case = Case("token", fir_taps, seed, ring_words)
     rng = case.random
     start(case, TOKEN_LOW)
     configure(case, threshold=30, pedestal=0)
@@ -1108,8 +1117,8 @@ def case_token(fir_taps, seed):
     return case
 
 
-def case_collide(fir_taps, seed):
-    case = Case("collide", fir_taps, seed)
+def case_collide(fir_taps, seed, ring_words):
+    case = Case("collide", fir_taps, seed, ring_words)
     rng = case.random
     chip = case.chip
     start(case)
@@ -1260,9 +1269,27 @@ BIST_FAULTS = [
     (EVT1B, FAULT_STUCK_AT_1, 0x000, 0, 8),
 ]
 
+# The derivative's banks have 1,024 words, and their faults lie in the upper
+# half, among them a decoder fault on address bit 9 and the last word
+DEEP_BANK_FAULTS = {
+    EVT0A: (FAULT_COUPLING, 0x205, 0x3F0, 17),
+    EVT0B: (FAULT_STUCK_AT_0, 0x3A5, 0, 31),
+    EVT1A: (FAULT_ADDRESS, 0x300, 0x100, 0),
+    EVT1B: (FAULT_STUCK_AT_1, 0x3FF, 0, 8),
+}
 
-def case_bist(fir_taps, seed):
-    case = Case("bist", fir_taps, seed)
+
+def bist_faults(ring_words):
+    faults = []
+    for macro, *fault in BIST_FAULTS:
+        if ring_words != model.RING_WORDS and macro in DEEP_BANK_FAULTS:
+            fault = DEEP_BANK_FAULTS[macro]
+        faults.append((macro, *fault))
+    return faults
+
+
+def case_bist(fir_taps, seed, ring_words):
+    case = Case("bist", fir_taps, seed, ring_words)
     rng = case.random
     chip = case.chip
     start(case)
@@ -1351,7 +1378,7 @@ def case_bist(fir_taps, seed):
         case.quiet()
 
     # Each fault sets the flag of its own macro alone, from a core reset
-    for macro, kind, address, other, bit in BIST_FAULTS:
+    for macro, kind, address, other, bit in bist_faults(ring_words):
         case.reset(RESET_CORE)
         case.busy(0, 40)
         case.read(model.ADDR_BIST_STATUS)
@@ -1386,9 +1413,9 @@ def reset_frame(rng, clusters):
     return lanes
 
 
-def case_resets(fir_taps, seed):
+def case_resets(fir_taps, seed, ring_words):
     kinds = [RESET_CORE, RESET_SYS, RESET_BOTH]
-    case = Case("resets", fir_taps, seed)
+    case = Case("resets", fir_taps, seed, ring_words)
     rng = case.random
     chip = case.chip
     start(case)
@@ -1519,16 +1546,33 @@ CASES = {
 }
 
 
+def same_words(one, other):
+    return all(getattr(one, section) == getattr(other, section)
+               for section in ("program", "reads", "index", "adc", "part_words"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--fir-taps", type=int, default=4, help="FIR_TAPS of the design")
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--ring-words", type=int, default=model.RING_WORDS,
+                        choices=sorted(model.VERSIONS),
+                        help="ring depth, 2048 for the deep-buffer derivative, whose cases "
+                             "are written only where they differ from the chip's")
+    parser.add_argument("--out", default=None,
+                        help="default: tests/cases, or tests/cases/deep for the derivative")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     args = parser.parse_args()
+    deep = args.ring_words != model.RING_WORDS
+    if args.out is None:
+        args.out = os.path.join(os.path.dirname(__file__), "..", "tests", "cases",
+                                *(["deep"] if deep else []))
     os.makedirs(args.out, exist_ok=True)
     for name in args.names or CASES:
-        case = CASES[name](args.fir_taps, args.seed)
+        case = CASES[name](args.fir_taps, args.seed, args.ring_words)
+        if deep and same_words(case, CASES[name](args.fir_taps, args.seed, model.RING_WORDS)):
+            print("%s: as on the chip, not written" % name)
+            continue
         path = case.save(args.out)
         print("%s: %d operations, %d frames, %d expected words, %d reads" % (
             path, len(case.program), len(case.adc) // 128, len(case.part_words), len(case.reads)))

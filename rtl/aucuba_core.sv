@@ -112,7 +112,11 @@ module aucuba_core #(
   logic        bist_men;
   logic        bist_wen;
   logic        bist_ren;
+`ifdef AUCUBA_DEEP
+  logic [9:0]  bist_addr;
+`else
   logic [8:0]  bist_addr;
+`endif
   logic [31:0] bist_data;
   logic [15:0] bist_dout_ped0;
   logic [15:0] bist_dout_thr0;

@@ -46,7 +46,11 @@ module cfg_regs #(
   localparam logic [1:0]  OP_READ = 2'b01;
   localparam logic [1:0]  OP_FILL = 2'b10;
   localparam logic [1:0]  OP_BIST = 2'b11;
+`ifdef AUCUBA_DEEP
+  localparam logic [15:0] VERSION = 16'h0B80;
+`else
   localparam logic [15:0] VERSION = 16'h0B00;
+`endif
   localparam logic [7:0]  LATENCY_MIN = 8'd4;
 
   logic        cmd_valid;

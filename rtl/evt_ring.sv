@@ -1,8 +1,10 @@
 // Event ring of one strip pipeline.
-// The two event banks form one ring of 1,024 cluster words, written in phases
-// 0 and 1 and read for the event builder in phase 2. A 16-deep FIFO keeps the
-// word count and overflow flag of every finished part. The ring has room for a
-// new part while at least 128 words are free, counting words not yet read out.
+// The two event banks form one ring of 1,024 cluster words (2,048 on the
+// deep-buffer derivative), written in phases 0 and 1 and read for the event
+// builder in phase 2. The top bit of the ring address selects the bank. A
+// 16-deep FIFO keeps the word count and overflow flag of every finished part.
+// The ring has room for a new part while at least 128 words are free, counting
+// words not yet read out.
 module evt_ring (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,15 +26,29 @@ module evt_ring (
   output logic [31:0] word_data,
   output logic [1:0]  bank_men,
   output logic        bank_wen,
+`ifdef AUCUBA_DEEP
+  output logic [9:0]  bank_addr,
+`else
   output logic [8:0]  bank_addr,
+`endif
   output logic [31:0] bank_din,
   input  logic [31:0] bank_dout_a,
   input  logic [31:0] bank_dout_b
 );
 
+`ifdef AUCUBA_DEEP
+  localparam int RING_WORDS = 2048;
+  localparam int BANK_BIT = $clog2(RING_WORDS) - 1;
+  localparam logic [BANK_BIT+1:0] ROOM_LIMIT = RING_WORDS - 128;
+
+  logic [BANK_BIT+1:0] write_pointer;
+  logic [BANK_BIT+1:0] read_pointer;
+  logic [BANK_BIT+1:0] used;
+`else
   logic [10:0] write_pointer;
   logic [10:0] read_pointer;
   logic [10:0] used;
+`endif
   logic [1:0]  read_delay;
   logic [1:0]  bank_delay;
 
@@ -51,22 +67,43 @@ module evt_ring (
       read_pointer <= '0;
     end else begin
       if (write_valid) begin
+`ifdef AUCUBA_DEEP
+        write_pointer <= write_pointer + 1'b1;
+`else
         write_pointer <= write_pointer + 11'd1;
+`endif
       end
       if (word_req) begin
+`ifdef AUCUBA_DEEP
+        read_pointer <= read_pointer + 1'b1;
+`else
         read_pointer <= read_pointer + 11'd1;
+`endif
       end
     end
   end
 
   assign used = write_pointer - read_pointer;
+`ifdef AUCUBA_DEEP
+  assign room = (used <= ROOM_LIMIT);
+`else
   assign room = (used <= 11'd896);
+`endif
 
   // Bank access, writes and reads never share a cycle
+`ifdef AUCUBA_DEEP
+  assign bank_men[0] = ((write_valid & ~write_pointer[BANK_BIT]) | (word_req & ~read_pointer[BANK_BIT])) & ~func_hold;
+  assign bank_men[1] = ((write_valid & write_pointer[BANK_BIT]) | (word_req & read_pointer[BANK_BIT])) & ~func_hold;
+`else
   assign bank_men[0] = ((write_valid & ~write_pointer[9]) | (word_req & ~read_pointer[9])) & ~func_hold;
   assign bank_men[1] = ((write_valid & write_pointer[9]) | (word_req & read_pointer[9])) & ~func_hold;
+`endif
   assign bank_wen = ~word_req;
+`ifdef AUCUBA_DEEP
+  assign bank_addr = word_req ? read_pointer[BANK_BIT-1:0] : write_pointer[BANK_BIT-1:0];
+`else
   assign bank_addr = word_req ? read_pointer[8:0] : write_pointer[8:0];
+`endif
   assign bank_din = write_data;
 
   // Read data two cycles after the request
@@ -81,7 +118,11 @@ module evt_ring (
   end
 
   always_ff @(posedge clk) begin
+`ifdef AUCUBA_DEEP
+    bank_delay <= {bank_delay[0], read_pointer[BANK_BIT]};
+`else
     bank_delay <= {bank_delay[0], read_pointer[9]};
+`endif
   end
 
   assign word_valid = read_delay[1];

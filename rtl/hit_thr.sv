@@ -38,7 +38,11 @@ module hit_thr (
   input  logic        bist_men,
   input  logic        bist_wen,
   input  logic        bist_ren,
+`ifdef AUCUBA_DEEP
+  input  logic [9:0]  bist_addr,
+`else
   input  logic [8:0]  bist_addr,
+`endif
   input  logic [15:0] bist_data,
   output logic        busy
 );
@@ -66,7 +70,11 @@ module hit_thr (
     .din       (table_wdata),
     .dout      (ram_rdata),
     .bist_en   (bist_en),
+`ifdef AUCUBA_DEEP
+    .bist_men  (bist_men & (bist_addr[9:8] == 2'b00)),
+`else
     .bist_men  (bist_men & ~bist_addr[8]),
+`endif
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr[7:0]),

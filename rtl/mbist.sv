@@ -1,6 +1,7 @@
 // Memory BIST: one March C- sequencer drives all eight macros in lockstep through
-// their BIST ports, with solid 0 and 1 backgrounds over 512 addresses (the 256-word
-// tables skip the upper half). A start request waits until the pipelines and the
+// their BIST ports, with solid 0 and 1 backgrounds over 512 addresses, or 1,024 on
+// the deep-buffer derivative. The 256-word tables take part only while every
+// address bit above bit 7 is low. A start request waits until the pipelines and the
 // builder are idle. Functional enables are held off two cycles either side of
 // BIST_EN, and BIST_EN itself is high one idle cycle before the first access and
 // after the last, because the macros allow no access next to a BIST_EN change.
@@ -17,7 +18,11 @@ module mbist (
   output logic        bist_men,
   output logic        bist_wen,
   output logic        bist_ren,
+`ifdef AUCUBA_DEEP
+  output logic [9:0]  bist_addr,
+`else
   output logic [8:0]  bist_addr,
+`endif
   output logic [31:0] bist_data,
   input  logic [15:0] dout_ped0,
   input  logic [15:0] dout_thr0,
@@ -46,7 +51,13 @@ module mbist (
   // March position: element, operation within it, address
   logic [2:0]  element;
   logic        operation;
+`ifdef AUCUBA_DEEP
+  localparam logic [9:0] ADDRESS_LAST = 10'd1023;
+
+  logic [9:0]  address;
+`else
   logic [8:0]  address;
+`endif
   logic        sequence_done;
   logic        downward;
   logic        op_write;
@@ -119,7 +130,11 @@ module mbist (
   assign op_write = (element == 3'd0) || operation;
   assign op_value = ((element == 3'd1) || (element == 3'd3)) ? operation : ((element == 3'd2) || (element == 3'd4)) ? ~operation : 1'b0;
   assign op_last = (element == 3'd0) || (element == 3'd5) || operation;
+`ifdef AUCUBA_DEEP
+  assign address_last = downward ? (address == '0) : (address == ADDRESS_LAST);
+`else
   assign address_last = downward ? (address == 9'd0) : (address == 9'd511);
+`endif
   assign issue = (next_state == RUN);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -154,6 +169,18 @@ module mbist (
     .gclk    (address_clk)
   );
 
+`ifdef AUCUBA_DEEP
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n)
+      address <= '0;
+    else if (state == HOLD_IN)
+      address <= '0;
+    else if (!address_last)
+      address <= downward ? address - 1'b1 : address + 1'b1;
+    else
+      address <= ((element == 3'd2) || (element == 3'd3)) ? ADDRESS_LAST : '0;
+  end
+`else
   always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n)
       address <= 9'd0;
@@ -164,6 +191,7 @@ module mbist (
     else
       address <= ((element == 3'd2) || (element == 3'd3)) ? 9'd511 : 9'd0;
   end
+`endif
 
   // Access registers, straight to the macro BIST pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -187,7 +215,11 @@ module mbist (
 
   always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
+`ifdef AUCUBA_DEEP
+      bist_addr <= '0;
+`else
       bist_addr <= 9'd0;
+`endif
       bist_data <= 32'd0;
     end else begin
       bist_addr <= address;
@@ -203,7 +235,11 @@ module mbist (
       check_value <= 3'd0;
     end else begin
       check_read <= {check_read[1:0], issue && !op_write};
+`ifdef AUCUBA_DEEP
+      check_small <= {check_small[1:0], address[9:8] == 2'b00};
+`else
       check_small <= {check_small[1:0], !address[8]};
+`endif
       check_value <= {check_value[1:0], op_value};
     end
   end

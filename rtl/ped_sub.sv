@@ -30,7 +30,11 @@ module ped_sub (
   input  logic        bist_men,
   input  logic        bist_wen,
   input  logic        bist_ren,
+`ifdef AUCUBA_DEEP
+  input  logic [9:0]  bist_addr,
+`else
   input  logic [8:0]  bist_addr,
+`endif
   input  logic [15:0] bist_data,
   output logic        busy
 );
@@ -135,9 +139,15 @@ module ped_sub (
     .wr_addr      (write_addr),
     .wr_data      (write_data),
     .bist_en      (bist_en),
+`ifdef AUCUBA_DEEP
+    .bist_rd_men  (bist_men & bist_ren & (bist_addr[9:8] == 2'b00)),
+    .bist_rd_addr (bist_addr[7:0]),
+    .bist_wr_men  (bist_men & bist_wen & (bist_addr[9:8] == 2'b00)),
+`else
     .bist_rd_men  (bist_men & bist_ren & ~bist_addr[8]),
     .bist_rd_addr (bist_addr[7:0]),
     .bist_wr_men  (bist_men & bist_wen & ~bist_addr[8]),
+`endif
     .bist_wr_addr (bist_addr[7:0]),
     .bist_wr_data (bist_data)
   );

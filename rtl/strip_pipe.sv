@@ -37,7 +37,11 @@ module strip_pipe #(
   input  logic                  bist_men,
   input  logic                  bist_wen,
   input  logic                  bist_ren,
+`ifdef AUCUBA_DEEP
+  input  logic [9:0]            bist_addr,
+`else
   input  logic [8:0]            bist_addr,
+`endif
   input  logic [31:0]           bist_data,
   output logic [15:0]           bist_dout_ped,
   output logic [15:0]           bist_dout_thr,
@@ -93,7 +97,11 @@ module strip_pipe #(
   logic        part_push_ovf;
   logic [1:0]  bank_men;
   logic        bank_wen;
+`ifdef AUCUBA_DEEP
+  logic [9:0]  bank_addr;
+`else
   logic [8:0]  bank_addr;
+`endif
   logic [31:0] bank_din;
 
   logic        fir_busy;

@@ -1,17 +1,19 @@
 #!/usr/bin/env bash
-# Own SRAM models against the kit's functional models, cycle by cycle at the pins.
+# Own SRAM models against the kit's functional models, cycle by cycle at the pins,
+# for the macros of both chips.
 # Usage: scripts/sram_model_check.sh [PATCH], where PATCH changes a copy of
-# the own models and the check must then fail.
+# the own models and the check must then fail. SRAM_CHECK_OUT moves the build.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 patch_file=${1:-}
 cycles=${SRAM_CHECK_CYCLES:-50000}
 seed=${SRAM_CHECK_SEED:-1}
-out=build/sram_model_check
+out=${SRAM_CHECK_OUT:-build/sram_model_check}
 [[ -n $patch_file ]] && out=${out}_$(basename "$patch_file" .patch)
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-macros=(RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist)
+macros=(RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+        RM_IHPSG13_1P_1024x32_c2_bm_bist)
 
 rm -rf "$out"
 mkdir -p "$out/kit" "$out/own"
@@ -33,8 +35,9 @@ if [[ -n $patch_file ]] && ! patch -s "$out/own/sram_models.sv" < "$patch_file";
   exit 1
 fi
 
-# Verilator keeps the kit's warnings from stopping the build
-if ! verilator --binary --timing -j 2 --build-jobs 2 -DFUNCTIONAL -Wno-fatal \
+# Verilator keeps the kit's warnings from stopping the build. AUCUBA_DEEP adds
+# the derivative's event bank to the chip's three macros.
+if ! verilator --binary --timing -j 2 --build-jobs 2 -DFUNCTIONAL -DAUCUBA_DEEP -Wno-fatal \
     --top-module sram_model_check_tb -Mdir "$out/obj" \
     "$out/own/sram_faults.sv" "$out/own/sram_models.sv" "$out"/kit/*.v \
     tb/models/sram_model_check_tb.sv > "$out/build.log" 2>&1; then

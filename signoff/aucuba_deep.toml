@@ -21,3 +21,16 @@ model = ["tb/models/sram_faults.sv", "tb/models/sram_models.sv"]
 workload = "test=virus"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Faults of the deeper ring and the widened BIST decode, each caught by the
+# testbench
+
+# Bank bit 10 stuck, so the ring wraps at 1,024 words
+[[fault]]
+patch = "tests/cases/deep_faults/ring_1024_words.patch"
+fails = "bench"
+
+# The tables decoded on address bit 8 alone
+[[fault]]
+patch = "tests/cases/deep_faults/tables_on_bit_8.patch"
+fails = "bench"

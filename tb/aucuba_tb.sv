@@ -48,9 +48,16 @@ module aucuba_tb;
   localparam int MIN_SPACING = 128;
   localparam int FIFO_DEPTH = 16;
   localparam int READY_CYCLES = 16;
+`ifdef AUCUBA_DEEP
+  localparam int RING_WORDS = 2048;
+`else
   localparam int RING_WORDS = 1024;
+`endif
   localparam int PART_ROOM = 128;
   localparam int LONGEST_TURN = 1049;
+
+  // Parts of 128 words that a ring takes while the bus is held
+  localparam int PARTS_HELD = (RING_WORDS - PART_ROOM) / PART_ROOM + 1;
 
   // Allowances of the bench: cycles for a pad edge to pass its synchronizer
   // and reach an output, words the builder may read ahead of the bus, and
@@ -165,12 +172,21 @@ module aucuba_tb;
   int reads_checked;
   int truncations;
 
+  // Triggers accepted since the chip was last quiet, the earliest of them
+  // whose part overflowed, and the triggers that busy refused
+  int burst_accepted;
+  int first_overflow;
+  int refused_full;
+  int refused_other;
+  int last_event_end;
+
   typedef struct {
     int number;
     int part_index;
     bit unchecked;
     int trigger_edge;
     int latency;
+    int position;
   } event_t;
 
   typedef struct {
@@ -293,6 +309,7 @@ module aucuba_tb;
       have_accepted = 1'b0;
       event_number = 0;
     end
+    burst_accepted = 0;
   endfunction
 
   // Words of a pipeline sent after a given cycle and not freed before it
@@ -342,6 +359,8 @@ module aucuba_tb;
         fail($sformatf("event %0d: pipeline %0d count %0d", expected.number, p, record_counts[p]));
       if (record_flags[p]) begin
         parts_overflowed++;
+        if (expected.position > 0 && expected.position < first_overflow)
+          first_overflow = expected.position;
         if (record_counts[p] != 0)
           fail($sformatf("event %0d: pipeline %0d overflow with count %0d", expected.number, p,
                          record_counts[p]));
@@ -412,7 +431,7 @@ module aucuba_tb;
       if (expected_events.size() == 0) begin
         fail($sformatf("event record %02h.. with no accepted trigger waiting", first));
         record_event = '{number: -1, part_index: 0, unchecked: 1'b1, trigger_edge: cycle,
-                         latency: 0};
+                         latency: 0, position: 0};
       end else begin
         record_event = expected_events.pop_front();
       end
@@ -472,6 +491,7 @@ module aucuba_tb;
     record_word_index++;
     if (record_words_left == 0) begin
       events_checked++;
+      last_event_end = cycle;
       record_open = 1'b0;
     end
   endfunction
@@ -736,12 +756,20 @@ module aucuba_tb;
     if (mode == ACCEPT_REFUSED && accept)
       fail($sformatf("trigger for event %0d at edge %0d should meet busy or the spacing rule",
                      event_number, edge_number));
+    if (!accept && busy === 1'b1) begin
+      if (outstanding_events() >= FIFO_DEPTH || cycle - last_event_end <= BUSY_SEEN + 1)
+        refused_full++;
+      else
+        refused_other++;
+    end
     if (accept) begin
       triggers_accepted++;
+      burst_accepted++;
       have_accepted = 1'b1;
       last_accepted_edge = edge_number;
       expected = '{number: event_number, part_index: int'(op[43:28]), unchecked: op[53],
-                   trigger_edge: edge_number, latency: int'(op[51:44])};
+                   trigger_edge: edge_number, latency: int'(op[51:44]),
+                   position: burst_accepted};
       expected_events.push_back(expected);
       if (!op[52])
         frames.push_back('{start: edge_number + int'(op[51:44]), dataset: int'(op[15:0])});
@@ -949,6 +977,7 @@ module aucuba_tb;
       end
       tick();
     end
+    burst_accepted = 0;
     tick();
   endtask
 
@@ -1021,11 +1050,11 @@ module aucuba_tb;
     sram_faults::place = places[op[2:0]];
     sram_faults::kind = sram_faults::kind_t'(op[7:4]);
     sram_faults::bit_index = int'(op[12:8]);
-    sram_faults::address = int'(op[24:16]);
-    sram_faults::other = int'(op[40:32]);
+    sram_faults::address = int'(op[25:16]);
+    sram_faults::other = int'(op[41:32]);
     if ($test$plusargs("verbose"))
       $display("cycle %0d: fault %0d in %s at %03h, other %03h, bit %0d", cycle, op[7:4],
-               sram_faults::place, op[24:16], op[40:32], op[12:8]);
+               sram_faults::place, op[25:16], op[41:32], op[12:8]);
   endfunction
 
   task automatic run_program();
@@ -1248,6 +1277,28 @@ module aucuba_tb;
     $display("FIGURE triggers_refused %0d", triggers_sent - triggers_accepted);
   endtask
 
+  // Back-to-back parts of 128 words. The chip's ring takes 8 of them and the
+  // ninth overflows. The derivative's ring takes 16, as many as the trigger
+  // FIFO, so no part overflows and busy refuses triggers only with the FIFO full.
+  task automatic check_ring_depth();
+    if (PARTS_HELD < FIFO_DEPTH) begin
+      if (first_overflow != PARTS_HELD + 1)
+        fail($sformatf("ring of %0d words: the first part to overflow is that of trigger %0d after a quiet bus, expected %0d",
+                       RING_WORDS, first_overflow, PARTS_HELD + 1));
+    end else begin
+      if (parts_overflowed != 0)
+        fail($sformatf("ring of %0d words: %0d parts overflowed, expected none", RING_WORDS,
+                       parts_overflowed));
+      if (refused_full == 0)
+        fail("no trigger met a full trigger FIFO");
+      if (refused_other != 0)
+        fail($sformatf("%0d triggers refused by busy with room in the trigger FIFO", refused_other));
+    end
+    $display("ring of %0d words, %0d parts held: first overflow at trigger %s after a quiet bus, %0d triggers refused with the trigger FIFO full, %0d others refused by busy",
+             RING_WORDS, PARTS_HELD, parts_overflowed > 0 ? $sformatf("%0d", first_overflow) : "none",
+             refused_full, refused_other);
+  endtask
+
   // Run
 
   task automatic finish_run(input string reason);
@@ -1269,6 +1320,7 @@ module aucuba_tb;
   initial begin
     string path;
     string directory;
+    int file;
     errors = 0;
     judging = 1'b0;
     finished = 1'b0;
@@ -1282,6 +1334,11 @@ module aucuba_tb;
     parts_overflowed = 0;
     reads_checked = 0;
     truncations = 0;
+    burst_accepted = 0;
+    first_overflow = 32'h7FFF_FFFF;
+    refused_full = 0;
+    refused_other = 0;
+    last_event_end = -1000;
     reset_running = 1'b0;
     core_fall_cycle = -1;
     sys_fall_cycle = -1;
@@ -1344,6 +1401,14 @@ module aucuba_tb;
       directory = "tests/cases";
       void'($value$plusargs("cases=%s", directory));
       path = {directory, "/", test_name, ".hex"};
+`ifdef AUCUBA_DEEP
+      // The derivative's own case, where it differs from the chip's
+      file = $fopen({directory, "/deep/", test_name, ".hex"}, "r");
+      if (file != 0) begin
+        $fclose(file);
+        path = {directory, "/deep/", test_name, ".hex"};
+      end
+`endif
       for (int k = 0; k < CASE_WORDS; k++)
         case_words[k] = 64'h0;
       $readmemh(path, case_words);
@@ -1367,6 +1432,8 @@ module aucuba_tb;
 
       run_program();
       wait_quiet(20000);
+      if (test_name == "overflow")
+        check_ring_depth();
       finish_run("");
     end
   end

@@ -156,7 +156,10 @@ module sram_check_1p #(
     .address (unused_address)
   );
 
-  if (DATA_BITS == 32) begin : g_event_bank
+  if (DATA_BITS == 32 && ADDRESS_BITS == 10) begin : g_deep_event_bank
+    RM_IHPSG13_1P_1024x32_c2_bm_bist u_own (.*, .A_DOUT(own_dout));
+    KIT_RM_IHPSG13_1P_1024x32_c2_bm_bist u_kit (.*, .A_DOUT(kit_dout));
+  end else if (DATA_BITS == 32) begin : g_event_bank
     RM_IHPSG13_1P_512x32_c2_bm_bist u_own (.*, .A_DOUT(own_dout));
     KIT_RM_IHPSG13_1P_512x32_c2_bm_bist u_kit (.*, .A_DOUT(kit_dout));
   end else begin : g_threshold_table
@@ -236,6 +239,11 @@ module sram_model_check_tb;
     .clk, .x_inputs, .seed(seed + 1)
   );
   sram_check_2p u_pedestal_table (.clk, .x_inputs, .seed(seed + 2));
+`ifdef AUCUBA_DEEP
+  sram_check_1p #(32, 10, "RM_IHPSG13_1P_1024x32_c2_bm_bist") u_deep_event_bank (
+    .clk, .x_inputs, .seed(seed + 3)
+  );
+`endif
 
   // X on the inputs only in the four-state simulator
   initial begin
@@ -247,10 +255,16 @@ module sram_model_check_tb;
     u_event_bank.u_count.report();
     u_threshold_table.u_count.report();
     u_pedestal_table.u_count.report();
+`ifdef AUCUBA_DEEP
+    u_deep_event_bank.u_count.report();
+`endif
     $display("Two-port reads that met a write to their address on the other port: %0d",
              u_pedestal_table.read_meets_write);
     failed = u_event_bank.u_count.mismatches + u_threshold_table.u_count.mismatches
              + u_pedestal_table.u_count.mismatches;
+`ifdef AUCUBA_DEEP
+    failed += u_deep_event_bank.u_count.mismatches;
+`endif
     if (failed != 0)
       $fatal(1, "SRAM MODEL CHECK FAIL");
     $display("SRAM MODEL CHECK PASS");

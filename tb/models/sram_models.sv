@@ -139,6 +139,19 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
 
 endmodule
 
+// Event bank of the deep-buffer derivative
+module RM_IHPSG13_1P_1024x32_c2_bm_bist (
+  input  wire        A_CLK, A_MEN, A_WEN, A_REN, A_DLY,
+  input  wire        A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN,
+  input  wire [9:0]  A_ADDR, A_BIST_ADDR,
+  input  wire [31:0] A_DIN, A_BM, A_BIST_DIN, A_BIST_BM,
+  output wire [31:0] A_DOUT
+);
+
+  sram_model_1p #(32, 10) u_model (.*);
+
+endmodule
+
 // Threshold table
 module RM_IHPSG13_1P_256x16_c2_bm_bist (
   input  wire        A_CLK, A_MEN, A_WEN, A_REN, A_DLY,
