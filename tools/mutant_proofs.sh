@@ -69,6 +69,7 @@ for mutant in "${mutants[@]}"; do
   PLATFORM_DIR=$platform SRAM_DIR=$sram SYNTH_THREADS=$threads \
   SYNTH_RTL="$(printf "$dir/%s " $rtl_files)" SYNTH_SDC=constraints/func.sdc \
   SYNTH_STAGES=$dir/stages SYNTH_REPORTS=$dir/reports SYNTH_NETLIST=$dir/in/mutant.v \
+  SYNTH_MACROS="$(printf "%s_c2_bm_bist " $macros)" SYNTH_DEFINES="" \
   gatesyn tools/synth.tcl > "$dir/synth.log" 2>&1
   if [ $? -ne 0 ]; then
     echo "$name: FAIL, synthesis of the mutated copy"
