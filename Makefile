@@ -233,13 +233,17 @@ power-virus:
 	cat $(POWER_DIR)/virus_activity.txt $(POWER_DIR)/units.txt $(POWER_DIR)/hotspots.txt $(POWER_DIR)/corners.txt
 
 # The cases of the model against release 1.3's, word by word: only VERSION
-# words, the power virus and cases added at a run's end may differ
+# words, the power virus and cases added at a run's end may differ. The
+# derivative's cases are made again and must equal tests/cases/deep.
 CASES_1_3 = tests/fixtures/release_1_3_cases
 .PHONY: compare-cases
 compare-cases:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	python3 -B model/make_cases.py --out $(BUILD)/cases > $(BUILD)/cases/make_cases.log
 	for case in tests/cases/*.hex; do cmp $$case $(BUILD)/cases/$$(basename $$case) || exit 1; done
+	python3 -B model/make_cases.py --ring-words 2048 --out $(BUILD)/cases/deep > $(BUILD)/cases/make_cases_deep.log
+	diff <(cd tests/cases/deep && ls *.hex) <(cd $(BUILD)/cases/deep && ls *.hex)
+	for case in tests/cases/deep/*.hex; do cmp $$case $(BUILD)/cases/deep/$$(basename $$case) || exit 1; done
 	python3 scripts/compare_cases.py $(CASES_1_3) $(BUILD)/cases --old-version 0x0A52 --new-version 0x0B00 \
 	  --changed virus
 
