@@ -631,6 +631,22 @@ scan-enable-timing:
 	  openroad -exit -no_init -threads 1 scripts/scan_enable_timing.tcl > $(BUILD)/scan_enable_timing.log 2>&1; \
 	  status=$$?; tail -2 $(BUILD)/scan_enable_timing.log; test $$status -eq 0
 
+# Read paths of the event banks at the slow corner: the bank clock pins
+# against their read registers' and the worst read slack, on a sign-off
+# run's parasitics
+BANK_READ_MARGIN ?= 0
+BANK_READS_LOG ?= $(BUILD)/bank_reads.log
+bank-reads:
+	LIBS="$(SLOW_LIBS)" RUN=$(TIMING_RUN) SPEF=$(TIMING_RUN)/parasitics/slow_1p08V_125C.spef SDC=constraints/func.sdc \
+	  MIN_SLACK=$(BANK_READ_MARGIN) openroad -exit -no_init -threads 1 scripts/bank_reads.tcl > $(BANK_READS_LOG) 2>&1; \
+	  status=$$?; grep -A5 '^bank ' $(BANK_READS_LOG); grep '^BANK READS' $(BANK_READS_LOG); test $$status -eq 0
+
+# With a margin of 1 ns every bank must fail
+bank-reads-refuse:
+	! $(MAKE) --no-print-directory bank-reads BANK_READ_MARGIN=1.0 BANK_READS_LOG=$(BUILD)/bank_reads_refuse.log \
+	  > /dev/null 2>&1
+	grep -q '^BANK READS FAIL: 4 banks under 1.0 ns' $(BUILD)/bank_reads_refuse.log
+
 # TopMetal2 spacing of wide lines (the kit's TM2.bR) on the chip's GDS
 tm2-spacing:
 	klayout -b -r scripts/check_tm2_spacing.py -rd gds=$(FINAL).gds -rd top=aucuba_chip
@@ -644,7 +660,7 @@ scan-shift: scan-netlist
 sram-models:
 	scripts/sram_model_check.sh
 
-own-checks: clock-tree tm2-spacing scan-shift sram-models check-routed
+own-checks: clock-tree tm2-spacing scan-shift sram-models check-routed bank-reads bank-reads-refuse
 
 # The project's own checks, each on an input it must refuse: exit 1 with
 # the expected finding, not a crash

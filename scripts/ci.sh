@@ -38,6 +38,14 @@ step check-floorplan make check-floorplan
 step checks-refuse make checks-refuse
 step gds-names-refuse make gds-names-refuse
 step production-test-cases make production-test-cases
+step deep-bench-and-mutants make deep-mutants
+step deep-bench-4state make deep-bench-4state
+step deep-synth make deep-synth
+step deep-place make deep-place
+step deep-flow-checks make deep-flow-checks
+step deep-equivalence make deep-equivalence
+step deep-early make deep-early
+step deep-check-floorplan make deep-check-floorplan
 step pad-level signoff run signoff/aucuba_io.toml --only lock --out build/signoff_io_ci
 step pad-diode-step make pad-diode-step
 
