@@ -7,12 +7,7 @@ foreach name {RUN SPEF SDC LIBS MIN_SLACK} {
     exit 1
   }
 }
-foreach lib $::env(LIBS) { read_liberty $lib }
-read_db $::env(RUN)/layout/final.odb
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
-read_spef $::env(SPEF)
-sta::set_path_divider /
-set ::clock_tree_built 1
+source [file join [file dirname [info script]] read_run.tcl]
 read_sdc $::env(SDC)
 
 set banks [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_1P_*x32_c2_bm_bist"]

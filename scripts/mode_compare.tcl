@@ -1,11 +1,5 @@
 # Worst hold and setup endpoints of one mode at one corner, for the comparison of the test modes
-foreach lib $::env(LIBS) { read_liberty $lib }
-read_db $::env(RUN)/layout/final.odb
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
-read_spef $::env(SPEF)
-sta::set_path_divider /
-
-set ::clock_tree_built 1
+source [file join [file dirname [info script]] read_run.tcl]
 read_sdc $::env(SDC)
 
 set table [open $::env(OUT) w]

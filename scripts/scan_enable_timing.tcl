@@ -2,13 +2,7 @@
 # capture mode. The tester changes scan_en only in a cycle without a clock
 # pulse, so a one-cycle setup check with the 10 ns input budget covers its
 # fall before a capture edge and its rise before the first unload edge.
-foreach lib $::env(LIBS) { read_liberty $lib }
-read_db $::env(RUN)/layout/final.odb
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
-read_spef $::env(SPEF)
-sta::set_path_divider /
-
-set ::clock_tree_built 1
+source [file join [file dirname [info script]] read_run.tcl]
 read_sdc constraints/capture.sdc
 unset_case_analysis [get_ports scan_en]
 set budget [expr {[info exists ::env(SCAN_EN_DELAY)] ? $::env(SCAN_EN_DELAY) : 10.0}]
