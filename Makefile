@@ -693,6 +693,8 @@ checks-refuse:
 	  test $$? -eq 1 && grep -q "^FAIL figure setup_slack_func_slow_1p08V_125C_ns is missing" $(BUILD)/refuse_timing_table.log
 	scripts/sram_model_check.sh tests/cases/sram_models/mask_ignored.patch > $(BUILD)/refuse_sram_models.log 2>&1; \
 	  test $$? -eq 1 && grep -q "^FAIL RM_IHPSG13_1P_256x16_c2_bm_bist: 50000 cycles, [1-9][0-9]* mismatches" $(BUILD)/refuse_sram_models.log
+	scripts/sram_model_check.sh tests/cases/sram_models/deep_bank_nine_bits.patch > $(BUILD)/refuse_sram_deep.log 2>&1; \
+	  test $$? -eq 1 && grep -q "^FAIL RM_IHPSG13_1P_1024x32_c2_bm_bist: 50000 cycles, [1-9][0-9]* mismatches" $(BUILD)/refuse_sram_deep.log
 	python3 scripts/compare_cases.py $(CASES_1_3) tests/cases --old-version 0x0A51 --new-version 0x0B00 \
 	  > $(BUILD)/refuse_compare_cases.log; \
 	  test $$? -eq 1 && grep -q "^config .* FAIL$$" $(BUILD)/refuse_compare_cases.log
