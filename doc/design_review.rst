@@ -889,3 +889,104 @@ the change, who had the requirements, the plan and the change alone.
      - The program's steps (*Aucuba-SPP integration notes*, Production
        test program) and the functional block from an unknown start in
        the four-state simulator (``make pattern-4state``).
+
+Review of release 2.2 (deep-buffer derivative Aucuba-SPP-D)
+===========================================================
+
+R67 to R70 come with the change. R71 to R74 were found by the reviewer of
+the change, who had the requirements, the plan and the change alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R67
+     - A two-cycle read with a multicycle exception on the wrapper's read
+       register also covers the BIST's reads, which the same register
+       takes one edge after the access. The BIST read then misses by 0.1
+       to 0.36 ns at the slow corner behind the exception. "No access in
+       between" is also false, because the ring writes the bank that
+       phase 2 reads in phases 0 and 1.
+     - major
+     - The read stays single-cycle for both kinds of read. Each bank's
+       clock pins are taken early from the tree (``flow/macro_clock.tcl``),
+       A_BIST_CLK on the same buffer as A_CLK, the macro pins counted in
+       the skew. No exception is written.
+     - The read budget table (plan, Deep-buffer derivative), the slack and
+       exceptions checks of the derivative's sign-off, the clock tree
+       check with the macro pins, and the bist run on its final netlist.
+   * - R68
+     - The tables take the BIST port on address bit 8 low, so a 10-bit
+       March reads them again at 512 to 767 against the wrong expectation
+       and fails every good die.
+     - major
+     - On the derivative the tables and mbist's check of their data decode
+       on bits 9 and 8 both low, and the March ends at 1,023.
+     - The bist run on the derivative (all eight pass bits), its
+       ``tables_bit8_only`` fault, and the functional block's replay.
+   * - R69
+     - The chip keeps 0.014 points over 97% after its injection bound, so
+       the same draw leaves the derivative no margin.
+     - major
+     - The derivative's injection sample is sized before the run for a
+       bound of about 0.6%.
+     - The derivative's injection record, with routes, sample sizes and
+       bound.
+   * - R70
+     - Two dies under the cell name aucuba_chip collide in a shuttle merge
+       and in an integrator's libraries.
+     - major
+     - The derivative's views carry the name aucuba_deep_chip.
+     - ``make deep-views`` and the structure name check with its bad input
+       (``make gds-names``, ``make gds-names-refuse``).
+   * - R71
+     - The plan's read budget leaves out the bank's clock landing late
+       against its read flops (0.10 ns on the chip's tree), the enable mux
+       as synthesized (a21o, 0.17 to 0.22 ns) and CRPR. On a tree like the
+       chip's the four banks would sit at -0.12 to -0.24 ns, and an early
+       clock of 0.15 to 0.20 ns leaves the worst bank at -0.05 to 0.00 ns.
+     - major
+     - The hook chooses each bank's feed by the read slack of that bank
+       (0.15 ns at placement's estimate, at most 0.4 ns early), and the
+       skew is quoted with the macro pins.
+     - The derivative's routed timing (worst read +0.087 ns at the slow
+       corner) and the clock tree check (core_clk skew 0.442 ns with the
+       macro pins), run deep_first.
+   * - R72
+     - On the derivative the ring never runs out of room before the
+       trigger FIFO is full: every stored part belongs to a held event of
+       at most 128 words, so at a part start at most 15 x 128 = 1,920
+       words are used. The chip's "room at its edge" case then fails, and
+       mutants that only widen the room test change no reachable output.
+     - major
+     - The cases are made for each chip. On the derivative the edge case
+       fills one pipeline to exactly 1,920 words with 16 back-to-back
+       alternating-hit triggers, with no overflow and busy from the
+       trigger FIFO alone. The bound is stated in the interface.
+     - The overflow run on the derivative and the derivative's mutants
+       check.
+   * - R73
+     - Renaming the top cell alone leaves the seal ring, fill and via
+       structures (40 of them on the chip) under the same names in both
+       GDS files, so a merge gives one die the other's seal ring.
+     - major
+     - Every structure of the derivative's GDS that is not a kit cell gets
+       the prefix aucuba_deep_chip\_. The Liberty library and cell and the
+       LEF macro and FOREIGN follow the name, and the view read-back
+       compares the renamed GDS with the flow's shape for shape.
+     - ``make deep-views`` (the read-back's names and layout steps) and
+       ``make gds-names-refuse`` (a top-only rename must fail).
+   * - R74
+     - A 6 x 6 spare grid on the 1,811 um core leaves a corner cell 302 um
+       from every group, over the 300 um reach.
+     - minor
+     - Seven groups a row and six a column (280 um at most by the grid),
+       53 groups, 668 cells, 1.66% of the placed cells (the chip has
+       1.55%).
+     - The floorplan check on the derivative's placed and routed layouts
+       (worst 293 um, a grid point moved off a bank).

@@ -1415,3 +1415,162 @@ strobed at high impedance whenever the chip is not granted (R52).
 
 Transition faults are not targeted. In test mode both trees run from one
 pad, so a sys_clk path cannot be launched and captured at its own period.
+
+Deep-buffer derivative Aucuba-SPP-D
+===================================
+
+Modules in the inner layers see far more hits than the outer ones. With
+alternating hits a part is 128 words, so the chip's 1,024-word ring holds
+(1,024 - 128) / 128 + 1 = 8 parts and overflows from about the ninth
+back-to-back trigger, while the trigger FIFO takes 16. The derivative
+Aucuba-SPP-D builds the same sources with four RM_IHPSG13_1P_1024x32_c2_bm_bist
+event banks, so each pipeline's ring holds 2,048 words, room for 16 such
+parts. Everything else is the chip's: function, registers and packets,
+pinout and pad sides, clocks, modes, targets, full scan, the BIST on eight
+macros and the production test. VERSION reads 0x0B80 so that software can
+tell the die.
+
+The derivative is the level ``aucuba_deep``, with its own configuration
+(``signoff/aucuba_deep.toml``), design description
+(``designs/aucuba_deep.json``), layout settings (``flow/deep.mk``, which
+includes the chip's) and build folder (``build/deep``). Its description
+alone defines AUCUBA_DEEP, which selects the ring depth, the bank wrapper
+and the BIST address width in the RTL. The top module stays
+``aucuba_chip`` with the same instance paths, so the layout, scan, pattern
+and check scripts serve both chips. ``make deep-TARGET`` runs any target
+for the derivative. The chip's synthesized netlist is byte-identical with
+and without the derivative's changes, so ``make signoff`` still rebuilds
+release 2.0's layout.
+
+Ring and BIST
+-------------
+
+The ring address grows to 12 bits, bit 10 selects the bank, and a new part
+needs 128 free words (room while at most 1,920 words are used). On the
+derivative the ring never runs short first. Every stored part belongs to
+an event in the trigger FIFO, so when a part starts at most 15 parts of
+at most 128 words are stored, which is 1,920 words. busy therefore refuses
+triggers because the trigger FIFO is full, and no part overflows (R72).
+
+The BIST address widens to 10 bits and the March C- runs over 1,024
+addresses, 10,240 accesses. The 256-word tables take the BIST port only
+while address bits 9 and 8 are both low, and mbist checks their data under
+the same condition (R68). BIST_STATUS keeps its layout.
+
+Read path of the 1,024-word bank
+--------------------------------
+
+The 1024x32 is slower than the 512x32. Its read budget, in the form of the
+chip's table (SRAM read budget):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - ns
+     - 1P 1024x32
+     - 1P 512x32
+   * - left for the access
+     - 7.19
+     - 7.19
+   * - access time, 0.1 to 0.2 ns clock slew, 5 fF
+     - 7.30 to 7.32
+     - 6.43 to 6.45
+   * - margin
+     - -0.11 to -0.13
+     - 0.74
+   * - access time, 0.6 ns clock slew, 64 fF
+     - 7.55
+     - 6.69
+
+The chip's table charges 5% of the whole period, but the timer derates the
+access itself (7.31 ns x 1.05 = 7.68 ns). The synthesized enable mux
+(sg13g2_a21o_1, about 0.17 ns) and a bank clock that lands after its read
+flops' clock cost more than the table allows (R71). At placement, with
+ideal clocks, the four reads missed by 0.05 ns (run deep_first).
+
+The read register also takes the BIST's reads one edge after the access,
+and the Liberty times A_DOUT from A_CLK alone, so the read stays
+single-cycle for both kinds of read and no exception is written (R67).
+Instead each bank's clock pins are taken early from the tree. After the
+tree is built, ``flow/macro_clock.tcl`` puts a sg13g2_buf_8 at each bank's
+clock pins, drives A_CLK and A_BIST_CLK from it, and feeds it from the
+level of the tree above the leaf that is nearest the leaf and still leaves
+the read 0.15 ns of slack on placement's estimate, at most 0.4 ns early.
+The address, data and mask setups at the bank are negative, and the A_MEN
+and A_WEN setups of +0.17 to +0.62 ns come out of paths that start at a
+register and had more than 4 ns of slack. Hold at the read register stays
+safe, since the fast-corner access is at least 2.6 ns, and hold at the bank
+inputs gains what the clock moves.
+
+.. list-table:: Early bank clocks, run deep_first
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - bank
+     - fed from
+     - early
+     - read slack, placed
+   * - u_pipe0.u_evta
+     - clknet_7_8_0
+     - 0.293 ns
+     - 0.216 ns
+   * - u_pipe0.u_evtb
+     - clknet_7_9_0
+     - 0.343 ns
+     - 0.267 ns
+   * - u_pipe1.u_evta
+     - clknet_7_9_0
+     - 0.315 ns
+     - 0.122 ns
+   * - u_pipe1.u_evtb
+     - clknet_7_7_0
+     - 0.295 ns
+     - 0.261 ns
+
+On the routed layout the banks' clock pins lead their read registers' by
+0.36 to 0.41 ns at the slow corner, and the reads keep +0.087 to +0.269 ns
+(``make deep-bank-reads``, record *Read path of the derivative's 1,024-word
+banks*). The worst, u_pipe1.u_evta, is the worst setup path of the
+derivative, and the core_clk skew with the bank clock pins counted is
+0.442 ns at the slow corner against 0.6 ns.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - item
+     - size
+     - derivation
+   * - macros
+     - 732,010 um2
+     - 4 x 416.64 x 336.46 + the chip's four tables
+   * - cells
+     - about 970,000 um2
+     - release 2.0's routed cells
+   * - core
+     - 1,811 um square
+     - (732,010 + 970,000) / 0.52 = 3,273,100 um2, a side of 1,809 um,
+       set to 479 rows of 3.78 um
+   * - die
+     - 2,536 um square
+     - core + 2 x 360 um, rounded to the grid
+   * - pad row between corners
+     - 1,896 um
+     - die - 2 x 320 um, 18 pads at a pitch of 100 um
+
+The routed utilization is 51.92% with spares (run deep_first). The die
+area goal of the derivative's limits follows from this outline.
+
+The floorplan is the chip's. The four banks stand in one column on the
+east edge beside the event builder and the readout pads, 4 x 336.46 um with
+three 80 um channels and the 40 um room for the lane 3 pad nets, which
+leaves 105 um between the pipelines' pairs. The tables sit in the west
+corners of their pipelines and the FIR arrays near the ADC pads. The pads
+keep their sides and order at a pitch of 100 um. The power grid keeps its
+scheme from the same four VDD and four VSS pads. The spare grid has seven
+groups a row and six a column, since six on the larger core would leave a
+corner 302 um from its group (R74).

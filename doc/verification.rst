@@ -758,3 +758,78 @@ Known misses
 Every run passes on the current RTL, so no bench item is open. A run that
 fails is kept and listed in ``signoff/pending``, the project's one list of
 open items, with its cause and figure.
+
+Release 2.2
+===========
+
+The deep-buffer derivative
+--------------------------
+
+The bench runs unchanged on both chips, with the same twelve runs. The
+derivative's description defines AUCUBA_DEEP for the RTL and the bench,
+and the bench then takes a ring of 2,048 words and reads a case from
+``tests/cases/deep`` where one exists. ``model/make_cases.py --ring-words
+2048`` writes there only the six cases whose words differ from the chip's:
+VERSION reads 0x0B80 in all of them, the overflow case changes its room
+step, and the bank faults of the bist case move into the upper half of the
+1,024-word banks (address bit 9). ``make compare-cases`` makes both sets
+again and compares them word by word with the committed files.
+
+The overflow run checks the ring's depth on each chip. Its back-to-back
+parts of 128 words overflow from the part of the ninth trigger after a quiet
+bus on the chip, and the bench fails unless that is the first to overflow.
+On the derivative no part may overflow, at least one trigger must meet a
+full trigger FIFO, and busy may refuse no trigger while the FIFO has room.
+The run prints the figures, for example on the derivative:
+
+.. code-block:: text
+
+   ring of 2048 words, 16 parts held: first overflow at trigger none after a
+   quiet bus, 6 triggers refused with the trigger FIFO full, 0 others refused by busy
+
+On the derivative the chip's "room at its edge" step cannot be built (R72):
+a part starts with at most 15 parts of 128 words stored, 1,920 words, so
+the ring always has room. The derivative's case fills one pipeline to
+exactly 1,920 words when its sixteenth part starts.
+
+The bist run reads all eight pass bits on both chips. Two faults of the
+derivative's configuration are caught by its bench (sign-off faults check,
+2 of 2): ``tests/cases/deep_faults/ring_1024_words.patch`` holds bank bit 10
+at 0 (the overflow run fails), and ``tables_on_bit_8.patch`` decodes the
+tables on address bit 8 alone (R68), which the bist run sees as BIST_STATUS
+0x0133 in place of 0x0100 on good memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - function sign-off (``--only lock,design,bench,coverage,mutants,faults``)
+     - chip
+     - derivative
+   * - bench
+     - 16 of 16
+     - 16 of 16
+   * - line / branch coverage
+     - 99.813% / 99.315%
+     - 99.813% / 99.315%
+   * - mutants, all / control
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+   * - faults
+     - 11 of 11
+     - 2 of 2
+
+The drawn mutants fall on lines that both chips share, and the same four
+survive on each: the three with equivalence proofs in
+``tools/mutant_proofs`` and ``sys_toggle`` of ``core_phase`` without a
+reset (see Mutants out of reach). On the derivative's own lines ten mutants
+were made by hand, and the bench caught nine: the room limit lowered, the
+bank address and bank select bits, the end of the March, BIST address bit
+9, each table decode, and VERSION. The tenth raises the room limit anywhere
+from 1,920 to 2,047 words and changes nothing at the pins, for the reason
+above, so no test can catch it.
+
+The own model of the 1024x32 is compared with the kit's model at the pins
+over 50,000 random cycles in both simulators (``make sram-models``,
+``make sram-models-4state``), with 0 mismatches; a model with address bit 9
+left out fails.
