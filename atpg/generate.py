@@ -374,7 +374,7 @@ def main():
     observe_labels = {key: [label for node, guard, label in circuits[key].observe] for key in circuits}
 
     # BIST controller cubes that hold bist_en through the window: idle at 0, running at 1
-    bist_en, hold_count = model.bist_flops()
+    bist_en, neighbour = model.bist_flops()
     constraint_searcher = {}
     for key in ("one", "macro"):
         circuit = circuits[key]
@@ -738,8 +738,12 @@ def apply_mutation(document, spec_path):
         strobe = pattern["po"][0]
         port = next(p for p in sorted(strobe) if strobe[p] in "01")
         strobe[port] = "1" if strobe[port] == "0" else "0"
-    elif spec["kind"] == "flip_load":
-        chain, position = spec["chain"], spec["position"]
+    elif spec["kind"] in ("flip_load", "flip_bist_neighbour"):
+        if spec["kind"] == "flip_load":
+            chain, position = spec["chain"], spec["position"]
+        else:
+            chain, position = next((chain, position + 1) for chain, flops in enumerate(document["chains"])
+                                   for position, flop in enumerate(flops) if flop == spec["bist_en"])
         bits = list(pattern["load"][chain])
         bits[position] = "1" if bits[position] == "0" else "0"
         pattern["load"][chain] = "".join(bits)
@@ -762,8 +766,8 @@ def check_patterns(args):
         print("FAIL: chain order differs from the scan chain view")
         return 1
     failures = 0
-    bist_en, hold_count = model.bist_flops()
-    position = {flop: model.chain_position[flop] for flop in (bist_en, hold_count) if flop in model.chain_position}
+    bist_en, neighbour = model.bist_flops()
+    position = {flop: model.chain_position[flop] for flop in (bist_en, neighbour) if flop in model.chain_position}
     patterns = document["patterns"]
     if not patterns:
         print("FAIL: no patterns")
@@ -773,9 +777,9 @@ def check_patterns(args):
     for index, pattern in enumerate(patterns):
         if len(position) == 2:
             value = pattern["load"][position[bist_en][0]][position[bist_en][1]]
-            neighbour = pattern["load"][position[hold_count][0]][position[hold_count][1]]
-            if value != neighbour:
-                print("FAIL: pattern %d loads bist_en %s beside hold_count %s" % (index, value, neighbour))
+            next_value = pattern["load"][position[neighbour][0]][position[neighbour][1]]
+            if value != next_value:
+                print("FAIL: pattern %d loads bist_en %s beside %s %s" % (index, value, neighbour, next_value))
                 failures += 1
             if value == "1" and 0 in (pattern["pi"].get("core_rst_n"), pattern["pi"].get("sys_rst_n")):
                 print("FAIL: pattern %d holds a reset low with bist_en at 1" % index)

@@ -395,7 +395,18 @@ class Model:
                 self.clock_as_data.append((instance, pin))
 
     def bist_flops(self):
-        return ("u_core.u_mbist.bist_en$_DFF_PN0_", "u_core.u_mbist.hold_count$_DFF_PN0_")
+        """bist_en and the flop after it on its chain, which takes bist_en's value at each shift edge.
+
+        bist_en changes at the last shift edge exactly when the two are loaded
+        with different values. Stitching by location puts another flop there
+        on each layout (hold_count on the chip)."""
+        bist_en = "u_core.u_mbist.bist_en$_DFF_PN0_"
+        if bist_en not in self.chain_position:
+            return bist_en, None
+        chain, position = self.chain_position[bist_en]
+        if position + 1 >= len(self.chains[chain]):
+            raise ValueError("bist_en ends chain %d, so no flop follows it" % chain)
+        return bist_en, self.chains[chain][position + 1]
 
     # cell templates: Liberty function to nodes
     def _cell_nodes(self, circuit, instance, cell, pins, value_of, frame_sites):
@@ -518,7 +529,7 @@ class Model:
 
         flops = [name for name, cell, pins in netlist.instances if cell in FLOP_CELLS]
         macros = [(name, cell, pins) for name, cell, pins in netlist.instances if cell.startswith(MACRO_PREFIX)]
-        bist_en, hold_count = self.bist_flops()
+        bist_en, neighbour = self.bist_flops()
         state = {flop: load.get(flop, constant_x) for flop in flops}
         macro_output = {}
         memory_writes = defaultdict(list)
@@ -648,9 +659,9 @@ class Model:
 
             # BIST_EN changes: changes[0] before the window (last shift edge, reset in the
             # dead cycle), changes[e + 1] at capture edge e
-            if bist_en in load and hold_count in load:
+            if bist_en in load and neighbour in load:
                 if frame == 0:
-                    changes.append(circuit.add(OR, [circuit.add(XOR, [load[hold_count], load[bist_en]]),
+                    changes.append(circuit.add(OR, [circuit.add(XOR, [load[neighbour], load[bist_en]]),
                                                     circuit.add(XOR, [load[bist_en], state[bist_en]])]))
                 changes.append(circuit.add(XOR, [state[bist_en], next_state[bist_en]]))
 

@@ -14,7 +14,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import fault_list  # noqa: E402
 from fault_list import Access, Netlist, parse_function, read_library  # noqa: E402
 
-SHIFT_LENGTH = 2623
 CONST0, CONST1, NOT, AND, OR, XOR = range(6)
 SHIFT_HIGH = ("scan_en", "test_mode", "core_rst_n", "sys_rst_n")
 
@@ -599,12 +598,18 @@ def scan_in_bits(load, parity_in, length):
     return "".join(bits)
 
 
+def shift_length(chains):
+    """Shift cycles of a load: the longest chain's length."""
+    return max(chain["length"] for chain in chains)
+
+
 def build_program(path, model, chains, patterns, chain_test, shift_pi):
     outputs = model.output_ports
-    lines = [f"length {SHIFT_LENGTH}", "shift_pi " + "".join(shift_pi)]
+    shifts = shift_length(chains)
+    lines = [f"length {shifts}", "shift_pi " + "".join(shift_pi)]
     lines.append("chain_test")
     for chain, load in zip(chains, chain_test):
-        lines.append(scan_in_bits(load, chain["parity_in"], SHIFT_LENGTH) + " " + load)
+        lines.append(scan_in_bits(load, chain["parity_in"], shifts) + " " + load)
     lines.append(f"patterns {len(patterns)}")
     for pattern in patterns:
         pi = []
@@ -623,7 +628,7 @@ def build_program(path, model, chains, patterns, chain_test, shift_pi):
         for bits in pattern["unload"]:
             lines.append(bits)
         for chain, load in zip(chains, pattern["load"]):
-            lines.append(scan_in_bits(load, chain["parity_in"], SHIFT_LENGTH))
+            lines.append(scan_in_bits(load, chain["parity_in"], shifts))
     lines.append("end")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -806,7 +811,7 @@ def main():
             handle.write(f"{fault['id']}\t" + "\t".join(rows[fault["id"]]) + "\n")
 
     site_rows = collections.Counter((fault["site"], rows[fault["id"]][0], rows[fault["id"]][1]) for fault in faults)
-    summary = [f"program: chain test and {len(patterns)} patterns ({source}), {SHIFT_LENGTH} shifts each",
+    summary = [f"program: chain test and {len(patterns)} patterns ({source}), {shift_length(chains)} shifts each",
                f"faults: {len(faults)}, simulated {len(engine_faults)} in {engine_seconds:.1f} s, "
                f"total {time.time() - started:.1f} s, threads {args.threads}",
                f"pattern expectations against the good machine here: {mismatches[0]} disagree, "

@@ -7,7 +7,6 @@ import subprocess
 import sys
 from pathlib import Path
 
-SHIFTS = 2623
 MAX_WORDS = 0x40000
 READER = Path(__file__).resolve().parent.parent / "atpg" / "stil_read.py"
 
@@ -42,8 +41,8 @@ def chain_lengths(summary):
     with open(summary, newline="") as handle:
         rows = sorted(csv.DictReader(handle), key=lambda row: int(row["chain"]))
     lengths = [int(row["flops"]) for row in rows]
-    if len(lengths) != 4 or max(lengths) != SHIFTS:
-        fail(f"{summary}: expected four chains of at most {SHIFTS} flops, found {lengths}")
+    if len(lengths) != 4 or min(lengths) < 1:
+        fail(f"{summary}: expected four chains, found {lengths}")
     return lengths
 
 
@@ -54,7 +53,7 @@ def word(adc=0, pulse=0, scan_en=1, core_rst_n=1, sys_rst_n=1, cmd_in=0, tok_in=
 
 def scan_in(loads, lengths, edge):
     """The adc pins that present the bit taken at a shift edge (0 is the first edge of a load)."""
-    position = SHIFTS - edge
+    position = max(lengths) - edge
     bits = 0
     for chain, (load, length) in enumerate(zip(loads, lengths)):
         # A short chain takes its pad bits first, so they pass out of its far end
@@ -84,20 +83,21 @@ def tester_cycles(patterns, lengths):
 
     Inputs change at 5 ns, after the edge at 0 ns, so an edge takes the bits
     presented in the cycle before it. scan_en changes only in dead cycles."""
+    shifts = max(lengths)
     cycles = [word()]
     starts = []
     for pattern in patterns:
         starts.append(len(cycles))
         cycles.append(word(adc=scan_in(pattern["loads"], lengths, 0)))
-        for edge in range(1, SHIFTS + 1):
-            bits = scan_in(pattern["loads"], lengths, edge) if edge < SHIFTS else 0
+        for edge in range(1, shifts + 1):
+            bits = scan_in(pattern["loads"], lengths, edge) if edge < shifts else 0
             cycles.append(word(adc=bits, pulse=1))
         inputs = pattern["inputs"]
         cycles.append(word(scan_en=0, **inputs))
         cycles += [word(scan_en=0, pulse=1, **inputs)] * pattern["captures"]
     starts.append(len(cycles))
     cycles.append(word())
-    cycles += [word(pulse=1)] * SHIFTS
+    cycles += [word(pulse=1)] * shifts
     cycles.append(word())
     return cycles, starts
 
