@@ -411,7 +411,7 @@ atpg-checks: $(PATTERN_SET)
 atpg-checks-refuse: $(PATTERN_SET)
 	$(call refused,$(ATPG_CHECK) --sample 4 --mutate tests/cases/atpg/flipped_unload.json,^FAIL: pattern .* first unload )
 	$(call refused,$(ATPG_CHECK) --sample 4 --mutate tests/cases/atpg/flipped_strobe.json,^FAIL: pattern .* first strobe )
-	$(call refused,$(ATPG_CHECK) --sample 4 --mutate tests/cases/atpg/bist_neighbour.json,^FAIL: pattern 0 loads bist_en . beside [^ ]+ . )
+	$(call refused,$(ATPG_CHECK) --sample 4 --mutate tests/cases/atpg/bist_neighbour.json,^FAIL: pattern 0 loads bist_en . beside [^ ]+ [01]$$)
 	$(call refused,$(ATPG_CASE) --case tests/cases/atpg/hand_not_redundant,^FAIL: fault .* classed detected$(comma) expected redundant)
 	$(call refused,$(ATPG_REPEAT) --patterns $(PATTERN_SET) --other $(PATTERN_SET) \
 	  --mutate tests/cases/atpg/flipped_unload.json,^FAIL: the pattern sets differ)

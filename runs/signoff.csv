@@ -18,3 +18,22 @@ aucuba,setup_slack_ns,0.099203
 aucuba,synth_cells,30691
 aucuba,timed_endpoints,68079
 aucuba,wire_length_um,2.55818e+06
+aucuba_deep,bench_out_cycles_per_word,4
+aucuba_deep,bench_strip_msps,160
+aucuba_deep,bench_triggers_accepted,48
+aucuba_deep,bench_triggers_refused,0
+aucuba_deep,bench_window_end_ns,701610
+aucuba_deep,bench_window_start_ns,547998
+aucuba_deep,cell_area_um2,969911
+aucuba_deep,core_area_um2,3.27824e+06
+aucuba_deep,die_area_um2,6.4313e+06
+aucuba_deep,excepted_endpoints,28
+aucuba_deep,exceptions,12
+aucuba_deep,hold_slack_ns,0.098118
+aucuba_deep,max_delays_ns,25
+aucuba_deep,period_ns,8.333
+aucuba_deep,power_mw,51.4551
+aucuba_deep,setup_slack_ns,0.086502
+aucuba_deep,synth_cells,30967
+aucuba_deep,timed_endpoints,68159
+aucuba_deep,wire_length_um,2.62467e+06
