@@ -49,7 +49,7 @@ def window_of(name, fir_taps, seed):
     plain = make_cases.Case
     make_cases.Case = WindowCase
     try:
-        case = builder(fir_taps, seed)
+        case = builder(fir_taps, seed, model.RING_WORDS)
     finally:
         make_cases.Case = plain
     return case.window
