@@ -53,6 +53,7 @@ TIE_VALUE = {"sg13g2_tiehi": ("L_HI", 1), "sg13g2_tielo": ("L_LO", 0)}
 PAD_TRI = "sg13g2_IOPadTriOut30mA"
 PAD_OUT = "sg13g2_IOPadOut30mA"
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate|dlyb)_")
+INVERTER = re.compile(r"sg13g2_inv_")
 
 
 def fail(message):
@@ -311,6 +312,25 @@ def no_operation(fault, netlist):
 
 # Named cases of the design review
 
+def enable_sources(netlist, net):
+    """The first logic cell behind an output enable, and the buffers and inverters on the way,
+    each with the value at its output that turns the enable on"""
+    path = []
+    value = 1
+    for _ in range(64):
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return None, path
+        cell = netlist.instances[driver[0]][0]
+        if not (PASS_THROUGH.match(cell) or INVERTER.match(cell)):
+            return (driver, value), path
+        path.append((driver, value))
+        if INVERTER.match(cell):
+            value = 1 - value
+        net = netlist.net(driver[0], "A")
+    return None, path
+
+
 def named_cases(faults, netlist, generator):
     by_pin = {(fault.instance, fault.pin, fault.stuck): fault for fault in faults.values()}
     cases = []
@@ -321,24 +341,26 @@ def named_cases(faults, netlist, generator):
             fail(f"named case {instance}/{pin} stuck-at-{stuck} is not in the fault list")
         cases.append((fault, replay, expect, reason))
 
-    # The readout enable: the driver common to all ten pads' c2p_en, and
-    # every buffer between it and a pad
-    roots = set()
+    # The readout enable: the logic cell behind the ten pads' c2p_en, and
+    # every buffer and inverter between it and a pad, each stuck at the
+    # value that turns the enable on. Repair may split the net into
+    # inverter pairs; a root that drives only some pads is named with them.
+    roots = collections.defaultdict(list)
     buffers = set()
     pads = netlist.pads(PAD_TRI)
     for pad in pads:
-        driver, path = netlist.source(netlist.net(pad, "c2p_en"))
-        if driver is None:
+        root, path = enable_sources(netlist, netlist.net(pad, "c2p_en"))
+        if root is None:
             fail(f"no driver behind {pad}'s c2p_en")
-        roots.add(driver)
+        roots[root].append(pad)
         buffers.update(path)
-    if len(roots) != 1:
-        fail(f"the readout pads' output enables come from {len(roots)} drivers, not one")
-    root = roots.pop()
-    add(root[0], root[1], 1, "functional", "miscompare",
-        f"readout enable of all {len(pads)} pads forced on, seen at the functional block's Z strobes")
-    for name, pin in sorted(buffers):
-        add(name, pin, 1, "functional", "miscompare", "readout enable buffer forced on, seen at Z strobes")
+    for (name, pin), stuck in sorted(roots):
+        count = len(roots[((name, pin), stuck)])
+        share = f"all {count}" if count == len(pads) else f"{count} of the {len(pads)}"
+        add(name, pin, stuck, "functional", "miscompare",
+            f"readout enable of {share} pads forced on, seen at the functional block's Z strobes")
+    for (name, pin), stuck in sorted(buffers):
+        add(name, pin, stuck, "functional", "miscompare", "readout enable buffer forced on, seen at Z strobes")
 
     # Scan-out muxes' functional inputs, seen by the functional read-back
     for pad in pads:
