@@ -20,6 +20,8 @@ RTL_DEFINES =
 CTS_HOOKS =
 VIEW_NAME = aucuba_chip
 LAYOUT_IMAGE = runs/layout.png
+PINOUT_DOC = doc/pinout.rst
+PINOUT_OPTIONS =
 else ifeq ($(LEVEL),aucuba_deep)
 BUILD = build/deep
 DESIGN = designs/aucuba_deep.json
@@ -32,6 +34,8 @@ RTL_DEFINES = AUCUBA_DEEP
 CTS_HOOKS = flow/deep_cts.tcl flow/macro_clock.tcl
 VIEW_NAME = aucuba_deep_chip
 LAYOUT_IMAGE = runs/layout_deep.png
+PINOUT_DOC = doc/pinout_deep.rst
+PINOUT_OPTIONS = --chip Aucuba-SPP-D --make "make deep-views"
 else
 $(error LEVEL is aucuba or aucuba_deep, not $(LEVEL))
 endif
@@ -147,8 +151,8 @@ views: finish
 	  $(VIEWS)/test/
 	set -o pipefail; python3 scripts/scan_chains.py $(VIEW_FINAL).v $(VIEWS) --lef $(FLOW_LEFS) \
 	  $(if $(SCAN_LENGTHS),--expect $(SCAN_LENGTHS),--stitch-log $(STITCH_LOG)) $(if $(VIEW_PATCH),--patch $(VIEW_PATCH)) | tee $(VIEWS)/scan_chains.log
-	python3 scripts/pinout.py $(VIEW_FINAL).def doc/pinout.rst $(VIEWS)/pinout.csv --lef $(FLOW_LEFS) \
-	  --chains $(VIEWS)/scan_chains_summary.csv --shift-sdc constraints/shift.sdc
+	python3 scripts/pinout.py $(VIEW_FINAL).def $(PINOUT_DOC) $(VIEWS)/pinout.csv --lef $(FLOW_LEFS) \
+	  --chains $(VIEWS)/scan_chains_summary.csv --shift-sdc constraints/shift.sdc $(PINOUT_OPTIONS)
 	cp $(SIGNOFF_RUN)/report.json $(VIEWS)/signoff_report.json
 	cp $(SIGNOFF_RUN)/parasitics/*.spef $(VIEWS)/
 	cp $(SIGNOFF_RUN)/ir/*.voltage.csv $(SIGNOFF_RUN)/ir/*.current.csv $(VIEWS)/ir/
