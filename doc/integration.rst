@@ -560,3 +560,62 @@ fall from the slow model to the fast one.
 
 The timing models cover operation only. Scan shift is timed on the netlist
 with shift.sdc and the SPEF, not through a model.
+
+The deep-buffer derivative Aucuba-SPP-D
+=======================================
+
+Aucuba-SPP-D fits the same board as the chip. Its pads, their order and
+sides, the supplies, clocks, resets, command packets, registers and
+records are the chip's, and every timing budget at the pins is met as on
+the chip (*Aucuba-SPP design plan*, Deep-buffer derivative). What differs
+for the module and the FPGA:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - item
+     - Aucuba-SPP
+     - Aucuba-SPP-D
+   * - VERSION (register 0x000)
+     - 0x0B00
+     - 0x0B80
+   * - event ring of each pipeline
+     - 1,024 words
+     - 2,048 words
+   * - back-to-back parts of 128 words held
+     - 8, the ninth overflows
+     - 16, busy refuses the next trigger
+   * - die
+     - 2,396 um square
+     - 2,536 um square, pads at a pitch of 100 um
+   * - BIST run (busy high after the start packet)
+     - about 5,130 core_clk cycles
+     - about 10,250 core_clk cycles
+   * - functional block of the tester program
+     - 5,608 vectors
+     - 10,726 vectors
+   * - tester program (generator's pattern set)
+     - 4,953,889 cycles, 247.6 ms, 1,882 patterns
+     - 4,991,488 cycles, 249.3 ms, 1,893 patterns
+   * - scan data per scan pin
+     - 603.2 KiB
+     - 607.2 KiB (loads of 2,625 shifts)
+   * - hand-off views
+     - aucuba_chip.*
+     - aucuba_deep_chip.*
+
+With alternating hits the derivative never flags an overflowed part: a
+part starts with at most 15 parts of 128 words stored, 1,920 of the 2,048
+words, so busy rises because the trigger FIFO is full before the ring runs
+short. Software tells the two dies apart by VERSION. The tables must be
+loaded again after a BIST run on both chips.
+
+The derivative's views are built by ``make deep-views`` into
+``build/deep/views`` under the cell name aucuba_deep_chip. The GDS top
+cell, every structure of the layout that is not a kit cell (seal ring,
+fill and vias carry the prefix aucuba_deep_chip\_), the LEF macro, the
+Liberty cell and library and the netlist module all carry that name, so
+that the two dies can share one shuttle or one library. ``make gds-names``
+checks that the two GDS files share no structure name but the kit's cells.
+The tester program is ``test/aucuba_deep.stil``.

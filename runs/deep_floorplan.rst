@@ -66,4 +66,4 @@ overflow, and the route stage's global route 11 tracks on 11 edges, which
 the detailed router cleared with no violation.
 
 The derivative's clean build repeats this layout exactly: its DEF
-components hash to the same value, d3cd4518....
+components hash to the same value, e8c0dd3e... (the hash of the ECO stage's start check).

@@ -22,3 +22,6 @@ eco_trial_2_0,sign-off checks of a metal-only ECO on release 2.0,0.099 (worst of
 release_2_0,sign-off from a clean checkout,0.099 (worst of all paths),not read,0.000,0.099,4 (global route),0,970655,52.3
 capture_first,sign-off timing checks of the capture mode on release 2.0's layout,0.099 (worst of all paths),not read,0.000,0.099,not read,not run,not read,not read
 release_2_1,sign-off from a clean checkout with the production test,0.099 (worst of all paths),not read,0.000,0.099,4 (global route),0,970655,52.3
+deep_first,derivative's first layout through detailed route with sign-off slack and electrical,0.087 (worst of all paths),not read,0.000,0.098,11 (global route),0,969911,51.9
+release_2_2,sign-off from a clean checkout with the production test (chip),0.099 (worst of all paths),not read,0.000,0.099,4 (global route),0,970655,52.3
+release_2_2_deep,derivative's sign-off from a clean checkout with the production test,0.087 (worst of all paths),not read,0.000,0.098,11 (global route),0,969911,51.9
