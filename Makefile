@@ -358,10 +358,12 @@ STIL = $(BUILD)/patterns/$(LEVEL).stil
 # comes close to it.
 ifeq ($(LEVEL),aucuba_deep)
 BLOCK_OPTIONS = --march-words 1024
+INJECTION_CASE = tests/cases/injection/deep_claims.tsv
 INJECTION_BOUND = 0.006
 INJECTION_JOBS = 8
 else
 BLOCK_OPTIONS =
+INJECTION_CASE = tests/cases/injection/claims.tsv
 INJECTION_BOUND =
 INJECTION_JOBS = 6
 endif
@@ -534,9 +536,9 @@ production-test:
 fault-injection-refuse: stil
 	python3 tests/cases/injection/check_draw.py
 	mkdir -p $(BUILD)/injection
-	$(INJECTION_FILES) scripts/fault_injection.sh --case tests/cases/injection/claims.tsv > $(BUILD)/injection/refuse.log 2>&1; \
+	$(INJECTION_FILES) scripts/fault_injection.sh --case $(INJECTION_CASE) > $(BUILD)/injection/refuse.log 2>&1; \
 	  test $$? -eq 1 && \
-	  grep -q '^  fault [0-9]* scan_lockup_tie_1/L_HI stuck-at-1 .*, replay chain: pass$$' $(BUILD)/injection/refuse.log && \
+	  grep -q '^  fault [0-9]* scan_lockup_tie_[0-9]/L_HI stuck-at-1 .*, replay chain: pass$$' $(BUILD)/injection/refuse.log && \
 	  grep -q '^  fault [0-9]* .*/SCD stuck-at-1 .*, class redundant, .*replay stride:10: miscompare at MISCOMPARE' \
 	    $(BUILD)/injection/refuse.log && \
 	  grep -q '^FAULT INJECTION FAIL: 1 sampled detected fault did not miscompare; 1 undetectable fault miscompared;' \
