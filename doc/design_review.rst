@@ -936,7 +936,8 @@ the change, who had the requirements, the plan and the change alone.
      - The derivative's injection sample is sized before the run for a
        bound of about 0.6%.
      - The derivative's injection record, with routes, sample sizes and
-       bound.
+       bound: 1,740 sampled detections all miscompared, bound 0.599%,
+       97.797% after it (run release_2_2_deep).
    * - R70
      - Two dies under the cell name aucuba_chip collide in a shuttle merge
        and in an integrator's libraries.
@@ -955,8 +956,9 @@ the change, who had the requirements, the plan and the change alone.
        (0.15 ns at placement's estimate, at most 0.4 ns early), and the
        skew is quoted with the macro pins.
      - The derivative's routed timing (worst read +0.087 ns at the slow
-       corner) and the clock tree check (core_clk skew 0.442 ns with the
-       macro pins), run deep_first.
+       corner, ``make deep-bank-reads``) and the clock tree check (core_clk
+       skew 0.442 ns with the macro pins), runs deep_first and
+       release_2_2_deep.
    * - R72
      - On the derivative the ring never runs out of room before the
        trigger FIFO is full: every stored part belongs to a held event of
