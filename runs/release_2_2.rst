@@ -49,8 +49,12 @@ injection stopped at the draw, because repair had split the readout
 enable into two inverter pairs and the draw expected one driver behind the
 ten pads (``FAULT INJECTION FAIL: the readout pads' output enables come
 from 2 drivers, not one``). The draw now follows inverters (87060ae), and
-``make deep-fault-injection deep-fault-injection-refuse`` ran again in the
-same clone from 88e67a3.
+``make deep-fault-injection`` ran again in the same clone from 88e67a3 and
+passed (1,740 sampled detections all miscompared, 97.797% after the
+bound). Its refusal then stopped on the chip's tie cell name in the
+made-up claims; the derivative has a case of its own (33b8dac), and ``make
+deep-fault-injection-refuse`` passed from that commit. Every other target of
+the production test passed in the second ``make deep-signoff``.
 
 Verdicts
 --------
