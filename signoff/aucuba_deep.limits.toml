@@ -1,5 +1,4 @@
 # Aucuba-SPP-D, the deep-buffer derivative, the whole chip as one level: the specification's limits
-# (the die area goal follows once the first placement has fixed the outline)
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 62000
@@ -103,3 +102,8 @@ min = 159.5
 [[goal]]
 figure = "bench_out_cycles_per_word"
 max = 4.0
+
+# Outline: a 1,811 um square core at 52% utilization, and a 2,536 um square die (core + 2 x 360 um, rounded up to the grid)
+[[goal]]
+figure = "die_area_um2"
+max = 6432000
