@@ -1413,8 +1413,10 @@ with a functional block at 3:1 that starts the BIST, waits for busy to fall
 and reads BIST_STATUS back in the chip's turn, with the readout pads
 strobed at high impedance whenever the chip is not granted (R52).
 
-Transition faults are not targeted. In test mode both trees run from one
-pad, so a sys_clk path cannot be launched and captured at its own period.
+Transition faults are not targeted by release 2.1. In test mode both trees
+run from one pad, so a sys_clk path cannot be launched and captured at its
+own period. Release 2.3 leaves test mode for that (At-speed transition
+test).
 
 Deep-buffer derivative Aucuba-SPP-D
 ===================================
@@ -1574,3 +1576,126 @@ keep their sides and order at a pitch of 100 um. The power grid keeps its
 scheme from the same four VDD and four VSS pads. The spare grid has seven
 groups a row and six a column, since six on the larger core would leave a
 corner 302 um from its group (R74).
+
+At-speed transition test
+========================
+
+The stuck-at patterns of release 2.1 capture at 50 ns, so a die whose worst
+path has lost a few hundred picoseconds to a resistive via passes them and
+fails at 120 MHz in the module. Release 2.3 adds launch-on-capture
+transition patterns at the functional periods to the production test of
+both chips. The base layers do not change: the chip stays release 2.0's
+layout (components 66d82504...) and the derivative release 2.2's
+(e8c0dd3e...).
+
+Test access
+-----------
+
+A pattern loads the chains in test mode as before. With both clock pads
+low, scan_en falls in a dead cycle and test_mode in the next, so each tree
+takes its own pad again. The root muxes switch only while both of their
+inputs are low, so no edge is made or lost (``make mode-switch`` shows it on
+the routed netlist). The tester then gives a short burst on the clock pads,
+test_mode and scan_en rise again with the clocks stopped, and the unload
+overlaps the next load. There are three bursts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - burst
+     - edges
+     - paths
+   * - core
+     - two core_clk pulses 8.333 ns apart, sys_clk low
+     - core_clk to core_clk, most of the logic
+   * - sys
+     - two sys_clk pulses 25 ns apart, core_clk low
+     - sys_clk to sys_clk
+   * - aligned
+     - four core_clk pulses 8.333 ns apart, sys_clk rising with the first
+       and the fourth
+     - between the clocks, and bank reads after a write in the burst
+
+The first edge launches from the loaded state and the later ones capture.
+Through a burst the reset pads stay high, the other inputs keep their
+pattern values and no output is strobed. Because test_mode is low, the
+flops take their resets from the synchronizers, so a load gives all four
+synchronizer stages their released value, or, for a burst that launches a
+reset release, the first stage released and the second asserted in the
+domain that the burst clocks. The STIL reader checks each such load from
+the loaded values and refuses any other test_mode fall with a reset pad
+high (R77). The BIST_EN rule of release 2.1 holds in the bursts too.
+
+In a burst the chip is in its functional configuration, so every
+launch-to-capture path is one that mode ``func`` times at both corners,
+with its uncertainties, the 5% derate and the 0.3 ns between the clock
+pads, which the tester's two clock channels must hold as the board does. No
+timing mode is added and no limit changes (*Aucuba-SPP constraints*,
+At-speed bursts).
+
+Fault model and classes
+-----------------------
+
+Every pin of the stuck-at list carries a slow-to-rise and a slow-to-fall
+fault: 308,280 faults on the chip and 309,648 on the derivative. The fault
+acts between the launch edge and the next one. A data pin keeps its value
+of before the launch for that period, so a slow-to-rise pin is detected when
+it rises at the launch and the late 0 reaches an unloaded flop. A clock pin
+sees the pulses of the burst, and its late edge loses a pulse: a
+slow-to-rise pin misses the launch edge and takes the next one, a
+slow-to-fall pin misses the edge after a launch pulse.
+
+The scan path's faults (scan data and scan enable pins and the scan_en
+tree, 48,348 on the chip) form a class of their own outside the at-speed
+figure. scan_en is held low in the module, so a delay on them cannot fail
+the chip at speed, and release 2.1 covers them for stuck-at (R75). Clock
+pins stay in. What no burst reaches is ATPG untestable at speed with its
+reason and counts against the coverage (R78): pins that never change in a
+burst (the test_mode and scan_en trees, the reset network without a
+release launch, the assertion of a reset), and pins whose effect reaches
+only pads, which are not strobed in a burst (the readout enable and the
+scan-out muxes' functional inputs).
+
+Test coverage is detected over all faults less the scan path's class and
+the undetectable ones, and must reach 85% after the injection bound for
+each chip. Fault coverage and the share over all faults stand beside it.
+The injection draw is by detection route as in release 2.1, sized before
+the run for a bound of at most 1%, so about 85.9% must be claimed. A
+transition fault is injected as the pin keeping its old value for the
+period after the launch.
+
+Timing and power of the bursts
+------------------------------
+
+Static timing in ``func`` is the sign-off of the at-speed paths. A timing
+simulation of a sample of the patterns (every burst kind and bank reads
+among them) on each routed netlist, with the slow corner's delays from the
+sign-off parasitics, the macros' Liberty clock-to-output delays and the
+tester's edges, must pass, and the same sample with the core period cut to
+where static timing without derate and uncertainty fails many endpoints
+must miscompare. The macros need their delay there: the derivative's banks
+are clocked 0.36 to 0.41 ns ahead of their read registers, so a zero-delay
+bank would hand the register the next read's word, and the bank reads,
+the derivative's first paths to fail as the period shrinks, could never
+fail (R76).
+
+A burst switches the loaded state at 120 MHz. With random fill about half
+the flops change at the launch, so the power over the launch-to-capture
+period can be several times the virus's (scan shift's 36 mW at 50 ns scales
+to about 216 mW at 8.333 ns). The power of the worst bursts, averaged over
+that period, and its static drop at 1.25 times are held to the same 2% per
+rail, with a fill that toggles less where they are not. Dynamic drop within
+the cycle is not analyzed.
+
+Hand-off
+--------
+
+Each chip's STIL file gains the transition patterns after the stuck-at
+patterns and before the functional block, with a waveform table for the
+burst and a procedure for the mode switch and for each burst kind. The
+stuck-at patterns and the functional block stay as released. The
+transition patterns are replayed from the file through each routed netlist
+with the macro monitor, and their first part runs in the four-state
+simulator.
+
