@@ -249,6 +249,10 @@ bench-4state:
 sram-models-4state:
 	tools/sram_model_check_4state.sh
 
+# The mode switch of the at-speed bursts in the four-state simulator: $(1)
+# is the netlist, $(2) the work folder and $(3) a clock pad held high, or empty
+mode_switch_4state = THREADS=2 tools/mode_switch_4state.sh $(1) $(2) $(3)
+
 # Equivalence proofs of mutants that the bench cannot reach
 .PHONY: mutant-proofs
 mutant-proofs:
