@@ -637,6 +637,53 @@ scan-enable-timing:
 	  openroad -exit -no_init -threads 1 scripts/scan_enable_timing.tcl > $(BUILD)/scan_enable_timing.log 2>&1; \
 	  status=$$?; tail -2 $(BUILD)/scan_enable_timing.log; test $$status -eq 0
 
+# Clock pins of the final netlist while scan_en and test_mode switch with
+# both clock pads low, in three values on the Liberty functions and in
+# four states in the simulator
+MODE_SWITCH_DIR = $(BUILD)/mode_switch
+.PHONY: mode-switch mode-switch-refuse
+mode-switch:
+	mkdir -p $(MODE_SWITCH_DIR)
+	python3 scripts/mode_switch.py $(FINAL).v > $(MODE_SWITCH_DIR)/analysis.log; \
+	  status=$$?; grep -v '^not 0: ' $(MODE_SWITCH_DIR)/analysis.log; grep -m 20 '^not 0: ' $(MODE_SWITCH_DIR)/analysis.log; \
+	  test $$status -eq 0
+	$(call mode_switch_4state,$(FINAL).v,$(MODE_SWITCH_DIR)/4state)
+
+# A bad input must fail the analysis at the named root mux and the
+# simulation with edges at the test_mode fall, on the same clock pins:
+# $(1) case, $(2) netlist, $(3) analysis options, $(4) clock pad held high
+# in the simulation, $(5) the root mux line
+mode_switch_refused = python3 scripts/mode_switch.py $(2) $(3) > $(MODE_SWITCH_DIR)/$(1).log; \
+	  test $$? -eq 1 && grep -qxF '$(5)' $(MODE_SWITCH_DIR)/$(1).log \
+	  || { tail -3 $(MODE_SWITCH_DIR)/$(1).log; echo "$(1): the analysis did not refuse at the root mux"; exit 1; }; \
+	$(call mode_switch_4state,$(2),$(MODE_SWITCH_DIR)/$(1),$(4)) > $(MODE_SWITCH_DIR)/$(1)_4state.log; \
+	  test $$? -eq 1 && grep -qE '^MODE SWITCH SIM FAIL: .*, first .*, test_mode fall \(' $(MODE_SWITCH_DIR)/$(1)_4state.log \
+	  || { tail -3 $(MODE_SWITCH_DIR)/$(1)_4state.log; echo "$(1): the simulation did not refuse at the test_mode fall"; exit 1; }; \
+	pins=$$(sed -nE 's/^MODE SWITCH FAIL: ([0-9,]+) of .*/\1/p' $(MODE_SWITCH_DIR)/$(1).log | tr -d ,); \
+	simulated=$$(sed -nE 's/^MODE SWITCH SIM FAIL: [0-9]+ edges on [0-9]+ nets \(([0-9]+) clock pins\).*/\1/p' \
+	  $(MODE_SWITCH_DIR)/$(1)_4state.log); \
+	test -n "$$pins" -a "$$pins" = "$$simulated" \
+	  || { echo "$(1): $$pins clock pins not 0 in the analysis, $$simulated with edges in the simulation"; exit 1; }; \
+	echo "$(1): refused by both, $$pins clock pins"
+
+# sys_clk high through the switch, and the core_clk root mux's functional
+# input on a tie-high cell. With the sys_clk root mux's functional input on
+# the core_clk pad the switch is clean, but the simulation's pulse on each
+# pad after it must find the sys_clk tree dead.
+mode-switch-refuse:
+	mkdir -p $(MODE_SWITCH_DIR)
+	python3 tests/cases/mode_switch/make_cases.py $(FINAL).v $(MODE_SWITCH_DIR)/cases
+	$(call mode_switch_refused,sys_clk_high,$(FINAL).v,--pad sys_clk=1,sys_clk,root mux u_sys_clk_mux.u_cell: A0 1$(comma) A1 0$(comma) S X -> X X)
+	$(call mode_switch_refused,root_mux_tied,$(MODE_SWITCH_DIR)/cases/root_mux_tied.v,,,root mux u_core_clk_mux.u_cell: A0 1$(comma) A1 0$(comma) S X -> X X)
+	$(call mode_switch_4state,$(MODE_SWITCH_DIR)/cases/sys_mux_on_core_pad.v,$(MODE_SWITCH_DIR)/sys_mux_on_core_pad) \
+	  > $(MODE_SWITCH_DIR)/sys_mux_on_core_pad_4state.log; \
+	  test $$? -eq 1 && grep -q '^MODE SWITCH PULSES: core_clk alone reached [1-9][0-9]* nets, sys_clk alone 0, both 0$$' \
+	    $(MODE_SWITCH_DIR)/sys_mux_on_core_pad_4state.log \
+	  && grep -q '^MODE SWITCH SIM FAIL: the trees do not run from their own pads after the switch' \
+	    $(MODE_SWITCH_DIR)/sys_mux_on_core_pad_4state.log \
+	  || { tail -3 $(MODE_SWITCH_DIR)/sys_mux_on_core_pad_4state.log; echo "sys_mux_on_core_pad: not refused"; exit 1; }
+	@echo "sys_mux_on_core_pad: refused by the simulation's pulses"
+
 # Read paths of the event banks at the slow corner: the bank clock pins
 # against their read registers' and the worst read slack, on a sign-off
 # run's parasitics

@@ -189,3 +189,155 @@ notes*, Production test program), so scan_en has one test clock period from
 its pad to every SCE pin. ``make scan-enable-timing`` times it as a tester
 input with the 10 ns budget: 37.9 ns of setup slack at the slow corner on
 release 2.0's layout, worst at a clock gate of the FIR datapath.
+
+At-speed bursts
+---------------
+
+The transition patterns of release 2.3 load and unload in test mode and
+capture in a short burst of functional pulses. No mode is added for the
+burst, because during it the chip is in exactly the configuration that
+func describes. After the load, with both clock pads low, scan_en falls in
+one dead cycle and test_mode in the next. Through the burst both stay at 0,
+as func's case analysis holds them, so each tree runs from its own pad, the
+synchronizers drive the resets and every scan flop and clock gate works as
+in operation.
+
+The root muxes switch while both of their inputs are low, so the switch
+itself makes no clock edge. ``make mode-switch`` shows this on the routed
+netlist in two ways. A three-valued analysis on the kit's Liberty functions
+holds both clock pads at 0 and leaves scan_en, test_mode, every other input
+and every flop, latch and macro output unknown, and every clock pin must
+come out 0. A four-state simulation then switches scan_en and test_mode in
+that order and back, each through X, with a monitor on every net that
+reaches a clock pin. Between the test_mode fall and its rise it pulses each
+clock pad alone, with the monitor off, and each pulse must reach its own
+tree and nothing of the other. ``make mode-switch-refuse`` runs both checks
+with sys_clk high through the switch, and on a copy of the netlist with the
+core_clk root mux's functional input on a tie-high cell. Each must fail,
+the simulation at the test_mode fall, and both on the same clock pins. A
+third copy puts the sys_clk root mux's functional input on the core_clk
+pad. Its switch is clean, but the sys_clk pulse must find no net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 16 34
+
+   * - netlist
+     - clock pins at 0
+     - nets monitored
+     - nets pulsed, core_clk / sys_clk
+     - bad inputs refused (clock pins)
+   * - chip, release 2.3 run
+     - 10,642
+     - 1,453
+     - 1,340 / 81
+     - sys_clk high 462, tied mux 10,148
+   * - derivative, release 2.3 run
+     - 10,648
+     - 1,493
+     - 1,375 / 86
+     - sys_clk high 462, tied mux 10,154
+
+Of the chip's clock pins, 10,610 hang on the trees and 32 belong to spare
+cells whose clocks are tied low (10,616 and 32 on the derivative). The 32
+tie nets are the ones that neither pulse reaches.
+
+Each burst's edges are clock relations that func already times at both
+corners, with its uncertainties, the 5% derate and the 0.3 ns alignment of
+the clock pads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - burst
+     - edges
+     - paths and their check in func
+   * - core
+     - two core_clk pulses 8.333 ns apart, sys_clk low
+     - core_clk to core_clk in one period, setup uncertainty 0.25 ns
+   * - sys
+     - two sys_clk pulses 25 ns apart, core_clk low
+     - sys_clk to sys_clk in 24.999 ns, setup uncertainty 0.75 ns
+   * - aligned
+     - four core_clk pulses 8.333 ns apart, sys_clk rising with the first
+       and the fourth
+     - as the core burst, and the crossings in one core period: sys_clk
+       to core_clk at the next core edge (0.55 ns), core_clk to sys_clk
+       from the third core edge to the second sys edge (1.05 ns)
+
+Hold is 50 ps within each clock and 0.35 ns between them, as in operation.
+The sys pulses of a burst are three core periods apart, which func declares
+as 24.999 ns. A reset release that a burst launches from a synchronizer's
+second stage is also a path of operation. The only exceptions in func are
+on input ports. These are the 5 ns bound with a false hold path from
+core_rst_n and sys_rst_n to the first stage of their synchronizers, and the
+20 ns bound with a false hold path from chip_id. The reset pads stay high
+and chip_id keeps its pattern value through a burst, so neither exception
+covers a path that a burst launches. The other inputs hold still as well,
+and no output is strobed, so the port budgets are timed but never used in a
+burst.
+
+The tester's two clock channels must therefore give the board's clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - requirement
+     - value
+   * - alignment of the rising edges of core_clk and sys_clk
+     - within 0.3 ns, as on the board
+   * - core_clk pulses
+     - 4.167 ns high in 8.333 ns
+   * - sys_clk pulses
+     - 12.5 ns high in 25 ns, rising with every third core_clk edge
+   * - each phase at each clock pad
+     - at least 1.5 ns
+   * - dead cycles
+     - at least 50 ns, both clock pads low, around every change of
+       scan_en, test_mode or a reset pad
+
+The pulse limits come from the kit's minimum pulse widths at the slow
+corner. The kit's input pad passes a falling edge about 0.8 ns later than a
+rising one there (1.00 against 0.21 ns on the chip's core_clk, 0.87 against
+0.11 ns on its sys_clk), and the buffers, muxes and gates of the trees add
+little to that. A low pulse therefore reaches the pins narrower and a high
+pulse wider. To find by how much, one phase of each clock in func was cut
+to 0.3 ns, and the pad then needs that phase at 0.3 ns less the worst slack
+of ``report_check_types -min_pulse_width`` on the routed layout at the slow
+corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - slow corner, with derate
+     - chip
+     - derivative
+   * - core_clk low phase needed at the pad
+     - 1.13 ns
+     - 1.15 ns
+   * - sys_clk low phase needed at the pad
+     - 0.97 ns
+     - 0.95 ns
+   * - slack of a 0.3 ns high phase, worst pin
+     - 0.62 ns
+     - 0.62 ns
+   * - slack of the nominal waveform, worst pin
+     - 3.04 ns
+     - 3.01 ns
+
+The flops need 0.23 to 0.29 ns low and 0.14 to 0.21 ns high, the lockup
+latches 0.18 to 0.21 ns low and the macros 0.40 ns high. Even a 0.3 ns high
+phase passes, so the low phase sets the limit. The timer checks no pulse
+width at the clock gates. Their Liberty asks 0.45 ns high and 0.29 ns low
+at the trees' worst slew of 0.11 ns, and they see the pad's 0.8 ns like the
+flops, so their low phase needs about 1.2 ns at the pad. We ask the tester
+for 1.5 ns in each phase to leave room for that estimate. The figures are
+from each chip's sign-off run of release 2.3, on its layout and slow
+parasitics.
+
+The dead cycles are those of release 2.1. Neither test mode times scan_en
+or a reset release against a pulse (R54), and the mode switch is shown to
+make no edge only with both clock pads low.
