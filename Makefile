@@ -614,6 +614,65 @@ shift-power-refuse:
 	  > $(BUILD)/refuse_drop_limit.log; test $$? -eq 1 && grep -q "^SHIFT DROP FAIL: typ_x1.25: VSS 2.200% over 2.0%" \
 	    $(BUILD)/refuse_drop_limit.log
 
+# Power and drop of the transition bursts: the worst burst of each kind by
+# launch activity, its launch-to-capture period through the power and IR
+# sign-off in mode func, then the virus's analysis by unit, hot spot, corner
+# and at 1.25 times, held to 2% per rail. The drop is held again with each
+# macro charged its launch-edge accesses where they exceed the run's figure.
+BURST_SET ?= $(BUILD)/transition/patterns.json
+BURST_KINDS = core sys aligned
+BURST_STIMULUS = $(BUILD)/burst_stimulus
+BURST_DIR = $(BUILD)/burst_power
+BURST_SIGNOFF = signoff run signoff/$(LEVEL)_burst.toml -j 2 -D build=$(BUILD)
+.PHONY: burst-activity burst-stimulus burst-power burst-power-refuse
+burst-activity:
+	mkdir -p $(BURST_DIR)
+	python3 scripts/burst_activity.py --patterns $(BURST_SET) --netlist $(FINAL_NETLIST) --out $(BURST_DIR)/activity.tsv \
+	  > $(BURST_DIR)/activity.txt; status=$$?; cat $(BURST_DIR)/activity.txt; test $$status -eq 0
+
+burst-stimulus: burst-activity
+	for kind in $(BURST_KINDS); do \
+	  python3 scripts/burst_stimulus.py --patterns $(BURST_SET) --access $(FAULT_DIR)/access.json \
+	    --activity $(BURST_DIR)/activity.tsv --burst $$kind --out $(BURST_STIMULUS)/$$kind.hex || exit 1; \
+	done
+
+burst-power: burst-stimulus
+	for kind in $(BURST_KINDS); do \
+	  $(BURST_SIGNOFF) --only parasitics,power,ir -D stimulus=$(BURST_STIMULUS)/$$kind.hex --out $(BURST_DIR)/runs/$$kind \
+	    && $(MAKE) power-virus POWER_RUN=$(BURST_DIR)/runs/$$kind POWER_DIR=$(BURST_DIR)/$$kind \
+	    && python3 scripts/burst_macro_ir.py $(BURST_DIR)/runs/$$kind --patterns $(BURST_SET) --netlist $(FINAL_NETLIST) \
+	      --activity $(BURST_DIR)/activity.tsv --burst $$kind --out $(BURST_DIR)/$$kind/launch_macros \
+	    && python3 scripts/ir_hotspots.py $(BURST_DIR)/runs/$$kind --ir $(BURST_DIR)/$$kind/launch_macros/typ_x1.25 \
+	      --units $(BURST_DIR)/$$kind/units/instance_units.tsv --out $(BURST_DIR)/$$kind/launch_macros/hotspots.tsv \
+	      > $(BURST_DIR)/$$kind/launch_macros/hotspots.txt || exit 1; \
+	done
+	failed=0; for kind in $(BURST_KINDS); do \
+	  python3 scripts/drop_limit.py $(BURST_DIR)/$$kind/corners/ir.tsv --name "burst drop $$kind" || failed=1; \
+	  python3 scripts/drop_limit.py $(BURST_DIR)/$$kind/launch_macros/ir.tsv \
+	    --name "burst drop $$kind with launch-edge macros" || failed=1; \
+	done; test $$failed -eq 0
+
+# An empty stimulus and one with an inverted scan-out level must each end
+# the burst power run with BENCH FAIL, a drop over 2% must fail the drop
+# limit, and a set with an inverted unload bit must stop the ranking
+burst-power-refuse: burst-stimulus
+	python3 tests/cases/burst_power/make_cases.py unload $(BURST_SET) $(BURST_STIMULUS)/refuse/unload.json
+	python3 scripts/burst_activity.py --patterns $(BURST_STIMULUS)/refuse/unload.json --netlist $(FINAL_NETLIST) \
+	  --out $(BURST_STIMULUS)/refuse/activity.tsv > $(BURST_STIMULUS)/refuse/activity.log; \
+	  test $$? -eq 1 && grep -q "^BURST ACTIVITY FAIL: 1 known unload bits differ" $(BURST_STIMULUS)/refuse/activity.log
+	python3 scripts/drop_limit.py tests/cases/burst_power/ir_over.tsv --name "burst drop" \
+	  > $(BURST_STIMULUS)/refuse/drop_limit.log; test $$? -eq 1 && grep -q "^BURST DROP FAIL: typ_x1.25: VDD 2.100% over 2.0%" \
+	    $(BURST_STIMULUS)/refuse/drop_limit.log
+	$(BURST_SIGNOFF) --only power -D stimulus=tests/cases/burst_power/empty.hex --out $(BURST_STIMULUS)/refuse/empty \
+	  > $(BURST_STIMULUS)/refuse/empty.log 2>&1; \
+	  test $$? -eq 1 && grep -q "stimulus tests/cases/burst_power/empty.hex is missing or empty" \
+	    $(BURST_STIMULUS)/refuse/empty/activity/run.log
+	python3 tests/cases/burst_power/make_cases.py expect $(BURST_STIMULUS)/core.hex $(BURST_STIMULUS)/refuse/expect.hex
+	$(BURST_SIGNOFF) --only power -D stimulus=$(BURST_STIMULUS)/refuse/expect.hex --out $(BURST_STIMULUS)/refuse/expect \
+	  > $(BURST_STIMULUS)/refuse/expect.log 2>&1; \
+	  test $$? -eq 1 && grep -q "^ERROR cycle [0-9]*: tester cycle [0-9]*: out_data\[[0-3]\] is [01], expected [01]$$" \
+	    $(BURST_STIMULUS)/refuse/expect/activity/run.log
+
 # Worst endpoints of func, shift and capture at the fast and slow corners,
 # compared path by path, on a sign-off run's layout and parasitics
 TIMING_RUN ?= $(BUILD)/signoff/$(LEVEL)

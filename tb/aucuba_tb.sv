@@ -91,8 +91,8 @@ module aucuba_tb;
     sys_stopped = 1'b0;
     half = 0;
 
-    // The scan shift test drives core_clk itself, in tester cycles
-    if ($test$plusargs("test=scan_shift"))
+    // The scan shift and burst tests drive the clocks themselves, in tester cycles
+    if ($test$plusargs("test=scan_shift") || $test$plusargs("test=scan_burst"))
       sys_stopped = 1'b1;
     else forever begin
       #(core_period_ns / 2.0);
@@ -719,9 +719,14 @@ module aucuba_tb;
   always @(posedge sys_clk)
     cycle <= cycle + 1;
 
+  // The scan burst test drives every pad itself, in tester cycles
+  bit tester_drives = 1'b0;
+
   always @(negedge sys_clk) begin
-    monitor_cycle();
-    drive_cycle();
+    if (!tester_drives) begin
+      monitor_cycle();
+      drive_cycle();
+    end
     -> monitor_done;
   end
 
@@ -1259,6 +1264,153 @@ module aucuba_tb;
     end
   endtask
 
+  // Transition burst workload. A stimulus word is one tester cycle, with the
+  // fields of the scan shift test and these:
+  //   [56] burst cycle of 8.333 ns, in which no input changes,
+  //   [57] sys_clk rises at 0 ns, [58] sys_clk falls at half the cycle.
+  // A 50 ns cycle is timed as in the scan shift test. In a burst cycle
+  // core_clk is high for the first half, so a sys_clk pulse that rises in
+  // one cycle and falls in the next is 12.5 ns long. [44] and [45] open and
+  // close a power window 1 ns before the cycle starts, and +burst=N picks the
+  // N-th window (from 1) for the window_start_ns and window_end_ns figures.
+  localparam real BURST_PERIOD_NS = 8.333;
+
+  logic [63:0] burst_words [0:SHIFT_WORDS-1];
+
+  task automatic run_scan_burst();
+    string path;
+    logic [63:0] word;
+    int words;
+    int chosen;
+    int windows;
+    int bursts;
+    int core_pulses;
+    int sys_pulses;
+    int strobes;
+    bit in_burst;
+    realtime window_start;
+    realtime window_end;
+    logic [3:0] scan_out;
+
+    if (!$value$plusargs("stimulus=%s", path)) begin
+      $display("no +stimulus= given");
+      $display("BENCH FAIL");
+      return;
+    end
+    tester_drives = 1'b1;
+    chosen = 1;
+    void'($value$plusargs("burst=%d", chosen));
+    for (int k = 0; k < SHIFT_WORDS; k++)
+      burst_words[k] = 64'h0;
+    $readmemh(path, burst_words);
+    words = 0;
+    while (words < SHIFT_WORDS && burst_words[words][63] === 1'b1)
+      words++;
+    if (words == 0) begin
+      $display("stimulus %s is missing or empty", path);
+      $display("BENCH FAIL");
+      return;
+    end
+
+    windows = 0;
+    bursts = 0;
+    core_pulses = 0;
+    sys_pulses = 0;
+    strobes = 0;
+    in_burst = 1'b0;
+    window_start = -1.0;
+    window_end = -1.0;
+    for (int k = 0; k < words; k++) begin
+      word = burst_words[k];
+      if ($isunknown(word)) begin
+        fail($sformatf("stimulus word %0d is unknown", k));
+        break;
+      end
+      if (word[44]) begin
+        windows++;
+        if (windows == chosen)
+          window_start = $realtime - 1.0;
+      end
+      if (word[45] && windows == chosen && window_end < 0.0)
+        window_end = $realtime - 1.0;
+
+      // Burst cycle: clock edges only, the inputs stay as the dead cycle left them
+      if (word[56]) begin
+        if (!in_burst)
+          bursts++;
+        if ({word[43:40], word[38:33], word[31:0]} !== {chip_id_pins, tok_in, cmd_in, sys_rst_n, core_rst_n,
+            test_mode_pin, scan_en_pin, adc_data[3], adc_data[2], adc_data[1], adc_data[0]})
+          fail($sformatf("tester cycle %0d: an input changes in a burst", k));
+        if (test_mode_pin !== 1'b0 || scan_en_pin !== 1'b0)
+          fail($sformatf("tester cycle %0d: a burst in test mode", k));
+        if (word[55:52] != 4'h0)
+          fail($sformatf("tester cycle %0d: an output is strobed in a burst", k));
+        in_burst = 1'b1;
+        if (word[32]) begin
+          core_clk = 1'b1;
+          core_pulses++;
+        end
+        if (word[57]) begin
+          sys_clk = 1'b1;
+          sys_pulses++;
+        end
+        #(BURST_PERIOD_NS / 2.0);
+        core_clk = 1'b0;
+        if (word[58])
+          sys_clk = 1'b0;
+        #(BURST_PERIOD_NS / 2.0);
+        continue;
+      end
+      in_burst = 1'b0;
+      if (sys_clk)
+        fail($sformatf("tester cycle %0d: sys_clk is still high after the burst", k));
+
+      // Tester cycle of 50 ns, as in the scan shift test
+      if (word[32])
+        core_clk = 1'b1;
+
+      #(TEST_PERIOD_NS / 10.0);
+      for (int lane = 0; lane < 4; lane++)
+        adc_data[lane] = word[8 * lane +: 8];
+      scan_en_pin = word[33];
+      test_mode_pin = word[34];
+      core_rst_n = word[35];
+      sys_rst_n = word[36];
+      cmd_in = word[37];
+      tok_in = word[38];
+      chip_id_pins = word[43:40];
+
+      #(TEST_PERIOD_NS * 0.4);
+      core_clk = 1'b0;
+
+      #(TEST_PERIOD_NS * 0.4);
+      scan_out = out_data[3:0];
+      for (int chain = 0; chain < 4; chain++)
+        if (word[52 + chain]) begin
+          strobes++;
+          if (scan_out[chain] !== word[48 + chain])
+            fail($sformatf("tester cycle %0d: out_data[%0d] is %b, expected %b", k, chain,
+                           scan_out[chain], word[48 + chain]));
+        end
+
+      #(TEST_PERIOD_NS / 10.0);
+    end
+
+    // Figures
+    if (window_start < 0.0 || window_end <= window_start)
+      fail($sformatf("stimulus %s has no power window %0d", path, chosen));
+    $display("FIGURE window_start_ns %0.3f", window_start);
+    $display("FIGURE window_end_ns %0.3f", window_end);
+    $display("scan_burst: %0d tester cycles, %0d runs of burst cycles, %0d core_clk and %0d sys_clk pulses in them, %0d strobes compared",
+             words, bursts, core_pulses, sys_pulses, strobes);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("%0d errors in the scan burst test", errors);
+      $display("BENCH FAIL");
+    end
+  endtask
+
   // Figures of the workload run
   task automatic report_figures();
     real sys_period_ns;
@@ -1396,6 +1548,9 @@ module aucuba_tb;
     end
     if (test_name == "scan_shift") begin
       run_scan_shift();
+      $finish;
+    end else if (test_name == "scan_burst") begin
+      run_scan_burst();
       $finish;
     end else begin
       directory = "tests/cases";
