@@ -431,6 +431,50 @@ atpg-repeat: $(PATTERN_SET)
 	  > $(BUILD)/atpg_repeat.out 2>&1
 	$(ATPG_REPEAT) --patterns $(PATTERN_SET) --other $(BUILD)/atpg_repeat/patterns.json
 
+# At-speed transition patterns: launch-on-capture bursts out of test mode,
+# random fill, the search and compaction, with their own seed, then the
+# proof pass that classes redundant what no at-speed launch and capture tests
+TRANSITION_DIR = $(BUILD)/transition
+TRANSITION_SEED = 2301
+TRANSITION_THREADS = 4
+TRANSITION_PROOF_BUDGET = 2000
+TRANSITION_SET = $(TRANSITION_DIR)/patterns.json
+TRANSITION_SPOT = python3 atpg/transition.py check patterns --patterns $(TRANSITION_SET) \
+	--netlist $(FINAL_NETLIST) --chains $(CHAINS)
+.PHONY: transition-atpg transition-atpg-checks
+$(TRANSITION_SET).inputs: $(CHAINS) $(FAULT_DIR)/faults.tsv FORCE
+	$(call write_stamp,$(FINAL_NETLIST) $(CHAINS) $(FAULT_DIR)/faults.tsv atpg/fsim.cpp atpg/model.py \
+	  atpg/search.py atpg/generate.py atpg/transition.py,seed $(TRANSITION_SEED) threads $(TRANSITION_THREADS) \
+	  proof budget $(TRANSITION_PROOF_BUDGET) solver $(PYSAT_VERSION))
+$(TRANSITION_SET): $(TRANSITION_SET).inputs
+	python3 -c "import pysat" || { echo "the solver package python-sat==$(PYSAT_VERSION) is not installed"; exit 1; }
+	mkdir -p $(TRANSITION_DIR)
+	g++ -O2 -std=c++17 -pthread -o $(TRANSITION_DIR)/fsim atpg/fsim.cpp
+	python3 atpg/transition.py --netlist $(FINAL_NETLIST) --chains $(CHAINS) --faults $(FAULT_DIR)/faults.tsv \
+	  --out $(TRANSITION_DIR) --fsim $(TRANSITION_DIR)/fsim --threads $(TRANSITION_THREADS) \
+	  --seed $(TRANSITION_SEED) --proof-budget $(TRANSITION_PROOF_BUDGET) \
+	  > $(TRANSITION_DIR)/generate.out 2>&1 || { tail -30 $(TRANSITION_DIR)/generate.out; exit 1; }
+	cat $(TRANSITION_DIR)/summary.txt
+transition-atpg: $(TRANSITION_SET)
+
+# Load rules on every pattern and the unload of two patterns of each burst
+# against the netlist reference; then the bad inputs, which must fail, the
+# last two proof models narrower than operation: one without the launch
+# pulse, in which detected faults have no solution, and one with the input
+# pads held over both frames, in which the canaries at the pads have none
+transition-atpg-checks: $(TRANSITION_SET)
+	$(TRANSITION_SPOT)
+	$(call refused,$(TRANSITION_SPOT) --sample 0 --mutate tests/cases/transition_atpg/flipped_unload.json,^FAIL: pattern 0 .* differences$(comma) first unload )
+	$(call refused,$(TRANSITION_SPOT) --sample 0 --mutate tests/cases/transition_atpg/stage_load.json,^FAIL: pattern 0: core synchronizer loaded 01$(comma) expected 11)
+	$(call refused,python3 atpg/transition.py check repeat --patterns $(TRANSITION_SET) --other $(TRANSITION_SET) \
+	  --mutate tests/cases/transition_atpg/flipped_unload.json,^FAIL: the pattern sets differ)
+	$(call refused,python3 atpg/transition.py prove --input $(TRANSITION_DIR) --out $(BUILD)/transition_proof_refused \
+	  --netlist $(FINAL_NETLIST) --chains $(CHAINS) --faults $(FAULT_DIR)/faults.tsv --seed $(TRANSITION_SEED) \
+	  --threads $(TRANSITION_THREADS) --sample-only --drop-launch-pulse,FAIL: [0-9]+ detected or canary faults have no solution in the proof model)
+	$(call refused,python3 atpg/transition.py prove --input $(TRANSITION_DIR) --out $(BUILD)/transition_proof_refused \
+	  --netlist $(FINAL_NETLIST) --chains $(CHAINS) --faults $(FAULT_DIR)/faults.tsv --seed $(TRANSITION_SEED) \
+	  --threads $(TRANSITION_THREADS) --sample-only --hold-pads,FAIL: [0-9]+ detected or canary faults have no solution in the proof model)
+
 # Shift faults through the chain test and every pattern's shifts
 SHIFT_DETECTIONS = $(FAULT_DIR)/shift_detections.tsv
 $(SHIFT_DETECTIONS).inputs: $(PATTERN_SET) FORCE

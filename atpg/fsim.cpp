@@ -44,6 +44,7 @@ struct Circuit {
     std::vector<int> observe_list;
     std::vector<int> probes;
     std::vector<Fault> faults;
+    bool transition = false;       // records are transition faults: stuck holds the kind
 };
 
 static Value evaluate(int op, const Value *in, int count) {
@@ -101,7 +102,8 @@ static bool read_circuit(const char *path, Circuit &c) {
     std::string word;
     int inputs, observes, probes, faults;
     file >> word >> c.nodes >> inputs >> observes >> probes >> faults;
-    if (word != "circuit") return false;
+    if (word != "circuit" && word != "transition") return false;
+    c.transition = word == "transition";
     c.op.resize(c.nodes);
     c.fanin_start.assign(c.nodes + 1, 0);
     for (int n = 0; n < c.nodes; n++) {
@@ -123,8 +125,9 @@ static bool read_circuit(const char *path, Circuit &c) {
     for (auto &node : c.probes) file >> node;
     c.faults.resize(faults);
     for (auto &f : c.faults) {
-        int count;
-        file >> f.id >> f.stuck >> count;
+        int count = 2;
+        if (c.transition) file >> f.id >> f.stuck;
+        else file >> f.id >> f.stuck >> count;
         f.sites.resize(count);
         for (auto &site : f.sites) file >> site.first >> site.second;
     }
@@ -212,6 +215,7 @@ struct Scratch {
     std::vector<std::vector<int>> bucket;
     std::vector<int> touched_observe;
     int serial = 0;
+    Word launched = 0;             // transition faults: patterns whose launch made the late value
     explicit Scratch(const Circuit &c)
         : faulty(c.nodes), stamp(c.nodes, 0), queued(c.nodes, 0), forced(c.nodes, 0), forced_slot(c.nodes, 0),
           bucket(c.levels) {}
@@ -292,6 +296,114 @@ static void simulate_fault(const Circuit &c, const Block &block, const Fault &fa
     possible &= block.valid;
 }
 
+// Transition fault: the site keeps its frame-0 value through frame 1. Data sites take
+// f0 & f1 (slow to rise) or f0 | f1 (slow to fall) there. A pulse site that is slow to rise
+// loses edge 0 and pulses at edge 1 if it pulsed at edge 0 or 1; slow to fall, it loses
+// edge 1 where edge 0 pulsed. f0 is the good frame-0 value; f1 is the value the faulty
+// machine brings to the site, which for a data site equals the good one.
+enum TransitionKind { SLOW_RISE, SLOW_FALL, PULSE_RISE, PULSE_FALL };
+
+static inline Value value_and(const Value &a, const Value &b) { return {a.one & b.one, a.zero | b.zero}; }
+static inline Value value_or(const Value &a, const Value &b) { return {a.one | b.one, a.zero & b.zero}; }
+static inline Word differ(const Value &a, const Value &b) { return (a.one & b.zero) | (a.zero & b.one); }
+
+static Value late(int kind, const Value &before, const Value &now) {
+    switch (kind) {
+    case SLOW_RISE: return value_and(before, now);
+    case SLOW_FALL: return value_or(before, now);
+    case PULSE_RISE: return value_or(before, now);
+    default: return value_and(now, Value{before.zero, before.one});
+    }
+}
+
+static void simulate_transition(const Circuit &c, const Block &block, const Fault &fault, Scratch &s, Word &detect,
+                                Word &possible) {
+    int serial = ++s.serial;
+    const auto &first = fault.sites[0], &second = fault.sites[1];
+    const Value &before = first.second < 0 ? block.good[first.first]
+                                           : block.good[c.fanin[c.fanin_start[first.first] + first.second]];
+    bool lose_first = fault.stuck == PULSE_RISE;
+    s.launched = lose_first ? before.one : 0;
+    int low = c.levels, high = -1;
+    for (int n : {first.first, second.first}) {
+        if (s.queued[n] != serial) {
+            s.queued[n] = serial;
+            s.bucket[c.level[n]].push_back(n);
+            low = std::min(low, c.level[n]);
+            high = std::max(high, c.level[n]);
+        }
+    }
+    s.touched_observe.clear();
+    Value fanin_values[64];
+    std::vector<Value> wide;
+    const Value zero = {0, ~Word(0)};
+    for (int lv = low; lv <= high && lv < c.levels; lv++) {
+        auto &nodes = s.bucket[lv];
+        for (size_t k = 0; k < nodes.size(); k++) {
+            int n = nodes[k];
+            int a = c.fanin_start[n], b = c.fanin_start[n + 1];
+            Value *values = fanin_values;
+            if (b - a > 64) {
+                wide.resize(b - a);
+                values = wide.data();
+            }
+            for (int i = a; i < b; i++) {
+                int source = c.fanin[i];
+                values[i - a] = s.stamp[source] == serial ? s.faulty[source] : block.good[source];
+            }
+            bool at_first = n == first.first && lose_first;
+            bool at_second = n == second.first;
+            if (at_first && first.second >= 0) values[first.second] = zero;
+            if (at_second && second.second >= 0) {
+                Value now = values[second.second];
+                values[second.second] = late(fault.stuck, before, now);
+                s.launched |= differ(now, values[second.second]);
+            }
+            Value out = c.op[n] == INPUT ? block.good[n] : evaluate(c.op[n], values, b - a);
+            if (at_first && first.second < 0) out = zero;
+            if (at_second && second.second < 0) {
+                Value now = out;
+                out = late(fault.stuck, before, now);
+                s.launched |= differ(now, out);
+            }
+            const Value &g = block.good[n];
+            if (((out.one ^ g.one) | (out.zero ^ g.zero)) & block.valid) {
+                s.faulty[n] = out;
+                s.stamp[n] = serial;
+                for (int i = c.reader_start[n]; i < c.reader_start[n + 1]; i++) {
+                    int r = c.reader[i];
+                    if (s.queued[r] != serial) {
+                        s.queued[r] = serial;
+                        s.bucket[c.level[r]].push_back(r);
+                        high = std::max(high, c.level[r]);
+                    }
+                }
+                for (int i = c.observe_start[n]; i < c.observe_start[n + 1]; i++)
+                    s.touched_observe.push_back(c.observe_list[i]);
+            }
+        }
+        nodes.clear();
+    }
+    detect = possible = 0;
+    for (int index : s.touched_observe) {
+        int n = c.observe_node[index];
+        const Value &g = block.good[n];
+        const Value &f = s.faulty[n];
+        Word guard = ~Word(0);
+        if (c.observe_guard[index] >= 0) guard = block.good[c.observe_guard[index]].one;
+        detect |= ((g.one & f.zero) | (g.zero & f.one)) & guard;
+        possible |= (g.one | g.zero) & ~(f.one | f.zero) & guard;
+    }
+    detect &= block.valid;
+    possible &= block.valid;
+}
+
+static void simulate_any(const Circuit &c, const Block &block, const Fault &fault, Scratch &s, Word &detect,
+                         Word &possible) {
+    if (c.transition) simulate_transition(c, block, fault, s, detect, possible);
+    else simulate_fault(c, block, fault, s, detect, possible);
+}
+
 struct Simulator {
     Circuit c;
     int threads = 1;
@@ -299,6 +411,7 @@ struct Simulator {
     std::vector<int> detected_at;  // first detecting pattern, -1 none
     std::vector<int> possible_at;
     std::vector<Scratch *> scratch;
+    std::vector<std::pair<int, int>> launches;   // transition faults launched but not detected
 
     void setup() {
         active.assign(c.faults.size(), 1);
@@ -313,6 +426,8 @@ struct Simulator {
         for (size_t i = 0; i < c.faults.size(); i++)
             if (active[i]) targets.push_back((int)i);
         std::vector<int> found(c.faults.size(), -1), found_possible(c.faults.size(), -1);
+        std::vector<int> found_launch(c.transition ? c.faults.size() : 0, -1);
+        launches.clear();
         Block block;
         for (size_t start = 0; start < patterns.size(); start += 64) {
             good_machine(c, patterns, start, block);
@@ -325,10 +440,13 @@ struct Simulator {
                     int i = targets[k];
                     if (found[i] >= 0) continue;
                     Word detect, possible;
-                    simulate_fault(c, block, c.faults[i], s, detect, possible);
+                    simulate_any(c, block, c.faults[i], s, detect, possible);
                     if (detect) found[i] = first + (int)start + __builtin_ctzll(detect);
                     if (possible && found_possible[i] < 0)
                         found_possible[i] = first + (int)start + __builtin_ctzll(possible);
+                    Word launched = s.launched & block.valid;
+                    if (c.transition && launched && found_launch[i] < 0)
+                        found_launch[i] = first + (int)start + __builtin_ctzll(launched);
                 }
             };
             std::vector<std::thread> pool;
@@ -349,6 +467,7 @@ struct Simulator {
             } else if (found_possible[i] >= 0) {
                 maybe.push_back({c.faults[i].id, found_possible[i]});
             }
+            if (c.transition && found[i] < 0 && found_launch[i] >= 0) launches.push_back({c.faults[i].id, found_launch[i]});
         }
     }
 };
@@ -411,6 +530,7 @@ int main(int argc, char **argv) {
             FILE *f = fopen(out.c_str(), "w");
             for (auto &h : hits) fprintf(f, "%d %d D\n", h.first, h.second);
             for (auto &h : maybe) fprintf(f, "%d %d P\n", h.first, h.second);
+            for (auto &h : sim.launches) fprintf(f, "%d %d L\n", h.first, h.second);
             fclose(f);
             printf("ok %zu %zu\n", hits.size(), maybe.size());
         } else if (verb == "good") {
@@ -467,7 +587,7 @@ int main(int argc, char **argv) {
                         int fid = targets[k];
                         if (fid < 0 || fid >= (int)index_of_id.size() || index_of_id[fid] < 0) continue;
                         Word detect, possible;
-                        simulate_fault(sim.c, block, sim.c.faults[index_of_id[fid]], *sim.scratch[t], detect, possible);
+                        simulate_any(sim.c, block, sim.c.faults[index_of_id[fid]], *sim.scratch[t], detect, possible);
                         Word bit = Word(1) << (k - start);
                         result[k] = (detect & bit) ? 'D' : (possible & bit) ? 'P' : '-';
                     }

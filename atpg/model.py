@@ -283,6 +283,23 @@ class Circuit:
                 handle.write("%d %d %d %s\n" % (fault_id, stuck, len(sites),
                                                 " ".join("%d %d" % site for site in sites)))
 
+    def write_transition(self, path, faults):
+        """Transition records: id, kind (0 str, 1 stf, 2 str on a pulse, 3 stf on a pulse), then the
+        site in frame 0 and in frame 1."""
+        with open(path, "w") as handle:
+            handle.write("transition %d %d %d %d %d\n" % (len(self.op), len(self.inputs), len(self.observe),
+                                                        len(self.probes), len(faults)))
+            for op, fanin in zip(self.op, self.fanin):
+                handle.write("%d %d %s\n" % (op, len(fanin), " ".join(map(str, fanin))))
+            for name, node in self.inputs:
+                handle.write("%d\n" % node)
+            for node, guard, label in self.observe:
+                handle.write("%d %d\n" % (node, guard))
+            for node in self.probes:
+                handle.write("%d\n" % node)
+            for fault_id, kind, first, second in faults:
+                handle.write("%d %d %d %d %d %d\n" % ((fault_id, kind) + tuple(first) + tuple(second)))
+
 
 class Model:
     """The chip in capture: test_mode 1, scan_en 0, both trees on the core_clk pad."""
@@ -407,6 +424,20 @@ class Model:
         if position + 1 >= len(self.chains[chain]):
             raise ValueError("bist_en ends chain %d, so no flop follows it" % chain)
         return bist_en, self.chains[chain][position + 1]
+
+    def synchronizers(self):
+        """{domain: (stage1_n flop, stage2_n flop)} of the two reset synchronizers."""
+        stages = {}
+        for domain in ("core", "sys"):
+            found = []
+            for stage in ("stage1_n", "stage2_n"):
+                prefix = "u_%s_rst_sync.%s$" % (domain, stage)
+                names = [flop for flop in self.chain_position if flop.startswith(prefix)]
+                if len(names) != 1:
+                    raise ValueError("%d chain flops named %s*" % (len(names), prefix))
+                found.append(names[0])
+            stages[domain] = tuple(found)
+        return stages
 
     # cell templates: Liberty function to nodes
     def _cell_nodes(self, circuit, instance, cell, pins, value_of, frame_sites):
@@ -716,6 +747,289 @@ class Model:
         circuit.probes = list(changes)
         return circuit
 
+    def build_burst(self, edges, reset_launch="", relaxed=False, launch_pulse=True, hold_pads=False):
+        """Unroll one at-speed burst into one combinational circuit.
+
+        test_mode and scan_en are 0 and the reset pads 1, so each tree runs from its own pad and
+        each domain's flops take their reset from its synchronizer. edges lists the (core_clk,
+        sys_clk) pulses. Every clock net gets a pulse node of its own in each frame, so that the
+        pins of the trees are fault sites.
+
+        The relaxed model is the proof model of what runs at speed. test_mode and scan_en stay 0,
+        but every other input pad in each frame, every flop's loaded state, each pad pulse at each
+        edge and the macro outputs of each frame are free, and besides every flop after the last edge it observes the
+        macro inputs at each edge and the output pads in each frame. edges then gives only the
+        number of edges. launch_pulse=False holds both pads low at edge 0, and hold_pads=True keeps
+        each data pad at one value over both frames; both are wrong models that the soundness check
+        must refuse.
+        """
+        circuit = Circuit()
+        circuit.frames = len(edges)
+        netlist = self.netlist
+
+        # pattern inputs as in capture; the reset pads and the synchronizer loads are fixed below
+        load = {}
+        for chain, flops in enumerate(self.chains):
+            for position, flop in enumerate(flops):
+                load[flop] = circuit.add(INPUT)
+                circuit.inputs.append(("L%d.%d" % (chain, position), load[flop]))
+        primary = {}
+        self.pi_names = []
+        for port in netlist.inputs:
+            if port in ("core_clk", "scan_en", "test_mode", "sys_clk"):
+                continue
+            primary[port] = circuit.add(INPUT)
+            circuit.inputs.append(("P" + port, primary[port]))
+            self.pi_names.append(port)
+        pads = dict(primary)
+        held = (("test_mode", CONST0), ("scan_en", CONST0))
+        if not relaxed:
+            held += (("core_rst_n", CONST1), ("sys_rst_n", CONST1))
+        for port, op in held:
+            pads[port] = circuit.add(op)
+        clock_data = circuit.add(CONSTX)
+        constant_x = circuit.add(CONSTX)
+        constant_0 = circuit.add(CONST0)
+
+        flops = [name for name, cell, pins in netlist.instances if cell in FLOP_CELLS]
+        macros = [(name, cell, pins) for name, cell, pins in netlist.instances if cell.startswith(MACRO_PREFIX)]
+        bist_en, neighbour = self.bist_flops()
+        state = {flop: load.get(flop, constant_x) for flop in flops}
+        circuit.fixed_loads = {}
+        if relaxed:
+            for flop in flops:
+                if flop not in load:
+                    state[flop] = circuit.add(INPUT)
+                    circuit.inputs.append(("Z." + flop, state[flop]))
+        else:
+            for domain, (stage1, stage2) in self.synchronizers().items():
+                circuit.fixed_loads[stage1] = 1
+                circuit.fixed_loads[stage2] = 0 if domain == reset_launch else 1
+        for flop, value in circuit.fixed_loads.items():
+            state[flop] = circuit.add(CONST1 if value else CONST0)
+        macro_output = {}
+        memory_writes = defaultdict(list)
+        corrupt_at = {}
+        access_at = {}
+        changes = []
+        frame_sites_all = []
+        circuit.frame_nets = []
+        circuit.pulse_sites = set()
+        circuit.pads = []
+
+        frame_pads = pads
+        for frame in range(len(edges) + 1):
+            last = frame == len(edges)
+            net_node = {}
+            frame_sites = {}
+            pending = {}
+
+            # In operation the input pads change at any edge (ADC lanes every sample), so the
+            # proof model takes each data pad afresh in every frame.
+            if relaxed and frame > 0 and not hold_pads:
+                frame_pads = dict(pads)
+                for port in primary:
+                    frame_pads[port] = circuit.add(INPUT)
+                    circuit.inputs.append(("F%d.%s" % (frame, port), frame_pads[port]))
+
+            def value_of(net):
+                if net in net_node:
+                    return net_node[net]
+                if net == "1'b0":
+                    return constant_0
+                if net in self.pad_input:
+                    pad = self.pad_input[net]
+                    return clock_data if pad in ("core_clk", "sys_clk") else frame_pads[pad]
+                if net in self.clock_source:
+                    return clock_data
+                node = circuit.add(BUF, [])
+                pending[node] = net
+                net_node[net] = node
+                return node
+
+            def bind(net, node):
+                if net in net_node:
+                    placeholder = net_node[net]
+                    assert placeholder in pending and not circuit.fanin[placeholder], net
+                    circuit.fanin[placeholder] = [node]
+                else:
+                    net_node[net] = node
+
+            # flop outputs, cleared while RESET_B is low in this frame
+            resets = {}
+            for flop in flops:
+                pins = self.cells[flop][1]
+                if not last:
+                    reset = circuit.add(BUF, [value_of(pins["RESET_B"][0])])
+                    frame_sites[(flop, "RESET_B")] = (reset, 0)
+                    resets[flop] = reset
+                    state[flop] = circuit.add(AND, [state[flop], reset])
+                q = circuit.add(BUF, [state[flop]])
+                frame_sites[(flop, "Q")] = (q, -1)
+                if "Q" in pins:
+                    bind(pins["Q"][0], q)
+            if last:
+                frame_sites_all.append(frame_sites)
+                circuit.frame_nets.append(net_node)
+                break
+
+            for name, cell, pins in macros:
+                for letter in macro_ports(cell, pins):
+                    nets = pins[letter + "_DOUT"]
+                    for bit in range(len(nets)):
+                        if relaxed:
+                            node = circuit.add(INPUT)
+                            circuit.inputs.append(("M%d.%s.%s%d" % (frame, name, letter, bit), node))
+                        elif frame == 0:
+                            node = constant_x
+                        else:
+                            node = macro_output[(name, letter)][bit]
+                        bind(nets[len(nets) - 1 - bit], node)
+
+            for name, cell, pins in netlist.instances:
+                if cell in FLOP_CELLS or cell.startswith(MACRO_PREFIX) or cell not in self.liberty:
+                    continue
+                if name in self.clock_cells or cell == GATE_CELL:
+                    continue
+                if cell == LATCH_CELL:
+                    node = circuit.add(AND, [value_of(pins["D"][0]), value_of(pins["RESET_B"][0])])
+                    frame_sites[(name, "D")] = (node, 0)
+                    frame_sites[(name, "RESET_B")] = (node, 1)
+                    frame_sites[(name, "Q")] = (node, -1)
+                    bind(pins["Q"][0], node)
+                    continue
+                out_pin, node = self._cell_nodes(circuit, name, cell, pins, value_of, frame_sites)
+                if out_pin in pins:
+                    bind(pins[out_pin][0], node)
+
+            # pulses of this edge, one node per clock net
+            pulse = {}
+            if relaxed:
+                pad_pulse = {}
+                for port in ("core_clk", "sys_clk"):
+                    if frame == 0 and not launch_pulse:
+                        pad_pulse[port] = circuit.add(CONST0)
+                    else:
+                        pad_pulse[port] = circuit.add(INPUT)
+                        circuit.inputs.append(("E%d.%s" % (frame, port), pad_pulse[port]))
+            else:
+                pad_pulse = {"core_clk": edges[frame][0], "sys_clk": edges[frame][1]}
+
+            def pulse_site(key, site):
+                frame_sites[key] = site
+                circuit.pulse_sites.add(key)
+
+            def pulse_of(net):
+                if net in pulse:
+                    return pulse[net]
+                source = self.clock_source.get(net)
+                if source is None:
+                    return value_of(net)
+                if source[0] == "pad" and relaxed:
+                    result = pad_pulse[source[1]]
+                elif source[0] == "pad":
+                    result = circuit.add(CONST1 if pad_pulse[source[1]] else CONST0)
+                elif source[0] == "buf":
+                    result = circuit.add(BUF, [pulse_of(source[1])])
+                    instance, out_pin = self.driver[net]
+                    cell, pins = self.cells[instance]
+                    in_pin = next(pin for pin, nets in pins.items()
+                                  if nets[0] == source[1] and self.liberty[cell]["pins"].get(pin) == "input")
+                    pulse_site((instance, in_pin), (result, 0))
+                    pulse_site((instance, out_pin), (result, -1))
+                elif source[0] == "gate":
+                    gate_pins = self.cells[source[1]][1]
+                    enable = circuit.add(OR, [value_of(gate_pins["GATE"][0]), value_of(gate_pins["SCE"][0])])
+                    frame_sites[(source[1], "GATE")] = (enable, 0)
+                    frame_sites[(source[1], "SCE")] = (enable, 1)
+                    result = circuit.add(AND, [pulse_of(gate_pins["CLK"][0]), enable])
+                    pulse_site((source[1], "CLK"), (result, 0))
+                    pulse_site((source[1], "GCLK"), (result, -1))
+                else:
+                    mux_pins = self.cells[source[1]][1]
+                    result = circuit.add(MUX, [value_of(mux_pins["S"][0]), pulse_of(mux_pins["A0"][0]),
+                                               pulse_of(mux_pins["A1"][0])])
+                    frame_sites[(source[1], "S")] = (result, 0)
+                    pulse_site((source[1], "A0"), (result, 1))
+                    pulse_site((source[1], "A1"), (result, 2))
+                    pulse_site((source[1], "X"), (result, -1))
+                pulse[net] = result
+                return result
+
+            next_state = {}
+            for flop in flops:
+                pins = self.cells[flop][1]
+                select = circuit.add(MUX, [value_of(pins["SCE"][0]), value_of(pins["D"][0]), value_of(pins["SCD"][0])])
+                frame_sites[(flop, "SCE")] = (select, 0)
+                frame_sites[(flop, "D")] = (select, 1)
+                frame_sites[(flop, "SCD")] = (select, 2)
+                hold = circuit.add(MUX, [pulse_of(pins["CLK"][0]), state[flop], select])
+                if pins["CLK"][0] in self.clock_source:
+                    pulse_site((flop, "CLK"), (hold, 0))
+                else:
+                    frame_sites[(flop, "CLK")] = (hold, 0)
+                next_state[flop] = circuit.add(AND, [hold, resets[flop]])
+
+            # BIST_EN changes as in capture: changes[0] before the burst (last shift edge, or a
+            # synchronizer reset at the test_mode fall), changes[e + 1] at edge e
+            if bist_en in load and neighbour in load and not relaxed:
+                if frame == 0:
+                    changes.append(circuit.add(OR, [circuit.add(XOR, [load[neighbour], load[bist_en]]),
+                                                    circuit.add(XOR, [load[bist_en], state[bist_en]])]))
+                changes.append(circuit.add(XOR, [state[bist_en], next_state[bist_en]]))
+
+            for name, cell, pins in macros:
+                if relaxed:
+                    for pin, nets in pins.items():
+                        if pin.endswith("DOUT") or pin.endswith("DLY"):
+                            continue
+                        for bit, net in enumerate(nets):
+                            node = pulse_of(net) if pin.endswith("CLK") else value_of(net)
+                            circuit.observe.append((node, -1, "M%d.%s.%s.%d" % (frame, name, pin, bit)))
+                    continue
+                self._macro_edge(circuit, name, cell, pins, frame, value_of, pulse_of, macro_output,
+                                 memory_writes[name], corrupt_at, access_at, changes, constant_x)
+
+            for node, net in pending.items():
+                if not circuit.fanin[node]:
+                    circuit.fanin[node] = [constant_x]
+
+            # output pads are not strobed in a burst, but kept to tell faults that reach only them
+            for port in netlist.outputs:
+                instance, cell, pins = self.pad_output[port]
+                data = value_of(pins["c2p"][0])
+                circuit.pads.append(data)
+                enable = -1
+                if cell == PAD_TRI:
+                    enable = value_of(pins["c2p_en"][0])
+                    circuit.pads.append(enable)
+                if relaxed:
+                    if enable >= 0:
+                        circuit.observe.append((enable, -1, "S%d.%s.en" % (frame, port)))
+                    circuit.observe.append((data, enable, "S%d.%s" % (frame, port)))
+
+            frame_sites_all.append(frame_sites)
+            circuit.frame_nets.append(net_node)
+            state = next_state
+
+        final = frame_sites_all[-1]
+        for chain, chain_flops in enumerate(self.chains):
+            for position, flop in enumerate(chain_flops):
+                circuit.observe.append((final[(flop, "Q")][0], -1, "U%d.%d" % (chain, position)))
+        if relaxed:
+            for flop in flops:
+                if flop not in load:
+                    circuit.observe.append((final[(flop, "Q")][0], -1, "F." + flop))
+        for frame_sites in frame_sites_all:
+            for key, site in frame_sites.items():
+                circuit.sites[key].append(site)
+        circuit.frame_sites = frame_sites_all
+        circuit.load = load
+        circuit.primary = pads
+        circuit.changes = changes
+        circuit.probes = list(changes)
+        return circuit
+
     def _macro_edge(self, circuit, name, cell, pins, frame, value_of, pulse_of, macro_output,
                     writes, corrupt_at, access_at, changes, constant_x):
         ports = {}
@@ -859,11 +1173,13 @@ class Reference:
         self.macros = [(name, cell, pins) for name, cell, pins in model.netlist.instances
                        if cell.startswith(MACRO_PREFIX)]
 
-    def _pulse(self, net, values):
+    def _pulse(self, net, values, pulses=None):
         model = self.model
         while True:
             if net in model.pad_input:
-                return 1 if model.pad_input[net] == "core_clk" else 0
+                if pulses is None:
+                    return 1 if model.pad_input[net] == "core_clk" else 0
+                return pulses.get(model.pad_input[net], 0)
             driver = model.driver.get(net)
             if driver is None:
                 return 0
@@ -874,12 +1190,13 @@ class Reference:
                     None if None in (values.get(pins["GATE"][0]), values.get(pins["SCE"][0])) else 0)
                 if enable == 0:
                     return 0
-                upstream = self._pulse(pins["CLK"][0], values)
+                upstream = self._pulse(pins["CLK"][0], values, pulses)
                 return upstream if enable == 1 else (0 if upstream == 0 else None)
             if cell.startswith("sg13g2_mux2"):
                 select = values.get(pins["S"][0])
                 if select is None:
-                    return _merge(self._pulse(pins["A0"][0], values), self._pulse(pins["A1"][0], values))
+                    return _merge(self._pulse(pins["A0"][0], values, pulses),
+                                  self._pulse(pins["A1"][0], values, pulses))
                 net = pins["A1" if select else "A0"][0]
                 continue
             if cell.startswith("sg13g2_tie"):
@@ -887,9 +1204,95 @@ class Reference:
             inputs = [p for p, d in model.liberty[cell]["pins"].items() if d == "input"]
             net = pins[inputs[0]][0]
 
-    def _combinational(self, values):
+    def _combinational(self, values, exact=False):
         for name, tree, pins, out in self.cells:
-            values[out] = _eval_tree(tree, pins, values)
+            value = _eval_tree(tree, pins, values)
+            if value is None and exact:
+                value = self._eval_exact(tree, pins, values)
+            values[out] = value
+
+    @staticmethod
+    def _eval_exact(tree, pins, values):
+        """A cell's output where every value of its unknown input nets gives the same one."""
+        used, stack = set(), [tree]
+        while stack:
+            node = stack.pop()
+            if node[0] == "pin":
+                used.add(pins[node[1]][0])
+            elif node[0] != "const":
+                stack.extend(node[1])
+        local = {net: values.get(net) for net in used}
+        unknown = [net for net, value in local.items() if value is None]
+        result = None
+        for choice in range(1 << len(unknown)):
+            for bit, net in enumerate(unknown):
+                local[net] = (choice >> bit) & 1
+            value = _eval_tree(tree, pins, local)
+            if choice and value != result:
+                return None
+            result = value
+        return result
+
+    def _macro_edge(self, values, memory, dout, pulses=None):
+        """The macros at one edge, by the kit model: writes go to memory, returns the new DOUT."""
+        new_dout = dict(dout)
+        writes = []
+        for name, cell, pins in self.macros:
+            for letter in macro_ports(cell, pins):
+                def get(pin, bit=None):
+                    nets = pins[letter + "_" + pin]
+                    return values.get(nets[len(nets) - 1 - bit] if bit is not None else nets[0])
+                bist = get("BIST_EN")
+                if bist is None:
+                    raise ValueError("BIST_EN unknown at %s" % name)
+                prefix = "BIST_" if bist else ""
+                clock = self._pulse(pins[letter + "_" + prefix + "CLK"][0], values, pulses)
+                enable, write, read = get(prefix + "MEN"), get(prefix + "WEN"), get(prefix + "REN")
+                width = len(pins[letter + "_DIN"])
+                address_bits = [get(prefix + "ADDR", bit) for bit in range(len(pins[letter + "_ADDR"]))]
+                data = [get(prefix + "DIN", bit) for bit in range(width)]
+                mask = [get(prefix + "BM", bit) for bit in range(width)]
+                if clock == 0 or enable == 0 or (write == 0 and read == 0):
+                    continue
+                if None in (clock, enable, write, read) or None in address_bits:
+                    new_dout[(name, letter)] = [None] * width
+                    if write != 0:
+                        writes.append((name, None, None))
+                    continue
+                address = sum(bit << k for k, bit in enumerate(address_bits))
+                old = memory[name].get(address, [None] * width)
+                merged = [old[b] if mask[b] == 0 else (data[b] if mask[b] == 1 else _merge(old[b], data[b]))
+                          for b in range(width)]
+                if write:
+                    writes.append((name, address, merged))
+                    if read:
+                        new_dout[(name, letter)] = merged
+                elif read:
+                    new_dout[(name, letter)] = list(old)
+        for name, address, merged in writes:
+            if address is None:
+                memory[name] = {"unknown": True}
+            elif "unknown" not in memory[name]:
+                memory[name][address] = merged
+        for name in memory:
+            if "unknown" in memory[name]:
+                memory[name] = {}
+        return new_dout
+
+    def _flops_at_edge(self, values, state, pulses=None):
+        model = self.model
+        next_state = {}
+        for flop in self.flops:
+            pins = model.cells[flop][1]
+            select = values.get(pins["SCE"][0])
+            data = values.get(pins["D"][0]) if select == 0 else (
+                values.get(pins["SCD"][0]) if select == 1 else _merge(values.get(pins["D"][0]),
+                                                                      values.get(pins["SCD"][0])))
+            pulse = self._pulse(pins["CLK"][0], values, pulses)
+            value = data if pulse == 1 else (state[flop] if pulse == 0 else _merge(data, state[flop]))
+            reset = values.get(pins["RESET_B"][0])
+            next_state[flop] = 0 if reset == 0 else (_merge(value, 0) if reset is None else value)
+        return next_state
 
     def simulate(self, load, pi, captures):
         model = self.model
@@ -932,61 +1335,76 @@ class Reference:
                 enable = values.get(pins["c2p_en"][0]) if "c2p_en" in pins else 1
                 strobe[port] = "X" if enable != 1 or data is None else str(data)
             strobes.append(strobe)
-            next_state = {}
-            for flop in self.flops:
-                pins = model.cells[flop][1]
-                select = values.get(pins["SCE"][0])
-                data = values.get(pins["D"][0]) if select == 0 else (
-                    values.get(pins["SCD"][0]) if select == 1 else _merge(values.get(pins["D"][0]),
-                                                                          values.get(pins["SCD"][0])))
-                pulse = self._pulse(pins["CLK"][0], values)
-                value = data if pulse == 1 else (state[flop] if pulse == 0 else _merge(data, state[flop]))
-                reset = values.get(pins["RESET_B"][0])
-                next_state[flop] = 0 if reset == 0 else (_merge(value, 0) if reset is None else value)
-            new_dout = dict(dout)
-            writes = []
-            for name, cell, pins in self.macros:
-                for letter in macro_ports(cell, pins):
-                    def get(pin, bit=None):
-                        nets = pins[letter + "_" + pin]
-                        return values.get(nets[len(nets) - 1 - bit] if bit is not None else nets[0])
-                    bist = get("BIST_EN")
-                    if bist is None:
-                        raise ValueError("BIST_EN unknown at %s" % name)
-                    prefix = "BIST_" if bist else ""
-                    clock = self._pulse(pins[letter + "_" + prefix + "CLK"][0], values)
-                    enable, write, read = get(prefix + "MEN"), get(prefix + "WEN"), get(prefix + "REN")
-                    width = len(pins[letter + "_DIN"])
-                    address_bits = [get(prefix + "ADDR", bit) for bit in range(len(pins[letter + "_ADDR"]))]
-                    data = [get(prefix + "DIN", bit) for bit in range(width)]
-                    mask = [get(prefix + "BM", bit) for bit in range(width)]
-                    previous = dout.get((name, letter), [None] * width)
-                    if clock == 0 or enable == 0 or (write == 0 and read == 0):
-                        continue
-                    if None in (clock, enable, write, read) or None in address_bits:
-                        new_dout[(name, letter)] = [None] * width
-                        if write != 0:
-                            writes.append((name, None, None))
-                        continue
-                    address = sum(bit << k for k, bit in enumerate(address_bits))
-                    old = memory[name].get(address, [None] * width)
-                    merged = [old[b] if mask[b] == 0 else (data[b] if mask[b] == 1 else _merge(old[b], data[b]))
-                              for b in range(width)]
-                    if write:
-                        writes.append((name, address, merged))
-                        if read:
-                            new_dout[(name, letter)] = merged
-                    elif read:
-                        new_dout[(name, letter)] = list(old)
-            for name, address, merged in writes:
-                if address is None:
-                    memory[name] = {"unknown": True}
-                elif "unknown" not in memory[name]:
-                    memory[name][address] = merged
-            for name in memory:
-                if "unknown" in memory[name]:
-                    memory[name] = {}
-            dout = new_dout
+            next_state = self._flops_at_edge(values, state)
+            dout = self._macro_edge(values, memory, dout)
             state = next_state
         unload = {flop: state[flop] for flop in self.flops}
         return strobes, unload
+
+    # At-speed bursts: test_mode 0, each tree on its own pad, resets from the synchronizers
+
+    def _settle(self, pads, state, dout, exact):
+        model = self.model
+        values = {"1'b0": 0}
+        for net, pad in model.pad_input.items():
+            values[net] = pads.get(pad)
+        for (name, letter), bits in dout.items():
+            nets = model.cells[name][1][letter + "_DOUT"]
+            for bit, net in enumerate(reversed(nets)):
+                values[net] = bits[bit]
+        for flop in self.flops:
+            pins = model.cells[flop][1]
+            if "Q" in pins:
+                values[pins["Q"][0]] = state[flop]
+        self._combinational(values, exact)
+        return values
+
+    def _settle_resets(self, pads, state, dout, exact):
+        # RESET_B acts at once, and a cleared flop may drive another flop's reset
+        for _ in range(8):
+            values = self._settle(pads, state, dout, exact)
+            changed = False
+            for flop in self.flops:
+                reset = values.get(self.model.cells[flop][1]["RESET_B"][0])
+                if reset == 1:
+                    continue
+                cleared = 0 if reset == 0 else _merge(state[flop], 0)
+                if cleared != state[flop]:
+                    state[flop] = cleared
+                    changed = True
+            if not changed:
+                return values
+        raise ValueError("the flop resets do not settle")
+
+    def simulate_burst(self, load, pi, edges, trace=None, exact=False):
+        """Good machine through one burst of (core_clk pulse, sys_clk pulse) edges.
+
+        Returns every flop's value after the last edge. trace, when given, gets
+        the state after the test_mode fall and after each edge. With exact, a
+        cell's output is known wherever its unknown inputs cannot change it (a
+        mux with equal data inputs, for example), not only where the Liberty
+        expression in three values says so."""
+        model = self.model
+        state = {flop: load.get(flop) for flop in self.flops}
+        memory = {name: {} for name, cell, pins in self.macros}
+        dout = {}
+        # A clock pad read as data is unknown: sys_clk is still high at the
+        # middle edges of an aligned burst.
+        pads = dict(pi)
+        pads.update({"test_mode": 0, "scan_en": 0, "core_rst_n": 1, "sys_rst_n": 1,
+                     "core_clk": None, "sys_clk": None})
+
+        # test_mode fall, with the synchronizers' second stage on RESET_B
+        values = self._settle_resets(pads, state, dout, exact)
+        if trace is not None:
+            trace.append(dict(state))
+
+        for core_pulse, sys_pulse in edges:
+            pulses = {"core_clk": core_pulse, "sys_clk": sys_pulse}
+            next_state = self._flops_at_edge(values, state, pulses)
+            dout = self._macro_edge(values, memory, dout, pulses)
+            state = next_state
+            values = self._settle_resets(pads, state, dout, exact)
+            if trace is not None:
+                trace.append(dict(state))
+        return dict(state)

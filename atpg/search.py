@@ -253,6 +253,114 @@ class Searcher:
                 sensitized.add(node)
         return ("sat", cube, (values, sensitized, observed))
 
+    def target_transition(self, first, second, kind, budget, want_cube=True, max_nodes=None, fixed=None):
+        """As target, for a transition fault with its site in frame 0 (first) and frame 1 (second).
+
+        kind 0 and 1 are slow to rise and slow to fall at a data site, 2 and 3 at a pulse site
+        (see fsim.cpp). The frame-1 site takes its late value from the good frame-0 value and
+        the value that the faulty copy brings to it. fixed maps input nodes to values that the
+        solution must keep."""
+        max_nodes = max_nodes or self.max_nodes
+        starts = [first, second] if kind == 2 else [second]
+        cone = self.fanout_cone(starts)
+        observed = [node for node in cone if node in self.observe]
+        if not observed:
+            return ("unsat", None, None)
+        before_node = first[0] if first[1] < 0 else self.fanin[first[0]][first[1]]
+        roots = set(cone)
+        roots.add(before_node)
+        for node in observed:
+            for guard in self.observe[node]:
+                if guard >= 0:
+                    roots.add(guard)
+        roots.update(self.constraints)
+        needed = self.fanin_closure(roots)
+        if len(needed) + len(cone) > max_nodes:
+            return ("abort", "size", None)
+        enc = Encoder()
+        good = {}
+        for node in sorted(needed, key=lambda node: self.level[node]):
+            op = self.op[node]
+            if op == INPUT:
+                lit = enc.new()
+                good[node] = (lit, -lit)
+                continue
+            good[node] = encode_node(enc, op, [good[source] for source in self.fanin[node]], self.unknown[node])
+        true = enc.true
+        before = good[before_node]
+
+        def late(now):
+            if kind == 0:
+                return (enc.define_and([before[0], now[0]]), enc.define_or([before[1], now[1]]))
+            if kind in (1, 2):
+                return (enc.define_or([before[0], now[0]]), enc.define_and([before[1], now[1]]))
+            return (enc.define_and([now[0], before[1]]), enc.define_or([now[1], before[0]]))
+        faulty = {}
+        for node in sorted(cone, key=lambda node: self.level[node]):
+            op = self.op[node]
+            if op == INPUT:
+                faulty[node] = good[node]
+                continue
+            values = [faulty.get(source, good[source]) for source in self.fanin[node]]
+            lost = kind == 2 and node == first[0]
+            if lost and first[1] >= 0:
+                values[first[1]] = (-true, true)
+            if node == second[0] and second[1] >= 0:
+                values[second[1]] = late(values[second[1]])
+            pair = encode_node(enc, op, values, self.unknown[node])
+            if lost and first[1] < 0:
+                pair = (-true, true)
+            if node == second[0] and second[1] < 0:
+                pair = late(pair)
+            faulty[node] = pair
+        differences = []
+        for node in observed:
+            g1, g0 = good[node]
+            f1, f0 = faulty[node]
+            diff = enc.define_or([enc.define_and([g1, f0]), enc.define_and([g0, f1])])
+            for guard in self.observe[node]:
+                differences.append(enc.define_and([diff, good[guard][0]]) if guard >= 0 else diff)
+        if all(lit == -true for lit in differences):
+            return ("unsat", None, None)
+        enc.clauses.append(differences)
+        for node in self.constraints:
+            enc.clauses.append([good[node][1]])
+        for node, bit in (fixed or {}).items():
+            if node in good:
+                enc.clauses.append([good[node][0] if bit else good[node][1]])
+        with Solver(name=SOLVER, bootstrap_with=enc.clauses) as solver:
+            solver.conf_budget(budget)
+            result = solver.solve_limited()
+            if result is None:
+                return ("abort", "budget", None)
+            if not result:
+                return ("unsat", None, None)
+            model = solver.get_model()
+        assignment = bytearray(enc.count + 1)
+        for lit in model:
+            if 0 < lit <= enc.count:
+                assignment[lit] = 1
+
+        def value(lit):
+            return assignment[lit] if lit > 0 else 1 - assignment[-lit]
+        cube = {}
+        for node in needed:
+            if self.op[node] == INPUT and node in self.input_index:
+                cube[self.input_index[node]] = value(good[node][0])
+        if not want_cube:
+            return ("sat", cube, None)
+        values = {}
+        for node in needed:
+            one, zero = good[node]
+            values[node] = 1 if value(one) else (0 if value(zero) else None)
+        sensitized = set()
+        for node in cone:
+            g = good.get(node)
+            f = faulty[node]
+            if g is not None and (value(g[0]), value(g[1])) != (value(f[0]), value(f[1])):
+                sensitized.add(node)
+        return ("sat", cube, (values, sensitized, observed))
+
     def relax(self, cube, info, sites):
         """A smaller cube: justify the good values the sensitized paths and guards need."""
         values, sensitized, observed = info
