@@ -508,6 +508,46 @@ coverage: $(SHIFT_DETECTIONS)
 coverage-cases:
 	python3 tests/cases/faults/run_cases.py $(FAULT_DIR)/cases
 
+# Transition set: the load rules on every pattern and the reference unload
+# of a sample, then the classes and coverage (fails below 85%). Each bad
+# input of tests/cases/transition must be refused for its own reason, on
+# the release set and on the hand netlist of tests/cases/transition/burst
+TRANSITION_CHECK = python3 atpg/transition_check.py patterns --patterns $(TRANSITION_SET) \
+	--netlist $(FINAL_NETLIST) --chains $(CHAINS)
+TRANSITION_HAND = python3 atpg/transition_check.py patterns --patterns tests/cases/transition/burst/patterns.json \
+	--netlist tests/cases/transition/burst/netlist.v --chains tests/cases/transition/burst/chains.csv
+TRANSITION_CASES = tests/cases/transition
+define transition_refusals
+	$(call refused,$(1) --mutate $(TRANSITION_CASES)/flipped_unload.json,^FAIL: pattern [0-9]+ \(.*\): [0-9]+ differences$(comma) first unload )
+	$(call refused,$(1) --mutate $(TRANSITION_CASES)/masked_unload.json,^FAIL: [0-9]+ unload bits are X in the file where the reference knows them)
+	$(call refused,$(1) --mutate $(TRANSITION_CASES)/stage2_without_launch.json,^FAIL: pattern [0-9]+ loads core stage2_n at 0 without a core reset launch$$)
+	$(call refused,$(1) --mutate $(TRANSITION_CASES)/stage1_asserted.json,^FAIL: pattern [0-9]+ loads sys stage1_n at 0$$)
+	$(call refused,$(1) --mutate $(TRANSITION_CASES)/launch_unclocked.json,^FAIL: pattern [0-9]+ launches a sys reset release in a core burst)
+	$(call refused,$(1) --mutate $(TRANSITION_CASES)/bist_neighbour.json,^FAIL: pattern 0 loads bist_en . beside [^ ]+ [01]$$)
+	$(call refused,$(1) --mutate $(TRANSITION_CASES)/reset_pad_low.json,^FAIL: pattern 0 holds sys_rst_n at 0 in the burst$$)
+endef
+.PHONY: transition-coverage transition-checks transition-checks-refuse transition-cases
+transition-coverage: $(TRANSITION_SET)
+	set -o pipefail; python3 atpg/transition_coverage.py --faults $(FAULT_DIR)/faults.tsv \
+	  --detections $(TRANSITION_DIR)/detections.tsv --regions $(FAULT_DIR)/regions.tsv \
+	  --patterns $(TRANSITION_SET) --out $(TRANSITION_DIR) | tee $(TRANSITION_DIR)/coverage.log
+transition-checks: $(TRANSITION_SET)
+	$(TRANSITION_CHECK)
+transition-checks-refuse: $(TRANSITION_SET)
+	$(call transition_refusals,$(TRANSITION_CHECK) --sample 2 --per-group 1)
+	$(call refused,python3 atpg/transition_check.py repeat --patterns $(TRANSITION_SET) \
+	  --other $(TRANSITION_SET) --mutate $(TRANSITION_CASES)/flipped_unload.json,^FAIL: the pattern sets differ)
+transition-cases:
+	python3 tests/cases/transition/coverage/run_cases.py $(TRANSITION_DIR)/cases
+	$(TRANSITION_HAND)
+	$(call transition_refusals,$(TRANSITION_HAND))
+	python3 atpg/transition_check.py repeat --patterns tests/cases/transition/burst/patterns.json \
+	  --other tests/cases/transition/burst/patterns.json --detections $(TRANSITION_CASES)/coverage/base/detections.tsv \
+	  --other-detections $(TRANSITION_CASES)/coverage/base/detections.tsv
+	$(call refused,python3 atpg/transition_check.py repeat --patterns tests/cases/transition/burst/patterns.json \
+	  --other tests/cases/transition/burst/patterns.json --detections $(TRANSITION_CASES)/coverage/base/detections.tsv \
+	  --other-detections $(TRANSITION_CASES)/coverage/low_coverage/detections.tsv,^FAIL: the fault classes differ)
+
 # Functional BIST block at the end of the tester program
 $(FUNCTIONAL_BLOCK).inputs: FORCE
 	$(call write_stamp,atpg/functional_block.py,$(BLOCK_OPTIONS))
