@@ -764,6 +764,12 @@ def prove(model, faults, rows, seed, threads, budget, sample_size, max_nodes, lo
     # The sample gets a far larger budget, since an abort there fails the pass like a missing
     # solution; the reset tree's cones are the largest.
     results = pool.map(prove_one, [(f, budget * 50, max_nodes) for f in sample], chunksize=4)
+    retried = [f for f, status in results if status.startswith("abort")]
+    if retried:
+        again = dict(pool.map(prove_one, [(f, budget * 1000, max_nodes * 4) for f in retried], chunksize=1))
+        log("soundness sample: %d aborted searches tried again, %s" % (
+            len(retried), dict(sorted(Counter(again.values()).items()))))
+        results = [(f, again.get(f, status)) for f, status in results]
     outcomes = Counter(status for f, status in results)
     wrong = [f for f, status in results if status != "sat"]
     log("soundness sample: %d faults, %s" % (len(sample), dict(sorted(outcomes.items()))))
@@ -778,10 +784,29 @@ def prove(model, faults, rows, seed, threads, budget, sample_size, max_nodes, lo
             len(sample), len(canaries))]
 
     # the faults left, unchanged unless proved
-    queue = sorted(f for f, row in rows.items() if row[0] in ("not_detected", "atpg_untestable") and f in records)
+    # What the plan counts against the coverage stays out of the pass: faults that test_mode hides,
+    # pins that never change in a burst or reach only pads, and the reset network (the reset tree
+    # and every flop's RESET_B), which a burst reaches only through a release launch.
+    by_fault = {fault["id"]: fault for fault in faults}
+    kept = Counter()
+
+    def searched(fault_id, row):
+        fault = by_fault[fault_id]
+        if fault["site"] == "hidden":
+            kept["hidden"] += 1
+        elif row[0] == "atpg_untestable" and row[1] in ("no launch", "pads only"):
+            kept[row[1]] += 1
+        elif fault["unit"] == "reset" or fault["pin"] == "RESET_B":
+            kept["reset network"] += 1
+        else:
+            return True
+        return False
+
+    queue = sorted(f for f, row in rows.items()
+                   if row[0] in ("not_detected", "atpg_untestable") and f in records and searched(f, row))
+    log("proof pass leaves out %s" % ", ".join("%s %d" % item for item in sorted(kept.items())))
     log("proof pass: %d faults, %d conflicts each" % (len(queue), budget))
     statuses = Counter()
-    by_fault = {fault["id"]: fault for fault in faults}
     step = 4096
     for start in range(0, len(queue), step):
         for fault_id, status in pool.map(prove_one, [(f, budget, max_nodes) for f in queue[start:start + step]],
