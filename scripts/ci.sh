@@ -38,6 +38,7 @@ step check-floorplan make check-floorplan
 step checks-refuse make checks-refuse
 step gds-names-refuse make gds-names-refuse
 step production-test-cases make production-test-cases
+step transition-cases make transition-cases
 step deep-bench-and-mutants make deep-mutants
 step deep-bench-4state make deep-bench-4state
 step deep-synth make deep-synth
