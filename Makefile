@@ -590,6 +590,30 @@ pattern-replay: stil
 pattern-refuse: stil
 	NETLIST=$(FINAL_NETLIST) ACCESS=$(FAULT_DIR)/access.json CHAINS=$(CHAINS) tests/cases/patterns/refuse.sh $(STIL)
 
+# Transition patterns at speed in the timing simulation, with the slow
+# corner's SDF from the sign-off parasitics. timing-sim runs every pattern
+# once at the tester's edges and then a sample of them, and both must pass.
+# timing-sim-cut runs the sample at the core period where the timer without
+# derate and uncertainty fails TIMING_SIM_FAILING endpoints (every bank
+# read among them on the derivative), and it must miscompare.
+# timing-sim-banks runs one bank read with and without the macros' delay,
+# timing-sim-refuse the bad inputs.
+TIMING_SIM_PATTERNS ?= $(BUILD)/transition/patterns.json
+TIMING_SIM_FAILING = 200
+TIMING_SIM = NETLIST=$(FINAL_NETLIST) SPEF=$(TIMING_RUN)/parasitics/slow_1p08V_125C.spef \
+	ACCESS=$(FAULT_DIR)/access.json PATTERNS=$(TIMING_SIM_PATTERNS) LIBS="$(SLOW_LIBS)" WORK=$(BUILD)/timing_sim \
+	THREADS=3 MIN_FAILING=$(TIMING_SIM_FAILING) BANKS_FAIL=$(if $(filter aucuba_deep,$(LEVEL)),1,0) \
+	scripts/timing_sim.sh
+.PHONY: timing-sim timing-sim-cut timing-sim-banks timing-sim-refuse
+timing-sim:
+	$(TIMING_SIM) sample
+timing-sim-cut:
+	$(TIMING_SIM) cut
+timing-sim-banks:
+	$(TIMING_SIM) banks
+timing-sim-refuse:
+	$(TIMING_SIM) refuse
+
 # Faults drawn by detection route from the final classes, each injected
 # alone into the routed netlist and replayed from the STIL file, with the
 # bound on over-claimed detections and the test coverage after it
