@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # The tester program's first part in the four-state simulator (poppy): the
-# chain test and the first scan patterns, then the functional block alone
-# from an unknown start. No strobe may see X where the STIL expects a value.
-#   [PATTERNS=N] tools/pattern_4state.sh [STIL [NETLIST [WORK_DIR]]]
+# chain test and the first scan patterns, the first transition patterns of
+# each burst, then the functional block alone from an unknown start. No
+# strobe may see X where the STIL expects a value.
+#   [PATTERNS=N] [TRANSITIONS=N] tools/pattern_4state.sh [STIL [NETLIST [WORK_DIR]]]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 stil=${1:-build/patterns/aucuba.stil}
@@ -11,6 +12,7 @@ work=${3:-$(dirname "$stil")/4state}
 # About five minutes of simulation: the chain test and 220 patterns took
 # 359 s
 patterns=${PATTERNS:-180}
+transitions=${TRANSITIONS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 for file in "$stil" "$netlist"; do
   if [[ ! -f $file ]]; then
@@ -49,11 +51,30 @@ done
 
 scan_part=chain
 ((patterns > 0)) && scan_part="chain,0:$((patterns - 1))"
+
+# The first transition patterns of each burst kind, and the first that
+# launch a reset release in each domain with each kind
+runs=(scan functional)
+if grep -q '"leave_test_mode"' "$stil"; then
+  listing=$(python3 atpg/stil_read.py patterns "$stil") || { echo "$listing"; echo "PATTERN 4STATE FAIL: no pattern list"; exit 1; }
+  chosen=$( {
+    awk -v count="$transitions" '$1 ~ /^t[0-9]+$/ && seen[$3]++ < count { print substr($1, 2) }' <<< "$listing"
+    grep -oE 'transition pattern [0-9]+: burst [a-z]+, reset launch (core|sys)' "$stil" \
+      | awk '!seen[$5 $NF]++ { sub(":", "", $3); print $3 }'
+  } | sort -un | sed 's/^/t/' | paste -sd,)
+  if [[ -z $chosen ]]; then
+    echo "PATTERN 4STATE FAIL: no transition pattern chosen"
+    exit 1
+  fi
+  runs=(scan transition functional)
+fi
+
 failed=0
 passed=0
-for run in scan functional; do
+for run in "${runs[@]}"; do
   part=$scan_part
   [[ $run == functional ]] && part=functional
+  [[ $run == transition ]] && part=$chosen
   start=$SECONDS
   if ! python3 atpg/stil_read.py stream "$stil" --part "$part" -o "$work/$run.stream" 2> "$work/$run.reader.log"; then
     cat "$work/$run.reader.log"
@@ -75,4 +96,4 @@ for run in scan functional; do
   fi
 done
 echo "four-state pattern replay: $passed passed, $failed failed"
-((failed == 0 && passed == 2))
+((failed == 0 && passed == ${#runs[@]}))

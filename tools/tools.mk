@@ -234,8 +234,9 @@ scan-netlist:
 	  $(LAYPNR) -exit -no_init flow/write_netlist.tcl > $(BUILD)/scan_shift/netlist.log 2>&1
 
 # Bench runs in the four-state simulator
-# Chain test and the first scan patterns, then the functional block from an
-# unknown start, in the four-state simulator
+# Chain test and the first scan patterns, the first transition patterns of
+# each burst, then the functional block from an unknown start, in the
+# four-state simulator
 .PHONY: pattern-4state
 pattern-4state: stil
 	tools/pattern_4state.sh $(STIL) $(FINAL_NETLIST)
