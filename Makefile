@@ -565,25 +565,30 @@ functional-check: $(FUNCTIONAL_BLOCK)
 functional-check-refuse: $(FUNCTIONAL_BLOCK)
 	NETLIST=$(FINAL_NETLIST) DESIGN=$(DESIGN) scripts/functional_check.sh --cases $(FUNCTIONAL_BLOCK)
 
-# Tester program in STIL (IEEE 1450) from the pattern set and the
-# functional block, its lint and its test time
-$(STIL).inputs: $(PATTERN_SET) $(FUNCTIONAL_BLOCK) FORCE
-	$(call write_stamp,$(PATTERN_SET) $(FUNCTIONAL_BLOCK) $(FINAL_NETLIST) atpg/stil.py)
+# Tester program in STIL (IEEE 1450) from the stuck-at set, the transition
+# set and the functional block, its lint and its test time. Without the
+# transition set (make stil STIL_TRANSITIONS=) it is release 2.2's program.
+STIL_TRANSITIONS = $(TRANSITION_SET)
+$(STIL).inputs: $(PATTERN_SET) $(STIL_TRANSITIONS) $(FUNCTIONAL_BLOCK) FORCE
+	$(call write_stamp,$(PATTERN_SET) $(STIL_TRANSITIONS) $(FUNCTIONAL_BLOCK) $(FINAL_NETLIST) atpg/stil.py)
 $(STIL): $(STIL).inputs
 	mkdir -p $(@D)
 	python3 atpg/stil.py --netlist $(FINAL_NETLIST) --access $(FAULT_DIR)/access.json -o $@ \
-	  write $(PATTERN_SET) $(FUNCTIONAL_BLOCK)
+	  write $(PATTERN_SET) $(STIL_TRANSITIONS) $(FUNCTIONAL_BLOCK)
 
-.PHONY: stil pattern-replay pattern-refuse fault-injection fault-injection-refuse
+.PHONY: stil pattern-replay transition-replay pattern-refuse fault-injection fault-injection-refuse
 stil: $(STIL)
 	python3 atpg/stil_read.py lint $(STIL)
 	python3 atpg/stil_read.py time $(STIL) -o $(dir $(STIL))test_time.txt
 	cat $(dir $(STIL))test_time.txt
 
 # The whole program from the STIL file through the final netlist, with the
-# macro monitor
+# macro monitor, in six runs three at a time; the transition block alone
 pattern-replay: stil
-	THREADS=3 scripts/pattern_replay.sh $(STIL) $(FINAL_NETLIST) $(BUILD)/patterns/replay
+	THREADS=3 CHUNKS=6 JOBS=3 scripts/pattern_replay.sh $(STIL) $(FINAL_NETLIST) $(BUILD)/patterns/replay
+transition-replay: stil
+	THREADS=3 PART=transition CHUNKS=6 JOBS=3 scripts/pattern_replay.sh $(STIL) $(FINAL_NETLIST) \
+	  $(BUILD)/patterns/replay
 
 # The STIL lint, the reader, the replay and its monitor on bad copies of
 # the program: each must fail for the expected reason

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""STIL (IEEE 1450-1999) program of the production test: chain test, scan patterns, functional block"""
+"""STIL (IEEE 1450-1999) program of the production test: chain test, scan patterns, transition patterns,
+functional block"""
 
 import argparse
 import hashlib
@@ -16,8 +17,12 @@ CLOCK_FALL_NS = 25
 INPUT_NS = 5
 STROBE_NS = 45
 CHAIN_TEST_SEQUENCE = "0011"
+BURST_PERIOD_PS = 8333
+SYS_HIGH_PS = 12500
+BURST_KINDS = ("core", "sys", "aligned")
 
 TEST_CONTROLS = ("core_clk", "scan_en", "test_mode")
+BURST_CONTROLS = ("core_clk", "sys_clk", "scan_en", "test_mode")
 RESETS = ("core_rst_n", "sys_rst_n")
 INPUT_ORDER = ["core_clk", "sys_clk", "core_rst_n", "sys_rst_n", "test_mode", "scan_en", "cmd_in", "tok_in"]
 OUTPUT_ORDER = ["busy", "tok_out", "out_valid", "out_sof"] + [f"out_data[{bit}]" for bit in range(8)]
@@ -229,7 +234,11 @@ class Writer:
         self.emit("STIL 1.0;")
         self.emit()
         self.emit("Header {")
-        self.emit('  Title "Aucuba-SPP production test: chain test, stuck-at scan patterns, memory BIST";')
+        if self.launch_inputs:
+            self.emit('  Title "Aucuba-SPP production test: chain test, stuck-at scan patterns, '
+                      'launch-on-capture transition patterns, memory BIST";')
+        else:
+            self.emit('  Title "Aucuba-SPP production test: chain test, stuck-at scan patterns, memory BIST";')
         self.emit(f'  Source "{source}";')
         self.emit("}")
         self.emit()
@@ -256,6 +265,8 @@ class Writer:
             self.emit(f"  {name} = '{group(members)}';")
         if self.capture_inputs:
             self.emit(f"  capture_inputs = '{group(self.capture_inputs)}';")
+        if self.launch_inputs:
+            self.emit(f"  launch_inputs = '{group(self.launch_inputs)}';")
         self.emit("}")
         self.emit()
 
@@ -282,6 +293,19 @@ class Writer:
             self.emit(f"      all_outputs {{ LHZX {{ '{functional['strobe_ns']:g}ns' L/H/T/X; }} }}")
             self.emit("    }")
             self.emit("  }")
+        if self.launch_inputs:
+            period = nanoseconds(BURST_PERIOD_PS)
+            fall = nanoseconds(SYS_HIGH_PS - BURST_PERIOD_PS)
+            high = nanoseconds((BURST_PERIOD_PS + 1) // 2)
+            self.emit('  WaveformTable "burst" {')
+            self.emit(f"    Period '{period}';")
+            self.emit("    Waveforms {")
+            self.emit(f"      \"core_clk\" {{ 0 {{ '0ns' D; }} P {{ '0ns' U; '{high}' D; }} }}")
+            self.emit(f"      \"sys_clk\" {{ 0 {{ '0ns' D; }} R {{ '0ns' U; }} F {{ '0ns' U; '{fall}' D; }} }}")
+            self.emit("      data_inputs { 01 { '0ns' D/U; } }")
+            self.emit("      all_outputs { X { '0ns' X; } }")
+            self.emit("    }")
+            self.emit("  }")
         self.emit("}")
         self.emit()
 
@@ -302,7 +326,7 @@ class Writer:
         self.emit("}")
         self.emit()
 
-    def procedures(self, capture_counts):
+    def procedures(self, capture_counts, bursts=None):
         scan_in = " ".join(f"{quoted(name)}=#;" for name in self.scan_in)
         scan_out = " ".join(f"{quoted(name)}=#;" for name in self.scan_out)
         held = {name: "0" for name in self.groups["shift_held"]}
@@ -332,8 +356,31 @@ class Writer:
                 last = pulse == count - 1
                 self.emit(f'    V {{ "core_clk"=P; all_outputs={hold if last else strobe}; }}')
             self.emit("  }")
+        if bursts:
+            self.transition_procedures(bursts)
         self.emit("}")
         self.emit()
+
+    def transition_procedures(self, bursts):
+        # Both clock pads stay low from the dead cycle that drops scan_en to
+        # the one that raises test_mode again, so the root muxes switch with
+        # both inputs low
+        self.emit('  "leave_test_mode" {')
+        self.emit('    W "scan";')
+        self.emit(f'    V {{ "core_clk"=0; "sys_clk"=0; "scan_en"=0; launch_inputs={"#" * len(self.launch_inputs)}; '
+                  f'all_outputs={"X" * len(self.outputs)}; }}')
+        self.emit('    V { "test_mode"=0; }')
+        self.emit("  }")
+        for kind, cycles in bursts.items():
+            self.emit(f'  "burst_{kind}" {{')
+            self.emit('    W "burst";')
+            for core, sys_clk in cycles:
+                self.emit(f'    V {{ "core_clk"={core}; "sys_clk"={sys_clk}; }}')
+            self.emit("  }")
+        self.emit('  "enter_test_mode" {')
+        self.emit('    W "scan";')
+        self.emit('    V { "core_clk"=0; "sys_clk"=0; "test_mode"=1; }')
+        self.emit("  }")
 
     def load_unload(self, loads, unloads, indent=2):
         pad = " " * indent
@@ -355,6 +402,15 @@ class Writer:
         self.emit(f"{pad}  all_outputs={wrapped(''.join(strobes), indent + 4)};")
         self.emit(f"{pad}}}")
 
+    def launch(self, pattern, indent=2):
+        pad = " " * indent
+        values = "".join(str(pattern["pi"][name]) for name in self.launch_inputs)
+        self.emit(f'{pad}Call "leave_test_mode" {{')
+        self.emit(f"{pad}  launch_inputs={values};")
+        self.emit(f"{pad}}}")
+        self.emit(f'{pad}Call "burst_{pattern["burst"]}";')
+        self.emit(f'{pad}Call "enter_test_mode";')
+
     def vector(self, values, indent=2):
         pad = " " * indent
         inputs = "".join(values[name] for name in self.inputs)
@@ -362,9 +418,9 @@ class Writer:
         return f"{pad}V {{ all_inputs={inputs}; all_outputs={outputs}; }}"
 
 
-def read_patterns(path, netlist, chains):
+def read_patterns(path, netlist, chains, keys=("netlist_sha256", "chains", "chain_test", "patterns")):
     patterns = load_json(path, "pattern set")
-    for key in ("netlist_sha256", "chains", "chain_test", "patterns"):
+    for key in keys:
         if key not in patterns:
             fail(f"{path} has no {key}")
     if patterns["netlist_sha256"] != netlist.sha256:
@@ -375,6 +431,72 @@ def read_patterns(path, netlist, chains):
     if len(patterns["chains"]) != len(chains):
         fail(f"{path} has {len(patterns['chains'])} chains, the netlist {len(chains)}")
     return patterns
+
+
+def nanoseconds(picoseconds):
+    return f"{picoseconds / 1000:g}ns"
+
+
+def read_transitions(path, netlist, chains, inputs):
+    transitions = read_patterns(path, netlist, chains, ("netlist_sha256", "chains", "bursts", "patterns"))
+    if transitions.get("kind") != "transition":
+        fail(f"{path} is no transition pattern set")
+    bursts = transitions.get("bursts", {})
+    used = []
+    launch_inputs = None
+    for index, pattern in enumerate(transitions["patterns"]):
+        where = f"{path}: transition pattern {index}"
+        if pattern.get("burst") not in bursts or not re.fullmatch(r"\w+", pattern["burst"]):
+            fail(f"{where} has the burst {pattern.get('burst')}, which the set does not describe")
+        if pattern["burst"] not in used:
+            used.append(pattern["burst"])
+        if pattern.get("reset_launch", "") not in ("", "core", "sys"):
+            fail(f"{where} launches a reset release of {pattern.get('reset_launch')}")
+        names = set(pattern["pi"])
+        if launch_inputs is None:
+            bad = names - (set(inputs) - set(BURST_CONTROLS))
+            if bad:
+                fail(f"{where} sets {sorted(bad)[0]}, which the burst drives itself")
+            launch_inputs = [name for name in inputs if name in names]
+        if names != set(launch_inputs):
+            fail(f"{where} drives another set of inputs than transition pattern 0")
+        if any(value not in (0, 1) for value in pattern["pi"].values()):
+            fail(f"{where} drives an input with a value other than 0 or 1")
+        low = [name for name in RESETS if pattern["pi"].get(name, 1) != 1]
+        if low:
+            fail(f"{where} holds {low[0]} low, but the reset pads stay high through a burst")
+        if len(pattern["load"]) != len(chains) or len(pattern["unload"]) != len(chains):
+            fail(f"{where} loads or unloads another number of chains than {len(chains)}")
+        for chain, load, unload in zip(chains, pattern["load"], pattern["unload"]):
+            bits(load, len(chain["flops"]), f"{where} load of chain {chain['number']}")
+            bits(unload, len(chain["flops"]), f"{where} unload of chain {chain['number']}", "01X")
+    order = sorted(used, key=lambda kind: (BURST_KINDS.index(kind) if kind in BURST_KINDS else len(BURST_KINDS), kind))
+    cycles = {kind: burst_cycles(kind, bursts[kind], path) for kind in order}
+    return transitions, cycles, launch_inputs or []
+
+
+def burst_cycles(kind, burst, path):
+    """(core_clk, sys_clk) wave characters of each cycle of the burst table. A
+    sys_clk pulse is 12.5 ns high, so it falls in the cycle after its edge, and
+    a burst that ends on a sys_clk edge takes one more cycle for that fall."""
+    period = round(float(burst.get("period_ns", 0)) * 1000)
+    steps = round(period / BURST_PERIOD_PS)
+    if steps < 1 or abs(period - steps * BURST_PERIOD_PS) > 2:
+        fail(f"{path}: burst {kind} has edges {period / 1000:g} ns apart, not a multiple of "
+             f"{BURST_PERIOD_PS / 1000:g} ns")
+    edges = burst.get("edges", [])
+    if not edges or any(list(edge) not in ([0, 1], [1, 0], [1, 1]) for edge in edges):
+        fail(f"{path}: burst {kind} has edges {edges}, each must pulse core_clk, sys_clk or both")
+    core = {number * steps for number, (pulse, _) in enumerate(edges) if pulse}
+    system = {number * steps for number, (_, pulse) in enumerate(edges) if pulse}
+    if any(cycle + 1 in system for cycle in system):
+        fail(f"{path}: burst {kind} pulses sys_clk in two following cycles of {BURST_PERIOD_PS / 1000:g} ns")
+    length = (len(edges) - 1) * steps + 1 + ((len(edges) - 1) * steps in system)
+    waves = []
+    for cycle in range(length):
+        sys_clk = "R" if cycle in system else "F" if cycle - 1 in system else "0"
+        waves.append(("P" if cycle in core else "0", sys_clk))
+    return waves
 
 
 def check_functional(functional, path, inputs, outputs):
@@ -427,7 +549,8 @@ def periodic_runs(rows, longest=3):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("command", choices=["write"])
-    parser.add_argument("inputs", nargs="*", help="patterns.json and functional_block.json")
+    parser.add_argument("inputs", nargs="*", help="patterns.json, the transition set's patterns.json and "
+                        "functional_block.json")
     parser.add_argument("--netlist", default=NETLIST)
     parser.add_argument("--access", default=ACCESS)
     parser.add_argument("--chain-test-only", action="store_true",
@@ -448,11 +571,13 @@ def main():
     checked = check_access(args.access, chains)
     shift_length = max(len(chain["flops"]) for chain in chains)
 
-    patterns = functional = None
-    pattern_path = functional_path = None
+    patterns = functional = transitions = None
+    pattern_path = functional_path = transition_path = None
     for path in args.inputs:
         data = load_json(path, "input")
-        if "patterns" in data:
+        if data.get("kind") == "transition":
+            transition_path = path
+        elif "patterns" in data:
             patterns, pattern_path = data, path
         elif "vectors" in data:
             functional, functional_path = data, path
@@ -466,6 +591,12 @@ def main():
     writer = Writer(netlist, chains, shift_length)
     if functional is not None:
         check_functional(functional, functional_path, writer.inputs, writer.outputs)
+    bursts = {}
+    writer.launch_inputs = []
+    transition_list = []
+    if transition_path:
+        transitions, bursts, writer.launch_inputs = read_transitions(transition_path, netlist, chains, writer.inputs)
+        transition_list = transitions["patterns"]
 
     # Capture inputs, the same set in every pattern
     writer.capture_inputs = []
@@ -490,10 +621,12 @@ def main():
     source = f"netlist {os.path.basename(args.netlist)} sha256 {netlist.sha256}"
     if patterns:
         source += f", patterns seed {patterns.get('seed')}"
+    if transitions:
+        source += f", transition patterns seed {transitions.get('seed')}"
     writer.header(source)
     writer.timing(functional)
     writer.scan_structures()
-    writer.procedures(sorted({pattern["captures"] for pattern in pattern_list}))
+    writer.procedures(sorted({pattern["captures"] for pattern in pattern_list}), bursts)
 
     # Chain test sequence
     if patterns:
@@ -533,6 +666,14 @@ def main():
         writer.capture(pattern)
         unloads = [writer.unload_data(chain, unload) for chain, unload in zip(chains, pattern["unload"])]
         owner = f"pattern {index}"
+    for index, pattern in enumerate(transition_list):
+        launch = f", reset launch {pattern['reset_launch']}" if pattern.get("reset_launch") else ""
+        writer.emit(f"  Ann {{* {owner} unload, transition pattern {index} load (route {pattern['route']}) *}}")
+        writer.load_unload([writer.load_data(chain, load) for chain, load in zip(chains, pattern["load"])], unloads)
+        writer.emit(f"  Ann {{* transition pattern {index}: burst {pattern['burst']}{launch} *}}")
+        writer.launch(pattern)
+        unloads = [writer.unload_data(chain, unload) for chain, unload in zip(chains, pattern["unload"])]
+        owner = f"transition pattern {index}"
     writer.emit(f"  Ann {{* {owner} unload, final *}}")
     writer.load_unload(["0" * shift_length] * len(chains), unloads)
 
@@ -585,6 +726,7 @@ def main():
     inversions = " ".join(str(chain["inversion"]) for chain in chains)
     print(f"STIL written to {args.out}: chains {lengths} (inversion {inversions}"
           f"{', parities as in ' + args.access if checked else ''}), chain test, {len(pattern_list)} patterns"
+          + (f", {len(transition_list)} transition patterns" if transition_path else "")
           + (f", functional block of {sum(v.get('repeat', 1) for v in functional['vectors'])} vectors"
              if functional else ", no functional block"))
 

@@ -2,6 +2,7 @@
 """STIL reader for the netlist replay: cycle stream, program lint and test time"""
 
 import argparse
+import collections
 import re
 import sys
 
@@ -13,6 +14,8 @@ RESETS = ("core_rst_n", "sys_rst_n")
 CLOCKS = ("core_clk", "sys_clk")
 TEST_BUDGET_PS = 10000
 RESET_CLEARANCE_PS = 5000
+DEAD_PS = 50000
+SYNCHRONIZER = re.compile(r"\bu_(core|sys)_rst_sync\.stage([12])_n\b")
 
 
 class StilError(Exception):
@@ -215,6 +218,67 @@ class Program:
         if name in self.groups:
             return self.groups[name]
         raise self.lexer.error(f"unknown signal or group {name}")
+
+    def has_shift(self, procedure, line):
+        if procedure not in self.procedures:
+            raise StilError(f"line {line}: Call of an unknown procedure {procedure}")
+        return any(statement[0] == "Shift" for statement in self.procedures[procedure])
+
+    def leaves_test_mode(self, procedure):
+        """Whether a procedure drives test_mode low, which makes the pattern it follows a burst"""
+        for statement in self.procedures[procedure]:
+            if statement[0] not in ("V", "C"):
+                continue
+            for target, data in statement[1]:
+                members = self.members(target)
+                if "test_mode" in members and len(data) == len(members) and data[members.index("test_mode")] == "0":
+                    return True
+        return False
+
+    def functional_patterns(self):
+        """Patterns of the executed burst that call no procedure"""
+        return [name for name in self.bursts.get(self.executed, [])
+                if not any(statement[0] == "Call" for statement in self.patterns.get(name, []))]
+
+    def pattern_calls(self):
+        """Each load's label with the procedures called before the next load"""
+        rows = []
+        for name in self.bursts.get(self.executed, []):
+            for statement in self.patterns.get(name, []):
+                if statement[0] != "Call":
+                    continue
+                if self.has_shift(statement[1], statement[3]):
+                    rows.append([statement[1]])
+                elif rows:
+                    rows[-1].append(statement[1])
+        return [(label, calls[1:]) for label, calls in zip(self.load_labels(), rows) if label]
+
+    def load_labels(self):
+        """What each load call loads, in program order: chain, pN (scan pattern), tN
+        (transition pattern), or None for the final unload"""
+        labels = []
+        scans = transitions = 0
+        for name in self.bursts.get(self.executed, []):
+            calls = [statement for statement in self.patterns.get(name, []) if statement[0] == "Call"]
+            for index, call in enumerate(calls):
+                if not self.has_shift(call[1], call[3]):
+                    continue
+                following = []
+                for other in calls[index + 1:]:
+                    if self.has_shift(other[1], other[3]):
+                        break
+                    following.append(other[1])
+                if not labels:
+                    labels.append("chain")
+                elif not following:
+                    labels.append(None)
+                elif any(self.leaves_test_mode(procedure) for procedure in following):
+                    labels.append(f"t{transitions}")
+                    transitions += 1
+                else:
+                    labels.append(f"p{scans}")
+                    scans += 1
+        return labels
 
     def _timing(self):
         lexer = self.lexer
@@ -453,7 +517,8 @@ class Expander:
     The role of a cycle is S for a shift, L for the last shift of a load,
     C for another pulse of core_clk and D for a cycle without one. Labels
     name the part of the program: setup, chain (the chain test), pN (scan
-    pattern N), end and fN (vector N of a pattern without procedure calls).
+    pattern N), tN (transition pattern N), end and fN (vector N of a pattern
+    without procedure calls).
     """
 
     def __init__(self, program, selection=None):
@@ -467,10 +532,18 @@ class Expander:
         self.rises = {}
         self.compiled = {}
         self.complete = False
+        self.labels = program.load_labels()
         self.last_needed = None
         if selection is not None and "functional" not in selection:
-            patterns = [int(name[1:]) for name in selection if re.fullmatch(r"p\d+", name)]
-            self.last_needed = f"p{max(patterns)}" if patterns else "chain"
+            chosen = [label for label in self.labels if self.chosen(label)]
+            self.last_needed = chosen[-1] if chosen else "chain"
+
+    def chosen(self, label):
+        if self.selection is None:
+            return True
+        if label is None:
+            return False
+        return label in self.selection or ("transition" in self.selection and re.fullmatch(r"t\d+", label))
 
     def _compiled(self, assignments, table, where):
         key = (id(assignments), table)
@@ -540,7 +613,7 @@ class Expander:
         if program.executed not in program.bursts:
             raise StilError(f"PatternExec names an unknown PatternBurst {program.executed}")
         state = [None] * len(program.order)
-        context = {"table": None, "shift_calls": 0, "captures": 0, "plain": 0, "finished": False}
+        context = {"table": None, "shift_calls": 0, "loaded": None, "plain": 0, "finished": False}
         for name in program.bursts[program.executed]:
             if name not in program.patterns:
                 raise StilError(f"PatList names an unknown Pattern {name}")
@@ -548,14 +621,10 @@ class Expander:
             if context["finished"]:
                 return
 
-    def _has_shift(self, procedure, line):
-        if procedure not in self.program.procedures:
-            raise StilError(f"line {line}: Call of an unknown procedure {procedure}")
-        return any(statement[0] == "Shift" for statement in self.program.procedures[procedure])
-
     def _pattern(self, statements, state, context):
         calls = [statement for statement in statements if statement[0] == "Call"]
-        shift_calls = [number for number, statement in enumerate(calls) if self._has_shift(statement[1], statement[3])]
+        shift_calls = [number for number, statement in enumerate(calls)
+                       if self.program.has_shift(statement[1], statement[3])]
         call_number = -1
         for statement in statements:
             if statement[0] == "Call":
@@ -585,7 +654,7 @@ class Expander:
             elif kind in ("V", "C"):
                 if context["table"] is None:
                     raise StilError(f"line {statement[2]}: vector before any W statement")
-                self._apply(state, statement[1], {}, context["table"], f"line {statement[2]}")
+                self._apply(state, statement[1], {}, context["table"], lambda: f"line {statement[2]}")
                 if kind == "V":
                     label = f"f{context['plain']}" if region == "functional" else region
                     context["plain"] += region == "functional"
@@ -600,28 +669,31 @@ class Expander:
 
     def _call(self, statement, state, context):
         _, procedure, parameters, line = statement
-        where = f"Call {procedure} at line {line}"
+
+        def where():
+            return f"Call {procedure} at line {line}"
+
         queues = {}
         for target, data in parameters.items():
             self.program.members(target)
             if "#" in data or "%" in data:
                 raise StilError(f"{where()}: parameter {target} holds # or %")
             queues[target] = Parameter(target, data)
-        if self._has_shift(procedure, line):
-            unload = None
-            if context["shift_calls"] > 0:
-                unload = "chain" if context["captures"] == 0 else f"p{context['captures'] - 1}"
-            load = "chain" if context["shift_calls"] == 0 else f"p{context['captures']}"
+        if self.program.has_shift(procedure, line):
+            unload = context["loaded"]
+            load = self.labels[context["shift_calls"]]
             label = unload or load
-            selected = self.selection is None or unload in self.selection or load in self.selection
-            mask = self.selection is not None and unload not in self.selection
+            selected = self.chosen(unload) or self.chosen(load)
+            mask = not self.chosen(unload)
             context["shift_calls"] += 1
+            context["loaded"] = load
             shift = True
         else:
-            label = f"p{context['captures']}"
-            selected = self.selection is None or label in self.selection
+            label = context["loaded"]
+            if label is None:
+                raise StilError(f"{where()}: a procedure call after the final unload")
+            selected = self.chosen(label)
             mask = False
-            context["captures"] += 1
             shift = False
         outer = context["table"]
         cycles = self._procedure(self.program.procedures[procedure], state, queues, context, label, shift, where,
@@ -824,7 +896,7 @@ def write_stream(program, out, selection):
     registers = [[None] * chain["length"] for chain in program.chains]
     table_number = {name: number for number, name in enumerate(tables)}
     compares = {}
-    counts = {"cycles": 0, "loads": 0, "patterns": set(), "functional": 0}
+    counts = {"cycles": 0, "loads": 0, "patterns": set(), "transitions": set(), "functional": 0, "burst": 0}
     for cycle in Expander(program, selection).run():
         before, changes = levels.step(cycle)
         rises = [at for at, old, new in changes.get("core_clk", []) if new == "1"]
@@ -835,8 +907,12 @@ def write_stream(program, out, selection):
                 register.pop()
         role = cycle.role
         if levels.level["test_mode"] == "0" and before["test_mode"] == "0":
-            role = "F"
-            counts["functional"] += 1
+            if cycle.label.startswith("t"):
+                role = "B"
+                counts["burst"] += 1
+            else:
+                role = "F"
+                counts["functional"] += 1
         key = (cycle.table, cycle.wave)
         if key not in compares:
             compares[key] = "".join(waves.compare(cycle.table, name, cycle.wave[position])[1]
@@ -849,6 +925,8 @@ def write_stream(program, out, selection):
         counts["cycles"] += 1
         if cycle.label.startswith("p"):
             counts["patterns"].add(cycle.label)
+        elif cycle.label.startswith("t"):
+            counts["transitions"].add(cycle.label)
         if role == "L":
             for number, (chain, register) in enumerate(zip(program.chains, registers)):
                 if None in register:
@@ -858,6 +936,7 @@ def write_stream(program, out, selection):
             counts["loads"] += 1
     out.write("END\n")
     counts["patterns"] = len(counts["patterns"])
+    counts["transitions"] = len(counts["transitions"])
     return counts
 
 
@@ -893,17 +972,82 @@ def windows(program, waves, table, where):
     return problems
 
 
-def lint(program, limit=20):
+def synchronizer_cells(program):
+    """Chain, position and name of each reset synchronizer stage, by (domain, stage)"""
+    cells = {}
+    for number, chain in enumerate(program.chains):
+        for position, name in enumerate(chain["cells"], 1):
+            match = SYNCHRONIZER.search(name)
+            if match:
+                cells.setdefault((match.group(1), int(match.group(2))), []).append((number, position, name))
+    return cells
+
+
+class Chains:
+    """Scan-in levels held by each chain, from the core_clk pad's shift edges.
+    Any other clock edge makes every cell unknown."""
+
+    def __init__(self, program):
+        self.program = program
+        self.registers = [collections.deque([None] * chain["length"], maxlen=chain["length"])
+                          for chain in program.chains]
+
+    def shift(self, values):
+        for register, value in zip(self.registers, values):
+            register.appendleft(value)
+
+    def clear(self):
+        for register in self.registers:
+            register.extend([None] * len(register))
+
+    def cell(self, chain, position):
+        value = self.registers[chain][position - 1]
+        if value is None:
+            return None
+        return str(int(value) ^ self.program.chains[chain]["inverted"][position - 1])
+
+
+def release_rule(cells, stages):
+    """Findings of R77 on the stages loaded before a burst, and the domains
+    whose release the load launches"""
+    missing = [f"{domain} stage {stage}" for domain in ("core", "sys") for stage in (1, 2)
+               if len(cells.get((domain, stage), [])) != 1]
+    if missing:
+        return [f"leaves the reset synchronizer stages ({', '.join(missing)}) not each one scan cell"], []
+    found = []
+    launching = []
+    for domain in ("core", "sys"):
+        first, second = stages[(domain, 1)], stages[(domain, 2)]
+        if first != "1":
+            found.append(f"gives {cells[(domain, 1)][0][2]} {first or 'X'}, not its released value 1")
+        elif second == "0":
+            launching.append(domain)
+        elif second != "1":
+            found.append(f"gives {cells[(domain, 2)][0][2]} X")
+    if len(launching) > 1:
+        found.append("launches a reset release in both domains")
+    return found, [(domain, cells[(domain, 2)][0][2]) for domain in launching]
+
+
+def lint(program, limit=20, selection=None):
     waves = Waves(program)
     watched = [name for name in ("core_clk", "sys_clk", "scan_en", "test_mode") + RESETS if name in program.signals]
     chip_id = [name for name in program.inputs if name.startswith("chip_id")]
-    levels = Levels(program, waves, watched + chip_id)
+    scan_inputs = [chain["scan_in"] for chain in program.chains]
+    levels = Levels(program, waves, watched + chip_id + [name for name in scan_inputs if name not in chip_id])
+    held = [name for name in program.inputs if name not in CLOCKS and name != "test_mode"]
+    index = {name: position for position, name in enumerate(program.order)}
+    cells = synchronizer_cells(program)
+    chains = Chains(program)
     test_tables = {}
     problems = []
     released = None
     cycles = 0
     previous_quiet = True
-    for number, cycle in enumerate(Expander(program).run()):
+    burst = None
+    bursts = 0
+
+    for number, cycle in enumerate(Expander(program, selection).run()):
         cycles += 1
         before, changes = levels.step(cycle)
         table = program.tables[cycle.table]
@@ -911,18 +1055,35 @@ def lint(program, limit=20):
         def where():
             return f"cycle {number} ({cycle.label}, {cycle.table})"
 
+        # In test mode sys_clk is a data pin of the stuck-at patterns. Around
+        # a burst both pads are clocks.
         test_mode = {before["test_mode"], levels.level["test_mode"]}
         functional = test_mode == {"0"}
-        clocks = ("core_clk", "sys_clk") if functional or test_mode == {"0", "1"} else ("core_clk",)
+        both = functional or test_mode == {"0", "1"} or cycle.label.startswith("t")
+        clocks = CLOCKS if both else ("core_clk",)
         edges = [(name, at) for name in clocks for at, old, new in changes.get(name, []) if old is not None]
+        dead = not edges and all(before[name] in ("0", None) for name in clocks)
 
         if "1" in test_mode and cycle.table not in test_tables:
             test_tables[cycle.table] = number
             problems.extend(windows(program, waves, cycle.table, where()))
 
+        # Scan cells. In test mode the core_clk pad clocks both trees, and
+        # scan_en selects the shift.
+        rises = {name: [at for at, old, new in changes.get(name, []) if new == "1" and old is not None]
+                 for name in CLOCKS}
+        for at in rises["core_clk"]:
+            if test_mode == {"1"} and levels.at(before, changes, "scan_en", at) == "1":
+                chains.shift([levels.at(before, changes, name, at) for name in scan_inputs])
+            else:
+                chains.clear()
+        if rises["sys_clk"] and test_mode != {"1"}:
+            chains.clear()
+
         # Dead cycles for scan_en, test_mode and the resets. A reset released
         # in functional operation goes through its synchronizer and keeps
-        # clear of every clock edge instead.
+        # clear of every clock edge instead. The functional block's vectors
+        # are 25 ns, and its test_mode fall has a dead vector on each side.
         for name in ("scan_en", "test_mode") + RESETS:
             for at, old, new in changes.get(name, []):
                 if old is None:
@@ -934,11 +1095,62 @@ def lint(program, limit=20):
                                         f"{RESET_CLEARANCE_PS / 1000:g} ns of a {close[0]} edge")
                 elif edges:
                     problems.append(f"{where()}: {name} changes together with a {edges[0][0]} pulse")
+                elif not dead:
+                    high = [clock for clock in clocks if before[clock] == "1"]
+                    problems.append(f"{where()}: {name} changes while {high[0]} is high")
+                elif table["period"] < DEAD_PS and not cycle.label.startswith("f"):
+                    problems.append(f"{where()}: {name} changes in a dead cycle of {table['period'] / 1000:g} ns, "
+                                    f"under {DEAD_PS / 1000:g} ns")
+
+        # The root muxes switch with both clock pads low
+        if "test_mode" in changes and before["test_mode"] is not None:
+            verb = "falls" if levels.level["test_mode"] == "0" else "rises"
+            for name in CLOCKS:
+                if name in program.signals and before[name] == "1":
+                    problems.append(f"{where()}: test_mode {verb} with {name} high"
+                                    + (", before its pulse has fallen" if verb == "rises" else ""))
         if before["test_mode"] == "1" and levels.level["test_mode"] == "0":
             if edges or not previous_quiet:
                 problems.append(f"{where()}: test_mode falls while a clock runs")
-            if any(levels.at(before, changes, name, table["period"]) != "0" for name in RESETS):
-                problems.append(f"{where()}: test_mode falls with a reset pad high")
+            high = [name for name in RESETS if levels.at(before, changes, name, table["period"]) != "0"]
+            if high:
+                # R66 stands unless the load releases the synchronizers (R77)
+                stages = {key: chains.cell(*found[0][:2]) for key, found in cells.items() if len(found) == 1}
+                ends = {}
+                for name in held:
+                    events = waves.drive(cycle.table, name, cycle.wave[index[name]])
+                    ends[name] = events[-1][1] if events else None
+                found, launching = release_rule(cells, stages)
+                for finding in found:
+                    problems.append(f"{where()}: test_mode falls with a reset pad high after a load that "
+                                    f"{finding} (R77)")
+                burst = {"where": where(), "launching": launching, "pulses": {name: 0 for name in CLOCKS},
+                         "levels": ends}
+        elif burst is not None:
+            # Inside a burst: no strobe, the resets high, every other input held
+            for name in CLOCKS:
+                burst["pulses"][name] += len(rises[name])
+            moved = []
+            for name in held:
+                level = burst["levels"].get(name)
+                for _, value in waves.drive(cycle.table, name, cycle.wave[index[name]]):
+                    if level is not None and value != level and name not in moved:
+                        moved.append(name)
+                    level = value
+                burst["levels"][name] = level
+            if moved:
+                problems.append(f"{where()}: {moved[0]} changes inside the burst from {burst['where']}")
+            strobed = [name for name in program.outputs
+                       if waves.compare(cycle.table, name, cycle.wave[index[name]])[1] != "X"]
+            if strobed:
+                problems.append(f"{where()}: {strobed[0]} is strobed inside the burst from {burst['where']}")
+            low = [name for name in RESETS if levels.level[name] != "1"]
+            if low:
+                problems.append(f"{where()}: {low[0]} is low inside the burst from {burst['where']}")
+            if levels.level["test_mode"] == "1":
+                bursts += 1
+                problems.extend(unclocked(burst))
+                burst = None
         if functional and levels.level["scan_en"] != "0":
             problems.append(f"{where()}: scan_en is high in functional operation")
         if functional:
@@ -951,25 +1163,45 @@ def lint(program, limit=20):
         previous_quiet = not edges
         if len(problems) >= limit:
             break
-    return problems, cycles
+    else:
+        if burst is not None:
+            problems.append(f"{burst['where']}: the burst does not end with test_mode rising")
+            problems.extend(unclocked(burst))
+    return problems, cycles, bursts
+
+
+def unclocked(burst):
+    found = []
+    for domain, cell in burst["launching"]:
+        if not burst["pulses"][f"{domain}_clk"]:
+            found.append(f"{burst['where']}: test_mode falls with a reset pad high after a load that gives {cell} 0 "
+                         f"to launch a reset release, but {domain}_clk does not pulse in the burst (R77)")
+    return found
 
 
 # Test time
 
-PARTS = ("test setup", "chain test", "scan patterns", "transition to the functional block", "functional block")
+PARTS = ("test setup", "chain test", "scan patterns", "transition patterns", "transition to the functional block",
+         "functional block")
 
 
 def test_time(program):
     parts = {part: [0, 0] for part in PARTS}
     shifts = 0
+    bursts = 0
+    levels = Levels(program, Waves(program), ["test_mode"])
     for cycle in Expander(program).run():
         label = cycle.label
+        before, _ = levels.step(cycle)
+        bursts += label.startswith("t") and before["test_mode"] == levels.level["test_mode"] == "0"
         if label == "setup":
             part = "test setup"
         elif label == "chain":
             part = "chain test"
         elif label.startswith("p"):
             part = "scan patterns"
+        elif label.startswith("t"):
+            part = "transition patterns"
         elif label == "end":
             part = "transition to the functional block"
         else:
@@ -977,7 +1209,7 @@ def test_time(program):
         parts[part][0] += 1
         parts[part][1] += program.tables[cycle.table]["period"]
         shifts += cycle.role in ("S", "L")
-    return parts, shifts, loop_savings(program)
+    return parts, shifts, bursts, loop_savings(program)
 
 
 def loop_savings(program):
@@ -1001,7 +1233,7 @@ def loop_savings(program):
 
 
 def write_time(program, path):
-    parts, shifts, saved = test_time(program)
+    parts, shifts, bursts, saved = test_time(program)
     lines = [f"{'part':36s} {'cycles':>9s} {'time':>12s}"]
     for part in PARTS:
         cycles, time = parts[part]
@@ -1017,6 +1249,12 @@ def write_time(program, path):
     lines.append(f"scan data per scan pin: {shifts} shift cycles, one bit each "
                  f"({shifts / 8 / 1024:.1f} KiB per scan input and per scan output)")
     lines.append(f"functional block: {functional} vectors")
+    if parts["transition patterns"][0]:
+        kinds = collections.Counter(" ".join(calls[1:-1]) or " ".join(calls)
+                                    for label, calls in program.pattern_calls() if label.startswith("t"))
+        lines.append(f"transition patterns: {sum(kinds.values())} ("
+                     + ", ".join(f"{count} {name}" for name, count in sorted(kinds.items()))
+                     + f"), {bursts} burst cycles")
     text = "\n".join(lines) + "\n"
     if path:
         with open(path, "w") as handle:
@@ -1026,32 +1264,87 @@ def write_time(program, path):
 
 # Command line
 
+def compact(labels):
+    """Part text of a run of labels, such as chain,0:99,t0:49"""
+    pieces = []
+    for label in labels:
+        match = re.fullmatch(r"([pt])(\d+)", label)
+        if not match:
+            pieces.append([label])
+            continue
+        kind, number = match.group(1), int(match.group(2))
+        if pieces and len(pieces[-1]) == 3 and pieces[-1][0] == kind and pieces[-1][2] == number - 1:
+            pieces[-1][2] = number
+        else:
+            pieces.append([kind, number, number])
+    text = []
+    for piece in pieces:
+        if len(piece) == 1:
+            text.append(piece[0])
+            continue
+        kind, first, last = piece
+        prefix = "" if kind == "p" else "t"
+        text.append(f"{prefix}{first}" if first == last else f"{prefix}{first}:{last}")
+    return ",".join(text)
+
+
+def chunks(program, selection, count):
+    """The selected part of the program in about equal runs. A pattern's run
+    begins with its load, which shifts out an unload that is not compared,
+    so the runs are independent. The chain test weighs two patterns and the
+    functional block its vectors over a load."""
+    expander = Expander(program, selection)
+    labels = [label for label in program.load_labels() if label and expander.chosen(label)]
+    weights = [2 if label == "chain" else 1 for label in labels]
+    functional = selection is None or "functional" in selection
+    if functional and program.functional_patterns():
+        vectors = sum(len(program.patterns[name]) for name in program.functional_patterns())
+        labels.append("functional")
+        weights.append(max(1, vectors // 2624))
+    if not labels:
+        raise StilError("the part selects nothing to split")
+    count = max(1, min(count, len(labels)))
+    share = sum(weights) / count
+    runs = [[]]
+    total = 0
+    for label, weight in zip(labels, weights):
+        if runs[-1] and total >= share * len(runs) and len(runs) < count:
+            runs.append([])
+        runs[-1].append(label)
+        total += weight
+    return [compact(run) for run in runs]
+
+
 def selection_of(text):
     if text in (None, "all"):
         return None
     chosen = {"setup"}
     for part in text.split(","):
-        if part == "chain":
-            chosen.add("chain")
+        if part in ("chain", "transition"):
+            chosen.add(part)
         elif part == "functional":
             chosen.update({"functional", "end"})
         else:
-            match = re.fullmatch(r"(\d+)(?::(\d+))?", part)
+            match = re.fullmatch(r"(t?)(\d+)(?::t?(\d+))?", part)
             if not match:
-                raise StilError(f"cannot read the part {part!r} (chain, functional, N or N:M)")
-            first = int(match.group(1))
-            last = int(match.group(2) or first)
-            chosen.update(f"p{number}" for number in range(first, last + 1))
+                raise StilError(f"cannot read the part {part!r} (chain, functional, transition, N, N:M, tN or tN:M)")
+            first = int(match.group(2))
+            last = int(match.group(3) or first)
+            chosen.update(f"{match.group(1) or 'p'}{number}" for number in range(first, last + 1))
     return chosen
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("command", choices=["stream", "lint", "time"])
+    parser.add_argument("command", choices=["stream", "lint", "time", "patterns", "chunks"])
     parser.add_argument("stil")
     parser.add_argument("-o", "--out", help="output file of stream and time")
+    parser.add_argument("--count", type=int, default=1, help="chunks: how many parts to split the program into")
+    parser.add_argument("--limit", type=int, default=20, help="lint: stop after the cycle that brings this many "
+                        "problems")
     parser.add_argument("--part", default="all",
-                        help="stream: all, or a list of chain, functional, N and N:M (scan patterns)")
+                        help="stream, lint and chunks: all, or a list of chain, functional, transition, N and "
+                             "N:M (scan patterns), tN and tN:M (transition patterns)")
     args = parser.parse_args()
     try:
         with open(args.stil) as handle:
@@ -1064,16 +1357,27 @@ def main():
             else:
                 counts = write_stream(program, sys.stdout, selection)
             print(f"STIL READ: {counts['cycles']} cycles, {counts['loads']} loads, {counts['patterns']} "
-                  f"scan patterns, {counts['functional']} functional vectors", file=sys.stderr)
+                  f"scan patterns, {counts['transitions']} transition patterns ({counts['burst']} burst cycles), "
+                  f"{counts['functional']} functional vectors", file=sys.stderr)
         elif args.command == "lint":
-            problems, cycles = lint(program)
+            problems, cycles, bursts = lint(program, args.limit, selection_of(args.part))
             for problem in problems:
                 print(f"  {problem}")
             if problems:
                 print(f"STIL LINT FAIL: {len(problems)} problems in the first {cycles} cycles")
                 sys.exit(1)
             print(f"STIL LINT PASS: {cycles} cycles; scan_en, test_mode and the resets change in dead "
-                  f"cycles, test-mode edges inside the {TEST_BUDGET_PS / 1000:g} ns budgets")
+                  f"cycles, test-mode edges inside the {TEST_BUDGET_PS / 1000:g} ns budgets"
+                  + (f"; {bursts} bursts with the synchronizers loaded released or launching a release"
+                     if bursts else ""))
+        elif args.command == "patterns":
+            for label, calls in program.pattern_calls():
+                print(" ".join([label] + calls))
+            if program.functional_patterns():
+                print("functional")
+        elif args.command == "chunks":
+            for chunk in chunks(program, selection_of(args.part), args.count):
+                print(chunk)
         else:
             write_time(program, args.out)
     except StilError as error:

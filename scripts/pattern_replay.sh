@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Tester program from the STIL file through the pads of a gate netlist
-#   [PART=chain,functional,N:M] [STOP=1] [FAULT=N] [RECORD=FILE] [REPORT=N] \
+#   [PART=chain,functional,N:M,tN:M,transition] [CHUNKS=N JOBS=N] [STOP=1] [FAULT=N] [RECORD=FILE] [REPORT=N] \
 #     scripts/pattern_replay.sh [STIL [NETLIST [WORK_DIR]]]
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -10,6 +10,8 @@ netlist=${2:-build/flow/results/ihp-sg13g2/aucuba/base/6_final.v}
 work=${3:-$(dirname "$stil")/replay}
 part=${PART:-all}
 threads=${THREADS:-3}
+chunks=${CHUNKS:-1}
+jobs=${JOBS:-1}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 for file in "$stil" "$netlist"; do
   if [[ ! -f $file ]]; then
@@ -17,6 +19,10 @@ for file in "$stil" "$netlist"; do
     exit 1
   fi
 done
+if ((chunks > 1)) && [[ -n ${RECORD:-} ]]; then
+  echo "PATTERN REPLAY FAIL: RECORD takes one run, not CHUNKS=$chunks"
+  exit 1
+fi
 mkdir -p "$work"
 start=$SECONDS
 
@@ -63,44 +69,101 @@ if [[ ! -x $work/obj/pattern_replay_tb || $(cat "$work/build.stamp" 2>/dev/null)
   echo "built in $((SECONDS - start)) s"
 fi
 
-# The reader feeds the cycle stream through a pipe, so that no file of
-# the whole program is written
-run=$SECONDS
-fifo=$work/stream.fifo
-rm -f "$fifo"
-mkfifo "$fifo"
-python3 atpg/stil_read.py stream "$stil" --part "$part" -o "$fifo" 2> "$work/reader.log" &
-reader=$!
-args=(+stream="$fifo" +taps="$work/taps.txt" +verilator+quiet +verilator+rand+reset+2 +verilator+seed+1)
-[[ -n ${STOP:-} ]] && args+=(+stop)
-[[ -n ${FAULT:-} ]] && args+=(+fault="$FAULT")
-[[ -n ${REPORT:-} ]] && args+=(+report="$REPORT")
-[[ -n ${RECORD:-} ]] && args+=(+record="$RECORD")
-timeout "${TIMEOUT:-7200}" "$work/obj/pattern_replay_tb" "${args[@]}" > "$work/sim.log" 2>&1
-status=$?
-# A simulator that stopped early leaves the reader on a full pipe
-if ((status != 0)); then
-  exec 3<> "$fifo"
-  exec 3>&-
-fi
-wait "$reader"
-read_status=$?
-rm -f "$fifo"
+# One run of a part. The reader feeds the cycle stream through a pipe, so
+# that no file of the whole program is written.
+replay() {
+  local part=$1 name=$2
+  local fifo=$work/$name.fifo
+  local reader status read_status verdict
+  rm -f "$fifo" "$work/$name.verdict"
+  mkfifo "$fifo"
+  python3 atpg/stil_read.py stream "$stil" --part "$part" -o "$fifo" 2> "$work/$name.reader.log" &
+  reader=$!
+  local args=(+stream="$fifo" +taps="$work/taps.txt" +verilator+quiet +verilator+rand+reset+2 +verilator+seed+1)
+  [[ -n ${STOP:-} ]] && args+=(+stop)
+  [[ -n ${FAULT:-} ]] && args+=(+fault="$FAULT")
+  [[ -n ${REPORT:-} ]] && args+=(+report="$REPORT")
+  [[ -n ${RECORD:-} ]] && args+=(+record="$RECORD")
+  timeout "${TIMEOUT:-7200}" "$work/obj/pattern_replay_tb" "${args[@]}" > "$work/$name.log" 2>&1
+  status=$?
+  # A simulator that stopped early leaves the reader on a full pipe
+  if ((status != 0)); then
+    exec 3<> "$fifo"
+    exec 3>&-
+  fi
+  wait "$reader"
+  read_status=$?
+  rm -f "$fifo"
 
-grep -vE 'PATTERN REPLAY|Verilog \$finish|^- tb/patterns|^%Error: .*fatal' "$work/sim.log" | head -60
-grep -E 'STIL READ' "$work/reader.log" || true
-verdict=$(grep -oE 'PATTERN REPLAY (PASS|FAIL).*' "$work/sim.log" | grep -v 'FAIL$' | tail -1)
-if [[ -z $verdict ]]; then
-  verdict=$(grep -oE 'PATTERN REPLAY (PASS|FAIL).*' "$work/sim.log" | tail -1)
+  verdict=$(grep -oE 'PATTERN REPLAY (PASS|FAIL).*' "$work/$name.log" | grep -v 'FAIL$' | tail -1)
+  if [[ -z $verdict ]]; then
+    verdict=$(grep -oE 'PATTERN REPLAY (PASS|FAIL).*' "$work/$name.log" | tail -1)
+  fi
+  if ((status != 0)) || [[ $verdict != "PATTERN REPLAY PASS"* ]]; then
+    ((status == 124)) && verdict="PATTERN REPLAY FAIL: time-out"
+    verdict=${verdict:-PATTERN REPLAY FAIL: the simulation stopped without a verdict (exit $status)}
+  elif ((read_status != 0)); then
+    verdict="PATTERN REPLAY FAIL: the STIL reader stopped (exit $read_status, see $work/$name.reader.log)"
+  fi
+  echo "$verdict" > "$work/$name.verdict"
+}
+
+run=$SECONDS
+if ((chunks == 1)); then
+  replay "$part" sim
+  grep -vE 'PATTERN REPLAY|Verilog \$finish|^- tb/patterns|^%Error: .*fatal' "$work/sim.log" | head -60
+  grep -E 'STIL READ' "$work/sim.reader.log" || true
+  verdict=$(cat "$work/sim.verdict")
+  echo "replay of $part took $((SECONDS - run)) s"
+  echo "$verdict"
+  [[ $verdict == "PATTERN REPLAY PASS"* ]]
+  exit
 fi
-echo "replay of $part took $((SECONDS - run)) s"
-if ((status != 0)) || [[ $verdict != "PATTERN REPLAY PASS"* ]]; then
-  ((status == 124)) && verdict="PATTERN REPLAY FAIL: time-out"
-  echo "${verdict:-PATTERN REPLAY FAIL: the simulation stopped without a verdict (exit $status)}"
+
+# Runs of about equal length side by side. Each run starts with its own
+# load, so no run depends on another.
+parts=$(python3 atpg/stil_read.py chunks "$stil" --part "$part" --count "$chunks") \
+  || { echo "$parts"; echo "PATTERN REPLAY FAIL: no chunks of $part"; exit 1; }
+mapfile -t parts <<< "$parts"
+names=()
+for index in "${!parts[@]}"; do
+  while (($(jobs -rp | wc -l) >= jobs)); do
+    wait -n
+  done
+  names+=("chunk$index")
+  replay "${parts[index]}" "chunk$index" &
+done
+wait
+
+failed=0
+for index in "${!parts[@]}"; do
+  name=chunk$index
+  verdict=$(cat "$work/$name.verdict" 2>/dev/null)
+  if [[ $verdict != "PATTERN REPLAY PASS"* ]]; then
+    grep -vE 'PATTERN REPLAY|Verilog \$finish|^- tb/patterns|^%Error: .*fatal' "$work/$name.log" | head -20
+    echo "chunk $index (${parts[index]}): ${verdict:-no verdict}"
+    failed=$((failed + 1))
+  else
+    echo "chunk $index (${parts[index]}): ${verdict#PATTERN REPLAY PASS: }"
+  fi
+done
+echo "replay of $part in ${#parts[@]} chunks, $jobs at a time, took $((SECONDS - run)) s"
+if ((failed)); then
+  echo "PATTERN REPLAY FAIL: $failed of ${#parts[@]} chunks failed"
   exit 1
 fi
-if ((read_status != 0)); then
-  echo "PATTERN REPLAY FAIL: the STIL reader stopped (exit $read_status, see $work/reader.log)"
-  exit 1
-fi
-echo "$verdict"
+
+# The figures of the chunks added up, in the words of one run
+python3 - "${names[@]/#/$work/}" <<'EOF'
+import re
+import sys
+
+sums = None
+for name in sys.argv[1:]:
+    with open(name + ".verdict") as handle:
+        line = handle.read().strip()
+    numbers = [int(value) for value in re.findall(r"\d+", line)]
+    sums = numbers if sums is None else [total + value for total, value in zip(sums, numbers)]
+values = iter(sums)
+print(re.sub(r"\d+", lambda _: str(next(values)), line))
+EOF

@@ -7,6 +7,7 @@ package pattern_replay_pkg;
   longint cycle = 0;
   int     monitor_errors = 0;
   int     capture_accesses = 0;
+  int     burst_accesses = 0;
   int     last_shift_changes = 0;
   int     report_limit = 20;
 endpackage
@@ -95,11 +96,14 @@ module pattern_replay_tb;
   longint cells_checked;
   longint loads;
   longint functional_vectors;
+  longint burst_cycles;
   int     patterns;
+  int     transition_patterns;
   int     errors;
   int     reported;
   bit     stop_at_first;
   string  last_pattern = "";
+  string  counted = "";
   int     record = 0;
   byte    last_role = "D";
 
@@ -311,6 +315,48 @@ module pattern_replay_tb;
     if (tap_of.size() != TAPS) fail_now($sformatf("%s lists %0d flops, the testbench probes %0d", path, tap_of.size(), TAPS));
   endtask
 
+`ifdef FAULT_SELECT
+  // Launch period of an injected transition fault: from edge L of each
+  // burst (+launch=L) to 1 ns after edge L+1, so that the capture edge
+  // still samples the late value
+  logic launch_window = 1'b0;
+  logic capture_edge = 1'b0;
+  int   launch_edge = -1;
+  int   burst_edge = 0;
+
+  initial void'($value$plusargs("launch=%d", launch_edge));
+
+  task automatic mark_launch(int table_index, string drives);
+    bit rises = 1'b0;
+    if (role != "B") begin
+      burst_edge = 0;
+      launch_window = 1'b0;
+      return;
+    end
+    for (int stream_index = 0; stream_index < stream_inputs; stream_index++) begin
+      int  i = bench_input[stream_index];
+      byte wave = drives[stream_index];
+      if (i > 1 || pin[i] !== 1'b0) continue;
+      for (int e = 0; e < events[table_index][i][wave]; e++) begin
+        if (event_time[table_index][i][wave][e] == 0 && event_value[table_index][i][wave][e] === 1'b1) rises = 1'b1;
+      end
+    end
+    if (!rises || launch_edge < 0) return;
+    if (burst_edge == launch_edge) launch_window = 1'b1;
+    if (burst_edge == launch_edge + 1) begin
+      capture_edge = 1'b1;
+      fork
+        begin
+          #1;
+          launch_window = 1'b0;
+          capture_edge = 1'b0;
+        end
+      join_none
+    end
+    burst_edge++;
+  endtask
+`endif
+
   initial begin
     string path;
     string record_path;
@@ -346,13 +392,21 @@ module pattern_replay_tb;
             || drives.len() != stream_inputs || expected.len() != stream_outputs) begin
           fail_now($sformatf("cannot read the stream line '%s'", line));
         end
-        if (record != 0 && last_role == "C" && role_text[0] != "C") record_flops();
+        if (record != 0 && last_role inside {"C", "B"} && role_text[0] != last_role) record_flops();
         last_role = role_text[0];
         role = role_text[0];
         label = label_text;
-        if (label != last_pattern && label.substr(0, 0) == "p") patterns++;
+        if (role inside {"C", "B"} && label != counted) begin
+          patterns += label.substr(0, 0) == "p";
+          transition_patterns += label.substr(0, 0) == "t";
+          counted = label;
+        end
         last_pattern = label;
         functional_vectors += role == "F";
+        burst_cycles += role == "B";
+`ifdef FAULT_SELECT
+        mark_launch(table_index, drives);
+`endif
         apply_cycle(table_index, drives, expected, unload);
         cycle++;
       end else if (line.substr(0, 4) == "LOAD ") begin
@@ -371,9 +425,9 @@ module pattern_replay_tb;
                errors, monitor_errors, cycle);
       $fatal(1, "PATTERN REPLAY FAIL");
     end
-    $display("PATTERN REPLAY PASS: %0d cycles, %0d scan patterns, %0d strobes compared (%0d at high impedance), %0d cells checked after %0d loads, %0d functional vectors, %0d capture-edge macro accesses, %0d BIST_EN changes at a last shift edge",
-             cycle, patterns, strobes, high_z_strobes, cells_checked, loads, functional_vectors,
-             capture_accesses, last_shift_changes);
+    $display("PATTERN REPLAY PASS: %0d cycles, %0d scan patterns, %0d transition patterns (%0d burst cycles), %0d strobes compared (%0d at high impedance), %0d cells checked after %0d loads, %0d functional vectors, %0d capture-edge macro accesses, %0d burst-edge macro accesses, %0d BIST_EN changes at a last shift edge",
+             cycle, patterns, transition_patterns, burst_cycles, strobes, high_z_strobes, cells_checked, loads,
+             functional_vectors, capture_accesses, burst_accesses, last_shift_changes);
     $finish;
   end
 
@@ -416,7 +470,8 @@ module macro_monitor (
       access = (men === 1'b1 && (wen === 1'b1 || ren === 1'b1))
             || (bist_men === 1'b1 && (bist_wen === 1'b1 || bist_ren === 1'b1));
       if (access && role == "C") capture_accesses++;
-      if (pending && access && role inside {"C", "F"}) begin
+      if (access && role == "B") burst_accesses++;
+      if (pending && access && role inside {"C", "F", "B"}) begin
         violation("access at the edge after a BIST_EN change");
       end
       pending = 1'b0;
@@ -433,7 +488,7 @@ module macro_monitor (
       last_shift_changes++;
       pending = 1'b1;
     end else begin
-      if (edge_access && edge_role inside {"L", "C", "F"}) begin
+      if (edge_access && edge_role inside {"L", "C", "F", "B"}) begin
         violation("access at the edge before a BIST_EN change");
       end
       pending = 1'b1;

@@ -33,20 +33,43 @@ if ! grep -q '"capture_' "$good"; then
   extra=(--patterns-stil "$out/synthetic.stil")
 fi
 
+# Likewise a transition set, while the program has none
+if ! grep -q '"leave_test_mode"' "$good"; then
+  synthetic=tests/cases/patterns/synthetic.py
+  python3 $synthetic transition 6 "$out/transition_random.json" --seed 3 --netlist "$netlist" --chains "$chains" \
+    && python3 atpg/stil.py write "$out/transition_random.json" --chain-test-only --netlist "$netlist" \
+       --access "$access" -o "$out/transition_random.stil" > /dev/null \
+    && RECORD=$out/transition_record.txt scripts/pattern_replay.sh "$out/transition_random.stil" "$netlist" "$replay" \
+       > "$out/transition_record.log" 2>&1 \
+    && python3 $synthetic expect "$out/transition_random.json" "$out/transition_record.txt" "$replay/taps.txt" \
+       "$out/transition_synthetic.json" \
+    && python3 atpg/stil.py write "$out/transition_synthetic.json" --chain-test-only --netlist "$netlist" \
+       --access "$access" -o "$out/transition_synthetic.stil" > /dev/null \
+    || { echo "no synthetic transition set (log $out/transition_record.log)"; exit 1; }
+  extra+=(--transition-stil "$out/transition_synthetic.stil")
+fi
+
 # The good inputs pass on the parts that the cases use. The synthetic set
 # runs whole, because its expectations hold the macros' contents as the
 # whole program leaves them.
 python3 atpg/stil_read.py lint "$good" > "$out/good_lint.log" 2>&1 \
   || { echo "the good program fails its lint (log $out/good_lint.log)"; exit 1; }
-PART=chain,functional scripts/pattern_replay.sh "$good" "$netlist" "$replay" > "$out/good.log" 2>&1 \
+good_part=chain,functional
+grep -q '"leave_test_mode"' "$good" && good_part=chain,t0,functional
+PART=$good_part scripts/pattern_replay.sh "$good" "$netlist" "$replay" > "$out/good.log" 2>&1 \
   || { echo "the good program fails its replay (log $out/good.log)"; exit 1; }
-if ((${#extra[@]})); then
-  scripts/pattern_replay.sh "$out/synthetic.stil" "$netlist" "$replay" > "$out/good_synthetic.log" 2>&1 \
-    || { echo "the synthetic set fails its replay (log $out/good_synthetic.log)"; exit 1; }
-fi
+for synthetic in synthetic transition_synthetic; do
+  if [[ -f $out/$synthetic.stil && " ${extra[*]} " == *" $out/$synthetic.stil "* ]]; then
+    scripts/pattern_replay.sh "$out/$synthetic.stil" "$netlist" "$replay" > "$out/good_$synthetic.log" 2>&1 \
+      || { echo "the $synthetic set fails its replay (log $out/good_$synthetic.log)"; exit 1; }
+  fi
+done
 echo "good inputs: $(tail -1 "$out/good.log")"
 
-python3 tests/cases/patterns/make_cases.py "$good" "$out/cases" "${extra[@]}" || exit 1
+# The writer's own refusals start from a small transition set
+python3 tests/cases/patterns/synthetic.py transition 3 "$out/writer.json" --seed 4 --netlist "$netlist" \
+  --chains "$chains" || exit 1
+python3 tests/cases/patterns/make_cases.py "$good" "$out/cases" "${extra[@]}" --writer-set "$out/writer.json" || exit 1
 
 # The readout pads driven in every functional vector, as with the enable
 # stuck at 1
@@ -62,9 +85,12 @@ while IFS=$'\t' read -r name kind stil case_netlist part expect; do
   [[ $case_netlist == - ]] && case_netlist=""
   case $kind in
     lint)
-      python3 atpg/stil_read.py lint "$stil" > "$log" 2>&1 ;;
+      python3 atpg/stil_read.py lint "$stil" --limit 5 --part "${part/#-/all}" > "$log" 2>&1 ;;
     read)
       python3 atpg/stil_read.py stream "$stil" -o /dev/null > "$log" 2>&1 ;;
+    write)
+      python3 atpg/stil.py write "$stil" --chain-test-only --netlist "$netlist" --access "$access" \
+        -o "$out/$name.stil" > "$log" 2>&1 ;;
     replay)
       work=$replay
       [[ -n $case_netlist ]] && work=$out/replay_$name

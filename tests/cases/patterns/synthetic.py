@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Pattern set with random loads, and the same set with the netlist's own responses as expectations"""
+"""Pattern sets with random loads (scan or transition), and the same sets with the netlist's own responses
+as expectations"""
 
 import argparse
 import csv
@@ -15,6 +16,12 @@ OUTPUTS = ["busy", "tok_out", "out_valid", "out_sof"] + [f"out_data[{bit}]" for 
 CAPTURE_INPUTS = (["sys_clk", "core_rst_n", "sys_rst_n", "cmd_in", "tok_in"]
                   + [f"adc{lane}_data[{bit}]" for lane in range(4) for bit in range(1, 8)]
                   + [f"chip_id[{bit}]" for bit in range(4)])
+LAUNCH_INPUTS = (["core_rst_n", "sys_rst_n", "cmd_in", "tok_in"]
+                 + [f"adc{lane}_data[{bit}]" for lane in range(4) for bit in range(8)]
+                 + [f"chip_id[{bit}]" for bit in range(4)])
+BURSTS = {"core": {"period_ns": 8.333, "edges": [[1, 0], [1, 0]]},
+          "sys": {"period_ns": 25.0, "edges": [[0, 1], [0, 1]]},
+          "aligned": {"period_ns": 8.333, "edges": [[1, 1], [1, 0], [1, 0], [1, 1]]}}
 
 
 def chains_of(path):
@@ -59,6 +66,38 @@ def random_set(args):
         json.dump(result, handle)
 
 
+def transition_set(args):
+    """Every third pattern of each kind launches a reset release of a domain that its burst clocks"""
+    generator = random.Random(args.seed)
+    chains = chains_of(args.chains)
+    with open(args.netlist, "rb") as handle:
+        digest = hashlib.sha256(handle.read()).hexdigest()
+    idle = {position(chains, name): value for name, value in IDLE.items()}
+    stages = {(domain, stage): position(chains, f"u_{domain}_rst_sync.stage{stage}_n$_DFF_P_")
+              for domain in ("core", "sys") for stage in (1, 2)}
+    kinds = list(BURSTS)
+    patterns = []
+    for number in range(args.count):
+        burst = kinds[number % len(kinds)]
+        launch = ""
+        if number // len(kinds) % 3 == 2:
+            launch = {"core": "core", "sys": "sys", "aligned": "core" if number % 2 else "sys"}[burst]
+        loads = [[generator.choice("01") for _ in flops] for flops in chains]
+        for (chain, cell), value in idle.items():
+            loads[chain][cell] = value
+        for (domain, stage), (chain, cell) in stages.items():
+            loads[chain][cell] = "0" if domain == launch and stage == 2 else "1"
+        pi = {name: generator.randint(0, 1) for name in LAUNCH_INPUTS}
+        pi["core_rst_n"] = pi["sys_rst_n"] = 1
+        patterns.append({"burst": burst, "route": "random", "reset_launch": launch,
+                         "load": ["".join(load) for load in loads], "pi": pi,
+                         "unload": ["X" * len(flops) for flops in chains]})
+    result = {"kind": "transition", "netlist_sha256": digest, "seed": args.seed, "threads": 1, "run_seconds": 0,
+              "chains": chains, "bursts": BURSTS, "patterns": patterns}
+    with open(args.out, "w") as handle:
+        json.dump(result, handle)
+
+
 def expected_set(args):
     with open(args.patterns) as handle:
         patterns = json.load(handle)
@@ -77,6 +116,12 @@ def expected_set(args):
             elif words[0] == "U":
                 flops[words[1]] = words[2]
     for number, pattern in enumerate(patterns["patterns"]):
+        if patterns.get("kind") == "transition":
+            if f"t{number}" not in flops:
+                sys.exit(f"no response of transition pattern {number} in {args.record}")
+            pattern["unload"] = ["".join(flops[f"t{number}"][taps[name]] for name in chain)
+                                 for chain in patterns["chains"]]
+            continue
         label = f"p{number}"
         seen = strobes.get(label, [])
         roles = [role for role, _ in seen]
@@ -98,13 +143,19 @@ def main():
     command.add_argument("--chains", default="build/views/scan_chains.csv")
     command.add_argument("--netlist", default="build/flow/results/ihp-sg13g2/aucuba/base/6_final.v")
     command.add_argument("--seed", type=int, default=1)
+    command = commands.add_parser("transition")
+    command.add_argument("count", type=int)
+    command.add_argument("out")
+    command.add_argument("--chains", default="build/views/scan_chains.csv")
+    command.add_argument("--netlist", default="build/flow/results/ihp-sg13g2/aucuba/base/6_final.v")
+    command.add_argument("--seed", type=int, default=1)
     command = commands.add_parser("expect")
     command.add_argument("patterns")
     command.add_argument("record")
     command.add_argument("taps")
     command.add_argument("out")
     args = parser.parse_args()
-    random_set(args) if args.command == "random" else expected_set(args)
+    {"random": random_set, "transition": transition_set, "expect": expected_set}[args.command](args)
 
 
 if __name__ == "__main__":
