@@ -630,6 +630,36 @@ fault-injection: stil coverage
 	SEED=$(INJECTION_SEED) JOBS=$(INJECTION_JOBS) $(if $(INJECTION_BOUND),BOUND=$(INJECTION_BOUND)) $(INJECTION_FILES) \
 	  scripts/fault_injection.sh
 
+# Transition faults drawn by detection route from the transition set's
+# classes, each held for the period after its launch edge in the final
+# netlist and replayed from the STIL file (make stil first), with the bound
+# on over-claimed detections and the test coverage after it. The refusal
+# claims a tie cell's own value detected and injects a clock pin's
+# slow-to-fall as a lost launch edge, which must be refused for both.
+TRANSITION_INJECTION_SEED = 1
+TRANSITION_INJECTION_BOUND = 0.01
+TRANSITION_INJECTION_JOBS = 4
+TRANSITION_INJECTION_CASE = tests/cases/injection/transition_$(LEVEL).tsv
+TRANSITION_INJECTION_FILES = NETLIST=$(FINAL_NETLIST) STIL=$(STIL) FAULTS=$(FAULT_DIR)/faults.tsv CHAINS=$(CHAINS) \
+	DETECTIONS=$(TRANSITION_DIR)/detections.tsv PATTERNS=$(TRANSITION_SET) WORK=$(BUILD)/transition_injection
+.PHONY: transition-injection transition-injection-refuse
+transition-injection:
+	SEED=$(TRANSITION_INJECTION_SEED) JOBS=$(TRANSITION_INJECTION_JOBS) BOUND=$(TRANSITION_INJECTION_BOUND) \
+	  $(TRANSITION_INJECTION_FILES) scripts/transition_injection.sh
+transition-injection-refuse:
+	mkdir -p $(BUILD)/transition_injection
+	$(TRANSITION_INJECTION_FILES) scripts/transition_injection.sh --case $(TRANSITION_INJECTION_CASE) \
+	  > $(BUILD)/transition_injection/refuse.log 2>&1; \
+	  test $$? -eq 1 && \
+	  grep -q '^  fault [0-9]* scan_lockup_tie_[0-9]/L_HI stf .*injection hold_fall, replay pattern:[0-9]*: pass$$' \
+	    $(BUILD)/transition_injection/refuse.log && \
+	  grep -q '^  fault [0-9]* .*/CLK stf .*injection lost_launch, replay pattern:[0-9]*: pass$$' \
+	    $(BUILD)/transition_injection/refuse.log && \
+	  grep -q '^  fault [0-9]* .*/CLK stf: clock pin slow to fall injected as a lost launch edge, .* is lost_capture$$' \
+	    $(BUILD)/transition_injection/refuse.log && \
+	  grep -q '^TRANSITION INJECTION FAIL: 2 sampled detected faults did not miscompare; 1 fault injected otherwise' \
+	    $(BUILD)/transition_injection/refuse.log
+
 # The production test's patterns and every check on them, each run even
 # when one before it fails
 PRODUCTION_TEST = coverage coverage-cases atpg-checks atpg-checks-refuse shift-checks functional-check \
