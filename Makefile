@@ -98,7 +98,20 @@ signoff: finish
 	  $(MAKE) own-checks bench-4state mode-compare scan-enable-timing; own=$$?; \
 	  wait $$test_run; tests=$$?; cat $(BUILD)/production_test.log; \
 	  $(MAKE) shift-power shift-power-refuse; shift=$$?; \
-	  test $$io -eq 0 -a $$verdict -eq 0 -a $$own -eq 0 -a $$tests -eq 0 -a $$shift -eq 0
+	  $(MAKE) at-speed-checks; speed=$$?; \
+	  test $$io -eq 0 -a $$verdict -eq 0 -a $$own -eq 0 -a $$tests -eq 0 -a $$shift -eq 0 -a $$speed -eq 0
+
+# Checks of the at-speed bursts that need the sign-off run's parasitics or
+# the layout: the mode switch, the timing simulation and the bursts' power
+AT_SPEED_CHECKS = mode-switch mode-switch-refuse timing-sim timing-sim-cut timing-sim-refuse burst-power \
+	burst-power-refuse $(if $(filter aucuba_deep,$(LEVEL)),timing-sim-banks)
+.PHONY: at-speed-checks
+at-speed-checks:
+	failed=""; for target in $(AT_SPEED_CHECKS); do \
+	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "AT-SPEED CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "AT-SPEED CHECKS PASS: $(AT_SPEED_CHECKS)"
 
 # Readout pad views: sg13g2_IOPadTriOut30mA characterized at the chip's
 # corners into pad/lib, and the same grid with the diode models' breakdown
@@ -663,7 +676,9 @@ transition-injection-refuse:
 # The production test's patterns and every check on them, each run even
 # when one before it fails
 PRODUCTION_TEST = coverage coverage-cases atpg-checks atpg-checks-refuse shift-checks functional-check \
-	functional-check-refuse stil pattern-replay pattern-4state pattern-refuse fault-injection fault-injection-refuse
+	functional-check-refuse transition-coverage transition-atpg-checks transition-checks transition-checks-refuse \
+	stil pattern-replay pattern-4state pattern-refuse fault-injection fault-injection-refuse transition-injection \
+	transition-injection-refuse
 .PHONY: production-test
 production-test:
 	failed=""; for target in $(PRODUCTION_TEST); do \
