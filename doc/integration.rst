@@ -225,7 +225,14 @@ run in this order:
 #. Chain test. A fixed sequence is loaded and unloaded through all four
    chains, and the unload overlaps the load of the first scan pattern.
 #. Scan patterns. Each is a load, its capture and an unload that overlaps
-   the next load. A final unload shifts zeros in behind the last one.
+   the next load.
+#. Transition patterns (release 2.3). Each is a load, ``leave_test_mode``
+   (a dead cycle in which scan_en falls and the pattern's inputs are
+   applied, and one in which test_mode falls, both clock pads low), one of
+   ``burst_core``, ``burst_sys`` and ``burst_aligned`` in the waveform
+   table ``burst``, ``enter_test_mode`` (a dead cycle in which test_mode
+   rises) and an unload that overlaps the next load. No output is strobed
+   in a burst. A final unload shifts zeros in behind the last one.
 #. Hand-over. Both reset pads go low with the clocks stopped, then scan_en
    goes low, each in a cycle of its own.
 #. Functional block, in its own waveform table. It asserts the resets in
@@ -268,6 +275,16 @@ the next one. Outputs are strobed before the next edge. These are the
      - rises at 0 ns every third cycle, falls at 12.5 ns of the next
      - 6.25 ns
      - 18.75 ns
+
+The burst table has a period of 8.333 ns. core_clk pulses from 0 to
+4.167 ns in each cycle that has an edge, and sys_clk rises at 0 ns in its
+cycles and falls 12.5 ns later, 4.167 ns into the next cycle, which a burst
+that ends on a sys_clk edge adds for that fall. The sys burst is two sys_clk
+pulses three cycles apart with core_clk low, the core burst two core_clk
+pulses with sys_clk low, and the aligned burst four core_clk pulses with
+sys_clk rising on the first and the fourth. The tester's requirements on
+the two clock channels in a burst are in *Aucuba-SPP constraints*, At-speed
+bursts.
 
 The functional block's period is 25 ns against the 8.333 ns the design is
 timed at, and its notes in ``functional_block.json`` give the reasons for
@@ -327,6 +344,37 @@ With the generator's pattern set (1,882 patterns, 2,779 capture pulses)
 the program takes 4,953,889 cycles, 247.6 ms, of which 247.2 ms are the
 scan patterns. ``make stil`` writes the figures of the
 current program into ``test_time.txt`` beside the STIL file.
+
+A transition pattern takes its load, two dead cycles to leave test mode,
+its burst (2, 5 and 5 cycles of 8.333 ns for core, sys and aligned) and one
+dead cycle to enter it again. With the transition sets of release 2.3 the
+program grows to:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - part
+     - chip
+     - derivative
+   * - scan patterns
+     - 4,943,029 cycles, 247.2 ms
+     - 4,975,506 cycles, 248.8 ms
+   * - transition patterns
+     - 6,321 (5,390 core, 293 sys, 638 aligned), 16,620,702 cycles,
+       830.4 ms
+     - 6,487 (5,562 core, 302 sys, 623 aligned), 17,070,072 cycles,
+       852.8 ms
+   * - whole program
+     - 21,574,591 cycles, 1,077.9 ms
+     - 22,061,560 cycles, 1,102.2 ms
+   * - scan data per scan pin
+     - 2,627.2 KiB
+     - 2,685.9 KiB
+
+The stuck-at patterns and the functional block are unchanged, and without
+the transition set ``make stil STIL_TRANSITIONS=`` writes release 2.2's
+file.
 
 A tester that stores one vector per cycle needs that many vectors per pin,
 4.95 million for that set. The functional block's loops save about 5,400
@@ -595,12 +643,15 @@ for the module and the FPGA:
    * - functional block of the tester program
      - 5,608 vectors
      - 10,726 vectors
-   * - tester program (generator's pattern set)
+   * - tester program, stuck-at and functional block (release 2.2)
      - 4,953,889 cycles, 247.6 ms, 1,882 patterns
      - 4,991,488 cycles, 249.3 ms, 1,893 patterns
-   * - scan data per scan pin
-     - 603.2 KiB
-     - 607.2 KiB (loads of 2,625 shifts)
+   * - tester program with the transition patterns (release 2.3)
+     - 21,574,591 cycles, 1,077.9 ms, 6,321 more patterns
+     - 22,061,560 cycles, 1,102.2 ms, 6,487 more patterns
+   * - scan data per scan pin (release 2.3)
+     - 2,627.2 KiB
+     - 2,685.9 KiB (loads of 2,625 shifts)
    * - hand-off views
      - aucuba_chip.*
      - aucuba_deep_chip.*

@@ -861,9 +861,175 @@ good values that the generator expected at the flops and outputs that the fault
 reaches through logic in one capture, which the faulty run reproduced. The run
 goes on, and the check fails.
 
+At-speed transition patterns
+----------------------------
+
+Release 2.3 adds launch-on-capture transition patterns for both chips
+(*Aucuba-SPP design plan*, At-speed transition test). A pattern loads the
+chains in test mode, leaves test mode with both clock pads low, gives a
+short burst of functional pulses and unloads in test mode. The figures of
+this section are from run transition_first (record *At-speed transition
+patterns*), on the routed netlists of the release runs.
+
+Faults and the burst model
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transition fault list is the stuck-at list with the same ids: a
+stuck-at-0 row is the pin's slow-to-rise fault and a stuck-at-1 row its
+slow-to-fall fault. ``atpg/model.py`` builds a burst as it builds a
+capture window, with test_mode and scan_en at 0, the reset pads at 1, the
+flops' resets from the synchronizers, each tree on its own pad and every
+clock net with a pulse node of its own in each frame, so that the pins of
+the trees are fault sites. The fault acts between the launch edge (the
+first) and the next one:
+
+* a data pin keeps its value of the frame before the launch, so a
+  slow-to-rise pin that rises at the launch reads 0 for that period;
+* a slow-to-rise clock pin misses the launch edge and takes the next one,
+  and a slow-to-fall clock pin misses the edge after a launch pulse,
+  because its late fall swallows the next rise.
+
+Only the unload is observed. The bursts are:
+
+==================  ============================================  ========
+burst               edges (core_clk, sys_clk)                     period
+==================  ============================================  ========
+core                (1, 0), (1, 0)                                8.333 ns
+sys                 (0, 1), (0, 1)                                25 ns
+aligned             (1, 1), (1, 0), (1, 0), (1, 1)                8.333 ns
+==================  ============================================  ========
+
+Each comes in a variant that launches a reset release of one domain (core
+and sys with their own domain, aligned with the sys domain), loaded with
+that domain's first synchronizer stage released and its second asserted.
+Every other load gives all four stages their released value. The BIST_EN
+rule of the stuck-at patterns holds in every burst.
+
+Generator and proof pass
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``atpg/transition.py`` (``make transition-atpg``, seed 2301 on four
+threads) compiles one circuit per burst for the fault simulator, fills at
+random, searches the faults left in the core, sys and reset circuits and,
+up to 9,000 faults, in the aligned one, compacts in reverse order and fault
+simulates the kept patterns for the first detections.
+
+A pass then searches every fault that is still not detected in a proof
+model of what runs at speed: two edges, test_mode and scan_en at 0 (the
+only configuration that ever runs at 8.333 or 25 ns), every other input pad
+free in each frame, each clock pad's pulse free at each edge, every flop's
+state free, every macro output free and every macro input, output pad and
+flop observed. A fault with no solution there cannot be launched and
+captured on two consecutive functional edges from any state, so no burst
+can detect it and a delay of one period on it cannot fail the chip. It is
+classed redundant (reason "no launch and capture at speed") and leaves the
+denominator as release 2.1's redundant faults do. An aborted search leaves
+the fault as it was. The largest group is the common-mode delay lines: a
+bank is clocked only when it is written, and the four banks of a line are
+written in turn, so no bank shifts on two consecutive edges (18,336 faults
+a chip on the banks' shift paths and clock pins).
+
+The pass leaves out what the plan counts against the coverage: the faults
+that test_mode hides, the "no launch" and "pads only" pins and the reset
+network (the reset tree and every flop's RESET_B), which a burst reaches
+only through a release launch (R78, R87).
+
+The pass checks its model before it searches. A seeded sample of 300
+detected faults and 30 of every detection route, and the D pins of the
+first flops behind every data input pad (80 canaries, which operation
+launches and no burst can), must each find a solution, or the pass fails.
+An aborted sample search is tried again at a far larger budget, and an
+abort then fails the pass too.
+A model with both pads held low at the launch edge, and one with the input
+pads held over both frames, are refused by that check (``make
+transition-atpg-checks``).
+
+Classes and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The scan path's faults (scan data and scan enable sites) form a class of
+their own outside every figure but the last row, because scan_en is held
+low in the module (R75). Test coverage is detected over all faults less
+the scan path's class and the undetectable ones (tied, unused, redundant).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - class and reason
+     - chip
+     - derivative
+     -
+   * - faults
+     - 308,280
+     - 309,648
+     -
+   * - scan path, static in operation
+     - 48,348
+     - 48,488
+     - outside the figure
+   * - tied, tie constant
+     - 26,078
+     - 26,292
+     - undetectable
+   * - unused, no path
+     - 0
+     - 28
+     - undetectable
+   * - redundant, no launch and capture at speed
+     - 28,888
+     - 29,132
+     - undetectable
+   * - detected
+     - 185,056
+     - 186,088
+     -
+   * - ATPG untestable, no launch
+     - 2,906
+     - 2,968
+     - counts against
+   * - ATPG untestable, no solution
+     - 1,319
+     - 1,285
+     - counts against
+   * - ATPG untestable, pads only
+     - 28
+     - 56
+     - counts against
+   * - not detected (never searched in the aligned burst 9,785 and
+       9,992, aborted 3,932 and 3,843)
+     - 15,657
+     - 15,311
+     - counts against
+   * - test coverage
+     - 90.286%
+     - 90.462%
+     - of 204,966 and 205,708
+   * - fault coverage (all less the scan path)
+     - 71.194%
+     - 71.254%
+     -
+   * - detected over all faults
+     - 60.029%
+     - 60.097%
+     -
+   * - patterns (core, sys, aligned, with a reset launch)
+     - 6,321 (5,384, 289, 536, 112)
+     - 6,487 (5,555, 297, 539, 96)
+     -
+
+Without the proof pass the claims stand at 79.133% and 79.240%. "No
+launch" covers the pins that never change in a burst with the loads
+allowed: the test_mode and scan_en trees, the reset assertion behind the
+synchronizers and pins of the lockup latches' clocks. "Pads only" is the
+readout enable and the scan-out muxes' functional inputs, whose effect
+reaches only pads, which a burst does not strobe (R78).
+
 Not targeted
 ------------
 
-Transition faults are not targeted. In test mode both trees run from the
-core_clk pad, so a sys_clk path cannot be launched and captured at its own
-period, and the 50 ns test clock is far from either functional period.
+No burst reads a macro word that was written in the same burst before the
+launch, so the logic behind the macro outputs is launched only where a read
+returns a word written at the launch edge itself. Paths from core_clk to
+sys_clk are timed by ``func`` but not graded at speed, since the aligned
+burst launches only at its first edge.
