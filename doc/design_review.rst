@@ -992,3 +992,163 @@ the change, who had the requirements, the plan and the change alone.
        1.55%).
      - The floorplan check on the derivative's placed and routed layouts
        (worst 293 um, a grid point moved off a bank).
+
+Review of release 2.3 (at-speed transition test)
+================================================
+
+R75 to R78 come with the change. R79 to R83 were found by the reviewer of
+the change, who had the requirements, the plan and the change alone. R84
+to R87 were found by a second reviewer, who had the requirements, the plan
+and the proof pass that classes faults redundant at speed, which the
+first results called for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R75
+     - Crediting the scan path's transition faults to the chain test
+       claims 48,348 faults that nothing detects: a slow scan enable pin
+       never reaches a strobe, since scan_en changes only in dead cycles,
+       and a slow scan data pin is still sampled right 50 ns later.
+       Counted against, they hold the coverage near 83%.
+     - major
+     - The scan path's faults form a class of their own outside the
+       at-speed figure (static in operation); clock pins stay in.
+     - The transition classes report (``make transition-coverage``) and
+       the injection record, which samples no scan path fault.
+   * - R76
+     - With zero-delay macros the derivative's early bank clocks hand the
+       read register the next read's word and fail a good netlist, and
+       the bank reads, the first paths to fail as the period shrinks, can
+       never fail.
+     - major
+     - The timing simulation takes the macros' Liberty clock-to-output
+       delays at the slow corner, the sample has bank reads, and the cut
+       period comes from static timing without derate and uncertainty.
+     - ``make timing-sim``, ``timing-sim-cut`` and
+       ``deep-timing-sim-banks`` (record *Transition patterns at speed
+       in the timing simulation*).
+   * - R77
+     - The STIL reader refuses every test_mode fall with a reset pad high,
+       and dropping the rule lets a load with a second synchronizer stage
+       at 0 reset a domain.
+     - major
+     - test_mode may fall with the reset pads high only after a load that
+       releases all four stages, or the first stage released and the
+       second asserted for a burst that launches a reset release; the
+       reader checks it from the loaded values.
+     - The reader on both chips' files and its bad inputs (``make
+       pattern-refuse``).
+   * - R78
+     - The reset network, the readout enable and the scan-out muxes'
+       functional inputs are not reached by a burst with both
+       synchronizers loaded released and the pads unstrobed.
+     - major
+     - Reset-release launches; what no burst reaches is ATPG untestable
+       at speed with its reason and counts against the coverage.
+     - The classes report (reasons no launch and pads only).
+   * - R79
+     - Only the first edge of a burst launches. A core_clk to sys_clk
+       crossing, which func times from the third core edge to the sys
+       edge 8.333 ns later, is launched at 0 ns in the aligned burst and
+       captured at 25 ns, so no crossing fault can be credited, and a
+       read of a word written earlier in the burst launches at a later
+       edge.
+     - major
+     - Not made in this release. These paths rest on static timing in
+       func at both corners. The injection takes a launch edge from the
+       pattern (default the first) for when the generator gives one.
+     - Open, listed in the README and in *Aucuba-SPP production test*,
+       Not targeted.
+   * - R80
+     - A clock pin's slow-to-fall injected as "old value held after the
+       launch" loses the launch pulse, like its slow-to-rise, while the
+       generator loses the next edge; correct claims would read as
+       over-claims.
+     - major
+     - The injection takes the clock pins and the pulse rules from the
+       generator's own burst model, and a slow-to-fall injected as a lost
+       launch edge is a bad input.
+     - ``make transition-injection-refuse``.
+   * - R81
+     - The classes move the figure without saying so: clock pins are 12%
+       of the denominator, reset assertion is never launched, and about
+       1,270 faults lie behind inputs held through a burst.
+     - minor
+     - The report shows the clock pins by class and rows by site and
+       region. The proof model takes the input pads afresh in each frame,
+       so paths from the pads stay counted against, and the reset network
+       and "no launch" pins are left out of the proof pass.
+     - The classes report and the proof pass's canaries (record
+       *At-speed transition patterns*).
+   * - R82
+     - The plan's 216 mW scales scan shift, whose clock gates are all open
+       and 9.5 mW of which is pads. From the capture cycles (0.29 to 0.39
+       nJ an edge) a burst draws about 35 to 50 mW and drops 5 to 6 mV at
+       1.25 times, so the estimate cannot catch a window that missed the
+       launch edge.
+     - minor
+     - The measurement is checked against the band from the capture
+       energy.
+     - Record *Transition bursts: power and static drop* (core burst 60.6
+       mW with pads, worst drop 8.72 and 9.73 mV).
+   * - R83
+     - The lint checks only the test_mode fall. A test_mode rise with a
+       clock pad high makes an extra edge, and the burst tables' periods,
+       pulse widths and sys phases are not checked.
+     - minor
+     - Lint rules for the rises and the burst tables, each with a bad
+       input.
+     - ``make pattern-refuse``.
+   * - R84
+     - The proof pass's soundness check draws only detected faults, so it
+       cannot see a model that is narrower than operation where the
+       bursts are narrow too. The first model held each input pad over
+       both frames and classed 1,159 faults on the paths from the ADC,
+       cmd_in, tok_in and reset pads redundant, and its sample passed.
+     - high
+     - The pads are free in each frame, and the check adds 80 canaries
+       (the D pins of the first flops behind the data input pads). A model
+       with the pads held is refused by it.
+     - ``make transition-atpg-checks`` (78 faults without a solution in
+       the held model) and record *At-speed transition patterns*.
+   * - R85
+     - The reset-release routes detect 682 faults and get about one draw
+       in a sample of 300.
+     - medium
+     - At least 30 faults of every route are drawn besides the 300 (597
+       faults on the chip, 582 on the derivative). Fixing the model's
+       inputs to the detecting pattern was not done.
+     - The proof pass's log.
+   * - R86
+     - The change quoted about 18,368 bank faults, but the first pass
+       classed 31,180 redundant and the target rested on the rest.
+     - high
+     - Both chips rerun on the final model, with the redundant faults by
+       unit and pin.
+     - Record *At-speed transition patterns*.
+   * - R87
+     - The pass classed redundant what the plan counts against: faults
+       that test_mode hides (the readout enable's input, the scan-out
+       muxes' selects), "no launch" pins and the reset network.
+     - medium
+     - The pass leaves these out, and the class keeps release 2.1's name
+       with a reason of its own, shown apart in the table.
+     - The classes report, which refuses a hidden fault classed
+       undetectable.
+
+Also read and found sound: the mode switch with both clock pads low (the
+kit's mux has no opposing drive with equal data inputs); func times every
+burst, and its only exceptions are on inputs that hold still; the load
+rule is checkable from the chain positions of the four stages; the BIST_EN
+rule in the bursts; the kit's SRAM model has a clock-to-output path that
+SDF can annotate; the proof model is wider than the bursts and operation
+at the flops, pads, clocks and macros, and two edges observe every effect
+of a fault that lasts one period; the delay-line banks are never clocked
+on consecutive edges from any state.

@@ -833,3 +833,55 @@ The own model of the 1024x32 is compared with the kit's model at the pins
 over 50,000 random cycles in both simulators (``make sram-models``,
 ``make sram-models-4state``), with 0 mismatches; a model with address bit 9
 left out fails.
+
+At-speed transition test (release 2.3)
+======================================
+
+The transition patterns are checked on each chip's routed netlist by
+targets of their own, each with the bad inputs that must fail. ``make
+signoff`` runs the first group in the production test and the second after
+the sign-off, because it needs the sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - target
+     - what it shows
+     - bad inputs refused
+   * - ``transition-coverage``
+     - every fault once, classes and reasons, test coverage at least 85%
+     - 15 cases (``make transition-cases``, also in CI)
+   * - ``transition-atpg-checks``, ``transition-checks``
+     - load rules on every pattern, reference unload of a sample, the proof
+       model's soundness
+     - flipped unload bit, synchronizer stages loaded wrong, bist_en's
+       neighbour, the proof model without a launch pulse and with the pads
+       held
+   * - ``pattern-replay``, ``pattern-4state``, ``pattern-refuse``
+     - the whole program from the STIL file through the routed netlist,
+       the first transition patterns in four states, the reader's rules
+     - bad programs, R77's stage wrong among them
+   * - ``transition-injection``
+     - every sampled detected fault miscompares, no redundant or tied fault
+       does, coverage after the bound at least 85%
+     - a tie cell claimed detected, a clock pin's slow-to-fall injected as
+       a lost launch edge
+   * - ``mode-switch``
+     - every clock pin at 0 while scan_en and test_mode switch
+     - sys_clk high, a root mux on a tie cell, a root mux on the other pad
+   * - ``timing-sim``, ``timing-sim-cut``
+     - the patterns pass at the tester's edges with the slow corner's
+       delays and miscompare at the cut period
+     - seven bad inputs (``timing-sim-refuse``)
+   * - ``burst-power``
+     - the worst burst of each kind within 2% per rail at 1.25 times
+     - empty stimulus, inverted scan-out level, inverted unload bit, a drop
+       over the limit
+
+On run transition_first all of these pass on both chips but the chip's
+``timing-sim``, whose run of every pattern finds six patterns with a
+two-port read that the generator takes as the old word (record *Transition
+patterns at speed in the timing simulation*). It stays in as a listed miss.
+The reference unload ran on every pattern of both sets, not only the
+sample, with no difference.
