@@ -25,3 +25,6 @@ release_2_1,sign-off from a clean checkout with the production test,0.099 (worst
 deep_first,derivative's first layout through detailed route with sign-off slack and electrical,0.087 (worst of all paths),not read,0.000,0.098,11 (global route),0,969911,51.9
 release_2_2,sign-off from a clean checkout with the production test (chip),0.099 (worst of all paths),not read,0.000,0.099,4 (global route),0,970655,52.3
 release_2_2_deep,derivative's sign-off from a clean checkout with the production test,0.087 (worst of all paths),not read,0.000,0.098,11 (global route),0,969911,51.9
+release_2_3,sign-off from a clean checkout with the production test (chip),0.099 (worst of all paths),not read,0.000,0.099,4 (global route),0,970655,52.3
+release_2_3_deep,derivative's sign-off from a clean checkout with the production test,0.087 (worst of all paths),not read,0.000,0.098,11 (global route),0,969911,51.9
+transition_first,transition patterns and their checks on the layouts of release_2_3 and release_2_3_deep,not read,not read,not read,not read,not read,not read,not read,not read

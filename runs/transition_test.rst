@@ -104,6 +104,31 @@ Checks
 - Two reduced runs with the same seed and threads gave the same patterns
   and classes. The full generator was not run twice.
 
+Injection
+---------
+
+``make transition-injection`` (seed 1) drew by detection route, sized
+before any simulation for a bound of 1%, and injected each fault alone
+into the routed netlist as its pin keeping the old value for the period
+after the launch, with the clock pins' pulse rules of the generator:
+
+.. code-block:: text
+
+   TRANSITION INJECTION PASS: 1377 detected faults in 10 routes all miscompared, 30 undetectable passed, test coverage 90.286% less a bound of 0.994% is 89.389%
+   TRANSITION INJECTION PASS: 1358 detected faults in 10 routes all miscompared, 30 undetectable passed, test coverage 90.462% less a bound of 0.998% is 89.560%
+
+The largest route, random fill in the core burst, holds 75% of the
+detections and took 440 faults; routes of fewer than 100 detections were
+taken whole. The first runs, on the classes without the proof pass, had
+the same draw of detected faults, and every one miscompared then (2,880 s
+a chip at four simulations). The final runs took those results again,
+since the draw, the STIL file and each fault's select are the same, and
+simulated only the 30 undetectable faults (redundant and tied) on 20
+patterns of every burst kind, none of which miscompared, and 20 "no
+launch" faults for information, none of which did either. The bad inputs
+(a tie cell's own value claimed detected, a clock pin's slow-to-fall
+injected as a lost launch edge) were refused on both chips.
+
 Not run or left open
 --------------------
 
