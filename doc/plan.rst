@@ -1618,6 +1618,9 @@ overlaps the next load. There are three bursts:
      - between the clocks, and bank reads after a write in the burst
 
 The first edge launches from the loaded state and the later ones capture.
+Paths from core_clk to sys_clk, which func times from the third core edge
+to the next sys edge, are therefore not graded at speed, nor reads of a
+word written earlier in the burst (R79).
 Through a burst the reset pads stay high, the other inputs keep their
 pattern values and no output is strobed. Because test_mode is low, the
 flops take their resets from the synchronizers, so a load gives all four
@@ -1657,6 +1660,17 @@ release launch, the assertion of a reset), and pins whose effect reaches
 only pads, which are not strobed in a burst (the readout enable and the
 scan-out muxes' functional inputs).
 
+A fault that no launch and capture on two consecutive functional edges can
+test from any state is redundant at speed: no burst can detect it, and a
+delay of one period on it cannot fail the chip. A proof pass finds these in
+a two-edge model with everything free that runs at speed (test_mode and
+scan_en at 0, the input pads in each frame, each pad's pulse at each edge,
+every flop's state and every macro output), after a soundness check on
+detected faults and on canaries at the input pads. They are mostly the
+common-mode delay lines, whose banks are never clocked on consecutive edges.
+The pass leaves out what the classes above count against, and the reset
+network (R84 to R87).
+
 Test coverage is detected over all faults less the scan path's class and
 the undetectable ones, and must reach 85% after the injection bound for
 each chip. Fault coverage and the share over all faults stand beside it.
@@ -1682,8 +1696,11 @@ fail (R76).
 
 A burst switches the loaded state at 120 MHz. With random fill about half
 the flops change at the launch, so the power over the launch-to-capture
-period can be several times the virus's (scan shift's 36 mW at 50 ns scales
-to about 216 mW at 8.333 ns). The power of the worst bursts, averaged over
+period is above the virus's. Scaling scan shift's 36 mW at 50 ns to 8.333
+ns gives 216 mW, but shift holds every clock gate open and counts the pads.
+From the capture cycles of release 2.1 (0.29 to 0.39 nJ an edge) a burst
+draws about 35 to 50 mW and drops 5 to 6 mV at 1.25 times, and a result far
+below that band points to a window that missed the launch edge (R82). The power of the worst bursts, averaged over
 that period, and its static drop at 1.25 times are held to the same 2% per
 rail, with a fill that toggles less where they are not. Dynamic drop within
 the cycle is not analyzed.
