@@ -879,9 +879,14 @@ the sign-off, because it needs the sign-off's parasitics.
      - empty stimulus, inverted scan-out level, inverted unload bit, a drop
        over the limit
 
-On run transition_first all of these pass on both chips but the chip's
-``timing-sim``, whose run of every pattern finds six patterns with a
-two-port read that the generator takes as the old word (record *Transition
-patterns at speed in the timing simulation*). It stays in as a listed miss.
-The reference unload ran on every pattern of both sets, not only the
-sample, with no difference.
+On run transition_first each of these ran on both chips, on the release
+runs' netlists and parasitics with the build folder set elsewhere, and
+passed, with two exceptions. The chip's ``timing-sim`` fails, because its
+run of every pattern finds six patterns with a two-port read that the
+generator takes as the old word (record *Transition patterns at speed in
+the timing simulation*). It stays in as a listed miss. The proof pass's
+refusals in ``transition-atpg-checks`` ran through the generator's own
+command line, not through make. The reference unload ran on every pattern
+of both sets, not only the sample, with no difference, and the whole
+program's replay passed on both chips (84,816,994 and 86,773,344 strobes,
+22 bad programs refused on each).
