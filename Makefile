@@ -634,12 +634,22 @@ timing-sim-refuse:
 
 # Faults drawn by detection route from the final classes, each injected
 # alone into the routed netlist and replayed from the STIL file, with the
-# bound on over-claimed detections and the test coverage after it
+# bound on over-claimed detections and the test coverage after it. The
+# stuck-at faults are replayed from the program without the transition
+# block, which is release 2.2's program, since the cut of a scan pattern
+# takes one capture a load.
+STUCK_AT_STIL = $(BUILD)/patterns/$(LEVEL)_stuck_at.stil
+$(STUCK_AT_STIL).inputs: $(PATTERN_SET) $(FUNCTIONAL_BLOCK) FORCE
+	$(call write_stamp,$(PATTERN_SET) $(FUNCTIONAL_BLOCK) $(FINAL_NETLIST) atpg/stil.py)
+$(STUCK_AT_STIL): $(STUCK_AT_STIL).inputs
+	mkdir -p $(@D)
+	python3 atpg/stil.py --netlist $(FINAL_NETLIST) --access $(FAULT_DIR)/access.json -o $@ \
+	  write $(PATTERN_SET) $(FUNCTIONAL_BLOCK)
 INJECTION_SEED = 1
-INJECTION_FILES = NETLIST=$(FINAL_NETLIST) STIL=$(STIL) FAULTS=$(FAULT_DIR)/faults.tsv \
+INJECTION_FILES = NETLIST=$(FINAL_NETLIST) STIL=$(STUCK_AT_STIL) FAULTS=$(FAULT_DIR)/faults.tsv \
 	COVERAGE=$(FAULT_DIR)/coverage.tsv DETECTIONS=$(ATPG_DIR)/detections.tsv SHIFT_DETECTIONS=$(SHIFT_DETECTIONS) \
 	PATTERNS=$(PATTERN_SET) WORK=$(BUILD)/injection
-fault-injection: stil coverage
+fault-injection: $(STUCK_AT_STIL) coverage
 	SEED=$(INJECTION_SEED) JOBS=$(INJECTION_JOBS) $(if $(INJECTION_BOUND),BOUND=$(INJECTION_BOUND)) $(INJECTION_FILES) \
 	  scripts/fault_injection.sh
 
@@ -691,7 +701,7 @@ production-test:
 # inputs, then a coverage table that claims a tie cell's own value detected
 # and a detectable scan-path fault redundant, which must be refused for
 # both and for nothing else
-fault-injection-refuse: stil
+fault-injection-refuse: $(STUCK_AT_STIL)
 	python3 tests/cases/injection/check_draw.py
 	mkdir -p $(BUILD)/injection
 	$(INJECTION_FILES) scripts/fault_injection.sh --case $(INJECTION_CASE) > $(BUILD)/injection/refuse.log 2>&1; \

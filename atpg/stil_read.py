@@ -1115,7 +1115,7 @@ def lint(program, limit=20, selection=None):
             high = [name for name in RESETS if levels.at(before, changes, name, table["period"]) != "0"]
             if high:
                 # R66 stands unless the load releases the synchronizers (R77)
-                stages = {key: chains.cell(*found[0][:2]) for key, found in cells.items() if len(found) == 1}
+                stages = {key: chains.cell(*entries[0][:2]) for key, entries in cells.items() if len(entries) == 1}
                 ends = {}
                 for name in held:
                     events = waves.drive(cycle.table, name, cycle.wave[index[name]])
