@@ -90,7 +90,10 @@ Not run
 -------
 
 The transition targets were not rerun in the clean clones, and the
-generator was not run twice at full size. Only the mode switch was: both
+generator was not run twice at full size. The stuck-at injection now
+replays from the program without the transition block, which the STIL
+writer gives byte for byte as the clones' files, on which it passed; it was
+not run again through the changed target. Only the mode switch was: both
 clones pulled to 743aece, and ``make mode-switch mode-switch-refuse`` (and
 its ``deep-`` form) passed there, with 10,642 and 10,648 clock pins at 0
 and every bad input refused. The whole-program replay with the
