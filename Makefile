@@ -250,7 +250,8 @@ power-virus:
 	cat $(POWER_DIR)/virus_activity.txt $(POWER_DIR)/units.txt $(POWER_DIR)/hotspots.txt $(POWER_DIR)/corners.txt
 
 # The cases of the model against release 1.3's, word by word: only VERSION
-# words, the power virus and cases added at a run's end may differ. The
+# words, the power virus, the collide case (whose LATENCY section waits for
+# the running frame) and runs added at a case's end may differ. The
 # derivative's cases are made again and must equal tests/cases/deep.
 CASES_1_3 = tests/fixtures/release_1_3_cases
 .PHONY: compare-cases
@@ -262,7 +263,7 @@ compare-cases:
 	diff <(cd tests/cases/deep && ls *.hex) <(cd $(BUILD)/cases/deep && ls *.hex)
 	for case in tests/cases/deep/*.hex; do cmp $$case $(BUILD)/cases/deep/$$(basename $$case) || exit 1; done
 	python3 scripts/compare_cases.py $(CASES_1_3) $(BUILD)/cases --old-version 0x0A52 --new-version 0x0B00 \
-	  --changed virus
+	  --changed virus collide
 
 # Power trials before routing. The sign-off's workload run gives the
 # activity of the placed (TRIAL_STAGE=3_place) or clock-tree (4_cts) layout,

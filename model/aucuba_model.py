@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import sys
 
 STRIPS_PER_LANE = 128
@@ -22,6 +23,11 @@ VERSIONS = {1024: 0x0B00, 2048: 0x0B80}
 
 LATENCY_RESET = 0x0010
 LATENCY_MIN = 4
+
+# Edges around a frame's last strip where a trigger may find LATENCY either
+# way, since the model does not follow the frame counter edge by edge
+LATENCY_BEFORE = 4
+LATENCY_AFTER = 6
 
 ADDR_VERSION = 0x000
 ADDR_LATENCY = 0x001
@@ -128,6 +134,7 @@ class Chip:
         self.pedestal = [None] * STRIPS
         self.threshold = [None] * STRIPS
         self.reset_registers()
+        self.frames_settled()
 
     # Registers
 
@@ -141,14 +148,17 @@ class Chip:
 
     def reset_core(self, fill_abandoned=False):
         self.reset_registers()
+        self.frames_settled()
         if fill_abandoned:
             self.tables_undefined()
 
     def reset_sys(self):
         """Registers, the read-back lost flag and tables keep their contents."""
+        self.frames_settled()
 
     def reset_both(self):
         self.reset_registers()
+        self.frames_settled()
 
     def tables_undefined(self):
         self.pedestal = [None] * STRIPS
@@ -230,6 +240,39 @@ class Chip:
             if not table_locked:
                 self.fill(address, data)
         return None
+
+    # Trigger control's copy of LATENCY. A written value takes effect once no
+    # accepted trigger waits for its frame and no frame runs, so frames never
+    # meet. Edges are those that sample a trigger's last bit, and last_strip
+    # is the edge of the last strip of every frame taken so far (None when no
+    # frame waits or runs, infinity when that is not known).
+
+    def frames_settled(self):
+        self.frame_latency = self.latency
+        self.last_strip = None
+
+    def frames_unknown(self):
+        """Frames may have been taken at times or in numbers the caller does
+        not know, as with triggers accepted by the busy and spacing rules."""
+        self.last_strip = math.inf
+
+    def trigger_latency(self, edge):
+        """LATENCY of a trigger whose last bit is sampled at the given edge."""
+        if self.last_strip is not None and edge >= self.last_strip + LATENCY_AFTER:
+            self.last_strip = None
+        if self.last_strip is None:
+            self.frame_latency = self.latency
+        elif self.frame_latency != self.latency:
+            if self.last_strip == math.inf:
+                raise ValueError("LATENCY write pending while frames of unknown timing may run")
+            if edge > self.last_strip - LATENCY_BEFORE:
+                raise ValueError("trigger at edge %d too near the last strip at edge %d for "
+                                 "a pending LATENCY write" % (edge, self.last_strip))
+        return self.frame_latency
+
+    def frame_taken(self, edge, latency):
+        last = edge + latency + STRIPS_PER_LANE - 1
+        self.last_strip = last if self.last_strip is None else max(self.last_strip, last)
 
     # Event ring
 

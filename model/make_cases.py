@@ -41,6 +41,7 @@ OP_EVENT_RESET = 0x11
 OP_TEST_MODE = 0x12
 OP_CHIP_ID = 0x13
 OP_FAULT = 0x14
+OP_GRANT = 0x15
 
 ACCEPT_REFUSED = 0
 ACCEPT_EXPECTED = 1
@@ -92,34 +93,54 @@ class Case:
         self.table_locked = False
         self.reads_waiting = 0
         self.holding_reads = False
+        self.turn_reads = 0
+        self.turn_edges = (0, 0)
         self.in_reset = False
         self.chip_id = CHIP_ID
         self.chip_id_pins = CHIP_ID
+        self.now = 0
 
-    # Program words
+    # Program words. now is the cycle in which the program stands, counted
+    # from an arbitrary start. A trigger's last bit is sampled at edge now + 1
+    # after it, as is a packet's parity bit. Operations that wait for the chip
+    # lose the count, and frames that may still run are then of unknown timing.
 
     def emit(self, code, low=0):
         self.program.append((code << 56) | low)
 
+    def elapse(self, cycles):
+        self.now += cycles
+
+    def time_lost(self):
+        if self.chip.last_strip is not None:
+            self.chip.frames_unknown()
+
     def wait(self, cycles):
         if cycles > 0:
             self.emit(OP_WAIT, cycles)
+            self.elapse(cycles)
 
     def random_wait(self, most):
         self.emit(OP_RANDOM_WAIT, most)
+        self.time_lost()
 
     def quiet(self, timeout=20000):
         self.emit(OP_QUIET, timeout)
         self.reads_waiting = 0
+        self.turn_reads = 0
+        self.chip.frames_settled()
 
     def busy(self, level, timeout=20000):
         self.emit(OP_BUSY, (level << 32) | timeout)
+        self.time_lost()
 
     def check_busy(self, level, within):
         self.emit(OP_CHECK_BUSY, (level << 32) | within)
+        self.time_lost()
 
     def steady(self, level, cycles):
         self.emit(OP_STEADY, (level << 32) | cycles)
+        self.elapse(cycles)
 
     def label(self, number):
         self.emit(OP_LABEL, number)
@@ -132,22 +153,60 @@ class Case:
         for bit in bits:
             value = (value << 1) | bit
         self.emit(OP_SYMBOL, (len(bits) << 48) | value)
+        self.elapse(len(bits))
 
     def token(self, mode, delay_min=0, delay_max=0, neighbour=False, stray=False):
         self.emit(OP_TOKEN, mode | (delay_min << 8) | (delay_max << 16) |
                   (int(neighbour) << 24) | (int(stray) << 25))
         if mode in (TOKEN_HIGH, TOKEN_RING):
             self.holding_reads = False
+            self.turn_reads = 0
         elif mode == TOKEN_LOW:
             self.holding_reads = True
+        elif mode == TOKEN_PULSE:
+            self.start_turn(self.now + 1, self.now + 2)
+
+    def grant(self, cycles):
+        """tok_in high for one cycle, the given number of cycles from now."""
+        self.emit(OP_GRANT, cycles)
+        self.start_turn(self.now + cycles + 1, self.now + cycles + 1)
+
+    def start_turn(self, first, last):
+        """A grant sampled at an edge from first to last. The turn sends the
+        read-backs that wait at that edge, so reads that complete from then on
+        wait for the next turn. The turn before is taken as ended."""
+        if not self.holding_reads:
+            return
+        self.reads_waiting -= self.turn_reads
+        self.turn_reads = self.reads_waiting
+        self.turn_edges = (first, last)
+
+    def waiting_at(self, parity_edge):
+        """Read-backs that a read finds waiting, with the record of a turn
+        leaving the count at the edge that puts its first byte out, one every
+        word from the turn's first edge."""
+        def started(edge, first):
+            return 0 if edge < first else min(self.turn_reads, (edge - first) // 4 + 1)
+        first, last = self.turn_edges
+        fewest = self.reads_waiting - started(parity_edge + 1, first)
+        most = self.reads_waiting - started(parity_edge, last)
+        if (fewest >= 4) != (most >= 4):
+            raise ValueError("read at edge %d decided as a read-back of the turn starts" % parity_edge)
+        return most
 
     def event_reset(self):
         self.emit(OP_EVENT_RESET)
+        self.elapse(3)
 
     def reset(self, kind, phase=PHASE_RANDOM, length=24, blocking=True, extra=False,
-              fill_abandoned=False, still_busy=False, delay=0):
+              fill_abandoned=False, still_busy=False, delay=0, offset_ns=None):
+        """A reset pad low for length core periods, falling in the given core
+        phase, or offset_ns after the edge, delay edges after the next one."""
+        offset = 0 if offset_ns is None else int(round(10 * offset_ns))
+        if offset_ns is not None and not 0 < offset < 250:
+            raise ValueError("reset offset %s ns is not within a cycle" % offset_ns)
         self.emit(OP_RESET, kind | (phase << 8) | (length << 16) | (int(blocking) << 32) |
-                  (int(extra) << 33) | (int(still_busy) << 34) | (delay << 40))
+                  (int(extra) << 33) | (int(still_busy) << 34) | (delay << 40) | (offset << 48))
         if kind == RESET_CORE:
             if self.chip_id_pins != self.chip_id:
                 raise ValueError("a core reset with the chip_id pins changed is not specified")
@@ -163,14 +222,19 @@ class Case:
         if kind != RESET_SYS:
             self.table_locked = False
         self.reads_waiting = 0
+        self.turn_reads = 0
         self.in_reset = not blocking
+        if blocking:
+            self.time_lost()
 
     def reset_wait(self):
         self.emit(OP_RESET_WAIT)
         self.in_reset = False
+        self.time_lost()
 
     def wait_byte(self, position, timeout=4000):
         self.emit(OP_BYTE, position | (timeout << 8))
+        self.time_lost()
 
     def set_chip_id_pins(self, value):
         self.emit(OP_CHIP_ID, value & 0xF)
@@ -185,6 +249,8 @@ class Case:
         self.chip_id = self.chip_id_pins
         self.table_locked = False
         self.reads_waiting = 0
+        self.turn_reads = 0
+        self.time_lost()
 
     def end(self):
         self.emit(OP_END)
@@ -217,7 +283,11 @@ class Case:
         """One trigger symbol. An accepted frame is processed by the model
         when it is sent, so table and register changes must not overlap the
         frame unless the case is built to give the same result either way."""
+        edge = self.now + 4
+        self.elapse(3)
         latency = self.chip.latency
+        if accept != ACCEPT_REFUSED:
+            latency = self.chip.trigger_latency(edge)
         part_index = 0
         data_index = 0
         has_data = frame is not None
@@ -232,10 +302,14 @@ class Case:
         self.emit(OP_TRIGGER, (accept << 54) | (int(unchecked) << 53) |
                   (int(not has_data) << 52) | (latency << 44) | (part_index << 28) |
                   data_index)
+        if accept == ACCEPT_EXPECTED:
+            self.chip.frame_taken(edge, latency)
+        elif accept == ACCEPT_BY_RULE:
+            self.chip.frames_unknown()
 
     def stream(self, count, frame=None):
         """Back-to-back trigger symbols, each accepted or refused by rule."""
-        latency = self.chip.latency
+        latency = self.chip.trigger_latency(self.now + 4)
         part_index = 0
         data_index = 0
         has_data = frame is not None
@@ -248,7 +322,9 @@ class Case:
             chunk = min(count, 4095)
             self.emit(OP_TRIGGER, (ACCEPT_BY_RULE << 54) | (int(not has_data) << 52) |
                       (latency << 44) | (part_index << 28) | (chunk << 16) | data_index)
+            self.elapse(3 * chunk)
             count -= chunk
+        self.chip.frames_unknown()
 
     # Packets
 
@@ -256,12 +332,15 @@ class Case:
                alt=None, mask=0xFFFF, expect_drop=None, any_value=False):
         if chip_id is None:
             chip_id = self.chip_id
+        self.elapse(39)
         if self.in_reset:
             result = ('drop',) if op == model.OP_READ else None
         else:
+            waiting = 0
+            if self.holding_reads and op == model.OP_READ:
+                waiting = self.waiting_at(self.now + 1)
             result = self.chip.packet(op, address, data, broadcast, chip_id, self.chip_id, bad_parity,
-                                      self.table_locked,
-                                      self.reads_waiting if self.holding_reads else 0)
+                                      self.table_locked, waiting)
         read_index = NO_READ
         if op == model.OP_READ:
             dropped = result is None or result[0] == 'drop'
@@ -307,8 +386,11 @@ class Case:
         self.packet(model.OP_BIST, 0)
 
     def bist_finished(self, timeout=400000, fail_flags=0):
+        """busy falls once the BIST is done, which starts only when no frame
+        runs."""
         self.busy(0, timeout)
         self.chip.bist_done(fail_flags)
+        self.chip.frames_settled()
         self.table_locked = False
 
     def fault(self, macro=0, kind=FAULT_NONE, address=0, other=0, bit=0):
@@ -1059,6 +1141,29 @@ def case_refused(fir_taps, seed, ring_words):
     case.quiet(30000)
     case.trigger(other)
     case.quiet()
+
+    # A trigger sampled at the edge after a core reset pad falls is refused
+    # and starts no spacing, in whichever core period the pad fell, so a
+    # trigger 80 cycles later is accepted. One sampled at the edge before the
+    # fall is accepted and lost with the reset, and its spacing still refuses
+    # the trigger 80 cycles later.
+    for offset_ns in (14.6, 5.0, 20.0):
+        case.wait(300)
+        case.reset(RESET_CORE, phase=0, length=24, blocking=False, delay=2, offset_ns=offset_ns)
+        case.trigger(other, accept=ACCEPT_REFUSED)
+        case.wait(80 - 3)
+        case.reset_wait()
+        case.trigger(frame)
+        case.quiet(2000)
+    case.wait(300)
+    case.reset(RESET_CORE, phase=0, length=24, blocking=False, delay=3, offset_ns=14.6)
+    case.trigger()
+    case.wait(80 - 3)
+    case.reset_wait()
+    case.trigger(frame, accept=ACCEPT_REFUSED)
+    case.wait(60)
+    case.trigger(other)
+    case.quiet(2000)
     case.end()
     return case
 
@@ -1113,6 +1218,32 @@ def case_token(fir_taps, seed, ring_words):
         case.wait(rng.randint(40, 90))
     case.token(TOKEN_RING, 0, 0)
     case.quiet()
+
+    # The longest turn. Four register reads wait behind an event record of
+    # 257 words, and a fifth read's parity bit is sampled at the edge that
+    # takes the grant, or up to 14 edges later. A turn sends only the
+    # read-backs that wait at its first edge, so the fifth goes in the next
+    # turn and this one stays within 1,046 cycles.
+    case.token(TOKEN_LOW)
+    case.write(model.ADDR_LATENCY, 16)
+    case.fill(model.ADDR_PEDESTAL, 0)
+    case.fill(model.ADDR_THRESHOLD, 20)
+    wanted = [[90 if index % 2 == 0 else -5 for index in range(128)] for _ in range(4)]
+    frame = frame_for(chip, wanted, exact_lanes=(0, 1, 2, 3))
+    counts = [len(part) for part in copy.deepcopy(chip).process_frame(frame)]
+    if counts != [128, 128]:
+        raise ValueError("longest turn frame gives %s words" % counts)
+    for late in (0, 7, 14):
+        case.trigger(frame)
+        case.wait(400)
+        for address in (model.ADDR_VERSION, model.ADDR_LATENCY, model.ADDR_PED_STEP,
+                        model.ADDR_FIR):
+            case.read(address)
+        case.grant(39 - late)
+        case.read(model.ADDR_BIST_STATUS)
+        case.wait(1100)
+        case.grant(1)
+        case.quiet(2000)
     case.end()
     return case
 
@@ -1235,13 +1366,14 @@ def case_collide(fir_taps, seed, ring_words):
         case.read(model.ADDR_PEDESTAL + strip)
     case.quiet()
 
-    # LATENCY write while a frame waits, and a value below the minimum
+    # LATENCY write while a frame waits, taken by a trigger after that frame
+    # has ended, and a value below the minimum
     case.write(model.ADDR_LATENCY, 60)
     wanted = quiet_lanes(rng, noise=3)
     random_clusters(wanted, rng, count=8)
     case.trigger(frame_for(chip, wanted))
     case.write(model.ADDR_LATENCY, 20)
-    case.wait(170 - 39)
+    case.wait(200 - 39)
     wanted = quiet_lanes(rng, noise=3)
     random_clusters(wanted, rng, count=8)
     case.trigger(frame_for(chip, wanted))
@@ -1252,8 +1384,44 @@ def case_collide(fir_taps, seed, ring_words):
     random_clusters(wanted, rng, count=8)
     case.trigger(frame_for(chip, wanted))
     case.quiet()
+
+    # LATENCY written while a frame waits is taken only once that frame has
+    # run. A write of 4 lands 50 cycles after a trigger with LATENCY 255, and
+    # a second trigger 315 cycles after the first, while the first frame
+    # runs, still starts its own frame 255 cycles on, so the two never meet.
+    # A BIST start behind them ends in its usual time.
+    case.write(model.ADDR_PED_STEP, 0)
+    case.fill(model.ADDR_PEDESTAL, 0)
+    case.fill(model.ADDR_THRESHOLD, 25)
+    case.write(model.ADDR_LATENCY, 255)
+    case.quiet()
+    frames = []
+    for _ in range(2):
+        wanted = quiet_lanes(rng, noise=3)
+        random_clusters(wanted, rng, count=8)
+        frames.append(frame_for(chip, wanted))
+    case.trigger(frames[0])
+    case.wait(11)
+    case.write(model.ADDR_LATENCY, 4)
+    case.wait(315 - 53)
+    case.trigger(frames[1])
+    if chip.frame_latency != 255:
+        raise ValueError("the second trigger takes LATENCY %d" % chip.frame_latency)
+    case.bist()
+    case.check_busy(1, 2)
+    case.bist_finished(timeout=bist_cycles(ring_words))
+    case.read(model.ADDR_BIST_STATUS)
+    case.read(model.ADDR_LATENCY)
+    case.quiet(2000)
     case.end()
     return case
+
+
+# Cycles from a BIST start to busy falling, with a frame of LATENCY 255 and
+# its record ahead of the test. The March takes about 1,700 cycles on the
+# chip and twice that on the derivative, whose banks are twice as deep.
+def bist_cycles(ring_words):
+    return 1000 + 2000 * ring_words // model.RING_WORDS
 
 
 # One fault in every macro, with a stuck-at bit and a decoder or coupling fault
@@ -1526,6 +1694,20 @@ def case_resets(fir_taps, seed, ring_words):
     configure(case, threshold=30, pedestal=0)
     case.read(model.ADDR_VERSION)
     case.trigger(small)
+    case.quiet()
+
+    # Grants during a system reset, from an idle chip. The pad falls 10.4 ns
+    # after an edge and rises 12 cycles later at the same point, and tok_in
+    # is high for one cycle, 7 cycles after the fall or in the cycle the pad
+    # rises or the one after. Each grant comes out on tok_out in the next
+    # cycle, as from a chip with nothing to send.
+    case.token(TOKEN_LOW)
+    for grant_cycle in (7, 12, 13):
+        case.reset(RESET_SYS, phase=0, length=36, blocking=False, offset_ns=10.4)
+        case.grant(grant_cycle + 1)
+        case.reset_wait()
+        case.busy(0, 40)
+        case.wait(30)
     case.quiet()
     case.end()
     return case

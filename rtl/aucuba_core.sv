@@ -29,6 +29,7 @@ module aucuba_core #(
   logic        phase_ok;
   logic        sys_up;
   logic        core_up;
+  logic        phase_ok_late;
 
   // Command receiver
   logic        trig_now;
@@ -69,6 +70,7 @@ module aucuba_core #(
   logic [15:0] tbl_rdata1;
   logic        readback_valid;
   logic [27:0] readback_word;
+  logic [2:0]  readback_count;
   logic        readback_take;
   logic        readback_idle;
   logic        fill_running;
@@ -134,6 +136,7 @@ module aucuba_core #(
     .sys_rst_n  (sys_rst_n),
     .phase      (phase),
     .phase_ok   (phase_ok),
+    .phase_ok_late (phase_ok_late),
     .sys_up     (sys_up),
     .core_up    (core_up)
   );
@@ -158,6 +161,7 @@ module aucuba_core #(
     .rst_n         (sys_rst_n),
     .scan_en       (scan_en),
     .core_up       (core_up),
+    .core_ready    (phase_ok_late),
     .trig_now      (trig_now),
     .count_reset_now (count_reset_now),
     .packet_busy      (packet_busy),
@@ -237,6 +241,7 @@ module aucuba_core #(
     .tbl_rdata1   (tbl_rdata1),
     .readback_valid     (readback_valid),
     .readback_word      (readback_word),
+    .readback_count     (readback_count),
     .readback_take      (readback_take),
     .readback_idle      (readback_idle),
     .bist_start   (bist_start),
@@ -364,6 +369,7 @@ module aucuba_core #(
     .word_data1    (word_data1),
     .readback_valid      (readback_valid),
     .readback_word       (readback_word),
+    .readback_count      (readback_count),
     .readback_take       (readback_take),
     .event_waiting (event_waiting),
     .event_head    (event_head),

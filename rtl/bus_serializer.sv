@@ -1,8 +1,10 @@
 // Readout bus on sys_clk: the token turn, the choice of record and the byte
 // serializer. At every word boundary the next word is picked: the rest of an open
 // event record, else a read-back, else one event record per turn, else the turn
-// ends and tok_out pulses. tok_in is used straight from its pad at the boundary,
-// so a grant taken at the edge that ends a turn continues without an idle cycle.
+// ends and tok_out pulses. A turn sends only the read-backs that wait at its
+// first edge. tok_in is used straight from its pad at the boundary, so a grant
+// taken at the edge that ends a turn continues without an idle cycle. While the
+// sys reset is held, tok_out passes every grant on in the next cycle.
 module bus_serializer (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,6 +21,7 @@ module bus_serializer (
   input  logic [31:0] transfer_word,
   input  logic        readback_valid,
   input  logic [27:0] readback_word,
+  input  logic [2:0]  readback_count,
   output logic        header_take,
   output logic        transfer_take,
   output logic        readback_take,
@@ -37,6 +40,7 @@ module bus_serializer (
   logic        event_sent;
   logic        in_event;
   logic [8:0]  words_left;
+  logic [2:0]  reads_left;
   logic        buffer_valid;
   logic [31:0] buffer_word;
 
@@ -44,6 +48,8 @@ module bus_serializer (
   logic        record_open;
   logic        event_ready;
   logic        readback_ready;
+  logic        turn_readback;
+  logic        send_readback;
   logic        more_in_turn;
   logic        turn_end;
   logic        grant;
@@ -62,16 +68,20 @@ module bus_serializer (
   assign event_ready = header_valid && event_waiting && core_up;
   assign readback_ready = readback_valid && core_up;
 
-  // Turn decisions, taken only at a word boundary outside an open record
-  assign more_in_turn = in_turn && !event_sent && (readback_ready || event_ready);
+  // Turn decisions, taken only at a word boundary outside an open record. A
+  // read-back that completes during a turn waits for the next one, which keeps
+  // a turn to four read-backs and one event record.
+  assign turn_readback = readback_ready && (reads_left != 3'd0);
+  assign more_in_turn = in_turn && !event_sent && (turn_readback || event_ready);
   assign turn_end = in_turn && boundary && !record_open && !more_in_turn;
   assign grant = tok_in && (!in_turn || turn_end);
   assign new_turn = grant && (readback_ready || event_ready);
+  assign send_readback = more_in_turn ? turn_readback : readback_ready;
 
   assign load_truncation = boundary && record_open && !core_up;
   assign load_cluster = boundary && record_open && core_up && buffer_valid;
-  assign load_readback = boundary && !record_open && (more_in_turn || new_turn) && readback_ready;
-  assign load_header = boundary && !record_open && (more_in_turn || new_turn) && !readback_ready && event_ready;
+  assign load_readback = boundary && !record_open && (more_in_turn || new_turn) && send_readback;
+  assign load_header = boundary && !record_open && (more_in_turn || new_turn) && !send_readback && event_ready;
   assign load_any = load_truncation || load_cluster || load_readback || load_header;
   assign record_done = in_event && !record_open && out_valid && (byte_count == 2'd3);
 
@@ -113,6 +123,15 @@ module bus_serializer (
     end
   end
 
+  // Token out, with no reset of its own: while the reset is held it passes
+  // tok_in on, so a chip in reset does not end the tokens of the bus
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tok_out <= tok_in;
+    else
+      tok_out <= turn_end || (grant && !new_turn);
+  end
+
   // Turn and record state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,13 +139,16 @@ module bus_serializer (
       event_sent <= 1'b0;
       in_event <= 1'b0;
       words_left <= 9'd0;
-      tok_out <= 1'b0;
+      reads_left <= 3'd0;
       record_free <= 1'b0;
     end else begin
-      tok_out <= turn_end || (grant && !new_turn);
       record_free <= record_done && core_up;
       if (turn_end || !in_turn)
         in_turn <= new_turn;
+      if (new_turn)
+        reads_left <= readback_ready ? readback_count - 3'd1 : 3'd0;
+      else if (load_readback)
+        reads_left <= reads_left - 3'd1;
       if (new_turn)
         event_sent <= 1'b0;
       if (load_header) begin

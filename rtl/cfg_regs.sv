@@ -34,6 +34,7 @@ module cfg_regs #(
   input  logic [15:0]           tbl_rdata1,
   output logic                  readback_valid,
   output logic [27:0]           readback_word,
+  output logic [2:0]            readback_count,
   input  logic                  readback_take,
   output logic                  readback_idle,
   output logic                  bist_start,
@@ -394,6 +395,7 @@ module cfg_regs #(
   );
 
   assign readback_valid = !queue_empty;
+  assign readback_count = queue_count;
   assign readback_idle = queue_empty && !stage_valid && !read_wait;
 
 endmodule

@@ -10,6 +10,7 @@ module core_phase (
   input  logic       sys_rst_n,
   output logic [1:0] phase,
   output logic       phase_ok,
+  output logic       phase_ok_late,
   output logic       sys_up,
   output logic       core_up
 );
@@ -63,6 +64,13 @@ module core_phase (
     end else begin
       phase <= phase + 2'd1;
     end
+  end
+
+  // The ready flag one core edge late, with no reset: at a sys_clk edge it is
+  // low when the core reset's first stage had taken the pad's fall by the
+  // sys_clk edge before, whichever core period the pad fell in
+  always_ff @(posedge core_clk) begin
+    phase_ok_late <= phase_ok;
   end
 
   // Sys domain state seen from the core

@@ -8,6 +8,7 @@ module trig_ctrl (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        core_up,
+  input  logic        core_ready,
   input  logic        trig_now,
   input  logic        count_reset_now,
   input  logic        packet_busy,
@@ -43,8 +44,11 @@ module trig_ctrl (
   logic        slot_pick;
   logic        frame_start;
 
-  // Acceptance looks at busy in the cycle before the edge that took the last bit
-  assign accept = trig_now && !busy_before && (since_accept >= SPACING) && core_up;
+  // Acceptance looks at busy in the cycle before the edge that took the last
+  // bit. core_up is the core's ready flag as of the last edge. core_ready, the
+  // flag one core period before this edge, refuses a trigger whose last bit
+  // came after the core reset pad fell, so that it starts no spacing.
+  assign accept = trig_now && !busy_before && (since_accept >= SPACING) && core_up && core_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,7 +129,8 @@ module trig_ctrl (
   assign event_waiting = (unstarted != 5'd0);
   assign event_head = fifo_store[read_ptr];
 
-  // Latency slots; LATENCY moves only while no accepted trigger waits
+  // Latency slots; LATENCY moves only while no accepted trigger waits and no
+  // frame runs, so that frames never meet
   assign slot_pick = slot_busy[0];
   assign frame_start = (slot_busy[0] && slot_count[0] == 8'd0) || (slot_busy[1] && slot_count[1] == 8'd0);
 
@@ -137,7 +142,7 @@ module trig_ctrl (
       latency <= latency_cfg;
       slot_busy <= 2'b00;
     end else begin
-      if (slot_busy == 2'b00 && !accept)
+      if (slot_busy == 2'b00 && !accept && !frame_valid)
         latency <= latency_cfg;
       for (int s = 0; s < 2; s++) begin
         if (slot_busy[s] && slot_count[s] == 8'd0)

@@ -32,6 +32,7 @@ module aucuba_tb;
   localparam logic [7:0] OP_TEST_MODE = 8'h12;
   localparam logic [7:0] OP_CHIP_ID = 8'h13;
   localparam logic [7:0] OP_FAULT = 8'h14;
+  localparam logic [7:0] OP_GRANT = 8'h15;
 
   localparam int ACCEPT_REFUSED = 0;
   localparam int ACCEPT_EXPECTED = 1;
@@ -54,7 +55,7 @@ module aucuba_tb;
   localparam int RING_WORDS = 1024;
 `endif
   localparam int PART_ROOM = 128;
-  localparam int LONGEST_TURN = 1049;
+  localparam int LONGEST_TURN = 1046;
 
   // Parts of 128 words that a ring takes while the bus is held
   localparam int PARTS_HELD = (RING_WORDS - PART_ROOM) / PART_ROOM + 1;
@@ -208,6 +209,8 @@ module aucuba_tb;
   bit reset_running;
   int core_fall_cycle;
   int sys_fall_cycle;
+  int core_fall_due;
+  int sys_fall_due;
   int sys_ready_edge;
   bit core_flush_pending;
 
@@ -222,6 +225,7 @@ module aucuba_tb;
   int neighbour_first;
   int neighbour_last;
   bit regrant_pending;
+  int grant_cycles[$];
 
   // Monitor state
   int byte_position;
@@ -239,7 +243,7 @@ module aucuba_tb;
   bit record_truncation;
   bit byte_last;
   bit turn_had_event;
-  int turn_grant_cycle;
+  int turn_first_cycle;
   bit truncation_open;
   event monitor_done;
 
@@ -439,9 +443,9 @@ module aucuba_tb;
         fail("second event record in one turn");
       turn_had_event = 1'b1;
       foreach (expected_reads[k])
-        if (expected_reads[k].queued + READBACK_SLACK < turn_grant_cycle)
+        if (expected_reads[k].queued + READBACK_SLACK < turn_first_cycle)
           fail($sformatf("read-back queued in cycle %0d waits behind an event record of a turn granted in cycle %0d",
-                         expected_reads[k].queued, turn_grant_cycle));
+                         expected_reads[k].queued, turn_first_cycle - 1));
     end else if (first[7:6] == 2'b01) begin
       record_is_event = 1'b0;
       record_words_left = 1;
@@ -451,6 +455,10 @@ module aucuba_tb;
         fail($sformatf("read-back record %02h.. with no read waiting", first));
         record_read = 64'h0;
       end else begin
+        // A turn sends only the read-backs that wait at the edge taking its grant
+        if (expected_reads[0].queued >= turn_first_cycle)
+          fail($sformatf("read-back of the read whose parity bit was sampled at edge %0d sent in the turn granted in cycle %0d",
+                         expected_reads[0].queued, turn_first_cycle - 1));
         record_read = read_entry(expected_reads.pop_front().entry);
       end
     end else begin
@@ -533,14 +541,16 @@ module aucuba_tb;
       return;
     end
 
-    // System reset: the bus is released at once and the grant dropped
+    // System reset: the bus is released at once. From the edge after the
+    // synchronizer asserts up to the second edge after the pad rises, every
+    // grant is passed on in the cycle after it.
     sys_quiet = (sys_fall_cycle >= 0) && (cycle >= sys_fall_cycle) && (cycle < sys_ready_edge);
     if (sys_quiet) begin
       if (cycle >= sys_fall_cycle + RESET_SEEN - 1) begin
         if (valid)
           fail("bus driven during a system reset");
-        if (tout)
-          fail("tok_out pulse during a system reset");
+        if (tout != tin)
+          fail($sformatf("tok_out %b during a system reset, with tok_in %b at the edge before", tout, tin));
       end
       byte_position = 0;
       record_open = 1'b0;
@@ -575,7 +585,7 @@ module aucuba_tb;
         if (valid && !tin)
           fail("bus driven after tok_out with no new grant");
         if (valid && tin)
-          turn_grant_cycle = cycle;
+          turn_first_cycle = cycle;
       end else if (!valid) begin
         fail("no tok_out in the cycle after the last byte of a turn");
       end else if (turn_had_event && !(truncation_open && !sof && data == 8'hFF)) begin
@@ -594,7 +604,7 @@ module aucuba_tb;
         if (valid && tout)
           fail("tok_out together with the first byte of a turn");
         turn_had_event = 1'b0;
-        turn_grant_cycle = cycle;
+        turn_first_cycle = cycle;
       end else begin
         if (valid)
           fail($sformatf("bus driven outside a turn: %h", data));
@@ -637,9 +647,10 @@ module aucuba_tb;
     end
     byte_last = valid;
 
-    if (tout && cycle - turn_grant_cycle > LONGEST_TURN)
-      fail($sformatf("turn granted in cycle %0d lasts %0d cycles", turn_grant_cycle,
-                     cycle - turn_grant_cycle));
+    // A turn counts from its grant cycle to its tok_out cycle, both included
+    if (tout && cycle - turn_first_cycle + 2 > LONGEST_TURN)
+      fail($sformatf("turn granted in cycle %0d lasts %0d cycles", turn_first_cycle - 1,
+                     cycle - turn_first_cycle + 2));
 
     // Trigger FIFO of 16 events
     if (outstanding_events() >= FIFO_DEPTH && busy !== 1'b1 && cycle > last_accepted_edge + 2)
@@ -694,6 +705,12 @@ module aucuba_tb;
       grant = 1'b1;
       pulse_pending = 1'b0;
     end
+    while (grant_cycles.size() > 0 && grant_cycles[0] < cycle)
+      void'(grant_cycles.pop_front());
+    if (grant_cycles.size() > 0 && grant_cycles[0] == cycle) begin
+      grant = 1'b1;
+      void'(grant_cycles.pop_front());
+    end
     if (regrant_pending && cycle + 1 >= sys_ready_edge) begin
       regrant_pending = 1'b0;
       if (token_mode == TOKEN_RING)
@@ -742,6 +759,15 @@ module aucuba_tb;
     cmd_in = value;
   endtask
 
+  // A trigger sampled in the two edges after a reset pad falls is refused,
+  // though busy cannot show it yet. The fall is taken from the reset's plan,
+  // because a pad that falls late in the cycle before the edge is still high
+  // when the trigger's last bit is driven.
+  function automatic bit reset_unseen(input int edge_number);
+    return (core_fall_due >= 0 && edge_number > core_fall_due && edge_number <= core_fall_due + BUSY_SEEN) ||
+           (sys_fall_due >= 0 && edge_number > sys_fall_due && edge_number <= sys_fall_due + BUSY_SEEN);
+  endfunction
+
   task automatic send_trigger(input logic [63:0] op);
     int mode;
     int edge_number;
@@ -753,13 +779,14 @@ module aucuba_tb;
     send_bit(1'b0);
     send_bit(1'b0);
     edge_number = cycle + 1;
-    accept = (busy === 1'b0) && (!have_accepted || edge_number - last_accepted_edge >= MIN_SPACING);
+    accept = (busy === 1'b0) && !reset_unseen(edge_number) &&
+             (!have_accepted || edge_number - last_accepted_edge >= MIN_SPACING);
     triggers_sent++;
     if (mode == ACCEPT_EXPECTED && !accept)
       fail($sformatf("trigger for event %0d at edge %0d is refused: busy %b, %0d cycles after the last accept",
                      event_number, edge_number, busy, edge_number - last_accepted_edge));
     if (mode == ACCEPT_REFUSED && accept)
-      fail($sformatf("trigger for event %0d at edge %0d should meet busy or the spacing rule",
+      fail($sformatf("trigger for event %0d at edge %0d should meet busy, a reset or the spacing rule",
                      event_number, edge_number));
     if (!accept && busy === 1'b1) begin
       if (outstanding_events() >= FIFO_DEPTH || cycle - last_event_end <= BUSY_SEEN + 1)
@@ -809,16 +836,28 @@ module aucuba_tb;
       expected_reads.push_back('{entry: index, queued: cycle + 1});
   endtask
 
-  // Resets, asserted in a chosen core phase
+  // Resets, asserted in a chosen core phase or at a given time after an edge.
+  // With a time, the pad is held for exactly length core periods.
 
-  task automatic reset_pads(input int kind, input int phase, input int length, input int delay);
+  task automatic reset_pads(input int kind, input int phase, input int length, input int delay,
+                            input real offset_ns);
+    realtime edge_ns;
+    if (kind[0])
+      core_fall_due = cycle + 1 + delay;
+    if (kind[1])
+      sys_fall_due = cycle + 1 + delay;
     @(posedge sys_clk);
     repeat (delay) @(posedge sys_clk);
-    repeat (phase) @(posedge core_clk);
-    @(negedge core_clk);
+    edge_ns = $realtime;
+    if (offset_ns > 0.0) begin
+      #(offset_ns);
+    end else begin
+      repeat (phase) @(posedge core_clk);
+      @(negedge core_clk);
+    end
     if ($test$plusargs("verbose"))
-      $display("cycle %0d: reset %0d asserted in core phase %0d during byte %0d of a word", cycle,
-               kind, phase, byte_position);
+      $display("cycle %0d: reset %0d asserted %0.1f ns after the edge during byte %0d of a word", cycle,
+               kind, $realtime - edge_ns, byte_position);
     if (kind[0]) begin
       core_rst_n = 1'b0;
       core_fall_cycle = cycle;
@@ -833,8 +872,12 @@ module aucuba_tb;
       neighbour_first = -1;
       neighbour_last = -2;
     end
-    repeat (length) @(posedge core_clk);
-    @(negedge core_clk);
+    if (offset_ns > 0.0) begin
+      #(real'(length) * core_period_ns);
+    end else begin
+      repeat (length) @(posedge core_clk);
+      @(negedge core_clk);
+    end
     if (kind[0])
       core_rst_n = 1'b1;
     if (kind[1]) begin
@@ -845,10 +888,10 @@ module aucuba_tb;
   endtask
 
   task automatic run_reset(input int kind, input int phase, input int length, input int delay,
-                           input bit still_busy);
+                           input real offset_ns, input bit still_busy);
     int release_edge;
     reset_running = 1'b1;
-    reset_pads(kind, phase, length, delay);
+    reset_pads(kind, phase, length, delay, offset_ns);
     release_edge = cycle + 1;
     reset_running = 1'b0;
     while (cycle < release_edge + READY_CYCLES && !still_busy) begin
@@ -877,8 +920,8 @@ module aucuba_tb;
 
   // Test mode with scan_en low. Both trees run from the core_clk pad and the
   // resets act straight from their pads, so a grant is passed on at the next
-  // core_clk edge and a sys reset pad clears tok_out with no edge at all. The
-  // sys_clk pad is held low meanwhile, so only core_clk can move the token.
+  // core_clk edge, with the sys reset pad low as well as high. The sys_clk pad
+  // is held low meanwhile, so only core_clk can move the token.
   task automatic expect_token(input logic level, input string step);
     if (tok_out !== level)
       fail($sformatf("test mode, %s: tok_out %b, expected %b", step, tok_out, level));
@@ -913,7 +956,7 @@ module aucuba_tb;
       expect_token(1'b0, "after the grant");
     end
 
-    // Grants held high, cut by the sys reset pad between edges
+    // Grants held high through the sys reset pad, then one grant while it is low
     tok_in = 1'b1;
     repeat (3) begin
       @(negedge core_clk);
@@ -921,13 +964,23 @@ module aucuba_tb;
     end
     sys_rst_n = 1'b0;
     #(core_period_ns / 4.0);
-    expect_token(1'b0, "sys reset pad low, before any edge");
+    expect_token(1'b1, "sys reset pad low, before any edge");
     if (busy !== 1'b1)
       fail($sformatf("test mode: busy %b with the sys reset pad low", busy));
-    repeat (3) begin
+    repeat (2) begin
       @(negedge core_clk);
-      expect_token(1'b0, "sys reset pad low");
+      expect_token(1'b1, "sys reset pad low, grants held high");
     end
+    tok_in = 1'b0;
+    @(negedge core_clk);
+    expect_token(1'b0, "sys reset pad low, grants stopped");
+    tok_in = 1'b1;
+    @(negedge core_clk);
+    tok_in = 1'b0;
+    expect_token(1'b1, "sys reset pad low, cycle after a grant");
+    @(negedge core_clk);
+    expect_token(1'b0, "sys reset pad low, after the grant");
+    tok_in = 1'b1;
     sys_rst_n = 1'b1;
     repeat (2) @(negedge core_clk);
     expect_token(1'b1, "grants held high after the sys reset");
@@ -978,6 +1031,9 @@ module aucuba_tb;
       if (cycle - start > timeout) begin
         fail($sformatf("not quiet after %0d cycles: %0d events and %0d read-backs outstanding, busy %b",
                        timeout, expected_events.size(), expected_reads.size(), busy));
+        if (expected_events.size() > 0)
+          fail($sformatf("no record for event %0d, whose trigger at edge %0d was taken as accepted",
+                         expected_events[0].number, expected_events[0].trigger_edge));
         break;
       end
       tick();
@@ -1100,6 +1156,7 @@ module aucuba_tb;
         OP_TOKEN: set_token(op);
         OP_CHIP_ID: chip_id_pins = op[3:0];
         OP_FAULT: set_fault(op);
+        OP_GRANT: grant_cycles.push_back(cycle + int'(op[31:0]));
         OP_TEST_MODE: run_test_mode();
         OP_RESET: begin
           int kind;
@@ -1113,7 +1170,7 @@ module aucuba_tb;
           if (op[33])
             length = length + $urandom_range(90, 0);
           fork
-            run_reset(kind, phase, length, int'(op[47:40]), op[34]);
+            run_reset(kind, phase, length, int'(op[47:40]), real'(op[55:48]) / 10.0, op[34]);
           join_none
           #0.1;
           if (op[32])
@@ -1494,6 +1551,8 @@ module aucuba_tb;
     reset_running = 1'b0;
     core_fall_cycle = -1;
     sys_fall_cycle = -1;
+    core_fall_due = -1;
+    sys_fall_due = -1;
     sys_ready_edge = 0;
     core_flush_pending = 1'b0;
     token_mode = TOKEN_LOW;
@@ -1503,6 +1562,7 @@ module aucuba_tb;
     stray_pulses = 1'b0;
     pulse_pending = 1'b0;
     regrant_pending = 1'b0;
+    grant_cycles.delete();
     neighbour_first = -1;
     neighbour_last = -2;
     neighbour_drive = 1'b0;
@@ -1517,7 +1577,7 @@ module aucuba_tb;
     record_truncation = 1'b0;
     byte_last = 1'b0;
     turn_had_event = 1'b0;
-    turn_grant_cycle = 0;
+    turn_first_cycle = 0;
     truncation_open = 1'b0;
     measuring = 1'b0;
     measure_first_byte = -1;
