@@ -107,15 +107,16 @@ minimum length of each reset and the cycles after release are specified in
    from the same trigger, and issue the token.
 
 A reset of one chip alone is allowed. A sys_rst_n alone restarts the chip's
-event number at 0 and drops the token, and a record on the bus stops without
-a truncation word. The FPGA then sends an event number reset to all chips on
-the line and reissues the token as described below. A core_rst_n alone
-returns the configuration registers to their reset values, and they must be
-loaded again, and the tables too if a fill or BIST was running. A record on
-the bus then ends with the truncation word 0xFFFFFFFF and the token is
-passed on. The FPGA's decoder must accept both kinds of cut record. A record
-cut by a sys_rst_n has fewer words than its header counts and is followed by
-an undriven bus.
+event number at 0. A turn that it cuts drops the token, and a record on the
+bus stops without a truncation word, while a grant that arrives later in
+the reset is passed on. The FPGA then sends an event number reset to all
+chips on the line and reissues the token as described below. A core_rst_n
+alone returns the configuration registers to their reset values, and they
+must be loaded again, and the tables too if a fill or BIST was running. A
+record on the bus then ends with the truncation word 0xFFFFFFFF and the
+token is passed on. The FPGA's decoder must accept both kinds of cut
+record. A record cut by a sys_rst_n has fewer words than its header counts
+and is followed by an undriven bus.
 
 Command line and chip_id
 ========================
@@ -136,7 +137,8 @@ after the previous accepted trigger and busy was low.
 
 chip_id[3:0] is strapped on the module to IOVDD or IOVSS. Up to 16 chips can
 share a command line, each with a different chip_id. The chip reads the
-strap only after a reset, and a change takes effect at the next one.
+strap at the end of every sys_rst_n, and a change takes effect at the next
+one. A core_rst_n alone does not read it.
 Broadcast packets act on all chips, except reads, which must be addressed to
 one chip.
 
@@ -150,21 +152,24 @@ from each tok_out to the next chip's tok_in, and from the last tok_out back
 to the FPGA.
 
 The FPGA issues a grant as a one-cycle high pulse on the first tok_in. A chip
-that receives it sends its waiting read-back records and at most one event
-record, then pulses tok_out for one cycle. A chip with nothing to send
-passes the pulse on one cycle after it arrives. When the pulse comes back,
-the FPGA may issue the next one at once. A lone chip can have tok_in tied
-high, and it then sends record after record with no idle cycle.
+that receives it sends the read-back records waiting when it samples the
+pulse and at most one event record, then pulses tok_out for one cycle. A
+chip with nothing to send, or held in reset, passes the pulse on one cycle
+after it arrives. When the pulse comes back, the FPGA may issue the next
+one at once. A lone chip can have tok_in tied high, and it then sends
+record after record with no idle cycle.
 
 Only one token may circulate. A chip that is not in a turn takes any pulse
 it sees, so a second token would let two chips drive the bus at once. A
 token lost to a sys_rst_n is reissued only after the turns of all chips on
-the bus have had time to pass, that is N x 1,049 sys_clk cycles for N chips
+the bus have had time to pass, that is N x 1,046 sys_clk cycles for N chips
 (*Aucuba-SPP interface*, Readout bus).
 
-Between two turns the bus is undriven for at least one cycle, the cycle in
-which tok_out is high. out_valid and out_sof therefore need weak pull-downs
-on the board so that they read low while no chip drives them.
+Between the turns of two different chips the bus is undriven for at least
+one cycle, the cycle in which tok_out is high. A chip whose next turn starts
+at once drives that turn's first byte in its tok_out cycle. out_valid and
+out_sof therefore need weak pull-downs on the board so that they read low
+while no chip drives them.
 
 A bus carries one word per four cycles, 32 words per 128-cycle frame, and
 each turn costs two more cycles for the grant and the tok_out pulse. With
@@ -489,7 +494,8 @@ BIST_EN next to the last shift's macro access.
      - 5,136
      - 1,712
      - busy is high for 1,710 cycles (5,130 core cycles) from the cycle
-       after the packet's parity bit, then low
+       that begins at edge P + 1, where P is the edge that samples the
+       packet's parity bit, then low
    * - reads
      - 243
      - 81
@@ -632,7 +638,8 @@ for the module and the FPGA:
      - 1,024 words
      - 2,048 words
    * - back-to-back parts of 128 words held
-     - 8, the ninth overflows
+     - 8, the ninth refused by busy, or accepted and overflowed at
+       LATENCY 255
      - 16, busy refuses the next trigger
    * - die
      - 2,396 um square

@@ -51,7 +51,8 @@ Ports
    * - chip_id [3:0]
      - in
      - static
-     - module address strap, read only after reset
+     - module address strap, read at the end of every sys_rst_n (a core
+       reset alone does not read it)
    * - tok_in
      - in
      - sys_clk
@@ -115,27 +116,33 @@ while either reset is low.
        the two synchronizer stages, the other domain seeing the reset, and the
        pipelines and handshakes behind it.
    * - first cycles after release
-     - cmd_in, tok_in and the ADC lanes are read from the third edge after
-       sys_rst_n rises. Nothing earlier is taken.
+     - cmd_in and the ADC lanes are read from the third edge after
+       sys_rst_n rises. Nothing earlier on them is taken.
    * - ready
      - busy is high during either reset and stays high until both domains are
        out of reset and the core has found the sys_clk phase. busy rises at
-       the pin two cycles after either pad falls, and a trigger in those
-       two cycles is refused although busy was still low. busy falls at
-       most 16 cycles after the later of the two pads rises.
+       the pin two cycles after sys_rst_n falls, and one or two cycles after
+       core_rst_n falls (one when it falls in the first core_clk period of a
+       cycle). A trigger whose last bit is sampled at the first or second
+       edge after either pad falls is refused although busy may still be
+       low, and it starts no 128-cycle spacing. busy falls at most 16 cycles
+       after the later of the two pads rises.
 
 While a domain is in reset no port behind it accepts a transfer: cmd_in
-packets are dropped, trigger symbols are refused, and tok_in grants are
-passed on at once.
+packets are dropped and trigger symbols are refused. A tok_in grant is
+passed on, with tok_out high in the cycle after the grant as on a chip with
+nothing to send. For the sys domain this holds at every edge at which it is
+held in reset, the first two edges after sys_rst_n rises included.
 
 sys_rst_n alone
   The command receiver, trigger control, event number, trigger FIFO and the
   bus serializer are cleared. The bus is released within two cycles of
   sys_rst_n falling, so a record in progress ends early without the
-  truncation word, and the grant is
-  dropped: tok_out does not pulse, and the bus owner must issue a new grant.
-  The core sees the system reset, abandons any frame in flight and discards
-  every stored event part and queued read-back. Configuration registers and
+  truncation word. A turn in progress at the edge at which the reset takes
+  hold (the second after the pad falls), or one that a grant at that edge
+  starts, is cleared there without a tok_out pulse, so the bus owner must
+  issue a new grant. The core sees the system reset, abandons any frame in
+  flight and discards every stored event part and queued read-back. Configuration registers and
   tables keep their contents, except that pedestals of strips processed
   before the reset may already hold that frame's update, and a table fill in
   progress goes on. After the reset the event number starts again at 0, so
@@ -149,8 +156,12 @@ core_rst_n alone
   trigger FIFO as well, so that no later header is paired with stale
   clusters. If the chip is sending an event record, it completes the word in
   progress, sends the truncation word, releases the bus and pulses tok_out.
-  Trigger symbols during the core reset are refused but still counted, so the
-  event number stays aligned with the other chips on the bus.
+  If it is sending read-back records, it completes the word in progress,
+  releases the bus with no truncation word and pulses tok_out. Trigger
+  symbols during the core reset are refused but still counted, so the event
+  number stays aligned with the other chips on the bus, and an event number
+  reset symbol still sets it to 0. An accepted trigger whose event the reset
+  discards still counts for the 128-cycle spacing.
 
 Both together
   As sys_rst_n alone, with the configuration registers also at their reset
@@ -211,9 +222,11 @@ A packet carries, after its ``1 01`` head:
      - even parity: the XOR of the 35 bits from broadcast to the last data
        bit
 
-A packet with a parity error is dropped, as is a packet for another chip, a
+A packet counts as received at the edge that samples its parity bit. A
+packet with a parity error is dropped, as is a packet for another chip, a
 broadcast read, and any packet received while busy is high because of a
-reset. A dropped packet has no other effect.
+reset, except that one received at the edge before busy falls after a reset
+may be taken. A dropped packet has no other effect.
 
 Address map
 ===========
@@ -237,8 +250,9 @@ Address map
      - LATENCY
      - RW
      - 0x0010
-     - [7:0] trigger-to-frame latency in cycles; a written value below 4 is
-       stored as 4
+     - [7:0] trigger-to-frame latency in cycles. A written value below 4 is
+       stored as 4, and a read returns the stored value, also while it
+       waits to take effect (see Triggers and frames).
    * - 0x002
      - PED_STEP
      - RW
@@ -249,8 +263,9 @@ Address map
      - BIST_STATUS
      - R
      - 0x0000
-     - [7:0] fail flag per macro, [8] done, [9] running, [10] read-back
-       lost
+     - [7:0] fail flag per macro and [8] done, which keep the last run's
+       result until the next run starts, [9] 1 while the test runs (not
+       while it is pending), [10] read-back lost
    * - 0x010 + 8 lane + tap
      - FIR_COEF
      - RW
@@ -339,12 +354,13 @@ fill
   addresses do nothing). A fill takes 260 cycles at most, and busy is high
   while it runs.
 BIST start
-  Raises busy from the cycle after the packet's last bit. The test starts
-  once no frame is in flight and every stored event and waiting read-back
-  has been sent, runs a
+  Raises busy from the cycle that begins at edge P + 1, where P is the edge
+  that samples the packet's parity bit. The test starts once no frame is in
+  flight and every stored event and waiting read-back has been sent, runs a
   March test on all eight memories at once, writes BIST_STATUS and then
   lets busy fall. The tables are undefined afterwards and must be loaded
-  again before the next trigger. A BIST start while BIST is pending or
+  again before the next trigger. A BIST start during a fill is taken, and
+  the fill does not disturb the test. A BIST start while BIST is pending or
   running is ignored.
 
 Table writes, table reads and fills are dropped while a fill or BIST is
@@ -363,12 +379,14 @@ refused and leaves no record, so it shows as a gap in the event numbers.
 
 For an accepted trigger, every lane delivers strip ``i`` (0 to 127) at edge
 ``E + LATENCY + i``. A LATENCY write takes effect once no accepted trigger
-waits for its frame, so a frame never moves after its trigger.
+waits for its frame and no frame runs, so a frame never moves after its
+trigger and frames never meet.
 
 busy is high while any of the following holds: a reset or the phase search
 is in progress, a BIST is pending or running, a fill is running, a
-pipeline is out of room, or the trigger FIFO holds 16 events whose records
-have not been fully sent.
+pipeline is out of room (fewer than 128 free words in its ring, counted as
+for the room check in Event records), or the trigger FIFO holds 16 events
+whose records have not been fully sent.
 
 Processing
 ==========
@@ -462,22 +480,23 @@ impedance; in test mode they are always driven.
 
 The grant is a token passed along the chips on the bus. A chip that samples
 tok_in high while it does not hold a turn takes a turn from the next cycle.
-In its turn it sends all waiting read-back records, then at most one
-complete event record, back to back. In the cycle after the last byte of
-the turn, or in the cycle after the grant if it had nothing to send, it
-drives tok_out high for one cycle and the turn ends. If tok_in is high at
+In its turn it sends the read-back records waiting at the edge that samples
+the grant, then at most one event record, back to back. A read-back that
+completes during the turn waits for the next turn. An event record goes out
+in the turn if both pipelines have finished their parts by the end of the
+turn's read-backs, and otherwise waits for a later turn. In the cycle after
+the last byte of the turn, or in the cycle after the grant if it had
+nothing to send, it drives tok_out high for one cycle and the turn ends. If tok_in is high at
 the edge that ends a turn, the next turn starts at once, so a lone chip with
 tok_in tied high sends record after record with no idle cycle. A tok_in
 pulse that arrives during a turn is ignored.
 
-A turn lasts at most 1,049 cycles: four read-back records and the largest
-event record (a header and two parts of 128 words) are 261 words, or 1,044
-cycles, and the grant and the tok_out pulse add a cycle each. A token lost
-to a sys reset can therefore be reissued once the sum of the turns of all
-chips on the bus has passed without it coming back.
-
-An event record waits until both pipelines have finished their parts and
-the chip holds a turn.
+A turn lasts at most 1,046 cycles from the grant cycle to the tok_out
+cycle: four read-back records and the largest event record (a header and
+two parts of 128 words) are 261 words, or 1,044 cycles, and the grant cycle
+and the tok_out cycle add one each. A token lost to a sys reset can
+therefore be reissued once the sum of the turns of all chips on the bus has
+passed without it coming back.
 
 Requests that meet
 ==================
@@ -513,8 +532,8 @@ Requests that meet
      - dropped or refused as in Resets
    * - FIR_COEF or PED_STEP write during a frame
      - order free: each strip of the frame uses the old or the new value
-   * - LATENCY write while a frame is pending
-     - applied after that frame has started
+   * - LATENCY write while a trigger waits for its frame or a frame runs
+     - takes effect as given in Triggers and frames
    * - core reset during a fill or BIST
      - abandoned; the tables are undefined
    * - sys reset during a fill or BIST
@@ -561,11 +580,12 @@ except the values below.
 
 A part has at most 128 words, which alternating hits reach. With the bus
 held, back-to-back triggers of such frames therefore fill the chip's ring
-after 8 parts, and the part of the ninth trigger overflows. The
-derivative's ring takes 16 parts, as many as the trigger FIFO, so busy
-refuses the 17th trigger and no part overflows. The BIST takes about twice
-as long on the derivative, and its tables are tested over their 256 words
-as on the chip.
+after 8 parts. busy refuses the ninth trigger if the eighth part has begun
+to arrive when it comes, as it has at the default LATENCY. Otherwise the
+ninth trigger is accepted and its part overflows. The derivative's ring
+takes 16 parts, as many as the trigger FIFO, so busy refuses the 17th
+trigger and no part overflows. The BIST takes about twice as long on the
+derivative, and its tables are tested over their 256 words as on the chip.
 
 Changes in release 2.0
 ======================

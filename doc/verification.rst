@@ -194,7 +194,7 @@ reset has acted.
      - nothing driven outside a turn; in the cycle after a grant either the
        first byte or tok_out; tok_out in the cycle after the last byte of a
        turn; read-backs before the event record and at most one event record
-       per turn; a turn lasts at most 1,049 cycles; a grant during a turn is
+       per turn; a turn lasts at most 1,046 cycles; a grant during a turn is
        ignored
    * - read-backs
      - a read-back waiting at a grant goes out in that turn, ahead of any
@@ -205,12 +205,14 @@ reset has acted.
      - busy high from the second cycle after a pad falls until it rises, and
        low again at most 16 cycles after the release; after a core reset the
        record in progress ends with the truncation word and tok_out; after a
-       sys reset the bus is released and tok_out stays low; every stored
+       sys reset the bus is released and the cut turn gives no tok_out,
+       while a grant at an edge held in reset, the first two after the
+       release included, is passed on in the next cycle; every stored
        event and read-back is discarded
    * - test mode
      - with the sys_clk pad held low, a grant is passed on in the next
-       core_clk cycle, grants held high keep tok_out high, and the sys reset
-       pad clears tok_out before the next core_clk edge
+       core_clk cycle and grants held high keep tok_out high, also while
+       the sys reset pad is low
    * - unknown values
      - busy, tok_out and out_valid are never unknown, nor out_data and
        out_sof while out_valid is high
