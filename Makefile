@@ -96,10 +96,12 @@ signoff: finish
 	  signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(LEVEL); verdict=$$?; \
 	  wait $$io_run; io=$$?; cat $(BUILD)/signoff_aucuba_io.log; \
 	  $(MAKE) own-checks bench-4state mode-compare scan-enable-timing; own=$$?; \
+	  $(MAKE) reset-assertion-timing; reset=$$?; \
 	  wait $$test_run; tests=$$?; cat $(BUILD)/production_test.log; \
 	  $(MAKE) shift-power shift-power-refuse; shift=$$?; \
 	  $(MAKE) at-speed-checks; speed=$$?; \
-	  test $$io -eq 0 -a $$verdict -eq 0 -a $$own -eq 0 -a $$tests -eq 0 -a $$shift -eq 0 -a $$speed -eq 0
+	  test $$io -eq 0 -a $$verdict -eq 0 -a $$own -eq 0 -a $$reset -eq 0 -a $$tests -eq 0 -a $$shift -eq 0 \
+	    -a $$speed -eq 0
 
 # Checks of the at-speed bursts that need the sign-off run's parasitics or
 # the layout: the mode switch, the timing simulation and the bursts' power
@@ -865,6 +867,45 @@ scan-enable-timing:
 	  openroad -exit -no_init -threads 1 scripts/scan_enable_timing.tcl > $(BUILD)/scan_enable_timing.log 2>&1; \
 	  status=$$?; tail -2 $(BUILD)/scan_enable_timing.log; test $$status -eq 0
 
+# Reset assertion through the flops' clear and preset arcs into the macro
+# pins and the other clock's registers, at both corners side by side:
+# $(1) corner, $(2) libraries, $(3) SPEF name, $(4) log name, $(5) settings
+RESET_TIMING_DIR = $(BUILD)/reset_assertion_timing
+reset_timing = $(5) LIBS="$(2)" RUN=$(TIMING_RUN) SPEF=$(TIMING_RUN)/parasitics/$(3).spef CORNER=$(1) \
+	  OUT=$(RESET_TIMING_DIR)/$(4).tsv openroad -exit -no_init -threads 1 scripts/reset_assertion_timing.tcl \
+	  > $(RESET_TIMING_DIR)/$(4).log 2>&1
+.PHONY: reset-assertion-timing reset-assertion-timing-refuse
+reset-assertion-timing:
+	mkdir -p $(RESET_TIMING_DIR)
+	$(call reset_timing,slow,$(SLOW_LIBS),slow_1p08V_125C,slow) & slow=$$!; \
+	  $(call reset_timing,fast,$(FAST_LIBS),fast_1p32V_m40C,fast) & fast=$$!; \
+	  wait $$slow; slow_status=$$?; wait $$fast; fast_status=$$?; \
+	  for corner in slow fast; do \
+	    echo "=== $$corner"; sed -n '/^check /,/^$$/p' $(RESET_TIMING_DIR)/$$corner.log; \
+	    grep '^RESET ASSERTION TIMING' $(RESET_TIMING_DIR)/$$corner.log \
+	      || { tail -5 $(RESET_TIMING_DIR)/$$corner.log; echo "RESET ASSERTION TIMING FAIL: $$corner: the check did not finish"; }; \
+	  done; \
+	  test $$slow_status -eq 0 -a $$fast_status -eq 0 \
+	    && tail -1 $(RESET_TIMING_DIR)/slow.log | grep -qx 'RESET ASSERTION TIMING PASS' \
+	    && tail -1 $(RESET_TIMING_DIR)/fast.log | grep -qx 'RESET ASSERTION TIMING PASS'
+
+# With both reset trees RESET_TREE_REFUSED times slow the fast corner must
+# fail on a setup slack into the macro pins, and a run without its SPEF
+# must fail as well. The fast corner is taken because it passes on its own.
+RESET_TREE_REFUSED = 5
+reset-assertion-timing-refuse:
+	mkdir -p $(RESET_TIMING_DIR)
+	$(call reset_timing,fast,$(FAST_LIBS),fast_1p32V_m40C,refuse_derate,RESET_TREE_DERATE=$(RESET_TREE_REFUSED)); \
+	  test $$? -eq 1 && grep -q '^RESET ASSERTION TIMING FAIL: fast: macro pins setup slack -' \
+	    $(RESET_TIMING_DIR)/refuse_derate.log \
+	  || { tail -3 $(RESET_TIMING_DIR)/refuse_derate.log; echo "slow reset trees: not refused"; exit 1; }
+	grep '^RESET ASSERTION TIMING FAIL' $(RESET_TIMING_DIR)/refuse_derate.log
+	$(call reset_timing,fast,$(FAST_LIBS),absent,refuse_spef); \
+	  test $$? -eq 1 && grep -qxF 'RESET ASSERTION TIMING FAIL: fast: no file $(TIMING_RUN)/parasitics/absent.spef' \
+	    $(RESET_TIMING_DIR)/refuse_spef.log \
+	  || { tail -3 $(RESET_TIMING_DIR)/refuse_spef.log; echo "absent SPEF: not refused"; exit 1; }
+	@echo "reset assertion timing: refused with slow reset trees and without the SPEF"
+
 # Clock pins of the final netlist while scan_en and test_mode switch with
 # both clock pads low, in three values on the Liberty functions and in
 # four states in the simulator
@@ -941,7 +982,8 @@ scan-shift: scan-netlist
 sram-models:
 	scripts/sram_model_check.sh
 
-own-checks: clock-tree tm2-spacing scan-shift sram-models check-routed bank-reads bank-reads-refuse
+own-checks: clock-tree tm2-spacing scan-shift sram-models check-routed bank-reads bank-reads-refuse \
+	reset-assertion-timing-refuse
 
 # The project's own checks, each on an input it must refuse: exit 1 with
 # the expected finding, not a crash
