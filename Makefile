@@ -555,6 +555,7 @@ transition-checks-refuse: $(TRANSITION_SET)
 	  --other $(TRANSITION_SET) --mutate $(TRANSITION_CASES)/flipped_unload.json,^FAIL: the pattern sets differ)
 transition-cases:
 	python3 tests/cases/transition/coverage/run_cases.py $(TRANSITION_DIR)/cases
+	python3 tests/cases/transition/collision/check_collision.py
 	$(TRANSITION_HAND)
 	$(call transition_refusals,$(TRANSITION_HAND))
 	python3 atpg/transition_check.py repeat --patterns tests/cases/transition/burst/patterns.json \

@@ -1063,7 +1063,22 @@ class Model:
             previous = macro_output.get((name, letter), [constant_x] * width)
             output = [circuit.add(MUX, [read, previous[bit], circuit.add(MUX, [write, old[bit], merged[bit]])])
                       for bit in range(width)]
-            ports[letter] = (output, access, (frame, write, address, data, mask))
+            ports[letter] = (output, access, read, write, address, (frame, write, address, data, mask))
+
+        # A read at an edge where the other port writes the same address is unknown. The kit's
+        # model compares no addresses, so the read returns the new word only when the writing
+        # port's clock pin rises first, which the layout decides and a tester cannot rely on.
+        if len(ports) == 2:
+            colliding = {}
+            for letter, other in (("A", "B"), ("B", "A")):
+                read, address = ports[letter][2], ports[letter][4]
+                other_write, other_address = ports[other][3], ports[other][4]
+                same = [circuit.add(XNOR, [a, b]) for a, b in zip(address, other_address)]
+                colliding[letter] = circuit.add(AND, [read, other_write] + same)
+            for letter, collision in colliding.items():
+                output, access, read, write, address, record = ports[letter]
+                output = [circuit.add(MUX, [collision, value, constant_x]) for value in output]
+                ports[letter] = (output, access, read, write, address, record)
 
         # An access within one edge of a BIST_EN change leaves contents and outputs unknown
         # from that edge on: an access at this edge next to a change at the previous or this
@@ -1076,7 +1091,7 @@ class Model:
             terms.append(circuit.add(AND, [access_at[(name, frame - 1)], changes[frame + 1]]))
         corrupt = circuit.add(OR, terms)
         corrupt_at[(name, frame)] = corrupt
-        for letter, (output, access, record) in ports.items():
+        for letter, (output, access, read, write, address, record) in ports.items():
             macro_output[(name, letter)] = [circuit.add(MUX, [corrupt, value, constant_x]) for value in output]
             writes.append(record)
 
@@ -1234,10 +1249,14 @@ class Reference:
         return result
 
     def _macro_edge(self, values, memory, dout, pulses=None):
-        """The macros at one edge, by the kit model: writes go to memory, returns the new DOUT."""
+        """The macros at one edge, by the kit model: writes go to memory, returns the new DOUT.
+
+        A read at an edge where the other port of a two-port macro can write the same address
+        is unknown, as in the generator's model."""
         new_dout = dict(dout)
         writes = []
         for name, cell, pins in self.macros:
+            ports = {}
             for letter in macro_ports(cell, pins):
                 def get(pin, bit=None):
                     nets = pins[letter + "_" + pin]
@@ -1246,12 +1265,18 @@ class Reference:
                 if bist is None:
                     raise ValueError("BIST_EN unknown at %s" % name)
                 prefix = "BIST_" if bist else ""
-                clock = self._pulse(pins[letter + "_" + prefix + "CLK"][0], values, pulses)
-                enable, write, read = get(prefix + "MEN"), get(prefix + "WEN"), get(prefix + "REN")
                 width = len(pins[letter + "_DIN"])
-                address_bits = [get(prefix + "ADDR", bit) for bit in range(len(pins[letter + "_ADDR"]))]
-                data = [get(prefix + "DIN", bit) for bit in range(width)]
-                mask = [get(prefix + "BM", bit) for bit in range(width)]
+                ports[letter] = {
+                    "clock": self._pulse(pins[letter + "_" + prefix + "CLK"][0], values, pulses),
+                    "enable": get(prefix + "MEN"), "write": get(prefix + "WEN"), "read": get(prefix + "REN"),
+                    "address": [get(prefix + "ADDR", bit) for bit in range(len(pins[letter + "_ADDR"]))],
+                    "data": [get(prefix + "DIN", bit) for bit in range(width)],
+                    "mask": [get(prefix + "BM", bit) for bit in range(width)]}
+
+            for letter, port in ports.items():
+                clock, enable, write, read = port["clock"], port["enable"], port["write"], port["read"]
+                address_bits, data, mask = port["address"], port["data"], port["mask"]
+                width = len(data)
                 if clock == 0 or enable == 0 or (write == 0 and read == 0):
                     continue
                 if None in (clock, enable, write, read) or None in address_bits:
@@ -1269,6 +1294,9 @@ class Reference:
                         new_dout[(name, letter)] = merged
                 elif read:
                     new_dout[(name, letter)] = list(old)
+                if read and any(self._may_write(other, address_bits) for key, other in ports.items()
+                                if key != letter):
+                    new_dout[(name, letter)] = [None] * width
         for name, address, merged in writes:
             if address is None:
                 memory[name] = {"unknown": True}
@@ -1278,6 +1306,13 @@ class Reference:
             if "unknown" in memory[name]:
                 memory[name] = {}
         return new_dout
+
+    @staticmethod
+    def _may_write(port, address_bits):
+        """Whether the port can write the given known address at this edge."""
+        if 0 in (port["clock"], port["enable"], port["write"]):
+            return False
+        return all(bit is None or bit == other for bit, other in zip(port["address"], address_bits))
 
     def _flops_at_edge(self, values, state, pulses=None):
         model = self.model

@@ -138,6 +138,14 @@ control fault, and the search leaves the spare pulse free. An access within one 
 a BIST_EN change makes the macro's contents and outputs unknown from that edge
 on. The edges counted are the last shift edge (bist_en differs from
 hold_count), the capture edges, and a reset of bist_en in the dead cycle.
+On a two-port macro, a read on one port at an edge where the other port
+writes the same address (both ports enabled, addresses equal) returns
+unknown on every bit of the reading port's DOUT, and the write goes through.
+The kit's model compares no addresses and runs each port at its own clock
+pin, so the read returns the new word only when the writing port's clock
+rises first. That order is set by the layout and cannot be relied on at
+the tester. The rule holds in every capture window and burst,
+and the reference simulation follows it.
 
 Every pattern must also keep BIST_EN still. The generator loads hold_count
 at bist_en's value, keeps bist_en at 0 whenever a reset pad is low, and makes
