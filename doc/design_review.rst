@@ -194,7 +194,7 @@ had only the requirements and the changes.
        A token dropped by a reset is seen only by a time-out, and the change
        gave no bound for one.
      - major
-     - A turn is bounded (1,049 cycles, *Aucuba-SPP interface*, Readout
+     - A turn is bounded (1,046 cycles, *Aucuba-SPP interface*, Readout
        bus); the owner reissues a token only after the sum of all chips'
        turns has passed.
      - test=token (turn length and pulse rules)
@@ -1152,3 +1152,144 @@ SDF can annotate; the proof model is wider than the bursts and operation
 at the flops, pads, clocks and macros, and two edges observe every effect
 of a fault that lasts one period; the delay-line banks are never clocked
 on consecutive edges from any state.
+
+Review of release 2.4 (repairs at the pins and reset assertion timing)
+======================================================================
+
+R88 to R92 come with the change. R93 to R99 were found by the reviewer of
+the change, who had the requirements and the change alone, and who ran
+directed benches of their own on the repaired RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R88
+     - tok_out was cleared by the synchronized sys reset, so a chip held
+       in reset ended every token on the shared bus, not only its own,
+       and all chips stopped sending until the owner's time-out.
+     - critical
+     - tok_out has no reset of its own and takes tok_in while the reset
+       is held, the first two edges after the pad rises included.
+     - Bench ``+test=resets`` (tok_out checked against the tok_in of the
+       edge before at every edge held in reset, grant pulses 7 cycles
+       after the fall and at the first and second edge after the rise)
+       and ``+test=config`` (test mode).
+   * - R89
+     - A trigger sampled at the edge after core_rst_n fell, with the pad
+       falling more than one core period into the cycle, was taken,
+       started the 128-cycle spacing and was cleared an edge later, so
+       the next trigger was refused as well.
+     - major
+     - Acceptance also needs the core's ready flag one core period before
+       the edge, so such a trigger is refused in whichever core period
+       the pad falls and starts no spacing.
+     - Bench ``+test=refused`` (falls 5, 14.6 and 20 ns after an edge,
+       a trigger 80 cycles later accepted).
+   * - R90
+     - A shorter LATENCY taken while a frame still ran started a frame
+       over it: two triggers shared one part, the chip stayed one record
+       behind for good and a BIST never ended.
+     - critical
+     - A LATENCY write takes effect once no trigger waits for its frame
+       and no frame runs, so frames never meet.
+     - Bench ``+test=collide`` (LATENCY 255, then 4, a trigger at E+315,
+       then a BIST start that must end within 3,000 cycles on the chip
+       and 5,000 on the derivative).
+   * - R91
+     - A read completing in the first 15 cycles of a turn joined it,
+       giving 262 words and 1,050 cycles against the stated 1,049, and the
+       stated terms added up to 1,046.
+     - major
+     - A turn sends the read-backs waiting at its grant edge. The bound is
+       1,046 cycles from the grant cycle to the tok_out cycle, and the
+       bus owner's time-out is N x 1,046.
+     - Bench ``+test=token`` (a fifth read 0, 7 and 14 edges into a turn
+       behind four reads and a 257-word record; turns counted inclusive).
+   * - R92
+     - No corner or mode timed the reset assertion from the synchronizers
+       through the clear arcs into the macro pins and the other clock's
+       registers, which the plan's claim for assertion (R5) rests on.
+     - major
+     - An own check times them at both corners on the sign-off layout
+       and parasitics, and ``make signoff`` fails on a negative slack.
+       The slow corner misses on both chips, which is not mended.
+     - ``make reset-assertion-timing`` and its refusal (record *Reset
+       assertion timing through the clear arcs*). Open.
+   * - R93
+     - A sys reset that asserts during the chip's own turn, or at the
+       edge that takes its grant, still ends that token without a tok_out
+       pulse.
+     - minor
+     - None. This is the specified behaviour (*Aucuba-SPP interface*,
+       Resets, sys_rst_n alone), and the owner's time-out reissues the
+       token. Passing it on would change what is not part of the repair.
+     - Bench ``+test=resets`` (the cut turn gives no tok_out).
+   * - R94
+     - The reviewer found triggers accepted and their entries cleared when
+       the pad falls in the first core period of a cycle.
+     - none
+     - None. Those triggers were sampled at the edge before the pad fell,
+       so they are accepted and then discarded by the reset, and they
+       start the spacing as specified.
+     - Bench ``+test=refused`` (the trigger sampled before a fall is
+       followed 80 cycles later by one that must be refused).
+   * - R95
+     - Under triggers at the minimum spacing a new LATENCY never takes
+       effect, since a trigger always waits or a frame runs, while a read
+       returns the written value.
+     - minor
+     - None. The rule and the read-back are stated in the interface, and
+       the README lists the hold-off among the weaknesses. A narrower
+       rule (apply a value that cannot meet the running frame) was not
+       made.
+     - Not covered by a bench run; the model holds the written value back
+       by the same rule in every case.
+   * - R96
+     - The ready flag one core period late is a new core_clk to sys_clk
+       path into the acceptance and the trigger FIFO's clock gate
+       enables, with an 8.333 ns budget and a same-edge hold check.
+     - minor
+     - Timed by the sign-off in func at both corners as every related
+       crossing.
+     - Sign-off slack on both layouts (run signoff_slack: setup +0.132
+       and +0.130 ns, hold +0.089 and +0.094 ns) and the crossings item
+       of the full sign-off.
+   * - R97
+     - tok_out without a reset is unknown until the first edges after
+       power-up, a tok_in level held during a reset now passes
+       downstream, and the reset pad in test mode no longer clears it.
+     - minor
+     - The interface states the grant rule during a reset and in test
+       mode. A level held high on tok_in is the bus owner's grant and is
+       passed on as such.
+     - Four-state bench (``make bench-4state``: tok_out never unknown
+       once the reset has acted) and the test-mode steps of
+       ``+test=config``.
+   * - R98
+     - With the read-back rule a read that completes during a turn waits
+       up to one token rotation, and a burst of reads reaches the
+       read-back lost flag sooner.
+     - none
+     - None. The turn bound needs it, and the interface states it.
+     - Bench ``+test=token`` and the read-back lost runs of
+       ``+test=config``.
+   * - R99
+     - The change came without the documents' rules for the bound, the
+       read-backs of a turn, tok_out in a reset, LATENCY and the refused
+       trigger.
+     - major
+     - The interface and the integration notes state them.
+     - *Aucuba-SPP interface*, Resets, Triggers and frames and Readout
+       bus.
+
+Also read and found sound: the BIST's idle conditions, the event
+numbering, the width of the read-back count, frames after the LATENCY
+repair (3,000 random triggers at spacings of 128 to 528 with random
+LATENCY writes, no overlap) and idle token passing across every reset
+edge (22 offsets of the pad's fall and rise).

@@ -234,11 +234,16 @@ Each domain has a reset pad, core_rst_n and sys_rst_n. A pad reaches only a
 two-stage synchronizer in its domain (u_core_rst_sync, u_sys_rst_sync),
 whose output both asserts and releases the domain's reset on that clock. The
 synchronizer is bypassed in test_mode, so that the tester drives the resets
-directly. Because both clocks run during reset, an assertion cannot land
-inside a macro's setup and hold window or in the middle of a crossing
-transfer (R5). Each domain also registers the other's synchronized reset as
-a ready flag and takes nothing across the crossing while the other side is
-in reset.
+directly. Because both clocks run during reset, an assertion comes at a
+clock edge. From there it clears the registers through their clear pins,
+and their changed outputs must settle at the macro pins and at the other
+clock's registers before the next capturing edge (R5). The timer follows
+these paths only through the clear arcs, so an own check times them at
+both corners on the sign-off layout (R92). At the slow corner they miss on
+both chips (record *Reset assertion timing through the clear arcs*), so
+the assertion is not yet safe there. Each domain also registers the
+other's synchronized reset as a ready flag and takes nothing across the
+crossing while the other side is in reset.
 
 What a reset of one domain alone does, and each reset's minimum length, are
 specified in *Aucuba-SPP interface*, Resets.
@@ -1423,10 +1428,11 @@ Deep-buffer derivative Aucuba-SPP-D
 
 Modules in the inner layers see far more hits than the outer ones. With
 alternating hits a part is 128 words, so the chip's 1,024-word ring holds
-(1,024 - 128) / 128 + 1 = 8 parts and overflows from about the ninth
-back-to-back trigger, while the trigger FIFO takes 16. The derivative
-Aucuba-SPP-D builds the same sources with four RM_IHPSG13_1P_1024x32_c2_bm_bist
-event banks, so each pipeline's ring holds 2,048 words, room for 16 such
+(1,024 - 128) / 128 + 1 = 8 parts, while the trigger FIFO takes 16. With
+the bus held, busy refuses the ninth back-to-back trigger at the default
+LATENCY, and at LATENCY 255 the ninth is accepted and its part overflows.
+The derivative Aucuba-SPP-D builds the same sources with four
+RM_IHPSG13_1P_1024x32_c2_bm_bist event banks, so each pipeline's ring holds 2,048 words, room for 16 such
 parts. Everything else is the chip's: function, registers and packets,
 pinout and pad sides, clocks, modes, targets, full scan, the BIST on eight
 macros and the production test. VERSION reads 0x0B80 so that software can

@@ -330,22 +330,28 @@ Verilator. Findings are those of *Design review*.
        and the event number reset; 4,100 symbols back to back, across the
        wrap of the event number; triggers just before a core reset pad falls,
        which still open the spacing window, and three edges after it; the
-       trigger FIFO filled with tok_in low, busy high and no header lost
-     - R6, S4, C2
+       trigger FIFO filled with tok_in low, busy high and no header lost;
+       core_rst_n falling 5, 14.6 and 20 ns after an edge with a trigger
+       at the next edge refused and one 80 cycles later accepted, and a
+       trigger sampled before the fall that starts the spacing
+     - R6, S4, C2, R89
    * - test=token
      - grants with nothing to send passed on at once; a token ring with
        random delays, a second chip and stray grants during turns;
        read-backs between records; a lone chip with tok_in held high; single
-       grants after tok_in held low
-     - S1, C1
+       grants after tok_in held low; four reads and a 257-word record in
+       one turn with a fifth read completing 0, 7 and 14 edges into it,
+       which goes in the next turn
+     - S1, C1, R91
    * - test=collide
      - every case of *Aucuba-SPP interface*, Requests that meet, that needs
        no reset or BIST: a pedestal write swept across the update of its
        strip, a fill during a frame, a threshold write swept across its read,
        table read-backs during a frame, read-backs while events stream,
-       FIR_COEF and PED_STEP writes during a frame, and a LATENCY write while
-       a frame waits
-     - C4
+       FIR_COEF and PED_STEP writes during a frame, a LATENCY write while
+       a frame waits, and LATENCY 255 then 4 with a trigger while the
+       first frame runs, followed by a BIST start that must end
+     - C4, R90
    * - test=bist
      - BIST from idle with table access dropped and a second start ignored,
        during a frame, while events wait and while one is on the bus, and
@@ -362,9 +368,11 @@ Verilator. Findings are those of *Design review*.
        edge that may take it; resets of random length and time after random
        traffic; a fill and a BIST through a sys reset; a fill and a BIST
        abandoned by a core reset; test mode with scan_en low, where tok_out
-       follows tok_in on core_clk alone and the sys reset pad acts at once,
-       left through a reset of both domains
-     - R4, R5, S2, C8
+       follows tok_in on core_clk alone, also with the sys reset pad low,
+       left through a reset of both domains; grant pulses during a sys
+       reset and at the first and second edge after its release, each
+       passed on in the next cycle
+     - R4, R5, S2, C8, R88
    * - test=token +seed=2
      - the token run again with other delays and other neighbour turns
      - S1
