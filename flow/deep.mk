@@ -29,3 +29,4 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/deep_cts.tcl
 export MACRO_CLOCK_ADVANCE = 0.4
 export MACRO_READ_MARGIN = 0.15
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
+export MACRO_CLOCK_LOAD_COST = 0.05

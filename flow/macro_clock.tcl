@@ -7,11 +7,16 @@
 # MACRO_READ_MARGIN ns of setup slack is taken, else the one with the most
 # read slack. The enables' setups at the bank pay for it, and the register
 # paths into them have room.
+# A level is only taken if the buffer's load delays the level's own sinks
+# by at most MACRO_CLOCK_LOAD_COST ns. The tree builder balances short
+# branches with small buffers, and a bank hung on one of those slows its
+# whole branch, which once pushed the core_clk skew past 0.6 ns.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set max_advance $::env(MACRO_CLOCK_ADVANCE)
 set read_margin $::env(MACRO_READ_MARGIN)
+set load_cost $::env(MACRO_CLOCK_LOAD_COST)
 set buffer_master [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -36,6 +41,21 @@ proc bank_slack { inst_name direction } {
     utl::error FLW 965 "$inst_name: no timed $direction pin."
   }
   return $worst
+}
+
+# Latest arrival at the input pins of a net, the bank's buffer left out
+proc sink_arrival { net skip_inst } {
+  set latest -1e9
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    if { [get_full_name [get_cells -of_objects $pin]] eq $skip_inst } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { [string is double -strict $arrival] && $arrival > $latest } {
+      set latest $arrival
+    }
+  }
+  return $latest
 }
 
 proc buffer_above { net } {
@@ -92,14 +112,17 @@ foreach bank $banks {
   set levels {}
   set net $leaf_net
   while { $net ne "NULL" } {
+    estimate_parasitics -placement
+    set sinks_before [sink_arrival $net [$buffer getName]]
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     set advance [expr {$start - [pin_arrival $name A_CLK]}]
     set read [bank_slack $name output]
     set inputs [bank_slack $name input]
-    utl::info FLW 963 [format "%s: from %s, %.3f ns early, read slack %.3f ns, input slack %.3f ns." \
-      $name [$net getName] $advance $read $inputs]
-    if { $advance <= $max_advance } {
+    set delay [expr {[sink_arrival $net [$buffer getName]] - $sinks_before}]
+    utl::info FLW 963 [format "%s: from %s, %.3f ns early, read slack %.3f ns, input slack %.3f ns, sinks %.3f ns later." \
+      $name [$net getName] $advance $read $inputs $delay]
+    if { $advance <= $max_advance && $delay <= $load_cost } {
       lappend levels [list $net $advance $read]
     }
     [$buffer findITerm A] disconnect
@@ -110,7 +133,7 @@ foreach bank $banks {
     set net [[$above findITerm A] getNet]
   }
   if { [llength $levels] == 0 } {
-    utl::error FLW 966 "$name: no level within $max_advance ns of the tree."
+    utl::error FLW 966 "$name: no level within $max_advance ns of the tree that its load delays by at most $load_cost ns."
   }
   set chosen {}
   foreach level [lsort -real -index 1 $levels] {
