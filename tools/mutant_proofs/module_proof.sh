@@ -42,6 +42,10 @@ gatesyn tools/mutant_proofs/module_synth.tcl > "$dir/synth.log" 2>&1 \
 # Proof
 sed -e "s|@TOP@|$top|g; s|@LIB@|$stdcell_lib|; s|@THREADS@|$threads|; s|@BUDGET@|$budget|" \
   tools/mutant_proofs/module_job.yaml > "$dir/job.yaml"
+# scan_en is held low only where the module has it
+if ! grep -q "^ *input .*\bscan_en\b" "$dir/in/ref.v"; then
+  sed -i '/^constants: {scan_en: 0}$/d' "$dir/job.yaml"
+fi
 (cd "$dir" && eqcheck --config job.yaml > proof.log 2>&1)
 status=$?
 verdict=$(grep -o 'Verdict: .*' "$dir/proof.log" | tail -1)
