@@ -1505,13 +1505,18 @@ tree is built, ``flow/macro_clock.tcl`` puts a sg13g2_buf_8 at each bank's
 clock pins, drives A_CLK and A_BIST_CLK from it, and feeds it from the
 level of the tree above the leaf that is nearest the leaf and still leaves
 the read 0.15 ns of slack on placement's estimate, at most 0.4 ns early.
+A level only qualifies if the buffer's load delays the level's other sinks
+by at most 0.05 ns. The tree builder balances short branches with small
+buffers, and three banks hung on one sg13g2_buf_2 once made its branch so
+late that the core_clk skew reached 0.611 ns. Where no qualifying level
+leaves 0.15 ns, the one with the most read slack is taken.
 The address, data and mask setups at the bank are negative, and the A_MEN
-and A_WEN setups of +0.17 to +0.62 ns come out of paths that start at a
+and A_WEN setups come out of paths that start at a
 register and had more than 4 ns of slack. Hold at the read register stays
 safe, since the fast-corner access is at least 2.6 ns, and hold at the bank
 inputs gains what the clock moves.
 
-.. list-table:: Early bank clocks, run deep_first
+.. list-table:: Early bank clocks, run release_2_4_deep
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1520,28 +1525,26 @@ inputs gains what the clock moves.
      - early
      - read slack, placed
    * - u_pipe0.u_evta
-     - clknet_7_8_0
-     - 0.293 ns
-     - 0.216 ns
+     - clknet_6_5_0
+     - 0.204 ns
+     - 0.146 ns
    * - u_pipe0.u_evtb
-     - clknet_7_9_0
-     - 0.343 ns
-     - 0.267 ns
+     - clknet_6_6_0
+     - 0.232 ns
+     - 0.150 ns
    * - u_pipe1.u_evta
-     - clknet_7_9_0
-     - 0.315 ns
-     - 0.122 ns
+     - clknet_5_14_0
+     - 0.358 ns
+     - 0.303 ns
    * - u_pipe1.u_evtb
-     - clknet_7_7_0
-     - 0.295 ns
-     - 0.261 ns
+     - clknet_6_6_0
+     - 0.132 ns
+     - 0.071 ns
 
 On the routed layout the banks' clock pins lead their read registers' by
-0.36 to 0.41 ns at the slow corner, and the reads keep +0.087 to +0.269 ns
-(``make deep-bank-reads``, record *Read path of the derivative's 1,024-word
-banks*). The worst, u_pipe1.u_evta, is the worst setup path of the
-derivative, and the core_clk skew with the bank clock pins counted is
-0.442 ns at the slow corner against 0.6 ns.
+0.20 to 0.45 ns at the slow corner, and the reads keep +0.082 to +0.303 ns
+(``make deep-bank-reads``, run release_2_4_deep). The core_clk skew with
+the bank clock pins counted is 0.468 ns at the slow corner against 0.6 ns.
 
 Outline
 -------
