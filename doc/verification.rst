@@ -492,6 +492,12 @@ equivalent. The two mbist mutants (``operation`` and ``op_write`` stuck at
 1) are drawn again and caught by test=bist, since a pass with a faulty
 memory then reads no fail flag. Four mutants survive.
 
+The repaired RTL of release 2.4 draws differently. In run release_2_4 the
+chip's check catches 28 of 30 and 17 of 20, and the derivative's (run
+release_2_4_deep) 28 of 30 and 18 of 20. The four survivors below come
+back on both, and the chip's draw adds a fifth, the serializer's
+``byte_count`` without reset.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 42 30
@@ -516,6 +522,12 @@ memory then reads no fail flag. Four mutants survive.
        until its record is sent, which covers the latency.
      - survivor. The chip proof gave no answer within 900 s and found no
        difference.
+   * - bus_serializer ``byte_count`` without reset (chip only)
+     - The byte counter keeps its value through a sys reset. It is read
+       only while out_valid is 1, and out_valid rises only with a load,
+       which clears the counter.
+     - equivalent. The proof of bus_serializer alone passes, and the chip
+       proof gave no answer within 1,500 s.
    * - cm_engine ``include_step`` from step 0 (pipeline 1, bit 0 of
        ``INCLUDE_FIRST`` inverted)
      - The excess compare also runs at step 0 of each lane. Its bit
@@ -532,6 +544,15 @@ threads for each proof). The ``sys_toggle`` proof finds its difference at
 busy in under a minute. None of the other three finished. Each search for a
 relation between the registers gave up after 600 to 690 s of its budget
 with no difference found, so these results are undecided, not passes.
+
+The byte_count mutant was proved on bus_serializer alone
+(``tools/mutant_proofs/module_proof.sh bus_serializer`` with
+``serializer_byte_count.diff``), with every other input free after four
+cycles of rst_n. That proof takes rst_n to rise only between clock edges,
+as the synchronizer flop that drives it does, with the clears' recovery and
+removal timed. Allowed to rise at an edge, it finds a difference at
+out_data that no chip can make. The same proof fails on a load that keeps
+the counter (``tests/cases/mutant_proofs/serializer_byte_count_load.diff``).
 
 The cm_engine mutant was then proved on the engine alone
 (``tools/mutant_proofs/module_proof.sh cm_engine`` with the mutant's diff).
