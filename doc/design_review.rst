@@ -1257,9 +1257,9 @@ directed benches of their own on the repaired RTL.
      - minor
      - Timed by the sign-off in func at both corners as every related
        crossing.
-     - Sign-off slack on both layouts (run signoff_slack: setup +0.132
-       and +0.130 ns, hold +0.089 and +0.094 ns) and the crossings item
-       of the full sign-off.
+     - Sign-off slack on both layouts (runs release_2_4 and
+       release_2_4_deep: setup +0.132 and +0.063 ns, hold +0.089 and
+       +0.078 ns) and the crossings item of the full sign-off.
    * - R97
      - tok_out without a reset is unknown until the first edges after
        power-up, a tok_in level held during a reset now passes
