@@ -146,7 +146,8 @@ def build(period_ns, chip_id, march_words):
     block.step("test mode, resets asserted")
     block.set_inputs(test_mode=1, scan_en=0, core_rst_n=0, sys_rst_n=0, chip_id=chip_id)
     block.vector("0", "0", {name: "X" for name in OUTPUTS})
-    block.vector("0", "0", test_mode_outputs)
+    # tok_out has no reset and keeps its power-up value until the first edge
+    block.vector("0", "0", {**test_mode_outputs, "tok_out": "X"})
 
     # Two pulses on both trees load the asserted reset into both stages of
     # each synchronizer, so that rst_n stays low when the bypass muxes switch
