@@ -28,3 +28,6 @@ release_2_2_deep,derivative's sign-off from a clean checkout with the production
 release_2_3,sign-off from a clean checkout with the production test (chip),0.099 (worst of all paths),not read,0.000,0.099,4 (global route),0,970655,52.3
 release_2_3_deep,derivative's sign-off from a clean checkout with the production test,0.087 (worst of all paths),not read,0.000,0.098,11 (global route),0,969911,51.9
 transition_first,transition patterns and their checks on the layouts of release_2_3 and release_2_3_deep,not read,not read,not read,not read,not read,not read,not read,not read
+release_2_4_deep_first,derivative's first layout of the repaired RTL; own clock tree check failed on a core_clk skew of 0.611 ns and the sign-off was stopped for want of memory,not read,not read,not read,not read,1 (global route),not read,not read,not read
+release_2_4,sign-off from a clean checkout with the production test (chip),0.132 (worst of all paths),not read,0.000,0.089,1 (global route),0,967224,52.2
+release_2_4_deep,derivative's sign-off from a clean checkout with the production test,0.063 (worst of all paths),not read,0.000,0.078,1 (global route),0,968842,51.9
