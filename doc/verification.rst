@@ -915,7 +915,10 @@ runs' netlists and parasitics with the build folder set elsewhere, and
 passed, with two exceptions. The chip's ``timing-sim`` fails, because its
 run of every pattern finds six patterns with a two-port read that the
 generator takes as the old word (record *Transition patterns at speed in
-the timing simulation*). It stays in as a listed miss. The proof pass's
+the timing simulation*). On run release_2_4 the generator reads such a word as unknown, and the
+chip's ``timing-sim`` passes on every one of its 6,178 patterns, 15 of
+them with such a read. The derivative's at-speed checks were not run on
+release 2.4's layout. The proof pass's
 refusals in ``transition-atpg-checks`` ran through the generator's own
 command line, not through make. The reference unload ran on every pattern
 of both sets, not only the sample, with no difference, and the whole
