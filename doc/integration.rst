@@ -345,14 +345,13 @@ the first pattern's load.
      - 5,608
      - 140.2 us
 
-With the generator's pattern set (1,882 patterns, 2,779 capture pulses)
-the program takes 4,953,889 cycles, 247.6 ms, of which 247.2 ms are the
-scan patterns. ``make stil`` writes the figures of the
-current program into ``test_time.txt`` beside the STIL file.
+With the chip's stuck-at set of release 2.4 (1,839 patterns) the scan
+patterns take 4,831,713 cycles, 241.6 ms. ``make stil`` writes the figures
+of the current program into ``test_time.txt`` beside the STIL file.
 
 A transition pattern takes its load, two dead cycles to leave test mode,
 its burst (2, 5 and 5 cycles of 8.333 ns for core, sys and aligned) and one
-dead cycle to enter it again. With the transition sets of release 2.3 the
+dead cycle to enter it again. With the transition sets of release 2.4 the
 program grows to:
 
 .. list-table::
@@ -363,30 +362,28 @@ program grows to:
      - chip
      - derivative
    * - scan patterns
-     - 4,943,029 cycles, 247.2 ms
-     - 4,975,506 cycles, 248.8 ms
+     - 1,839, 4,831,713 cycles, 241.6 ms
+     - 1,890, 4,969,482 cycles, 248.5 ms
    * - transition patterns
-     - 6,321 (5,390 core, 293 sys, 638 aligned), 16,620,702 cycles,
-       830.4 ms
-     - 6,487 (5,562 core, 302 sys, 623 aligned), 17,070,072 cycles,
-       852.8 ms
+     - 6,178 (5,439 core, 318 sys, 421 aligned), 16,250,357 cycles,
+       811.9 ms
+     - 6,641 (5,754 core, 334 sys, 553 aligned), 17,481,773 cycles,
+       873.4 ms
    * - whole program
-     - 21,574,591 cycles, 1,077.9 ms
-     - 22,061,560 cycles, 1,102.2 ms
+     - 21,092,932 cycles, 1,053.9 ms
+     - 22,467,239 cycles, 1,122.4 ms
    * - scan data per scan pin
-     - 2,627.2 KiB
-     - 2,685.9 KiB
+     - 2,568.6 KiB
+     - 2,735.3 KiB
 
-The stuck-at patterns and the functional block are unchanged, and without
-the transition set ``make stil STIL_TRANSITIONS=`` writes release 2.2's
-file.
+Without the transition set, ``make stil STIL_TRANSITIONS=`` writes the
+program of the stuck-at patterns and the functional block alone.
 
 A tester that stores one vector per cycle needs that many vectors per pin,
-4.95 million for that set. The functional block's loops save about 5,400
-where the tester stores a loop body once. Each scan pin carries one bit per
-shift cycle, 2,623 per load, so (P + 2) x 2,623 bits for the chain test, P
-patterns and the final unload. That is 4,941,732 bits (603 KiB) per scan
-input and per scan output for 1,882 patterns.
+21.09 million for the chip's whole program. The functional block's loops
+save about 5,400 where the tester stores a loop body once. Each scan pin
+carries one bit per shift cycle, 2,623 per load on the chip, so (P + 2) x
+2,623 bits for the chain test, P patterns and the final unload.
 
 Functional block
 ----------------
@@ -650,15 +647,15 @@ for the module and the FPGA:
    * - functional block of the tester program
      - 5,608 vectors
      - 10,726 vectors
-   * - tester program, stuck-at and functional block (release 2.2)
-     - 4,953,889 cycles, 247.6 ms, 1,882 patterns
-     - 4,991,488 cycles, 249.3 ms, 1,893 patterns
-   * - tester program with the transition patterns (release 2.3)
-     - 21,574,591 cycles, 1,077.9 ms, 6,321 more patterns
-     - 22,061,560 cycles, 1,102.2 ms, 6,487 more patterns
-   * - scan data per scan pin (release 2.3)
-     - 2,627.2 KiB
-     - 2,685.9 KiB (loads of 2,625 shifts)
+   * - tester program, stuck-at patterns (release 2.4)
+     - 1,839 patterns, 241.6 ms
+     - 1,890 patterns, 248.5 ms
+   * - tester program with the transition patterns (release 2.4)
+     - 21,092,932 cycles, 1,053.9 ms, 6,178 more patterns
+     - 22,467,239 cycles, 1,122.4 ms, 6,641 more patterns
+   * - scan data per scan pin (release 2.4)
+     - 2,568.6 KiB
+     - 2,735.3 KiB (loads of 2,626 shifts)
    * - hand-off views
      - aucuba_chip.*
      - aucuba_deep_chip.*
