@@ -1164,6 +1164,18 @@ def case_refused(fir_taps, seed, ring_words):
     case.wait(60)
     case.trigger(other)
     case.quiet(2000)
+
+    # The same at the second edge after the fall, and at the third, where
+    # busy already refuses the trigger
+    for offset_ns in (14.6, 5.0, 20.0):
+        for delay in (1, 0):
+            case.wait(300)
+            case.reset(RESET_CORE, phase=0, length=24, blocking=False, delay=delay, offset_ns=offset_ns)
+            case.trigger(other, accept=ACCEPT_REFUSED)
+            case.wait(80 - 3)
+            case.reset_wait()
+            case.trigger(frame)
+            case.quiet(2000)
     case.end()
     return case
 

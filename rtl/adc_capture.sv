@@ -31,7 +31,7 @@ module adc_capture (
   logic       sample_clk;
 
   // Pad registers
-  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+  always_ff @(posedge sys_clk) begin
     if (!sys_rst_n) begin
       for (int l = 0; l < 4; l++)
         lane_q[l] <= 8'd0;
@@ -46,7 +46,7 @@ module adc_capture (
   assign live = phase_ok && sys_up;
 
   // Holding stage, taken at the end of phase 0
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       hold_valid <= 1'b0;
       hold_index <= 7'd0;
@@ -61,7 +61,7 @@ module adc_capture (
   end
 
   // Sample registers: lane A for phase 0, lane B for phase 1, nothing in phase 2
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       smp_valid <= 1'b0;
     else if (phase == 2'd2 || phase == 2'd0)
@@ -80,7 +80,7 @@ module adc_capture (
   // smp_index also loads at the phase 0 edge, so that it needs no enable of its
   // own. It gets the same value there, because hold_index moves only at phase 0
   // edges, a phase 2 edge comes between any two of them, and both reset to 0.
-  always_ff @(posedge sample_clk or negedge core_rst_n) begin
+  always_ff @(posedge sample_clk) begin
     if (!core_rst_n) begin
       smp_lane <= 1'b0;
       smp_index <= 7'd0;

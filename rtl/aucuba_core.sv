@@ -178,7 +178,7 @@ module aucuba_core #(
   );
 
   // Core flags read by the sys side change only at the end of phase 0 or 1
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_hold <= 1'b1;
       events_idle_core <= 1'b0;

@@ -98,7 +98,7 @@ module bus_serializer (
   end
 
   // Byte serializer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_data <= 8'd0;
       out_valid <= 1'b0;
@@ -133,7 +133,7 @@ module bus_serializer (
   end
 
   // Turn and record state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_turn <= 1'b0;
       event_sent <= 1'b0;
@@ -166,7 +166,7 @@ module bus_serializer (
   end
 
   // Next cluster word, taken from the core one word ahead
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_valid <= 1'b0;
       buffer_word <= 32'd0;
@@ -186,7 +186,7 @@ module bus_serializer (
   end
 
   // Hand-back pulses for the core queues and the trigger FIFO
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_take <= 1'b0;
       readback_take <= 1'b0;

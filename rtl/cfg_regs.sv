@@ -105,7 +105,7 @@ module cfg_regs #(
   logic [2:0]  queue_count;
 
   // Packet taken at the end of phase 0
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       cmd_valid <= 1'b0;
     else
@@ -132,7 +132,7 @@ module cfg_regs #(
     .gclk    (latency_clk)
   );
 
-  always_ff @(posedge latency_clk or negedge rst_n) begin
+  always_ff @(posedge latency_clk) begin
     if (!rst_n)
       latency <= 8'd16;
     else
@@ -146,7 +146,7 @@ module cfg_regs #(
     .gclk    (ped_step_clk)
   );
 
-  always_ff @(posedge ped_step_clk or negedge rst_n) begin
+  always_ff @(posedge ped_step_clk) begin
     if (!rst_n)
       ped_step <= 8'd0;
     else
@@ -165,7 +165,7 @@ module cfg_regs #(
         .gclk    (coef_clk)
       );
 
-      always_ff @(posedge coef_clk or negedge rst_n) begin
+      always_ff @(posedge coef_clk) begin
         if (!rst_n)
           value <= (t == 0) ? 8'h40 : 8'h00;
         else
@@ -216,7 +216,7 @@ module cfg_regs #(
   assign lost_set = cmd_valid && (packet_op == OP_READ) && !queue_room && (!is_table || !table_lock);
   assign lost_clear = reg_read_go && (packet_addr == 12'h003);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       read_lost <= 1'b0;
     else if (lost_set)
@@ -226,7 +226,7 @@ module cfg_regs #(
   end
 
   // Table requests, held through phase 2 only
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       tbl_req0 <= 1'b0;
       tbl_req1 <= 1'b0;
@@ -252,7 +252,7 @@ module cfg_regs #(
     .gclk    (table_clk)
   );
 
-  always_ff @(posedge table_clk or negedge rst_n) begin
+  always_ff @(posedge table_clk) begin
     if (!rst_n) begin
       tbl_write <= 1'b0;
       tbl_sel <= 1'b0;
@@ -286,7 +286,7 @@ module cfg_regs #(
     .gclk    (fill_start_clk)
   );
 
-  always_ff @(posedge fill_start_clk or negedge rst_n) begin
+  always_ff @(posedge fill_start_clk) begin
     if (!rst_n) begin
       fill_sel <= 1'b0;
       fill_data <= 16'd0;
@@ -303,7 +303,7 @@ module cfg_regs #(
     .gclk    (fill_step_clk)
   );
 
-  always_ff @(posedge fill_step_clk or negedge rst_n) begin
+  always_ff @(posedge fill_step_clk) begin
     if (!rst_n) begin
       fill_running <= 1'b0;
       fill_index <= 8'd0;
@@ -321,7 +321,7 @@ module cfg_regs #(
   assign read_back = read_wait && (read_pipe ? tbl_rvalid1 : tbl_rvalid0);
   assign read_start = table_go && (packet_op == OP_READ);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_wait <= 1'b0;
       stage_valid <= 1'b0;
@@ -346,7 +346,7 @@ module cfg_regs #(
     .gclk    (read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       read_pipe <= 1'b0;
       read_addr <= 12'd0;
@@ -365,7 +365,7 @@ module cfg_regs #(
     .gclk    (stage_clk)
   );
 
-  always_ff @(posedge stage_clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n)
       stage_word <= 28'd0;
     else if (reg_read_go)

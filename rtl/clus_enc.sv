@@ -54,7 +54,7 @@ module clus_enc #(
   logic [7:0]  part_count;
 
   // Lane end, three cycles after strip 127 in the same lane slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       end_delay <= '0;
       end_lane_delay <= '0;
@@ -82,7 +82,7 @@ module clus_enc #(
   assign run_close = run_open[lane] & (lane_end | ~strip_hit | run_full);
   assign charge_next = run_charge[lane] + 17'($signed(in_value));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_open[0] <= 1'b0;
       run_open[1] <= 1'b0;
@@ -110,7 +110,7 @@ module clus_enc #(
   // Cluster word. The charge of 16 strips stays below 2^15, so it only clamps at zero.
   assign charge_clamped = run_charge[lane][16] ? 16'd0 : run_charge[lane][15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
     end else if (flush) begin
@@ -133,7 +133,7 @@ module clus_enc #(
   assign part_start = start_delay[2];
   assign part_close = close_delay[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_open <= 1'b0;
       part_ovf <= 1'b0;

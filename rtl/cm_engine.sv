@@ -132,7 +132,7 @@ module cm_engine (
   endfunction
 
   // Sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       cycle <= '0;
@@ -164,7 +164,7 @@ module cm_engine (
   assign next_busy = (start | (busy & (cycle != DIVIDE_WRITE_B))) & ~flush;
   assign next_stepping = next_busy & (next_cycle != 7'd0) & (next_cycle <= LANE_B_FIRST + 7'(SUM_LAST));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= '0;
       search_step <= 1'b0;

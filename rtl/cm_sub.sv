@@ -100,7 +100,7 @@ module cm_sub (
   end
 
   // Slot count that carries on past the frame end, to time the drain
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       virtual_index[0] <= '0;
       virtual_index[1] <= '0;
@@ -116,7 +116,7 @@ module cm_sub (
   end
 
   // Strips still to leave each line, and the frame half of its group
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 2; lane++) begin
         group_open[lane] <= 1'b0;
@@ -154,7 +154,7 @@ module cm_sub (
   // be used, since a frame that starts after a drain of fewer than four
   // slots would then leave a bank out of turn. Any start is correct, because
   // the engine takes all 32 entries at once.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 2; lane++) begin
         for (int parity = 0; parity < 2; parity++) begin
@@ -263,7 +263,7 @@ module cm_sub (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_valid <= 1'b0;
       out_valid <= 1'b0;

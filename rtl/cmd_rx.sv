@@ -40,7 +40,7 @@ module cmd_rx (
   logic        table_target;
 
   // Pad register and address strap
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_q <= 1'b0;
       id_q <= 4'd0;
@@ -55,7 +55,7 @@ module cmd_rx (
   end
 
   // Symbol framing
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= 6'd0;
       type_high <= 1'b0;
@@ -78,7 +78,7 @@ module cmd_rx (
   end
 
   // Packet body and running parity
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       body <= '0;
       parity <= 1'b0;

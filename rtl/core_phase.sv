@@ -23,7 +23,7 @@ module core_phase (
   logic [1:0] warm;
 
   // Sys side toggle and the core ready flag
-  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+  always_ff @(posedge sys_clk) begin
     if (!sys_rst_n) begin
       sys_toggle <= 1'b0;
       sys_alive <= 1'b0;
@@ -36,7 +36,7 @@ module core_phase (
   end
 
   // Toggle sampled at every core edge, the phase-2 edge included
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       toggle_seen <= 1'b0;
       toggle_last <= 1'b0;
@@ -52,7 +52,7 @@ module core_phase (
   assign toggle_changed = (toggle_seen ^ toggle_last) & warm[1];
 
   // Phase counter
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       phase <= 2'd0;
       phase_ok <= 1'b0;
@@ -66,15 +66,19 @@ module core_phase (
     end
   end
 
-  // The ready flag one core edge late, with no reset: at a sys_clk edge it is
-  // low when the core reset's first stage had taken the pad's fall by the
-  // sys_clk edge before, whichever core period the pad fell in
+  // The ready flag one core edge late, cleared by the core reset at the same
+  // edge as phase_ok: at a sys_clk edge it is low when the core reset's first
+  // stage had taken the pad's fall by the sys_clk edge before, whichever core
+  // period the pad fell in
   always_ff @(posedge core_clk) begin
-    phase_ok_late <= phase_ok;
+    if (!core_rst_n)
+      phase_ok_late <= 1'b0;
+    else
+      phase_ok_late <= phase_ok;
   end
 
   // Sys domain state seen from the core
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       sys_up <= 1'b0;
     else if (phase != 2'd2 || !phase_ok)

@@ -93,7 +93,7 @@ module evt_builder (
   // Header latch, only at the end of phase 0 since the sys side reads it
   assign latch = phase0 && (state == WAIT) && part_valid0 && part_valid1 && (!header_valid || header_take);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       header_valid <= 1'b0;
     else if (clear)
@@ -111,7 +111,7 @@ module evt_builder (
     .gclk    (header_clk)
   );
 
-  always_ff @(posedge header_clk or negedge core_rst_n) begin
+  always_ff @(posedge header_clk) begin
     if (!core_rst_n) begin
       header_count0 <= 8'd0;
       header_count1 <= 8'd0;
@@ -130,7 +130,7 @@ module evt_builder (
   assign returned = word_valid0 || word_valid1;
   assign part_done = (state == FETCH) && (left == 8'd0) && (outstanding == 2'd0) && !part_pop0 && !part_pop1;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       state <= WAIT;
       select <= 1'b0;
@@ -194,7 +194,7 @@ module evt_builder (
     .gclk    (left_clk)
   );
 
-  always_ff @(posedge left_clk or negedge core_rst_n) begin
+  always_ff @(posedge left_clk) begin
     if (!core_rst_n)
       left <= 8'd0;
     else if (clear)
@@ -228,7 +228,7 @@ module evt_builder (
     .count     (fifo_count)
   );
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       transfer_valid <= 1'b0;
     else if (clear)
@@ -246,7 +246,7 @@ module evt_builder (
     .gclk    (transfer_clk)
   );
 
-  always_ff @(posedge transfer_clk or negedge core_rst_n) begin
+  always_ff @(posedge transfer_clk) begin
     if (!core_rst_n)
       transfer_word <= 32'd0;
     else

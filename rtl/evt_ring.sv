@@ -58,7 +58,7 @@ module evt_ring (
   logic [8:0]  fifo_entry [16];
 
   // Pointers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -107,7 +107,7 @@ module evt_ring (
   assign bank_din = write_data;
 
   // Read data two cycles after the request
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_delay <= '0;
     end else if (flush) begin
@@ -129,7 +129,7 @@ module evt_ring (
   assign word_data = bank_delay[1] ? bank_dout_b : bank_dout_a;
 
   // Part FIFO
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_write <= '0;
       fifo_read <= '0;

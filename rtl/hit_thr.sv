@@ -82,7 +82,7 @@ module hit_thr (
   );
 
   // Sample waits for its threshold
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay_valid <= '0;
     end else if (flush) begin
@@ -109,7 +109,7 @@ module hit_thr (
   assign entry_mask = ram_rdata[15];
 
   // Hit compare
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_valid <= 1'b0;
     end else if (flush) begin

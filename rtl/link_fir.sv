@@ -56,7 +56,7 @@ module link_fir #(
   logic signed [11:0] y_reg;
 
   // Valid bits
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else if (flush) begin

@@ -106,7 +106,7 @@ module mbist (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       hold_count <= 1'b0;
@@ -137,7 +137,7 @@ module mbist (
 `endif
   assign issue = (next_state == RUN);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       element <= 3'd0;
       operation <= 1'b0;
@@ -170,7 +170,7 @@ module mbist (
   );
 
 `ifdef AUCUBA_DEEP
-  always_ff @(posedge address_clk or negedge rst_n) begin
+  always_ff @(posedge address_clk) begin
     if (!rst_n)
       address <= '0;
     else if (state == HOLD_IN)
@@ -181,7 +181,7 @@ module mbist (
       address <= ((element == 3'd2) || (element == 3'd3)) ? ADDRESS_LAST : '0;
   end
 `else
-  always_ff @(posedge address_clk or negedge rst_n) begin
+  always_ff @(posedge address_clk) begin
     if (!rst_n)
       address <= 9'd0;
     else if (state == HOLD_IN)
@@ -194,7 +194,7 @@ module mbist (
 `endif
 
   // Access registers, straight to the macro BIST pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_men <= 1'b0;
       bist_wen <= 1'b0;
@@ -213,7 +213,7 @@ module mbist (
     .gclk    (access_clk)
   );
 
-  always_ff @(posedge access_clk or negedge rst_n) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
 `ifdef AUCUBA_DEEP
       bist_addr <= '0;
@@ -228,7 +228,7 @@ module mbist (
   end
 
   // Compare: a read issued at edge n is in the wrapper's register after edge n+1
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_read <= 3'd0;
       check_small <= 3'd0;
@@ -262,7 +262,7 @@ module mbist (
   end
 
   // Status: fail flags per macro, done, running
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fail <= 8'd0;
       done <= 1'b0;

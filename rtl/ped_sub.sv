@@ -68,7 +68,7 @@ module ped_sub (
   assign read_addr = table_read ? table_addr : {ahead_lane, ahead_index};
 
   // Updates in flight, with the loads that overtake them
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_kill <= 1'b0;

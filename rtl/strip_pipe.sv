@@ -309,7 +309,7 @@ module strip_pipe #(
   );
 
   // Table read-back, from the macro read registers two cycles after the request
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       readback_delay <= '0;
     end else begin

@@ -51,7 +51,7 @@ module sync_fifo #(
     assign store[entry] = value;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;

@@ -50,7 +50,7 @@ module trig_ctrl (
   // came after the core reset pad fell, so that it starts no spacing.
   assign accept = trig_now && !busy_before && (since_accept >= SPACING) && core_up && core_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_before <= 1'b1;
       since_accept <= SPACING;
@@ -71,7 +71,7 @@ module trig_ctrl (
     .gclk    (event_clk)
   );
 
-  always_ff @(posedge event_clk or negedge rst_n) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n)
       event_number <= 12'd0;
     else if (count_reset_now)
@@ -99,7 +99,7 @@ module trig_ctrl (
     assign fifo_store[e] = entry;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= 4'd0;
       read_ptr <= 4'd0;
@@ -134,7 +134,7 @@ module trig_ctrl (
   assign slot_pick = slot_busy[0];
   assign frame_start = (slot_busy[0] && slot_count[0] == 8'd0) || (slot_busy[1] && slot_count[1] == 8'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       latency <= 8'd16;
       slot_busy <= 2'b00;
@@ -168,7 +168,7 @@ module trig_ctrl (
       .gclk    (slot_clk)
     );
 
-    always_ff @(posedge slot_clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk) begin
       if (!rst_n)
         count <= 8'd0;
       else if (slot_load)
@@ -181,7 +181,7 @@ module trig_ctrl (
   end
 
   // Frame strip counter, in step with the ADC pad registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_valid <= 1'b0;
       frame_index <= 7'd0;
@@ -199,7 +199,7 @@ module trig_ctrl (
   end
 
   // Busy output register, high out of reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b1;
       events_idle <= 1'b1;

@@ -63,10 +63,15 @@ module aucuba_tb;
   // Allowances of the bench: cycles for a pad edge to pass its synchronizer
   // and reach an output, words the builder may read ahead of the bus, and
   // the longest plausible delay from a frame's first strip to the encoder.
-  // busy has to follow a reset pad within two cycles, which covers the two
-  // synchronizer stages and its own register.
+  // busy has to follow the sys reset pad within three cycles, which covers
+  // the two synchronizer stages, the synchronous reset of the registers
+  // behind them and busy's own register, and the core reset pad within two,
+  // whose synchronizer and reset take three core periods.
   localparam int RESET_SEEN = 4;
-  localparam int BUSY_SEEN = 2;
+  localparam int BUSY_SEEN_SYS = 3;
+  localparam int BUSY_SEEN_CORE = 2;
+  // busy follows the trigger FIFO's room within two cycles.
+  localparam int BUSY_FOLLOWS = 2;
   localparam int CUT_CYCLES = 20;
   localparam int ROOM_MARGIN = 16;
   localparam int FIRST_STRIP_WINDOW = 128;
@@ -759,13 +764,14 @@ module aucuba_tb;
     cmd_in = value;
   endtask
 
-  // A trigger sampled in the two edges after a reset pad falls is refused,
-  // though busy cannot show it yet. The fall is taken from the reset's plan,
+  // A trigger sampled in the three edges after the sys reset pad falls, or in
+  // the two after the core reset pad falls, is refused, though busy cannot
+  // show it yet. The fall is taken from the reset's plan,
   // because a pad that falls late in the cycle before the edge is still high
   // when the trigger's last bit is driven.
   function automatic bit reset_unseen(input int edge_number);
-    return (core_fall_due >= 0 && edge_number > core_fall_due && edge_number <= core_fall_due + BUSY_SEEN) ||
-           (sys_fall_due >= 0 && edge_number > sys_fall_due && edge_number <= sys_fall_due + BUSY_SEEN);
+    return (core_fall_due >= 0 && edge_number > core_fall_due && edge_number <= core_fall_due + BUSY_SEEN_CORE) ||
+           (sys_fall_due >= 0 && edge_number > sys_fall_due && edge_number <= sys_fall_due + BUSY_SEEN_SYS);
   endfunction
 
   task automatic send_trigger(input logic [63:0] op);
@@ -789,7 +795,7 @@ module aucuba_tb;
       fail($sformatf("trigger for event %0d at edge %0d should meet busy, a reset or the spacing rule",
                      event_number, edge_number));
     if (!accept && busy === 1'b1) begin
-      if (outstanding_events() >= FIFO_DEPTH || cycle - last_event_end <= BUSY_SEEN + 1)
+      if (outstanding_events() >= FIFO_DEPTH || cycle - last_event_end <= BUSY_FOLLOWS + 1)
         refused_full++;
       else
         refused_other++;
@@ -903,10 +909,10 @@ module aucuba_tb;
 
   // Busy must stay high through a reset once the pad has been seen
   always @(negedge sys_clk) begin
-    if (judging && !core_rst_n && core_fall_cycle >= 0 && cycle >= core_fall_cycle + BUSY_SEEN &&
+    if (judging && !core_rst_n && core_fall_cycle >= 0 && cycle >= core_fall_cycle + BUSY_SEEN_CORE &&
         busy !== 1'b1)
       fail("busy low during a core reset");
-    if (judging && !sys_rst_n && sys_fall_cycle >= 0 && cycle >= sys_fall_cycle + BUSY_SEEN &&
+    if (judging && !sys_rst_n && sys_fall_cycle >= 0 && cycle >= sys_fall_cycle + BUSY_SEEN_SYS &&
         busy !== 1'b1)
       fail("busy low during a system reset");
   end
