@@ -868,9 +868,9 @@ scan-enable-timing:
 	  openroad -exit -no_init -threads 1 scripts/scan_enable_timing.tcl > $(BUILD)/scan_enable_timing.log 2>&1; \
 	  status=$$?; tail -2 $(BUILD)/scan_enable_timing.log; test $$status -eq 0
 
-# Reset assertion through the flops' clear and preset arcs into the macro
-# pins and the other clock's registers, at both corners side by side:
-# $(1) corner, $(2) libraries, $(3) SPEF name, $(4) log name, $(5) settings
+# Reset assertion from the synchronizers through the reset nets, which
+# reach the registers at D, at both corners side by side: $(1) corner,
+# $(2) libraries, $(3) SPEF name, $(4) log name, $(5) settings
 RESET_TIMING_DIR = $(BUILD)/reset_assertion_timing
 reset_timing = $(5) LIBS="$(2)" RUN=$(TIMING_RUN) SPEF=$(TIMING_RUN)/parasitics/$(3).spef CORNER=$(1) \
 	  OUT=$(RESET_TIMING_DIR)/$(4).tsv openroad -exit -no_init -threads 1 scripts/reset_assertion_timing.tcl \
@@ -882,7 +882,7 @@ reset-assertion-timing:
 	  $(call reset_timing,fast,$(FAST_LIBS),fast_1p32V_m40C,fast) & fast=$$!; \
 	  wait $$slow; slow_status=$$?; wait $$fast; fast_status=$$?; \
 	  for corner in slow fast; do \
-	    echo "=== $$corner"; sed -n '/^check /,/^$$/p' $(RESET_TIMING_DIR)/$$corner.log; \
+	    echo "=== $$corner"; sed -n '/clear and preset pins/p; /^check /,/^$$/p' $(RESET_TIMING_DIR)/$$corner.log; \
 	    grep '^RESET ASSERTION TIMING' $(RESET_TIMING_DIR)/$$corner.log \
 	      || { tail -5 $(RESET_TIMING_DIR)/$$corner.log; echo "RESET ASSERTION TIMING FAIL: $$corner: the check did not finish"; }; \
 	  done; \
@@ -890,22 +890,28 @@ reset-assertion-timing:
 	    && tail -1 $(RESET_TIMING_DIR)/slow.log | grep -qx 'RESET ASSERTION TIMING PASS' \
 	    && tail -1 $(RESET_TIMING_DIR)/fast.log | grep -qx 'RESET ASSERTION TIMING PASS'
 
-# With both reset trees RESET_TREE_REFUSED times slow the fast corner must
-# fail on a setup slack into the macro pins, and a run without its SPEF
-# must fail as well. The fast corner is taken because it passes on its own.
-RESET_TREE_REFUSED = 5
+# A clear pin moved onto the core reset net must fail, as must a clock gate
+# whose enable is cut loose, so that the reset does not open it, and a run
+# without its SPEF.
+CLEAR_PIN_VICTIM = u_core.u_cfg.latency*
+CLOCK_GATE_VICTIM = u_core.u_cfg.u_latency_gate.u_cell
 reset-assertion-timing-refuse:
 	mkdir -p $(RESET_TIMING_DIR)
-	$(call reset_timing,fast,$(FAST_LIBS),fast_1p32V_m40C,refuse_derate,RESET_TREE_DERATE=$(RESET_TREE_REFUSED)); \
-	  test $$? -eq 1 && grep -q '^RESET ASSERTION TIMING FAIL: fast: macro pins setup slack -' \
-	    $(RESET_TIMING_DIR)/refuse_derate.log \
-	  || { tail -3 $(RESET_TIMING_DIR)/refuse_derate.log; echo "slow reset trees: not refused"; exit 1; }
-	grep '^RESET ASSERTION TIMING FAIL' $(RESET_TIMING_DIR)/refuse_derate.log
+	$(call reset_timing,fast,$(FAST_LIBS),fast_1p32V_m40C,refuse_clear_pin,CLEAR_PIN_REFUSED='$(CLEAR_PIN_VICTIM)'); \
+	  test $$? -eq 1 && grep -Eq '^RESET ASSERTION TIMING FAIL: fast: .*/RESET_B is not held by a tie cell' \
+	    $(RESET_TIMING_DIR)/refuse_clear_pin.log \
+	  || { tail -3 $(RESET_TIMING_DIR)/refuse_clear_pin.log; echo "clear pin on the reset: not refused"; exit 1; }
+	grep '^RESET ASSERTION TIMING FAIL' $(RESET_TIMING_DIR)/refuse_clear_pin.log
+	$(call reset_timing,fast,$(FAST_LIBS),fast_1p32V_m40C,refuse_clock_gate,CLOCK_GATE_REFUSED='$(CLOCK_GATE_VICTIM)'); \
+	  test $$? -eq 1 && grep -qF 'RESET ASSERTION TIMING FAIL: fast: the core reset does not open clock gate $(CLOCK_GATE_VICTIM) ' \
+	    $(RESET_TIMING_DIR)/refuse_clock_gate.log \
+	  || { tail -3 $(RESET_TIMING_DIR)/refuse_clock_gate.log; echo "clock gate closed in reset: not refused"; exit 1; }
+	grep '^RESET ASSERTION TIMING FAIL' $(RESET_TIMING_DIR)/refuse_clock_gate.log
 	$(call reset_timing,fast,$(FAST_LIBS),absent,refuse_spef); \
 	  test $$? -eq 1 && grep -qxF 'RESET ASSERTION TIMING FAIL: fast: no file $(TIMING_RUN)/parasitics/absent.spef' \
 	    $(RESET_TIMING_DIR)/refuse_spef.log \
 	  || { tail -3 $(RESET_TIMING_DIR)/refuse_spef.log; echo "absent SPEF: not refused"; exit 1; }
-	@echo "reset assertion timing: refused with slow reset trees and without the SPEF"
+	@echo "reset assertion timing: refused with a clear pin on the reset, a clock gate closed in reset and without the SPEF"
 
 # Clock pins of the final netlist while scan_en and test_mode switch with
 # both clock pads low, in three values on the Liberty functions and in

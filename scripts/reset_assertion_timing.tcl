@@ -1,5 +1,5 @@
-# Reset assertion through the flops' clear and preset arcs, in mode func, on
-# a sign-off run's layout and parasitics at one corner
+# Reset assertion from the synchronizers through the reset nets, in mode
+# func, on a sign-off run's layout and parasitics at one corner
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "run"}]
 
 proc fail {message} {
@@ -40,98 +40,126 @@ foreach reset {core sys} {
   }
 }
 
-# Refusal setting
-# RESET_TREE_DERATE slows the late delays of both reset trees (the bypass
-# mux and the buffers and inverters from it to the clear pins). It stands
-# for a tree that the layout left slower than signed off, which this check
-# must catch.
-proc reset_tree {mux} {
-  set cells [list $mux]
-  set drivers [get_pins -of_objects $mux -filter "direction == output"]
-  while {[llength $drivers] > 0} {
-    set next {}
-    foreach driver $drivers {
-      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
-        set cell [get_cells -of_objects $load]
-        set master [get_property $cell liberty_cell]
-        if {$master eq "" || !([get_property $master is_buffer] || [get_property $master is_inverter])} {
-          continue
-        }
-        if {[lsearch -exact $cells $cell] < 0} {
-          lappend cells $cell
-          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
-        }
-      }
-    }
-    set drivers $next
+# Refusal: a clear pin on the reset
+# CLEAR_PIN_REFUSED names cells by a pattern. The clear pin of the first of
+# them, by name, moves from its tie cell to the core reset net, as in a
+# netlist that still used the clear pins.
+if {[info exists ::env(CLEAR_PIN_REFUSED)] && $::env(CLEAR_PIN_REFUSED) ne ""} {
+  set victims {}
+  foreach cell [get_cells -quiet -of_objects [get_pins -quiet $::env(CLEAR_PIN_REFUSED)/RESET_B]] {
+    lappend victims [list [get_full_name $cell] $cell]
   }
-  return $cells
-}
-if {[info exists ::env(RESET_TREE_DERATE)] && $::env(RESET_TREE_DERATE) ne ""} {
-  set derate $::env(RESET_TREE_DERATE)
-  if {![string is double -strict $derate]} {
-    fail "RESET_TREE_DERATE '$derate' is not a number"
+  if {[llength $victims] == 0} {
+    fail "no cell $::env(CLEAR_PIN_REFUSED) with a RESET_B pin"
   }
-  foreach reset {core sys} {
-    set tree [reset_tree $bypass($reset)]
-    set_timing_derate -late -cell_delay $derate $tree
-    puts [format "%s reset tree: %d cells derated late by %s" $reset [llength $tree] $derate]
-  }
+  set victim [sta::sta_to_db_inst [lindex [lsort -index 0 $victims] 0 1]]
+  set mux [sta::sta_to_db_inst $bypass(core)]
+  set reset_net [[$mux findITerm X] getNet]
+  set clear [$victim findITerm RESET_B]
+  $clear disconnect
+  $clear connect $reset_net
+  puts "refusal: [$victim getName]/RESET_B moved to net [$reset_net getName]"
 }
 
-# Clear and preset arcs
-# The timer follows RESET_B to Q and SET_B to Q only with this variable set.
-# A path through a clear pin alone can be a plain recovery or removal
-# check, so every path must also pass an output of a flop with such a pin.
-if {![info exists ::sta_preset_clear_arcs_enabled]} {
-  fail "the timer has no sta_preset_clear_arcs_enabled"
+# Refusal: a clock gate that the reset does not open
+# CLOCK_GATE_REFUSED names a clock gate cell whose enable pin is cut loose,
+# so that its registers would get no clock edge in reset.
+if {[info exists ::env(CLOCK_GATE_REFUSED)] && $::env(CLOCK_GATE_REFUSED) ne ""} {
+  set gate [get_cells -quiet $::env(CLOCK_GATE_REFUSED)]
+  if {[llength $gate] != 1 || [llength [get_pins -quiet -of_objects $gate -filter "name == GATE"]] != 1} {
+    fail "no clock gate $::env(CLOCK_GATE_REFUSED) with a GATE pin"
+  }
+  set gate [sta::sta_to_db_inst $gate]
+  [$gate findITerm GATE] disconnect
+  puts "refusal: [$gate getName]/GATE disconnected"
 }
-set sta_preset_clear_arcs_enabled 1
+
+# Clear and preset pins
+# Every register takes its reset at D, so each clear or preset pin must be
+# held by a tie cell. A driver with an input pin is reported with the cell.
 set clear_pins [concat [get_pins -quiet -hierarchical */RESET_B] [get_pins -quiet -hierarchical */SET_B]]
 if {[llength $clear_pins] == 0} {
   fail "no RESET_B or SET_B pins"
 }
-set clear_outputs [get_pins -of_objects [get_cells -of_objects $clear_pins] -filter "direction == output"]
-set through [list -through $clear_pins -through $clear_outputs]
-
-set macros [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
-if {[llength $macros] == 0} {
-  fail "no SRAM macros"
+set failures {}
+set driven 0
+foreach pin $clear_pins {
+  set net [get_nets -quiet -of_objects $pin]
+  set drivers [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+  set tied 0
+  if {[llength $drivers] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    set cell [get_cells -of_objects $drivers]
+    set tied [expr {[llength [get_pins -quiet -of_objects $cell -filter "direction == input"]] == 0}]
+  }
+  if {!$tied} {
+    incr driven
+    if {$driven <= 20} {
+      lappend failures "[get_full_name $pin] is not held by a tie cell"
+    }
+  }
 }
-set macro_pins [get_pins -of_objects $macros -filter "direction == input"]
-puts [format "%d clear and preset pins on %d cells, %d macros with %d input pins" \
-  [llength $clear_pins] [llength [get_cells -of_objects $clear_pins]] [llength $macros] [llength $macro_pins]]
+puts [format "%d clear and preset pins, %d not held by a tie cell" [llength $clear_pins] $driven]
+if {$driven > 20} {
+  lappend failures "[expr {$driven - 20}] more clear or preset pins are not held by a tie cell"
+}
+
+# The clear arcs stay enabled, so that a path through a clear pin that the
+# count above missed still shows in the classes below.
+if {![info exists ::sta_preset_clear_arcs_enabled]} {
+  fail "the timer has no sta_preset_clear_arcs_enabled"
+}
+set sta_preset_clear_arcs_enabled 1
 
 # Path classes
-# A class with a clock takes only registers of that clock, not ports or
-# macros.
-set classes {
-  macro     {macro pins}                  {}
-  core_sys  {core reset to sys_clk regs}  sys_clk
-  sys_core  {sys reset to core_clk regs}  core_clk
-  all       {all through the arcs}        {}
+# Each reset is followed from its stage2_n flop through the bypass mux to
+# every endpoint, which falls into one class: registers of the reset's own
+# clock, registers of the other clock, clock gate enables, macro pins or
+# ports. The own clock's registers must be reached. These are ordinary
+# paths, whose slack the sign-off's timing judges in every mode and corner,
+# so the slacks here are figures for the record and fail nothing.
+set own(core) core_clk
+set own(sys) sys_clk
+set other(core) sys_clk
+set other(sys) core_clk
+set classes {}
+foreach reset {core sys} {
+  foreach {kind label} [list own "$reset reset to $own($reset) regs" other "$reset reset to $other($reset) regs"                           gate "$reset reset to clock gates" macro "$reset reset to macro pins" port "$reset reset to ports"] {
+    lappend classes $reset,$kind $label
+  }
 }
-set from(macro) {}
-set to(macro) [list -to $macro_pins]
-set from(core_sys) [list -from $stage2(core)]
-set to(core_sys) [list -to [get_clocks sys_clk]]
-set from(sys_core) [list -from $stage2(sys)]
-set to(sys_core) [list -to [get_clocks core_clk]]
-set from(all) {}
-set to(all) {}
+proc endpoint_kind {reset endpoint end_clock} {
+  if {[get_property $endpoint is_port]} {
+    return port
+  }
+  set ref [get_property [get_cells -of_objects $endpoint] ref_name]
+  if {[string match RM_IHPSG13_* $ref]} {
+    return macro
+  }
+  if {[string match *lgcp* $ref]} {
+    return gate
+  }
+  if {$end_clock eq $::own($reset)} {
+    return own
+  }
+  if {$end_clock eq $::other($reset)} {
+    return other
+  }
+  return unknown
+}
 
 if {[info exists ::env(OUT)]} {
   set table [open $::env(OUT) w]
   puts $table "check\tclass\tendpoint\tstartpoint\tclock\tslack_ns"
 }
-set failures {}
-puts [format "\n%-5s %-28s %9s %9s  %s" check class endpoints worst_ns "endpoint / startpoint"]
+puts [format "\n%-5s %-34s %9s %9s  %s" check class endpoints worst_ns "endpoint / startpoint"]
 foreach {check delay} {setup max hold min} {
-  foreach {class label clock} $classes {
-    set paths [find_timing_paths -path_delay $delay {*}$from($class) {*}$through {*}$to($class) \
+  foreach reset {core sys} {
+    set out_pin [get_pins -of_objects $bypass($reset) -filter "direction == output"]
+    set paths [find_timing_paths -path_delay $delay -from $stage2($reset) -through $out_pin \
       -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
-    set worst {}
-    set count 0
+    foreach {class label} $classes {
+      set count($class) 0
+    }
     foreach path $paths {
       if {[catch {
         set endpoint [get_property $path endpoint]
@@ -140,39 +168,43 @@ foreach {check delay} {setup max hold min} {
         set end_clock [get_property $path endpoint_clock]
         set end_clock [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}]
       } message]} {
-        fail "cannot read a $check path of $label: $message"
+        fail "cannot read a $check path of the $reset reset: $message"
       }
       set end [get_full_name $endpoint]
-      if {$clock ne ""} {
-        if {$end_clock ne $clock || [get_property $endpoint is_port]} {
-          continue
-        }
-        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $endpoint] ref_name]]} {
-          continue
-        }
+      set kind [endpoint_kind $reset $endpoint $end_clock]
+      if {$kind eq "unknown"} {
+        lappend failures "$check path of the $reset reset ends at $end on clock $end_clock, in no class"
+        continue
       }
       if {![string is double -strict $slack]} {
-        fail "$check slack '$slack' of $label at $end"
+        fail "$check slack '$slack' of the $reset reset at $end"
       }
-      incr count
+      set class $reset,$kind
+      incr count($class)
+      if {$check eq "setup"} {
+        set reached($reset,$end) 1
+      }
       if {[info exists table]} {
         puts $table [format "%s\t%s\t%s\t%s\t%s\t%.4f" $check $class $end $start $end_clock $slack]
       }
-      if {$worst eq "" || $slack < [lindex $worst 0]} {
-        set worst [list $slack $end $start $endpoint]
+      if {![info exists worst_path($check,$class)] || $slack < [lindex $worst_path($check,$class) 0]} {
+        set worst_path($check,$class) [list $slack $end $start $endpoint $reset]
       }
     }
-    if {$count == 0} {
-      lappend failures "no $check path of $label"
-      puts [format "%-5s %-28s %9d %9s" $check $label 0 -]
-      continue
-    }
-    lassign $worst slack end start
-    puts [format "%-5s %-28s %9d %9.3f  %s" $check $label $count $slack $end]
-    puts [format "%-5s %-28s %9s %9s  from %s" "" "" "" "" $start]
-    set worst_path($check,$class) $worst
-    if {$slack < 0} {
-      lappend failures [format "%s %s slack %.3f ns at %s (from %s)" $label $check $slack $end $start]
+    foreach {class label} $classes {
+      if {![string match $reset,* $class]} {
+        continue
+      }
+      if {$count($class) == 0} {
+        puts [format "%-5s %-34s %9d %9s" $check $label 0 -]
+        if {[string match *,own $class]} {
+          lappend failures "no $check path of $label"
+        }
+        continue
+      }
+      lassign $worst_path($check,$class) slack end start
+      puts [format "%-5s %-34s %9d %9.3f  %s" $check $label $count($class) $slack $end]
+      puts [format "%-5s %-34s %9s %9s  from %s" "" "" "" "" $start]
     }
   }
 }
@@ -180,18 +212,81 @@ if {[info exists table]} {
   close $table
 }
 
+# Clock gates in front of reset registers
+# A register takes its reset only at a clock edge, so every clock gate
+# between a register that the reset reaches and its clock root must have
+# the same reset in its enable. Each register's clock is traced back
+# through buffers and inverters, gate by gate.
+proc clock_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return {}
+  }
+  return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+set gates_checked 0
+foreach reset {core sys} {
+  set closed {}
+  foreach key [array names reached $reset,*] {
+    set end [string range $key [string length $reset,] end]
+    set cell [get_cells -quiet -of_objects [get_pins -quiet $end]]
+    if {$cell eq "" || [llength [get_pins -quiet -of_objects $cell -filter is_register_clock]] == 0} {
+      continue
+    }
+    set pin [get_pins -of_objects $cell -filter is_register_clock]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver [clock_driver $pin]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set driver_cell [get_cells -of_objects $driver]
+      set ref [get_property $driver_cell ref_name]
+      set master [get_property $driver_cell liberty_cell]
+      if {[string match *lgcp* $ref]} {
+        set gate_name [get_full_name $driver_cell]
+        if {![info exists gate_seen($reset,$gate_name)]} {
+          set gate_seen($reset,$gate_name) 1
+          incr gates_checked
+          set enable [get_pins -of_objects $driver_cell -filter "direction == input && name == GATE"]
+          if {![info exists reached($reset,[get_full_name $enable])]} {
+            lappend closed "$gate_name (in front of [get_full_name $cell])"
+          }
+        }
+        set pin [get_pins -of_objects $driver_cell -filter "direction == input && name == CLK"]
+        continue
+      }
+      if {$master ne "" && ([get_property $master is_buffer] || [get_property $master is_inverter])} {
+        set pin [get_pins -of_objects $driver_cell -filter "direction == input"]
+        continue
+      }
+      break
+    }
+  }
+  foreach gate [lrange $closed 0 19] {
+    lappend failures "the $reset reset does not open clock gate $gate"
+  }
+  if {[llength $closed] > 20} {
+    lappend failures "[expr {[llength $closed] - 20}] more clock gates are not opened by the $reset reset"
+  }
+}
+puts [format "%d clock gates in front of reset registers checked" $gates_checked]
+if {$gates_checked == 0} {
+  lappend failures "no clock gate in front of a reset register"
+}
+
 # Worst paths in full
 # The slack is read back from each report, so that the figures above and
 # the printed paths are known to be the same path.
 foreach {check delay} {setup max hold min} {
-  foreach {class label clock} $classes {
+  foreach {class label} $classes {
     if {![info exists worst_path($check,$class)]} {
       continue
     }
-    lassign $worst_path($check,$class) slack end start endpoint
+    lassign $worst_path($check,$class) slack end start endpoint reset
+    set out_pin [get_pins -of_objects $bypass($reset) -filter "direction == output"]
     puts "\n$label, worst $check"
     sta::redirect_string_begin
-    report_checks -path_delay $delay {*}$from($class) {*}$through -to $endpoint \
+    report_checks -path_delay $delay -from $stage2($reset) -through $out_pin -to $endpoint \
       -format full_clock_expanded -fields {slew cap fanout} -digits 3
     set report [sta::redirect_string_end]
     puts $report
