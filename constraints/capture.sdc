@@ -29,8 +29,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Tester inputs
-# The reset pads reach the flops' asynchronous pins through the bypass, so
-# they get recovery and removal checks against the test clock here.
+# The reset pads reach the registers' D logic through the bypass, so they
+# are timed against the test clock here like the other tester inputs.
 set tester_inputs [get_ports {adc*_data[*] cmd_in tok_in chip_id[*] core_rst_n sys_rst_n sys_clk}]
 set_input_delay -clock test_clk -max 10.0 $tester_inputs
 set_input_delay -clock test_clk -min 0.0 $tester_inputs

@@ -126,9 +126,9 @@ about 1.7 ns on each ADC bit and 3.7 ns on cmd_in and tok_in, sized against
 the 3.5 ns insertion cap in *I/O timing*. It is paid from setup slack,
 which is 12.9 ns or more on these pins before the delay is added. In shift
 the scan inputs on adc{k}_data[0] have a 0 ns hold against the 50 ns clock,
-so they need about 3.7 ns as well. The reset pads in shift reach the clear
-pins of every register through the bypass mux, and their removal checks may
-need some delay too. The constraints keep every pad's hold check and leave
+so they need about 3.7 ns as well. The reset pads in shift and capture
+reach the D logic of every reset register through the bypass mux, and their
+hold checks may need some delay too. The constraints keep every pad's hold check and leave
 the delay to hold repair in the flow. Hold across the crossing is covered by
 the 0.35 ns of uncertainty and by matching the two trees (*Clock trees*).
 
@@ -172,7 +172,8 @@ Exceptions
 There is no false path, multicycle path or clock group between the clocks,
 and none inside either clock. In shift and capture the reset pads are timed
 against the test clock like any other input, because the tester drives them
-directly, and the timer checks their recovery and removal at every flop.
+directly. Every register takes its reset at D, so these are setup and hold
+checks like those of the other inputs.
 
 Capture and shift
 -----------------

@@ -1220,7 +1220,7 @@ directed benches of their own on the repaired RTL.
        and parasitics, and ``make signoff`` fails on a negative slack.
        The slow corner misses on both chips, which is not mended.
      - ``make reset-assertion-timing`` and its refusal (record *Reset
-       assertion timing through the clear arcs*). Open.
+       assertion timing*). Mended in release 2.5 by R100.
    * - R93
      - A sys reset that asserts during the chip's own turn, or at the
        edge that takes its grant, still ends that token without a tok_out
@@ -1293,3 +1293,145 @@ numbering, the width of the read-back count, frames after the LATENCY
 repair (3,000 random triggers at spacings of 128 to 528 with random
 LATENCY writes, no overlap) and idle token passing across every reset
 edge (22 offsets of the pad's fall and rise).
+
+
+Review of release 2.5 (synchronous reset)
+=========================================
+
+R100 is the change. R101 to R113 were found by the reviewer of the change,
+who had the requirements and the change alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R100
+     - With the reset on the clear pins, the assertion ran through reset
+       trees of 3.7 to 4.5 ns and the clear arcs, and the cleared outputs
+       missed the next capturing edge at the macro pins, the other clock's
+       registers, clock gate enables and the readout pads by up to 3.6 ns
+       at the slow corner (R92).
+     - major
+     - Every register takes the synchronized reset at D, and every clear
+       and preset pin is tied. The reset nets are ordinary paths that the
+       sign-off times. Assertion comes one edge later, which the interface
+       states.
+     - ``make reset-assertion-timing`` (no clear pin driven, reset paths
+       by class) and the sign-off's slack on both layouts (record *Reset
+       assertion timing*).
+   * - R101
+     - phase_ok_late had no reset and fell one core edge after phase_ok.
+       With phase_ok cleared an edge later, a trigger sampled at the edge
+       after a core reset fall in the last core period of a cycle was taken
+       and started the spacing.
+     - major
+     - phase_ok_late takes the core reset, so it falls at the same edge as
+       phase_ok, which is the edge at which it fell before the change.
+     - Bench ``+test=refused``: the run with the fall 20 ns after an edge
+       failed before the fix. Added runs put the trigger at the second and
+       third edge after the fall in each core period, each followed 80
+       cycles later by a trigger that must be accepted.
+   * - R102
+     - A grant taken in the edges before the reset holds starts a turn that
+       the reset then cuts without a tok_out pulse.
+     - minor
+     - None. As R93, this is the specified behaviour, now at the second
+       edge after the fall, and the owner's time-out reissues the token.
+     - Bench ``+test=resets`` (tok_out against tok_in at every edge held
+       in reset, a sys reset at each byte of a word).
+   * - R103
+     - Exact cycle counts after a pad falls ignore that the first stage may
+       take a change one edge late.
+     - minor
+     - The interface counts from the edge at which the first stage takes
+       the change, and says that a change inside its setup and hold window
+       may be taken one edge later.
+     - *Aucuba-SPP interface*, Resets. Bench ``+test=resets`` (falls at
+       several offsets in the cycle).
+   * - R104
+     - Every flag that one domain takes from the other now falls an edge
+       later, which the minimum reset length must still cover.
+     - major
+     - The minimum length stays at 8 sys_clk cycles, which covers the extra
+       edge.
+     - Bench ``+test=resets`` on both chips (each reset alone and both
+       together at the minimum length in each core phase and each byte of
+       a word, with frames in flight, and resets of random length and time
+       after random traffic).
+   * - R105
+     - With no clear pin acting, the outputs are unknown until both clocks
+       have run with the pads low, at power-up too.
+     - minor
+     - The interface states that both clocks must run while either reset is
+       low, at power-up too. The integration notes give the edges.
+     - Four-state bench (``make bench-4state``, no control output unknown
+       after reset).
+   * - R106
+     - In test mode the reset pads reach the registers' D logic through the
+       bypass muxes, so these paths need constraints in capture, and the
+       5 ns bound must name only the first stages.
+     - minor
+     - None needed. Capture times every input to register path, func holds
+       test_mode at 0, and the 5 ns bound names the first stages' D pins
+       alone.
+     - Sign-off items constrained, exceptions and slack in capture and func
+       on both layouts.
+   * - R107
+     - The at-speed bursts launch only a reset release, not an assertion.
+     - minor
+     - None. A release launched in a burst is now a data transition from
+       the second stage to the registers, and the assertion path is the
+       same net, timed by the sign-off.
+     - Not covered by a burst. The transition patterns' own figures
+       (record *Release 2.5*).
+   * - R108
+     - In the RTL an unknown reset takes the else branch, while in the
+       netlist a reset folded into the D logic stays unknown.
+     - minor
+     - None. The four-state bench runs the RTL, and the sign-off's gate
+       simulation runs the bench on the netlist in two states.
+     - Four-state bench on the RTL. No four-state run of the netlist was
+       made.
+   * - R109
+     - A register that takes the reset behind a clock gate that is closed
+       during reset is never cleared.
+     - major
+     - Every gate in front of reset registers has the reset in its enable.
+     - ``make reset-assertion-timing``: every gate in front of a register
+       that a reset reaches must be reached by that reset (32 on the
+       chip), refused with a gate whose enable is cut loose.
+   * - R110
+     - The sign-off margin was shown only for one trial layout, and the old
+       reset trees' hold delay cells now cost setup.
+     - minor
+     - The trees are built again by the flow as data nets.
+     - Sign-off slack of both release layouts (record *Release 2.5*).
+   * - R111
+     - A metal-only fix that needs a reset now needs a spare gate at the
+       spare flop's D.
+     - minor
+     - The plan's spare table says so. Every spare group has gates beside
+       its flop.
+     - Not covered by a trial fix.
+   * - R112
+     - A check of the reset paths' slack repeats the sign-off's own timing.
+     - minor
+     - The project's check records those slacks and fails only on its own
+       rules (tied clear pins, gates opened by the reset).
+     - ``make reset-assertion-timing``.
+   * - R113
+     - The first stage of a synchronizer must drive only the second, and no
+       refusal may read the pad or the first stage.
+     - minor
+     - None needed. phase_ok_late reads the synchronizer's output.
+     - The sign-off's crossings item on both layouts.
+
+Also read and found sound: the clear arcs are gone, so every reset effect
+is timed as data. The release timing is unchanged, so the first-access
+numbers stand. The bus release now comes from a clock edge and meets the
+output budget. Datapath registers keep no reset.

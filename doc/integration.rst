@@ -95,7 +95,10 @@ Resets
 
 core_rst_n and sys_rst_n are asynchronous and active low, and they are
 synchronized inside the chip. Both clocks must run while either is low. The
-minimum length of each reset and the cycles after release are specified in
+registers take the reset at a clock edge, not through a clear pin, so until
+sys_clk has run three edges with sys_rst_n low the readout pads' enable,
+busy and tok_out are unknown and the chip may drive the bus. The minimum
+length of each reset and the cycles after release are specified in
 *Aucuba-SPP interface*, Resets. At power-up we suggest this order:
 
 #. Hold both resets low with both clocks running for at least the minimum

@@ -101,9 +101,13 @@ phase by itself after reset, so the board only has to keep the edges aligned.
 Resets
 ======
 
-Each reset pad is synchronized to its own clock by two register stages, so
-a reset asserts and releases on that clock's edges. Both clocks must run
-while either reset is low.
+Each reset pad is synchronized to its own clock by two register stages, and
+every register takes the synchronized reset at its next clock edge. A reset
+therefore asserts and releases on that clock's edges, and both clocks must
+run while either reset is low, at power-up too. The counts below are from
+the edge at which the first synchronizer stage takes the pad's change. A
+pad that changes inside that stage's setup and hold window may be taken one
+edge later.
 
 .. list-table::
    :header-rows: 1
@@ -113,20 +117,22 @@ while either reset is low.
      - rule
    * - minimum length
      - 8 sys_clk cycles (200 ns, 24 core cycles) for either pad. This covers
-       the two synchronizer stages, the other domain seeing the reset, and the
-       pipelines and handshakes behind it.
+       the two synchronizer stages, the edge at which the registers take the
+       reset, the other domain seeing it, and the pipelines and handshakes
+       behind it.
    * - first cycles after release
      - cmd_in and the ADC lanes are read from the third edge after
        sys_rst_n rises. Nothing earlier on them is taken.
    * - ready
      - busy is high during either reset and stays high until both domains are
        out of reset and the core has found the sys_clk phase. busy rises at
-       the pin two cycles after sys_rst_n falls, and one or two cycles after
-       core_rst_n falls (one when it falls in the first core_clk period of a
-       cycle). A trigger whose last bit is sampled at the first or second
-       edge after either pad falls is refused although busy may still be
-       low, and it starts no 128-cycle spacing. busy falls at most 16 cycles
-       after the later of the two pads rises.
+       the pin three cycles after sys_rst_n falls, and two cycles after
+       core_rst_n falls, in whichever core_clk period of the cycle it falls.
+       A trigger whose last bit is sampled at one of the first three edges
+       after sys_rst_n falls, or one of the first two after core_rst_n
+       falls, is refused although busy may still be low, and it starts no
+       128-cycle spacing. busy falls at most 16 cycles after the later of the
+       two pads rises.
 
 While a domain is in reset no port behind it accepts a transfer: cmd_in
 packets are dropped and trigger symbols are refused. A tok_in grant is
@@ -136,12 +142,12 @@ held in reset, the first two edges after sys_rst_n rises included.
 
 sys_rst_n alone
   The command receiver, trigger control, event number, trigger FIFO and the
-  bus serializer are cleared. The bus is released within two cycles of
-  sys_rst_n falling, so a record in progress ends early without the
-  truncation word. A turn in progress at the edge at which the reset takes
-  hold (the second after the pad falls), or one that a grant at that edge
-  starts, is cleared there without a tok_out pulse, so the bus owner must
-  issue a new grant. The core sees the system reset, abandons any frame in
+  bus serializer are cleared. The reset takes hold at the third edge after
+  the pad falls, and the bus is released in that cycle, so a record in
+  progress ends early without the truncation word. A turn in progress at
+  the second edge after the pad falls, or one that a grant at that edge
+  starts, is cleared at the third without a tok_out pulse, so the bus owner
+  must issue a new grant. The core sees the system reset, abandons any frame in
   flight and discards every stored event part and queued read-back. Configuration registers and
   tables keep their contents, except that pedestals of strips processed
   before the reset may already hold that frame's update, and a table fill in

@@ -234,16 +234,35 @@ Each domain has a reset pad, core_rst_n and sys_rst_n. A pad reaches only a
 two-stage synchronizer in its domain (u_core_rst_sync, u_sys_rst_sync),
 whose output both asserts and releases the domain's reset on that clock. The
 synchronizer is bypassed in test_mode, so that the tester drives the resets
-directly. Because both clocks run during reset, an assertion comes at a
-clock edge. From there it clears the registers through their clear pins,
-and their changed outputs must settle at the macro pins and at the other
-clock's registers before the next capturing edge (R5). The timer follows
-these paths only through the clear arcs, so an own check times them at
-both corners on the sign-off layout (R92). At the slow corner they miss on
-both chips (record *Reset assertion timing through the clear arcs*), so
-the assertion is not yet safe there. Each domain also registers the
-other's synchronized reset as a ready flag and takes nothing across the
-crossing while the other side is in reset.
+directly. Every register takes the reset synchronously, at the clock edge
+after the synchronizer's output falls, and every clear and preset pin is
+held by a tie cell. The reset nets are then ordinary data paths from the
+second stage's clock pin to the registers' D logic, which the sign-off
+times in every mode and corner, and a cleared register changes only at its
+clock edge, so an assertion cannot land inside a macro's setup and hold
+window or in the middle of a crossing transfer (R5).
+
+Up to release 2.4 the registers took the reset on their clear pins. The
+assertion then ran through a reset tree of 3.7 to 4.5 ns and the clear
+arcs, and the cleared outputs reached the macro pins, the other clock's
+registers, 66 clock gate enables and the readout pads up to 3.6 ns after
+the next capturing edge at the slow corner (R92, record *Reset assertion
+timing*). Taking the reset at D costs one edge: every register of a domain
+clears one edge later than through its clear pin, and busy and the bus
+follow a reset pad one cycle later (*Aucuba-SPP interface*, Resets). The
+release is unchanged. Synthesis folds the reset into the D logic, for 425
+more cells on the chip.
+
+Clock-gated groups that take the reset have the reset in their gate's
+enable, so that they are clocked while it is held. The phase flag that the
+trigger control reads one core period late (phase_ok_late) takes the core
+reset too, so that it falls at the same edge as phase_ok and a trigger after
+the core reset pad falls is still refused. ``make reset-assertion-timing``
+checks on the sign-off layout that every clear and preset pin is tied and
+that every clock gate in front of a register that a reset reaches is opened
+by that reset, and records the reset paths' slack by class of endpoint.
+Each domain also registers the other's synchronized reset as a ready flag
+and takes nothing across the crossing while the other side is in reset.
 
 What a reset of one domain alone does, and each reset's minimum length, are
 specified in *Aucuba-SPP interface*, Resets.
@@ -892,7 +911,8 @@ and the detailed placer legalizes them with the rest of the cells.
      - sg13g2_sdfrbpq_1
      - 0 or 1
      - a missing register or synchronizer stage. It is the design's own
-       scan flop with asynchronous reset.
+       scan flop. A fix that needs a reset takes it at D through a spare
+       gate, as the design's registers do, and keeps the clear pin tied.
    * - tielo0, tielo1, tiehi0
      - sg13g2_tielo, sg13g2_tiehi
      - 3
@@ -1308,7 +1328,7 @@ the BIST controller its address and data, and the ADC capture its sample
 registers. Each entry of the two small FIFOs (read-back queue and word
 FIFO) has its own gate. Every gate is the clock gate wrapper with scan_en
 as test enable, a synchronous clear is part of its enable, and a gate in
-front of registers with an asynchronous reset is open during reset.
+front of registers that take the reset is open during reset.
 Registers that take data every cycle under the virus, synchronizer
 stages and the first stages of crossings keep their multiplexers.
 

@@ -231,9 +231,10 @@ with the fixed margins below, which are part of its rules.
      - value
      - use
    * - busy after a reset
-     - 2 cycles
+     - 3 cycles (sys), 2 (core)
      - from a reset pad's fall until busy must be high, which covers the two
-       synchronizer stages and the busy register
+       synchronizer stages, the edge at which the registers take the reset
+       and the busy register
    * - reset seen
      - 4 cycles
      - from a reset pad's fall until the bus must be quiet and the stored
@@ -253,10 +254,10 @@ with the fixed margins below, which are part of its rules.
      - 6 cycles
      - from a read packet's last bit until its record must be waiting
 
-A trigger whose last bit is sampled at the first or second edge after a
-core reset pad falls can meet the reset before busy shows it. The
-specification refuses triggers during a reset but accepts any trigger with
-busy low, so the bench sends none at those two edges.
+A trigger whose last bit is sampled at one of the first three edges after
+the sys reset pad falls, or one of the first two after the core reset pad
+falls, meets the reset before busy shows it. The specification refuses such
+a trigger, and the bench expects it refused.
 
 A mismatch prints a line that starts with ERROR and the cycle. The last
 line of a run is BENCH PASS, or BENCH FAIL after a ``$error`` that gives
@@ -333,8 +334,9 @@ Verilator. Findings are those of *Design review*.
        trigger FIFO filled with tok_in low, busy high and no header lost;
        core_rst_n falling 5, 14.6 and 20 ns after an edge with a trigger
        at the next edge refused and one 80 cycles later accepted, and a
-       trigger sampled before the fall that starts the spacing
-     - R6, S4, C2, R89
+       trigger sampled before the fall that starts the spacing; the same
+       three falls with the trigger at the second and at the third edge
+     - R6, S4, C2, R89, R101
    * - test=token
      - grants with nothing to send passed on at once; a token ring with
        random delays, a second chip and stray grants during turns;
