@@ -462,23 +462,24 @@ class Access:
         netlist = self.netlist
         self.reset_nets = set()
         self.reset_cells = []
-        self.reset_pins = []
         self.reset_pads = {}
         for port in ("core_rst_n", "sys_rst_n"):
             net, _ = pad_net(netlist, port)
             self.reset_pads[port] = net
 
+            # The tree ends at the first cell that is not the bypass mux, a
+            # buffer or an inverter, since the registers take the reset in
+            # their D logic
             def passes(instance, pin):
                 if instance.cell.kind != "comb":
                     return []
-                if instance.cell.name.startswith("sg13g2_mux2") and pin != "A1":
-                    return []
-                return instance.cell.outputs
+                if instance.cell.name.startswith("sg13g2_mux2"):
+                    return instance.cell.outputs if pin == "A1" else []
+                return instance.cell.outputs if is_buffer(instance) else []
 
-            nets, cells, terminals = forward_tree(netlist, net, passes)
+            nets, cells, _ = forward_tree(netlist, net, passes)
             self.reset_nets |= nets
             self.reset_cells += cells
-            self.reset_pins += [(instance, pin) for instance, pin in terminals if pin == "RESET_B"]
 
     def _test_mode(self):
         netlist = self.netlist

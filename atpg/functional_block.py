@@ -145,9 +145,10 @@ def build(period_ns, chip_id, march_words):
     # vector that changes them leaves the outputs in transit unstrobed
     block.step("test mode, resets asserted")
     block.set_inputs(test_mode=1, scan_en=0, core_rst_n=0, sys_rst_n=0, chip_id=chip_id)
+    # The registers take the reset at a clock edge, so the outputs stay
+    # unknown until the first pulse
     block.vector("0", "0", {name: "X" for name in OUTPUTS})
-    # tok_out has no reset and keeps its power-up value until the first edge
-    block.vector("0", "0", {**test_mode_outputs, "tok_out": "X"})
+    block.vector("0", "0", {name: "X" for name in OUTPUTS})
 
     # Two pulses on both trees load the asserted reset into both stages of
     # each synchronizer, so that rst_n stays low when the bypass muxes switch
