@@ -743,7 +743,8 @@ def apply_mutation(document, spec_path):
             chain, position = spec["chain"], spec["position"]
         else:
             chain, position = next((chain, position + 1) for chain, flops in enumerate(document["chains"])
-                                   for position, flop in enumerate(flops) if flop == spec["bist_en"])
+                                   for position, flop in enumerate(flops)
+                                   if flop.startswith(spec["bist_en"] + "$"))
         bits = list(pattern["load"][chain])
         bits[position] = "1" if bits[position] == "0" else "0"
         pattern["load"][chain] = "".join(bits)
@@ -811,7 +812,7 @@ def check_patterns(args):
                 value = "X" if value is None else str(value)
                 if pattern["unload"][chain][k] != value:
                     bad.append("unload %s expected %s reference %s" % (flop, pattern["unload"][chain][k], value))
-        if len(position) == 2 and "u_core.u_mbist.bist_en$_DFF_PN0_" in unload:
+        if len(position) == 2 and bist_en in unload:
             value = pattern["load"][position[bist_en][0]][position[bist_en][1]]
             if str(unload[bist_en]) != value:
                 bad.append("bist_en changes in the capture window")

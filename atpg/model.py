@@ -417,9 +417,14 @@ class Model:
         bist_en changes at the last shift edge exactly when the two are loaded
         with different values. Stitching by location puts another flop there
         on each layout (hold_count on the chip)."""
-        bist_en = "u_core.u_mbist.bist_en$_DFF_PN0_"
-        if bist_en not in self.chain_position:
-            return bist_en, None
+        # The cell name's suffix after the register name follows the flop's
+        # mapping in synthesis, so the register is found by its name alone
+        names = [flop for flop in self.chain_position if flop.startswith("u_core.u_mbist.bist_en$")]
+        if not names:
+            return None, None
+        if len(names) > 1:
+            raise ValueError("%d chain flops named u_core.u_mbist.bist_en$*" % len(names))
+        bist_en = names[0]
         chain, position = self.chain_position[bist_en]
         if position + 1 >= len(self.chains[chain]):
             raise ValueError("bist_en ends chain %d, so no flop follows it" % chain)

@@ -11,7 +11,7 @@ import sys
 
 # The BIST controller is loaded idle, so that bist_en stays low through
 # every capture and no macro access meets a BIST_EN change
-IDLE = {f"u_core.u_mbist.{name}$_DFF_PN0_": "0" for name in ("bist_en", "hold_count", "state[0]", "state[1]", "state[2]")}
+IDLE = {f"u_core.u_mbist.{name}": "0" for name in ("bist_en", "hold_count", "state[0]", "state[1]", "state[2]")}
 OUTPUTS = ["busy", "tok_out", "out_valid", "out_sof"] + [f"out_data[{bit}]" for bit in range(8)]
 CAPTURE_INPUTS = (["sys_clk", "core_rst_n", "sys_rst_n", "cmd_in", "tok_in"]
                   + [f"adc{lane}_data[{bit}]" for lane in range(4) for bit in range(1, 8)]
@@ -34,10 +34,12 @@ def chains_of(path):
 
 
 def position(chains, name):
-    for number, flops in enumerate(chains):
-        if name in flops:
-            return number, flops.index(name)
-    sys.exit(f"{name} is on no chain")
+    """Chain and position of a register, by its name before the cell suffix that synthesis adds"""
+    found = [(number, index) for number, flops in enumerate(chains)
+             for index, flop in enumerate(flops) if flop.split("$")[0] == name]
+    if len(found) != 1:
+        sys.exit(f"{name} is on {len(found)} chain positions, not one")
+    return found[0]
 
 
 def random_set(args):
@@ -73,7 +75,7 @@ def transition_set(args):
     with open(args.netlist, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()
     idle = {position(chains, name): value for name, value in IDLE.items()}
-    stages = {(domain, stage): position(chains, f"u_{domain}_rst_sync.stage{stage}_n$_DFF_P_")
+    stages = {(domain, stage): position(chains, f"u_{domain}_rst_sync.stage{stage}_n")
               for domain in ("core", "sys") for stage in (1, 2)}
     kinds = list(BURSTS)
     patterns = []
