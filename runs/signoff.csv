@@ -8,7 +8,7 @@ aucuba,bench_window_start_ns,547998
 aucuba,cell_area_um2,967224
 aucuba,core_area_um2,2.79164e+06
 aucuba,die_area_um2,5.74082e+06
-aucuba,excepted_endpoints,24
+aucuba,excepted_endpoints,22
 aucuba,exceptions,12
 aucuba,hold_slack_ns,0.089356
 aucuba,max_delays_ns,25
@@ -16,7 +16,7 @@ aucuba,period_ns,8.333
 aucuba,power_mw,50.9145
 aucuba,setup_slack_ns,0.131609
 aucuba,synth_cells,30707
-aucuba,timed_endpoints,68109
+aucuba,timed_endpoints,65045
 aucuba,wire_length_um,2.61363e+06
 aucuba_deep,bench_out_cycles_per_word,4
 aucuba_deep,bench_strip_msps,160
