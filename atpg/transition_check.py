@@ -91,8 +91,8 @@ def apply_mutation(document, spec_path):
         bits[position] = spec["value"]
         pattern["load"][chain] = "".join(bits)
     elif spec["kind"] == "flip_bist_neighbour":
-        chain, position = next((chain, flops.index(spec["bist_en"]) + 1) for chain, flops in enumerate(chains)
-                               if spec["bist_en"] in flops)
+        chain, position = next((chain, index + 1) for chain, flops in enumerate(chains)
+                               for index, flop in enumerate(flops) if flop.split("$")[0] == spec["bist_en"])
         pattern["load"][chain] = flip(pattern["load"][chain], position)
     else:
         raise ValueError("unknown mutation %s" % spec["kind"])
