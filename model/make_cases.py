@@ -1583,6 +1583,20 @@ def case_bist(fir_taps, seed, ring_words):
     reload()
     case.trigger(frame())
     case.quiet()
+
+    # BIST_STATUS bit 9 stays low while a waiting read-back holds the test
+    # pending
+    case.token(TOKEN_LOW)
+    case.wait(8)
+    case.read(model.ADDR_VERSION)
+    case.bist()
+    case.check_busy(1, 2)
+    case.read(model.ADDR_BIST_STATUS)
+    case.wait(20)
+    case.token(TOKEN_HIGH)
+    case.bist_finished(timeout=bist_cycles(ring_words))
+    case.read(model.ADDR_BIST_STATUS)
+    case.quiet()
     case.end()
     return case
 
