@@ -1597,6 +1597,19 @@ def case_bist(fir_taps, seed, ring_words):
     case.bist_finished(timeout=bist_cycles(ring_words))
     case.read(model.ADDR_BIST_STATUS)
     case.quiet()
+
+    # A start after a system reset that cuts a frame off halfway through
+    # lane 0's second group. The group left open must not hold the test.
+    reload()
+    case.trigger(frame())
+    case.wait(case.chip.latency + 48)
+    case.reset(RESET_SYS)
+    case.busy(0, 40)
+    case.bist()
+    case.check_busy(1, 2)
+    case.bist_finished(timeout=bist_cycles(ring_words))
+    case.read(model.ADDR_BIST_STATUS)
+    case.quiet()
     case.end()
     return case
 
