@@ -20,6 +20,13 @@ rm -rf "$dir"
 mkdir -p "$dir/in"
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# A harness of that name beside this script, which gives a module the
+# surroundings that the chip gives it, is read after the RTL on both sides
+harness=""
+if [ -f "tools/mutant_proofs/$top.sv" ]; then
+  harness=$(readlink -f "tools/mutant_proofs/$top.sv")
+fi
+
 # Mutated copy
 cp -r rtl "$dir/rtl"
 if ! patch -d "$dir" -p1 --fuzz=0 --batch --quiet < "$mutant" || diff -rq rtl "$dir/rtl" > /dev/null; then
@@ -29,12 +36,12 @@ fi
 
 # Reference of the module as it stands in rtl/
 gatesyn ref --top "$top" --lib "$stdcell_lib" --threads "$threads" \
-  --findings "$dir/ref.found" -o "$dir/in/ref.v" $rtl_files > "$dir/ref.log" 2>&1 \
+  --findings "$dir/ref.found" -o "$dir/in/ref.v" $rtl_files $harness > "$dir/ref.log" 2>&1 \
   || { tail -20 "$dir/ref.log"; exit 1; }
 
 # The copy with MUTANT set at the module's top
 PLATFORM_DIR=$platform MODULE_THREADS=$threads MODULE_TOP=$top \
-MODULE_RTL="$(printf "$dir/%s " $rtl_files)" \
+MODULE_RTL="$(printf "$dir/%s " $rtl_files)$harness" \
 MODULE_NETLIST=$dir/in/mutant.v \
 gatesyn tools/mutant_proofs/module_synth.tcl > "$dir/synth.log" 2>&1 \
   || { echo "$name ($top): FAIL, synthesis of the mutated copy"; exit 1; }
