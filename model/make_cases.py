@@ -1583,6 +1583,33 @@ def case_bist(fir_taps, seed, ring_words):
     reload()
     case.trigger(frame())
     case.quiet()
+
+    # BIST_STATUS bit 9 stays low while a waiting read-back holds the test
+    # pending
+    case.token(TOKEN_LOW)
+    case.wait(8)
+    case.read(model.ADDR_VERSION)
+    case.bist()
+    case.check_busy(1, 2)
+    case.read(model.ADDR_BIST_STATUS)
+    case.wait(20)
+    case.token(TOKEN_HIGH)
+    case.bist_finished(timeout=bist_cycles(ring_words))
+    case.read(model.ADDR_BIST_STATUS)
+    case.quiet()
+
+    # A start after a system reset that cuts a frame off halfway through
+    # lane 0's second group. The group left open must not hold the test.
+    reload()
+    case.trigger(frame())
+    case.wait(case.chip.latency + 48)
+    case.reset(RESET_SYS)
+    case.busy(0, 40)
+    case.bist()
+    case.check_busy(1, 2)
+    case.bist_finished(timeout=bist_cycles(ring_words))
+    case.read(model.ADDR_BIST_STATUS)
+    case.quiet()
     case.end()
     return case
 
