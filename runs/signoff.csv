@@ -27,7 +27,7 @@ aucuba_deep,bench_window_start_ns,547998
 aucuba_deep,cell_area_um2,968842
 aucuba_deep,core_area_um2,3.27824e+06
 aucuba_deep,die_area_um2,6.4313e+06
-aucuba_deep,excepted_endpoints,26
+aucuba_deep,excepted_endpoints,28
 aucuba_deep,exceptions,12
 aucuba_deep,hold_slack_ns,0.077878
 aucuba_deep,max_delays_ns,25
@@ -35,5 +35,5 @@ aucuba_deep,period_ns,8.333
 aucuba_deep,power_mw,51.3639
 aucuba_deep,setup_slack_ns,0.062652
 aucuba_deep,synth_cells,30906
-aucuba_deep,timed_endpoints,68188
+aucuba_deep,timed_endpoints,65108
 aucuba_deep,wire_length_um,2.6009e+06
