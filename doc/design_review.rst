@@ -1348,9 +1348,9 @@ who had the requirements and the change alone.
      - Exact cycle counts after a pad falls ignore that the first stage may
        take a change one edge late.
      - minor
-     - The interface counts from the edge at which the first stage takes
-       the change, and says that a change inside its setup and hold window
-       may be taken one edge later.
+     - The interface counts from the sys_clk cycle in which the pad
+       changes, and says that a change inside the first stage's setup and
+       hold window may be taken one edge later.
      - *Aucuba-SPP interface*, Resets. Bench ``+test=resets`` (falls at
        several offsets in the cycle).
    * - R104

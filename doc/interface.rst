@@ -105,9 +105,10 @@ Each reset pad is synchronized to its own clock by two register stages, and
 every register takes the synchronized reset at its next clock edge. A reset
 therefore asserts and releases on that clock's edges, and both clocks must
 run while either reset is low, at power-up too. The counts below are from
-the edge at which the first synchronizer stage takes the pad's change. A
-pad that changes inside that stage's setup and hold window may be taken one
-edge later.
+the sys_clk cycle in which the pad changes: its next rising edge is the
+first edge after the change, and the cycle that edge begins is the first
+cycle after it. A pad that changes inside the first synchronizer stage's
+setup and hold window may be taken one edge later.
 
 .. list-table::
    :header-rows: 1

@@ -242,16 +242,8 @@ times in every mode and corner, and a cleared register changes only at its
 clock edge, so an assertion cannot land inside a macro's setup and hold
 window or in the middle of a crossing transfer (R5).
 
-Up to release 2.4 the registers took the reset on their clear pins. The
-assertion then ran through a reset tree of 3.7 to 4.5 ns and the clear
-arcs, and the cleared outputs reached the macro pins, the other clock's
-registers, 66 clock gate enables and the readout pads up to 3.6 ns after
-the next capturing edge at the slow corner (R92, record *Reset assertion
-timing*). Taking the reset at D costs one edge: every register of a domain
-clears one edge later than through its clear pin, and busy and the bus
-follow a reset pad one cycle later (*Aucuba-SPP interface*, Resets). The
-release is unchanged. Synthesis folds the reset into the D logic, for 425
-more cells on the chip.
+Busy and the bus follow a reset pad as given in *Aucuba-SPP interface*,
+Resets, and synthesis folds the reset into each register's D logic.
 
 Clock-gated groups that take the reset have the reset in their gate's
 enable, so that they are clocked while it is held. The phase flag that the
