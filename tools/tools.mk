@@ -3,6 +3,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+# The scripts that recipes start read the kit and the flow from these
+export FLOW_HOME PDK_ROOT
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
