@@ -1,5 +1,104 @@
-Reset assertion timing through the clear arcs
-=============================================
+Reset assertion timing
+======================
+
+Up to release 2.4 the registers took the synchronized resets on their clear
+pins, and the assertion paths through the clear arcs missed the next
+capturing edge at the slow corner on both chips. Release 2.5 moves every
+reset to the registers' D logic, and the check was rewritten for that
+design. The newer release comes first.
+
+Release 2.5: the reset taken at D
+---------------------------------
+
+Every register takes its domain's synchronized reset at D, at the clock
+edge after the synchronizer's stage2_n falls, and every clear and preset
+pin is held by a tie cell. A register that the reset clears then changes
+only at its own clock edge, and the reset nets are ordinary paths from the
+stage2_n clock pin to the registers' D logic and to the enables of the
+clock gates in front of them. The sign-off times these paths in every mode
+and corner like any other, so the project's check does not judge their
+slack again. It checks the two rules that make the design safe and records
+the reset paths for this record.
+
+``make reset-assertion-timing`` reads a sign-off run's layout and
+parasitics in mode func, at the slow and the fast corner side by side.
+
+- Every RESET_B and SET_B pin must be driven by a cell without inputs, a
+  tie cell. The spare flops' clear pins are tied low, the others high.
+- Every clock gate between a register that a reset reaches and its clock
+  root must have that reset in its enable, or the register would get no
+  edge while the reset is held. Each register's clock pin is traced back
+  through buffers and inverters, gate by gate.
+- The paths from each stage2_n through its bypass mux are sorted by
+  endpoint into registers of the reset's own clock, registers of the
+  other clock, clock gate enables, macro pins and ports. The own clock's
+  registers must be reached. The slacks are written to the log and to a
+  table in ``$(BUILD)/reset_assertion_timing``.
+
+The check fails on a clear pin that is not tied, a gate that its reset
+does not open, a path in no class, a missing file or a report whose slack
+it cannot read back.
+
+Runs
+~~~~
+
+The chip's figures come from the layout and parasitics of run release_2_5,
+a clean clone in which ``make reset-assertion-timing`` and ``make
+own-checks`` ran once its sign-off had written the parasitics. The
+derivative's come from the layout of run release_2_5_deep, read with the
+parasitics of ``signoff run --only slack,electrical`` in its clone.
+
+At both corners the reset reaches only registers of its own clock and the
+clock gates in front of them, and every path meets setup and hold with a
+wide margin.
+
+============ ====== ===================== ========= ========== =========
+chip         corner class                 endpoints setup (ns) hold (ns)
+============ ====== ===================== ========= ========== =========
+Aucuba-SPP   slow   core reset, core_clk  778       +2.010     +1.330
+Aucuba-SPP   slow   core reset, gates     29        +3.655     +2.050
+Aucuba-SPP   slow   sys reset, sys_clk    248       +15.715    +1.888
+Aucuba-SPP   slow   sys reset, gates      3         +20.028    +2.960
+Aucuba-SPP   fast   core reset, core_clk  778       +5.779     +0.489
+Aucuba-SPP   fast   core reset, gates     29        +6.397     +0.749
+Aucuba-SPP   fast   sys reset, sys_clk    248       +20.919    +0.643
+Aucuba-SPP   fast   sys reset, gates      3         +22.698    +1.042
+Aucuba-SPP-D slow   core reset, core_clk  784       +2.735     +1.440
+Aucuba-SPP-D slow   core reset, gates     29        +4.742     +1.809
+Aucuba-SPP-D slow   sys reset, sys_clk    248       +13.436    +1.883
+Aucuba-SPP-D slow   sys reset, gates      3         +19.456    +3.464
+Aucuba-SPP-D fast   core reset, core_clk  784       +6.032     +0.520
+Aucuba-SPP-D fast   core reset, gates     29        +6.799     +0.654
+Aucuba-SPP-D fast   sys reset, sys_clk    248       +19.992    +0.637
+Aucuba-SPP-D fast   sys reset, gates      3         +22.509    +1.228
+============ ====== ===================== ========= ========== =========
+
+No reset reaches a macro pin, a register of the other clock or a port.
+The chip has 10,531 clear pins and the derivative 10,538, all tied, and
+each has 32 clock gates in front of reset registers, each opened by its
+reset. The worst setup of the core
+reset is at ``u_core.u_adc.hold_lane[2][6]``, and its worst hold at
+``u_core.u_pipe1.u_cm.remaining[1][1][3]``.
+
+Refusal
+~~~~~~~
+
+``make reset-assertion-timing-refuse`` runs the fast corner three times
+with a bad input, on both chips. Moving the clear pin of ``u_core.u_cfg.latency[0]`` from
+its tie cell onto the core reset net must fail on that pin, and it does.
+Cutting the enable of ``u_core.u_cfg.u_latency_gate`` loose must fail on
+that gate, and it does, naming a latency register behind it. A run without
+its SPEF must fail with the missing file, and it does.
+
+Not checked
+~~~~~~~~~~~
+
+The typical corner and the test modes are not part of this check. Their
+reset paths are the sign-off's. A gate whose enable holds a constant 1
+would count as not opened, which no gate of the design does.
+
+Release 2.4: through the clear arcs
+-----------------------------------
 
 A reset asserts when the stage2_n flop of its synchronizer (u_core_rst_sync
 or u_sys_rst_sync) falls on its own clock edge. The low level then runs
@@ -12,7 +111,7 @@ follows these paths only through the preset and clear arcs, which OpenSTA
 leaves out unless ``sta_preset_clear_arcs_enabled`` is set, so no corner of
 the sign-off bounds them.
 
-``make reset-assertion-timing`` times them in mode func with the arcs
+Release 2.4's ``make reset-assertion-timing`` timed them in mode func with the arcs
 enabled, on a sign-off run's routed layout and parasitics, at the slow and
 the fast corner side by side. Only paths that pass a RESET_B or SET_B pin
 and then an output of the same flop are taken, so the plain recovery and
@@ -37,7 +136,7 @@ The logs and a table of every endpoint are written to
 ``$(BUILD)/reset_assertion_timing``.
 
 Runs
-----
+~~~~
 
 Both layouts were read with the parasitics of their own sign-off run, in
 the clean clones of runs release_2_4 and release_2_4_deep. ``make signoff``
@@ -51,7 +150,7 @@ The chip has 10,528 clear pins, the derivative 10,538, and neither has a
 SET_B pin. Every path found starts at one of the two stage2_n flops.
 
 Results
--------
+~~~~~~~
 
 At the slow corner every class misses its setup on both chips, while every
 hold is met. The fast corner passes.
@@ -99,7 +198,7 @@ GATE pins fail at 66 endpoints on the chip and 58 on the derivative, so an
 assertion can also upset a gated clock.
 
 Cause
------
+~~~~~
 
 The reset trees are slow. At the slow corner the chip's core reset reaches
 the clear pin of ``u_cfg.ped_step[1]`` 3.72 ns after the stage2_n clock
@@ -120,7 +219,7 @@ late. The chip's worst macro path:
   10.848   data required time
   -3.098   slack (VIOLATED)
 
-Nothing was changed. A faster tree alone will not mend it. With every
+Release 2.4 changed nothing. A faster tree alone would not mend it. With every
 buffer between the bypass mux and the clear pin taken out, the chip's worst
 macro path would keep +0.08 ns and its worst core to sys crossing would
 still miss by 0.32 ns. Options are a reset tree built for delay
@@ -133,17 +232,17 @@ pins would need the reason that the same assertion disables the macro in
 time, which was not examined.
 
 Refusal
--------
+~~~~~~~
 
-``make reset-assertion-timing-refuse`` slows both reset trees (the bypass
-mux and the buffers and inverters behind it) by a late cell derate of 5 at
-the fast corner, which passes without it. It must then fail on the macro
-pins' setup, and it does, at -1.330 ns on the chip (183 and 57 cells
-derated) and -0.796 ns on the derivative (172 and 68). A run without its SPEF must fail
-with the missing file, and it does.
+Release 2.4's refusal slowed both reset trees (the bypass mux and the
+buffers and inverters behind it) by a late cell derate of 5 at the fast
+corner, which passed without it. It had to fail on the macro pins' setup,
+and it did, at -1.330 ns on the chip (183 and 57 cells
+derated) and -0.796 ns on the derivative (172 and 68). A run without its
+SPEF had to fail with the missing file, and it did.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The typical corner and the test modes were not run. In test mode the pads
 reach the clear pins straight through the bypass muxes and have no clock.
