@@ -209,13 +209,16 @@ its stored events, so the FPGA must keep passing the token. When busy falls,
 a read of BIST_STATUS returns the result as a read-back record in the chip's
 next turn. The tables must then be loaded again before the next trigger.
 
-The chains of release 2.0 hold 2,621, 2,623, 2,623 and 2,623 flops
-(10,490). The patterns for them and the tester program are in *Production
-test program* below. The base layers hold 32 spare flops besides the chains, listed
+The chip's chains of release 2.5 hold 2,623, 2,624, 2,623 and 2,624 flops
+(10,494). The patterns for them and the tester program are in *Production
+test program* below. The base layers hold 33 spare flops besides the chains, listed
 in scan_spares.csv. They are held in reset with their clock tied low and
 never change. Test patterns made for release 1.3, whose chains held 2,617,
 2,619, 2,619 and 2,619 flops, do not fit release 2.0, and software tells
-the two dies apart by VERSION (0x0A52 and 0x0B00).
+the two dies apart by VERSION (0x0A52 and 0x0B00). The patterns of releases
+2.0 to 2.4 do not fit release 2.5, whose chains hold other flops, and
+VERSION reads 0x0B00 on every release from 2.0 on, so the tester program
+must be the one made for the die's release, which VERSION does not tell.
 
 
 Production test program
@@ -305,24 +308,24 @@ have no clock pulse. There is one on each side of every capture. The load
 begins with a dead cycle in which scan_en rises, the inputs return to their
 shift values (resets high, every other non-scan input low, sys_clk low), the
 first bit of each chain is driven and the scan cell nearest each scan output
-is strobed. 2,622 shift cycles follow, and the last shift edge closes the
-load, 2,623 pulses in all. The capture begins with a dead cycle in which
+is strobed. 2,623 shift cycles follow, and the last shift edge closes the
+load, 2,624 pulses in all. The capture begins with a dead cycle in which
 scan_en falls, the pattern's inputs are applied and every output is
 strobed. Each capture pulse then has a cycle of its own, and the outputs
 are strobed again before each further pulse.
 
-Chain 0 holds 2,621 flops against 2,623. Its load data carries two pad
-bits ahead of the data, so that they are shifted first and fall off the
-far end, as IEEE 1450 pads a short chain. Its unload data ends with two
-unstrobed bits. The data of every chain is written out to 2,623
+Chains 0 and 2 hold 2,623 flops against 2,624. Their load data carries a
+pad bit ahead of the data, so that it is shifted first and falls off the
+far end, as IEEE 1450 pads a short chain. Their unload data ends with an
+unstrobed bit. The data of every chain is written out to 2,624
 characters, so that no tester has to pad.
 
 Test time and tester memory
 ---------------------------
 
-A scan pattern with n capture pulses takes 2,625 + n cycles at 50 ns:
+A scan pattern with n capture pulses takes 2,626 + n cycles at 50 ns:
 its capture (1 + n) and its unload, which carries the next pattern's load
-(2,624). The chain test's load and unload take 5,248, and the unload carries
+(2,625). The chain test's load and unload take 5,250, and the unload carries
 the first pattern's load.
 
 .. list-table::
@@ -336,10 +339,10 @@ the first pattern's load.
      - 2
      - 0.1 us
    * - chain test
-     - 5,248
-     - 262.4 us
+     - 5,250
+     - 262.5 us
    * - scan patterns (P patterns, C pulses in all)
-     - 2,625 P + C
+     - 2,626 P + C
      - 131.3 us per pattern
    * - hand-over
      - 2
@@ -348,13 +351,13 @@ the first pattern's load.
      - 5,608
      - 140.2 us
 
-With the chip's stuck-at set of release 2.4 (1,839 patterns) the scan
-patterns take 4,831,713 cycles, 241.6 ms. ``make stil`` writes the figures
+With the chip's stuck-at set of release 2.5 (1,927 patterns) the scan
+patterns take 5,062,940 cycles, 253.1 ms. ``make stil`` writes the figures
 of the current program into ``test_time.txt`` beside the STIL file.
 
 A transition pattern takes its load, two dead cycles to leave test mode,
 its burst (2, 5 and 5 cycles of 8.333 ns for core, sys and aligned) and one
-dead cycle to enter it again. With the transition sets of release 2.4 the
+dead cycle to enter it again. With the transition sets of release 2.5 the
 program grows to:
 
 .. list-table::
@@ -365,28 +368,28 @@ program grows to:
      - chip
      - derivative
    * - scan patterns
-     - 1,839, 4,831,713 cycles, 241.6 ms
-     - 1,890, 4,969,482 cycles, 248.5 ms
+     - 1,927, 5,062,940 cycles, 253.1 ms
+     - 1,854, 4,874,811 cycles, 243.7 ms
    * - transition patterns
-     - 6,178 (5,439 core, 318 sys, 421 aligned), 16,250,357 cycles,
-       811.9 ms
-     - 6,641 (5,754 core, 334 sys, 553 aligned), 17,481,773 cycles,
-       873.4 ms
+     - 6,962 (6,058 core, 331 sys, 573 aligned), 18,312,772 cycles,
+       914.9 ms
+     - 6,349 (5,428 core, 336 sys, 585 aligned), 16,713,331 cycles,
+       835.0 ms
    * - whole program
-     - 21,092,932 cycles, 1,053.9 ms
-     - 22,467,239 cycles, 1,122.4 ms
+     - 23,386,574 cycles, 1,168.5 ms
+     - 21,604,126 cycles, 1,079.3 ms
    * - scan data per scan pin
-     - 2,568.6 KiB
-     - 2,735.3 KiB
+     - 2,847.9 KiB
+     - 2,630.2 KiB
 
 Without the transition set, ``make stil STIL_TRANSITIONS=`` writes the
 program of the stuck-at patterns and the functional block alone.
 
 A tester that stores one vector per cycle needs that many vectors per pin,
-21.09 million for the chip's whole program. The functional block's loops
+23.39 million for the chip's whole program. The functional block's loops
 save about 5,400 where the tester stores a loop body once. Each scan pin
-carries one bit per shift cycle, 2,623 per load on the chip, so (P + 2) x
-2,623 bits for the chain test, P patterns and the final unload.
+carries one bit per shift cycle, 2,624 per load on the chip, so (P + 2) x
+2,624 bits for the chain test, P patterns and the final unload.
 
 Functional block
 ----------------
@@ -650,15 +653,15 @@ for the module and the FPGA:
    * - functional block of the tester program
      - 5,608 vectors
      - 10,726 vectors
-   * - tester program, stuck-at patterns (release 2.4)
-     - 1,839 patterns, 241.6 ms
-     - 1,890 patterns, 248.5 ms
-   * - tester program with the transition patterns (release 2.4)
-     - 21,092,932 cycles, 1,053.9 ms, 6,178 more patterns
-     - 22,467,239 cycles, 1,122.4 ms, 6,641 more patterns
-   * - scan data per scan pin (release 2.4)
-     - 2,568.6 KiB
-     - 2,735.3 KiB (loads of 2,626 shifts)
+   * - tester program, stuck-at patterns (release 2.5)
+     - 1,927 patterns, 253.1 ms
+     - 1,854 patterns, 243.7 ms
+   * - tester program with the transition patterns (release 2.5)
+     - 23,386,574 cycles, 1,168.5 ms, 6,962 more patterns
+     - 21,604,126 cycles, 1,079.3 ms, 6,349 more patterns
+   * - scan data per scan pin (release 2.5)
+     - 2,847.9 KiB (loads of 2,624 shifts)
+     - 2,630.2 KiB (loads of 2,626 shifts)
    * - hand-off views
      - aucuba_chip.*
      - aucuba_deep_chip.*

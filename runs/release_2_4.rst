@@ -82,7 +82,7 @@ Verdicts
 Both sign-offs are open on the readout pad load alone, as in release 2.3.
 The reset assertion timing fails on both chips at the slow corner, so
 ``make signoff`` and ``make deep-signoff`` cannot exit 0 (record *Reset
-assertion timing through the clear arcs*). The chip's ``make signoff``
+assertion timing*, Release 2.4). The chip's ``make signoff``
 exited 2, on that check and on the production test stopped for its
 rerun (below); its shift power and ``make at-speed-checks`` passed, every
 refusal included (``AT-SPEED CHECKS PASS: mode-switch mode-switch-refuse
