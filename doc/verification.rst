@@ -487,18 +487,21 @@ simulator instead of 1.8 s.
 Mutants out of reach
 --------------------
 
-In the sign-off of run release_2_0 the mutant check catches 28
-of the 30 mutants drawn over all modules and 18 of the 20 drawn in control
-logic (93% and 90%), and its own proof finds two more in each draw
-equivalent. The two mbist mutants (``operation`` and ``op_write`` stuck at
-1) are drawn again and caught by test=bist, since a pass with a faulty
-memory then reads no fail flag. Four mutants survive.
-
-The repaired RTL of release 2.4 draws differently. In run release_2_4 the
-chip's check catches 28 of 30 and 17 of 20, and the derivative's (run
-release_2_4_deep) 28 of 30 and 18 of 20. The four survivors below come
-back on both, and the chip's draw adds a fifth, the serializer's
-``byte_count`` without reset.
+The mutant check draws from the RTL, so each change of the RTL draws
+again. On release 2.5's RTL, in the sign-off of run release_2_5, the chip's
+check catches 29 of the 30 mutants drawn over all modules and 18 of the 20
+drawn in control logic (one of them by a run that hangs), and its own proof
+finds two more in the first draw and one in the second equivalent.
+The derivative's check (run release_2_5_deep) gives the same counts and
+the same survivors; eight of its catches are runs that hang, four in each
+draw, where the chip's had one; that sign-off ran beside the
+derivative's at-speed checks. Two mutants that the first sign-offs of both
+runs left are caught by test=bist since release 2.5: a read of BIST_STATUS while a
+waiting read-back holds the test pending must show bit 9 low (PENDING read
+as IDLE in the status logic), and a start after a system reset that cuts a
+frame off in lane 0's second group must run and let busy fall within the
+March's time (the flush left pipeline 0's lane 0 group open). Three
+mutants survive.
 
 .. list-table::
    :header-rows: 1
@@ -508,81 +511,77 @@ back on both, and the chip's draw adds a fifth, the serializer's
      - effect
      - result
    * - event bank read register loads in every cycle (pipeline 1, bank a,
-       ``men & ren`` stuck at 1)
+       ``men & ren`` stuck at 1; 16 of the draw)
      - The register also loads in cycles without a read, but the ring
        takes its word only in the cycle after a read.
-     - survivor. The chip proof gave no answer within 900 s and found no
-       difference.
-   * - core_phase ``sys_toggle`` without reset
-     - The toggle runs on through a system reset, so after a reset of both
-       domains the phase can be found before sys_rst_n rises and busy
-       falls earlier.
-     - survivor. The chip proof shows a difference at busy (the refusal
-       case of the proof script).
-   * - trig_ctrl ``events_idle`` without the latency slots
+     - survivor. The chip proof gave no answer within 1,800 s: its search
+       for a relation gave up at 1,286 s with no difference found.
+   * - cm_engine ``busy`` left out of the sequencer's reset (pipeline 0;
+       90 of the control draw)
+     - busy keeps its value through a core reset, but the reset lasts two
+       edges at least and the flush that follows it ends the sequence, and
+       only the BIST sequencer, held by the same reset, reads busy.
+     - survivor. No answer within 1,800 s from the chip proof (its search
+       gave up at 1,489 s) nor from the proof of the engine in its core
+       surroundings (below).
+   * - trig_ctrl ``events_idle`` without the latency slots (106 of the
+       control draw)
      - An accepted trigger holds its trigger FIFO entry from the accept
        until its record is sent, which covers the latency.
-     - survivor. The chip proof gave no answer within 900 s and found no
-       difference.
-   * - bus_serializer ``byte_count`` without reset (chip only)
-     - The byte counter keeps its value through a sys reset. It is read
-       only while out_valid is 1, and out_valid rises only with a load,
-       which clears the counter.
-     - equivalent. The proof of bus_serializer alone passes, and the chip
-       proof gave no answer within 1,500 s.
-   * - cm_engine ``include_step`` from step 0 (pipeline 1, bit 0 of
-       ``INCLUDE_FIRST`` inverted)
-     - The excess compare also runs at step 0 of each lane. Its bit
-       position is then 13, beyond the 13 bits of s - t, so every
-       selected excess bit is 0, and m's offset code is 0 there too.
-       include_less and include_equal keep their values.
-     - equivalent. The chip proof gave no answer within 900 s, and the proof
-       of cm_engine alone passes.
+     - survivor. The chip proof gave no answer within 1,800 s: its search
+       for a relation gave up at 1,164 s with no difference found.
 
-For each survivor we ran an equivalence proof of the mutated RTL,
+``make mutant-proofs`` runs an equivalence proof of each mutated RTL,
 synthesized, against the RTL. It compares the chip's outputs in every
-cycle after a reset of both domains (``make mutant-proofs``, 900 s and four
-threads for each proof). The ``sys_toggle`` proof finds its difference at
-busy in under a minute. None of the other three finished. Each search for a
-relation between the registers gave up after 600 to 690 s of its budget
-with no difference found, so these results are undecided, not passes.
+cycle after a reset of both domains (1,800 s and three threads for each
+proof). A proof that gives up without finding a relation between the
+registers or a difference is undecided, not a pass.
 
-The byte_count mutant was proved on bus_serializer alone
-(``tools/mutant_proofs/module_proof.sh bus_serializer`` with
-``serializer_byte_count.diff``), with every other input free after four
-cycles of rst_n. That proof takes rst_n to rise only between clock edges,
-as the synchronizer flop that drives it does, with the clears' recovery and
-removal timed. Allowed to rise at an edge, it finds a difference at
-out_data that no chip can make. The same proof fails on a load that keeps
-the counter (``tests/cases/mutant_proofs/serializer_byte_count_load.diff``).
-
-The cm_engine mutant was then proved on the engine alone
-(``tools/mutant_proofs/module_proof.sh cm_engine`` with the mutant's diff).
-That proof compares common_mode and busy of the mutated module with the
-RTL's in every cycle after a reset of the module, with every other input
-free and scan_en held low, and passes in a few seconds. The chip reaches
-the engine only through its ports, so the mutant is equivalent at the
-chip's pins as well. With ``INCLUDE_FIRST`` at 3 instead, the same proof
-finds a difference at common_mode. The sign-off still counts the mutant as
-a survivor, because its own proof does not decide it.
+Where a mutant hides only in the surroundings that the chip gives a
+module, ``tools/mutant_proofs/module_proof.sh`` proves the module alone or
+in a harness that gives it those surroundings. The cm_engine ``busy``
+mutant fails on the engine alone, at busy, through a reset of one edge
+with the flush low, which the core never makes. In the harness that gives
+it the core's reset of two edges and its flush, the proof gave no answer
+within 1,800 s. The same harness proof fails at common_mode in under a
+minute on a mutant that leaves the whole sequencer out of reset
+(``tests/cases/mutant_proofs/cm_engine_sequencer_reset.diff``), which runs
+on into the reset and writes a mean there.
 
 The events_idle proof needs the invariant that a busy latency slot implies
 a held entry. On release 1.0's RTL the checker proved all but one of
 43,184 goals under a pairing of registers by name, and that invariant was
 the one left.
 
-The cm_sub drain mutant of release 1.0 (lane 1 of pipeline 0,
-``virtual_index`` bit 5 stuck at 0 for the even line) no longer survives.
-Release 2.0 writes the delay lines as banks, and the same bit stuck at 0 in
-the drain push is drawn again and caught by test=token. Its proof was
-dropped.
+Proofs kept from earlier draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The FPGA does not need the exact cycle at which busy falls after a reset.
-The bus owner reads busy and sends nothing that needs it low until it sees
-it low, the bound of *Aucuba-SPP interface*, Resets, is all that a fixed
-wait needs, and refused triggers are still counted, so every chip keeps the
-same event numbers. No run therefore checks that cycle, and the
-``sys_toggle`` mutant stays a survivor.
+Three mutants of release 2.4's draw are not drawn from release 2.5's RTL,
+and their proofs stay in ``tools/mutant_proofs``. Each was run again on
+release 2.5's RTL in the working tree:
+
+- bus_serializer ``byte_count`` without reset: the counter keeps its value
+  through a sys reset, but it is read only while out_valid is 1, and
+  out_valid rises only with a load, which clears the counter. The proof of
+  bus_serializer alone passes; it fails on a load that keeps the counter
+  (``tests/cases/mutant_proofs/serializer_byte_count_load.diff``).
+- cm_engine ``include_step`` from step 0 (bit 0 of ``INCLUDE_FIRST``
+  inverted): the excess compare also runs at step 0 of each lane, where
+  its bit position is 13, beyond the 13 bits of s - t, so every selected
+  excess bit is 0, and m's offset code is 0 there too. The proof of
+  cm_engine alone passes. With ``INCLUDE_FIRST`` at 3 instead, the same
+  proof found a difference at common_mode on release 2.4's RTL; that
+  variant was not run again.
+- core_phase ``sys_toggle`` without reset: the toggle runs on through a
+  system reset, so after a reset of both domains the phase can be found
+  before sys_rst_n rises and busy falls earlier. The chip proof finds the
+  difference at the busy pad (``tests/cases/mutant_proofs/sys_toggle_reset.diff``,
+  the refusal case of the proof script). No bench run checks the exact
+  cycle at which busy falls after a reset, since the FPGA does not need
+  it: the bus owner sends nothing that needs busy low until it sees it
+  low, the bound of *Aucuba-SPP interface*, Resets, is all that a fixed
+  wait needs, and refused triggers are still counted, so every chip keeps
+  the same event numbers.
 
 The read-back lost flag
 =======================
