@@ -31,3 +31,5 @@ transition_first,transition patterns and their checks on the layouts of release_
 release_2_4_deep_first,derivative's first layout of the repaired RTL; own clock tree check failed on a core_clk skew of 0.611 ns and the sign-off was stopped for want of memory,not read,not read,not read,not read,1 (global route),not read,not read,not read
 release_2_4,sign-off from a clean checkout with the production test (chip),0.132 (worst of all paths),not read,0.000,0.089,1 (global route),0,967224,52.2
 release_2_4_deep,derivative's sign-off from a clean checkout with the production test,0.063 (worst of all paths),not read,0.000,0.078,1 (global route),0,968842,51.9
+release_2_5,sign-off from a clean checkout with the production test (chip; every register takes the reset at D),0.082 (worst of all paths),not read,0.000,0.100,2 (global route),0,974082,52.45
+release_2_5_deep,derivative's sign-off from a clean checkout with the production test (every register takes the reset at D),0.083 (worst of all paths),not read,0.000,0.074,5 (global route),0,979690,52.21
