@@ -176,10 +176,26 @@ back with ``READ VIEWS: 0 failed``. The derivative's chains hold 2,624,
 2,623 and 2,624 with 33. ``make gds-names`` between the two GDS views
 passed: only kit cells are shared (362).
 
+Release bars
+------------
+
+``signoff run signoff/aucuba.toml --release -j 4`` ran in the chip's
+clone after both whole sign-offs had ended:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 28 items passed, 425 s
+   PASS  drc          3 of 3 items passed, 3268 s
+   SIGNOFF FAIL aucuba (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, levels
+
+It fails on the readout pad load alone, the item that the pending row
+keeps open in the ordinary run. The derivative's release bars were not
+run.
+
 Not run
 -------
 
-- ``signoff run --release`` on either chip;
+- ``signoff run --release`` on the derivative;
 - a four-state simulation of the netlist through a reset (design review
   R108).
 
