@@ -188,14 +188,21 @@ clone after both whole sign-offs had ended:
    PASS  drc          3 of 3 items passed, 3268 s
    SIGNOFF FAIL aucuba (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, levels
 
-It fails on the readout pad load alone, the item that the pending row
-keeps open in the ordinary run. The derivative's release bars were not
-run.
+``signoff run signoff/aucuba_deep.toml --release -j 6`` ran in the
+derivative's clone after it:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 28 items passed, 303 s
+   PASS  drc          3 of 3 items passed, 3301 s
+   SIGNOFF FAIL aucuba_deep (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, levels
+
+Both fail on the readout pad load alone, the item that the pending row
+keeps open in the ordinary run.
 
 Not run
 -------
 
-- ``signoff run --release`` on the derivative;
 - a four-state simulation of the netlist through a reset (design review
   R108).
 
